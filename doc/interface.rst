@@ -1,0 +1,424 @@
+Batis-DUC interface guide
+=========================
+
+This guide gives what you see at the ports and registers of ``batis_duc``. The
+function behind them, with its arithmetic, is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north
+     - core clock, 1105.92 MHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - core reset, active low
+   * - ``thru_in``
+     - in
+     - 272
+     - core
+     - west
+     - through bus from the fronthaul block
+   * - ``thru_out``
+     - out
+     - 272
+     - core
+     - east
+     - through bus, ``thru_in`` two cycles later
+   * - ``s_carrier_tdata``
+     - in
+     - 64
+     - core
+     - west
+     - two carrier slots a beat
+   * - ``s_carrier_tvalid``, ``s_carrier_tlast``
+     - in
+     - 1
+     - core
+     - west
+     - AXI4-Stream
+   * - ``s_carrier_tready``
+     - out
+     - 1
+     - core
+     - west
+     - AXI4-Stream
+   * - ``m_dac_tdata``
+     - out
+     - 32
+     - core
+     - south
+     - composite sample, Q in 31:16, I in 15:0
+   * - ``m_dac_tvalid``
+     - out
+     - 1
+     - core
+     - south
+     - AXI4-Stream
+   * - ``m_dac_tready``
+     - in
+     - 1
+     - core
+     - south
+     - AXI4-Stream
+   * - ``sysref``
+     - in
+     - 1
+     - core
+     - south
+     - one-cycle pulse that sets the LMFC
+   * - ``laneK_clk`` (K = 0 to 3)
+     - in
+     - 1
+     -
+     - south
+     - recovered lane clock, 122.88 MHz
+   * - ``laneK_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - lane reset, active low
+   * - ``laneK_data``
+     - in
+     - 40
+     - lane K
+     - south
+     - four 8b/10b symbols, symbol 0 in 9:0
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - ring
+     - north
+     - slot from the previous node
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - ring
+     - north
+     - slot to the next node
+   * - ``ring_node_id``
+     - in
+     - 3
+     - static
+     - north
+     - this node's number
+   * - ``test_clk``
+     - in
+     - 1
+     -
+     - north
+     - scan shift clock, 100 MHz
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - north
+     - selects ``test_clk`` into every domain and bypasses reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - test
+     - north
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20
+     - test
+     - north
+     - 20 scan chains: 15 core, one for each lane, one ring
+
+In the RTL the scan outputs are tied low. Scan flops and chains are inserted
+by the flow.
+
+Streams
+-------
+
+The carrier and DAC streams follow AXI4-Stream. A transfer happens in a cycle
+with ``tvalid`` and ``tready`` both high. The carrier slot layout and the
+outcome of a starved input or a stalled DAC sink are in the specification,
+sections Carrier input and Combiner and DAC stream. ``m_dac_tvalid`` stays
+high, and ``m_dac_tdata`` stable, until the word is taken.
+
+Ring
+----
+
+The configuration ring is a daisy chain of nodes clocked by ``ring_clk``. Each
+cycle a node receives one slot and sends one slot, a cycle later. A ring word
+has four fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - 47:46
+     - kind
+     - 0 write request, 1 read request, 2 reply, 3 error reply
+   * - 45:43
+     - node
+     - the addressed node in a request, the answering node in a reply
+   * - 42:32
+     - address
+     - word address (below)
+   * - 31:0
+     - data
+     - write data, read data or error code
+
+A slot with ``ring_in_valid`` low is empty. The node passes every other node's
+words on unchanged. When a request addressed to it arrives, the node takes it
+and sends its oldest waiting reply in that slot, or an empty slot. A waiting
+reply also goes into the first empty slot that reaches the node. Replies leave
+in the order in which their requests were taken. A reply carries the request's
+address, and its data is the read data, or for a write the data that was
+written.
+
+The node keeps a list of up to four requests taken and not yet answered. The
+ring master must keep at most four requests unanswered for each node. A
+request that finds the list full is answered at once, in its own slot, with an
+error reply (code 1), which can overtake earlier replies.
+
+Error codes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Cause
+   * - 1
+     - the node's request list is full
+   * - 2
+     - the core is in reset, or was reset after the request was taken
+   * - 3
+     - the address is not mapped, or the register is read-only
+   * - 4
+     - the access is refused while the loop or the estimator is enabled
+
+Registers
+---------
+
+Registers are 32 bits at word addresses. Unused bits read as 0 and are ignored
+on writes. RW1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x42445543
+     -
+   * - 0x001
+     - PARAMS
+     - RO
+     - NUM_CARRIERS
+     - 1:0 carriers built
+   * - 0x002
+     - CONTROL
+     - RW
+     - 0
+     - 0 estimator enable, 1 loop enable, 2 hold, 3 lane resync, 6:4 carrier
+       enable
+   * - 0x003
+     - STATUS
+     - RO
+     - 0
+     - 0 released, 4:1 lane in data state, 8 active bank, 9 settling
+   * - 0x004
+     - FLAGS
+     - RW1C
+     - 0
+     - 0 carrier_underrun, 1 carrier_framing, 2 dac_overflow, 3
+       release_break, 4 sysref_phase, 11:8 lane code error, 15:12
+       lane_align_error, 19:16 lane sync lost, 23:20 lane word dropped
+   * - 0x005
+     - AVG_COUNT
+     - RO
+     - 0
+     - 15:0 bank swaps since reset
+   * - 0x006
+     - AVG_SEGMENTS
+     - RW
+     - 4
+     - 8:0 segments per average, 1 to 256
+   * - 0x007
+     - SETTLE_CYCLES
+     - RW
+     - 1024
+     - 15:0 core cycles
+   * - 0x008
+     - RELEASE_DELAY
+     - RW
+     - 32
+     - 8:0 LMFC count of the release, 0 to 287
+   * - 0x009
+     - ACLR_LIMIT
+     - RW
+     - 530
+     - 15:0 ratio in units of 2**-24 (530 is -45 dBc)
+   * - 0x00A
+     - LOOP_LATENCY
+     - RO
+     - 0
+     - 15:0 core cycles, last step
+   * - 0x00B
+     - LOOP_STATUS
+     - RO
+     - 0
+     - 2:0 last result for each carrier (1 failed), 15:8 averages judged
+   * - 0x00C
+     - GAIN_STEP
+     - RW
+     - 1024
+     - 15:0
+   * - 0x00D
+     - GAIN_MIN
+     - RW
+     - 8192
+     - 15:0
+   * - 0x00E
+     - GAIN_MAX
+     - RW
+     - 32768
+     - 15:0
+   * - 0x010 + 0x10c
+     - FILTER c
+     - RW
+     - 0
+     - 1:0 coefficient set, refused while the loop is enabled
+   * - 0x011 + 0x10c
+     - GAIN c
+     - RW
+     - 32768
+     - 15:0 Q1.15, refused while the loop is enabled
+   * - 0x012 + 0x10c
+     - FREQ c
+     - RW
+     - 0
+     - 31:0 NCO phase increment
+   * - 0x013 + 0x10c
+     - CHAN_BAND c
+     - RW
+     - 0x00000001
+     - 8:0 lo, 24:16 hi (reset is an empty band)
+   * - 0x014 + 0x10c
+     - LOWER_BAND c
+     - RW
+     - 0x00000001
+     - as CHAN_BAND
+   * - 0x015 + 0x10c
+     - UPPER_BAND c
+     - RW
+     - 0x00000001
+     - as CHAN_BAND
+   * - 0x016 + 0x10c
+     - CHAN_SUM c
+     - RO
+     - 0
+     - 31:0 of the 41-bit sum
+   * - 0x017 + 0x10c
+     - CHAN_SUM_HIGH c
+     - RO
+     - 0
+     - 8:0 bits 40:32 of the sum
+   * - 0x018 to 0x01B + 0x10c
+     - LOWER_SUM, LOWER_SUM_HIGH, UPPER_SUM, UPPER_SUM_HIGH c
+     - RO
+     - 0
+     - as CHAN_SUM
+   * - 0x200 to 0x2FF
+     - WINDOW
+     - RW
+     - kept
+     - word w: 15:0 coefficient 2w, 31:16 coefficient 2w+1
+   * - 0x400 to 0x5FF
+     - SPECTRUM
+     - RO
+     - kept
+     - address 0x400 + k reads bin k of the idle bank
+
+A carrier ``c`` at or above NUM_CARRIERS has no registers. AVG_SEGMENTS
+written with 0 or more than 256 is refused with code 3. RELEASE_DELAY written
+above 287 is refused with code 3. The window and bank contents are kept through
+a core reset and are undefined after power-up.
+
+Where requests meet
+-------------------
+
+Ring requests to the core are executed one at a time in the order taken. The
+outcomes where a request meets other activity are fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ring write to FILTER or GAIN while CONTROL bit 1 (loop) is set
+     - refused with code 4, setting unchanged. The loop writes a step only
+       while the bit is set in the cycle it writes.
+   * - ring access to WINDOW while CONTROL bit 0 (estimator) is set
+     - refused with code 4, reads included, because the estimator reads the
+       window every sample
+   * - ring read of SPECTRUM when the banks swap
+     - the read returns the bank that is idle in the cycle the core executes
+       it. A readback of many bins that spans a swap mixes two averages
+       unless HOLD is set, and AVG_COUNT shows that a swap came between.
+   * - a request that finds the node's list full
+     - error reply code 1 in its own slot
+   * - SYSREF again at the current LMFC phase
+     - no effect
+   * - SYSREF at another phase
+     - LMFC re-phased, ``sysref_phase`` set, release break
+   * - ``m_dac_tready`` low
+     - up to four composite samples wait in the FIFO. Later ones are
+       dropped and ``dac_overflow`` is set.
+   * - no carrier sample at a sample instant
+     - every enabled path takes zero and ``carrier_underrun`` is set
+   * - CONTROL write that clears the estimator enable while a segment is in
+       the FFT
+     - the average is abandoned. The idle bank is kept.
+   * - a core reset with requests taken and not answered
+     - each is answered with error code 2 in order, then new requests get
+       code 2 until the core is out of reset
+
+Reset of one domain
+-------------------
+
+The outcome of each domain's reset is in the specification, section Resets. A
+port never accepts a transfer while the logic behind it is in reset, and an
+access in the first cycle after a reset ends is handled normally: the first
+carrier beat is accepted once ``s_carrier_tready`` rises, and the first ring
+request after ``ring_rst_n`` rises is taken by the node.

@@ -1,0 +1,368 @@
+Batis-DUC specification
+=======================
+
+Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, 2 as built) into one
+composite I/Q stream for the DAC link layer, and measures the adjacent-channel
+leakage of the transmitted signal through an observation receiver. A loop
+controller steps each carrier's channel filter and gain once per averaged
+spectrum. The block is one flat ASAP7 level, ``batis_duc``, clocked at
+1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are in the
+interface guide. This document gives the function, the numbers and the
+behaviour that a testbench needs.
+
+Every sample rate is an integer division of the core clock, so rate changes use
+clock enables and the block has no divided clock.
+
+Cadences
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Rate
+     - Core cycles
+   * - carrier input, one sample per carrier
+     - 61.44 MS/s
+     - 18
+   * - DAC output, composite I/Q
+     - 184.32 MS/s
+     - 6
+   * - one lane word (four octets, one I/Q sample)
+     - 122.88 MHz
+     - 9
+   * - observation samples released into the core
+     - 491.52 MS/s
+     - 4 every 9
+   * - Welch hop of 256 samples
+     -
+     - 576
+   * - multiframe (32 lane words on each lane)
+     -
+     - 288
+
+A free-running core counter, the sample phase (0 to 17), is cleared by the core
+reset. A sample instant is a cycle at phase 0. DAC samples are produced at
+phases 0, 6 and 12. A free-running local multiframe counter (LMFC, 0 to 287) is
+set by SYSREF.
+
+Sample formats
+--------------
+
+Every I/Q sample is two's complement, 16 bits each for I and Q. Where a sample
+is packed into 32 bits, I is in bits 15:0 and Q in bits 31:16. This holds for
+the carrier slots, the DAC word and the observation samples.
+
+Rounding and saturation are written below as ``round15(x) = (x + 2**14) >> 15``
+with an arithmetic shift (floor), and ``sat16`` clips to -32768 and 32767.
+
+Carrier input
+-------------
+
+A carrier beat on ``s_carrier_tdata`` holds two carrier slots of 32 bits. Beat
+``b`` of a sample instant holds carrier ``2b`` in bits 31:0 and carrier ``2b+1``
+in bits 63:32. A sample instant takes ``ceil(NUM_CARRIERS/2)`` beats, and
+``s_carrier_tlast`` is asserted on the last of them. An unused slot is ignored.
+
+The ingress holds up to two sample instants. ``s_carrier_tready`` is asserted
+while there is room for a whole instant and the core is out of reset. At each
+sample instant every enabled carrier path takes the oldest held instant. If no
+complete instant is held, each path takes a zero sample and the sticky
+``carrier_underrun`` flag is set. A beat with ``tlast`` where it is not
+expected, or without it where it is, sets ``carrier_framing`` and the ingress
+drops the partial instant and starts again with the next beat as beat 0.
+
+Carrier path
+------------
+
+Each carrier path contains a channel filter, a 3x interpolator, an NCO mixer
+and a gain, in that order. The filter choice, gain and NCO frequency of a path
+are taken into the path at a sample instant, so a change never splits a
+sample. A disabled path produces zero samples, holds its state and resumes from
+it when enabled again. Its clock is gated while disabled.
+
+Channel filter
+~~~~~~~~~~~~~~
+
+The filter is a 31-tap symmetric FIR at 61.44 MS/s with one of four fixed
+coefficient sets (0 the widest, 3 the sharpest). Coefficients are 16-bit Q1.15
+with a DC gain of exactly 32768, and only the 16 unique taps ``h[0..15]`` are
+stored (``h[30-k] = h[k]``). The tables are in ``model/tables.py`` and
+``rtl/duc_tables_pkg.sv``. For input ``x[n]`` (zero before the first sample),
+each of I and Q is::
+
+    y[n] = sat16(round15(sum(h[k] * x[n-k] for k in 0..30)))
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator raises the rate by 3 with an 18-tap polyphase prototype
+``g[0..17]`` (each phase sums to 32768)::
+
+    z[3n+p] = sat16(round15(sum(g[3j+p] * y[n-j] for j in 0..5)))   p = 0, 1, 2
+
+NCO and mixer
+~~~~~~~~~~~~~
+
+The NCO has a 32-bit phase accumulator. Output sample ``m`` of the path uses
+phase ``p[m]``, and ``p[m+1] = p[m] + freq`` modulo 2**32, with ``p = 0`` after
+the core reset. The top 10 bits give the quadrant ``q = p[31:30]`` and index
+``i = p[29:22]`` into a 256-entry quarter-wave table
+``S[i] = round(32767 * sin(2*pi*(i + 0.5)/1024))``::
+
+    sin: q=0 S[i], q=1 S[255-i], q=2 -S[i], q=3 -S[255-i]
+    cos: the sine of quadrant q+1 (modulo 4) at the same i
+
+The mixer rotates the interpolated sample::
+
+    u_i = sat16(round15(z_i * cos - z_q * sin))
+    u_q = sat16(round15(z_i * sin + z_q * cos))
+
+Gain
+~~~~
+
+The gain is unsigned Q1.15 (0 to 65535, 32768 is unity)::
+
+    v = sat16(round15(u * gain))
+
+Combiner and DAC stream
+-----------------------
+
+The combiner adds the outputs of all carrier paths for each DAC sample and
+saturates the sum to 16 bits, with no scaling. Composite sample ``m`` of the
+DAC stream is the sum of output sample ``m`` of each path. Each composite sample
+enters a four-word FIFO that drives ``m_dac_*``. If the FIFO is full when a
+sample arrives, that sample is dropped and the sticky ``dac_overflow`` flag is
+set. The DAC stream is therefore exact and in order until the sink holds
+``m_dac_tready`` low for more than three sample periods.
+
+After a core reset all delay lines are zero, so every composite sample is zero
+until the first held carrier sample has been taken.
+
+Observation lanes
+-----------------
+
+Each lane delivers 40 bits per lane clock, four 8b/10b symbols with symbol 0 in
+bits 9:0 (the earliest). The symbols are already aligned to the 10-bit
+boundaries. Lane ``k`` carries observation samples ``4n+k``. Octets 0 to 3 of a
+lane word are I[7:0], I[15:8], Q[7:0] and Q[15:8].
+
+Link start
+~~~~~~~~~~
+
+A lane decodes every symbol with its running disparity. A symbol that is not a
+valid code, or that has the wrong disparity, counts as a code error and sets the
+lane's sticky error flag. The link starts in three steps:
+
+1. Code-group sync. The lane hunts for K28.5. Four consecutive K28.5 symbols
+   give code-group sync. Four consecutive code errors lose it, and the lane
+   hunts again.
+2. Initial alignment. After sync, the first symbol that is not K28.5 must be
+   K28.0 at symbol 0 of a word. It starts the first of four alignment
+   multiframes, each of 32 words with K28.0 as its first octet and K28.3 as its
+   last. The lane sets its multiframe word counter (0 to 31) at that K28.0. A
+   K28.0 or K28.3 in another position sets the sticky ``lane_align_error``
+   flag and the lane hunts again.
+3. Data. Words after the fourth alignment multiframe carry samples. The lane
+   writes every data word into its elastic buffer with a flag that marks word 0
+   of each multiframe (the multiframe start) and a flag for a code error in the
+   word.
+
+In data, the transmitter sends the last octet of a multiframe (Q[15:8] of word
+31) as K28.3 when its value is 0x7C, and as a data symbol otherwise. The
+receiver decodes K28.3 at that position as 0x7C, so no sample is damaged by the
+marker. Alignment is kept by counting words. A K28.3 in any other data
+position, or any other control symbol in data, is a code error and decodes to
+its octet value.
+
+Release into the core
+~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's elastic buffer is a 16-entry asynchronous FIFO. Before release, the
+core drops words from the head of each buffer until the head is a multiframe
+start, and keeps it there. If a buffer holds 15 words with a start at its head,
+that start is dropped too, so that the head moves to the next multiframe.
+
+Release starts at the first LMFC count equal to ``release_delay`` (register
+RELEASE_DELAY, 0 to 287) at which every lane's buffer has a multiframe start at
+its head. From then on, one word is taken from each lane at every ninth cycle
+from that count, and the four samples of a slot (lanes 0 to 3) enter the core
+on four consecutive cycles. Because the release point is fixed to the LMFC and
+the transmitter is aligned to the same SYSREF, the latency from the
+transmitter's send time to the release is identical after every reset, for any
+lane phases and lane skew up to the depth of the buffers.
+
+The release stops (a release break) when a lane buffer is empty at a take, when
+the word taken at LMFC count ``release_delay`` is not a multiframe start on
+every lane, when a lane leaves data state, when a lane or the core side of a
+buffer is in reset, or when SYSREF re-phases the LMFC. A break sets the sticky
+``release_break`` flag, clears the released status, and the core aligns again
+as above.
+
+SYSREF
+~~~~~~
+
+``sysref`` is a single-cycle pulse in the core domain. The first pulse after a
+core reset sets the LMFC to 0 on the following cycle. A later pulse that
+arrives when the LMFC would be 0 anyway changes nothing. A later pulse at any
+other count re-phases the LMFC, sets the sticky ``sysref_phase`` flag and
+causes a release break.
+
+Welch estimator
+---------------
+
+The estimator forms segments of 512 released samples with a hop of 256, applies
+the window, takes a 512-point FFT and adds the power of every bin into the
+active accumulator bank.
+
+Segments
+~~~~~~~~
+
+When the estimator is enabled, and again after each release break, it waits for
+the first sample of a released multiframe and starts counting samples there
+(sample 0). The first 256 samples only fill the overlap buffer. Segment ``s``
+(from 0) is samples ``256s`` to ``256s + 511``. Every segment is processed, so
+the estimator takes 256 samples every 576 cycles on average (2.25 cycles a
+sample). A release break, or disabling the estimator, abandons the current
+average, and the bank being accumulated is written from its first segment again.
+
+Window
+~~~~~~
+
+The window RAM holds 512 unsigned Q0.16 coefficients ``w[n]``. Software loads
+it through the ring while the estimator is disabled. The periodic Hann window
+``w[n] = round(65535 * 0.5 * (1 - cos(2*pi*n/512)))`` is the expected load.
+Each windowed sample is::
+
+    xw[n] = (x[n] * w[n] + 2**15) >> 16     (I and Q alike)
+
+FFT
+~~~
+
+The FFT is a radix-2 squared decimation-in-frequency transform with a
+butterfly scaling of one half in each of its nine stages. Its exact arithmetic
+is the following, on an array ``x[0..511]`` of complex integers. ``>> 1`` is an
+arithmetic shift of each of the real and imaginary parts. ``-j * c`` is
+``(c_q, -c_i)``.
+
+::
+
+    for p in 0..3:                           # stage pairs, blocks of M samples
+        M = 512 >> (2 * p)
+        for each block at offset o (o = 0, M, 2M, ...):
+            for n in 0..M/2-1:               # BF2I, span M/2
+                a, c = x[o+n], x[o+n+M/2]
+                x[o+n], x[o+n+M/2] = (a + c) >> 1, (a - c) >> 1
+            for h in 0..1:                   # BF2II, span M/4, -j on the second half
+                for n in 0..M/4-1:
+                    a, c = x[o+h*M/2+n], x[o+h*M/2+n+M/4]
+                    if h == 1: c = -j * c
+                    x[o+h*M/2+n], x[o+h*M/2+n+M/4] = (a + c) >> 1, (a - c) >> 1
+            for q in 0..3:                   # twiddles
+                for n in 0..M/4-1:
+                    k = n * (0, 2, 1, 3)[q] * (512 / M)
+                    x[o+q*M/4+n] = cmul(x[o+q*M/4+n], W[k])
+    for m in 0..255:                         # stage 9, span 1
+        a, c = x[2m], x[2m+1]
+        x[2m], x[2m+1] = (a + c) >> 1, (a - c) >> 1
+    X[bitrev9(i)] = x[i]
+
+The twiddle table is ``W[k] = (round(32767 cos(2 pi k/512)),
+round(-32767 sin(2 pi k/512)))``, and every twiddle multiplies, ``k = 0``
+included::
+
+    cmul(a, w) = (sat16(round15(a_i*w_i - a_q*w_q)), sat16(round15(a_i*w_q + a_q*w_i)))
+
+The pipeline produces its outputs in bit-reversed order, so output ``n`` of a
+segment is bin ``bitrev9(n)``. Outputs ``2m`` and ``2m+1`` are bins ``k`` and
+``k+256`` of one accumulator word.
+
+Power and accumulation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power of bin ``k`` is ``P[k] = X_i[k]**2 + X_q[k]**2`` (31 bits,
+unsigned). An average is ``AVG_SEGMENTS`` consecutive segments (1 to 256). The
+first segment of an average writes ``P[k]`` into the active bank, and each
+further one adds ``P[k]`` with saturation at 2**32 - 1. Each bank word holds
+bin ``k`` in bits 31:0 and bin ``k+256`` in bits 63:32, at address ``k``
+(0 to 255).
+
+When the last segment of an average has been written, the banks swap: the
+finished bank becomes the idle bank that software reads, and the average
+counter (AVG_COUNT) increments. While the HOLD bit is set the banks do not
+swap, and the next average is written over the active bank again. The counter
+increments only at a swap.
+
+Band sums
+~~~~~~~~~
+
+Each carrier has three bands of bins: its channel and its lower and upper
+adjacent channels, each an inclusive range ``lo..hi`` of bin numbers (0 to
+511, an empty band when ``lo > hi``). While the last segment of an average is
+written, every final bin value is added into the 41-bit sums of the bands that
+contain it. The sums of the last average are readable in the registers.
+
+Loop controller
+---------------
+
+When an average is complete and the loop is enabled, the loop controller checks
+each enabled carrier ``c`` with its channel sum ``C`` and adjacent sums ``L`` and
+``U`` against ACLR_LIMIT (an unsigned ratio in units of 2**-24). The carrier
+fails when::
+
+    L * 2**24 > C * ACLR_LIMIT    or    U * 2**24 > C * ACLR_LIMIT
+
+A failing carrier takes one step down: the next sharper filter if its filter is
+below 3, otherwise its gain falls by GAIN_STEP, not below GAIN_MIN. A passing
+carrier takes one step up: its gain rises by GAIN_STEP, not above GAIN_MAX. A
+carrier whose setting does not change takes no step.
+
+The new settings take effect at the next sample instant. The cycle count from
+the release of the last sample of the average into the core to that instant is
+the loop latency, at most 900 cycles, and is readable in LOOP_LATENCY.
+
+Settling
+~~~~~~~~
+
+After any carrier's setting has changed, the estimator discards segments until
+one whose oldest sample was released at least SETTLE_CYCLES core cycles after
+the new setting took effect. The next average starts with that segment. Without
+a change the next average starts with the next segment.
+
+Resets
+------
+
+Each clock domain has its own active-low reset port, asserted asynchronously
+and released through a synchronizer. A reset must be held for at least four
+cycles of its clock. The through bus has no reset and keeps passing data in
+every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n``
+     - Registers, counters and sticky flags of the core return to their reset
+       values, and every carrier path and the estimator restart. The ring
+       node answers every request that it took and has not answered, and every
+       new one, with an error reply in order until the core is out of reset.
+       Lane words are dropped until release starts again. The SRAM contents
+       (window and banks) are kept.
+   * - ``laneK_rst_n``
+     - Lane K returns to code-group hunt and its buffer is emptied. The core
+       takes a release break and aligns again once lane K is in data.
+   * - ``ring_rst_n``
+     - The ring node empties its queues and passes slots on as empty until it
+       is out of reset. Requests that the core has taken still complete in the
+       core, and their replies are dropped.
+
+A crossing FIFO is emptied on both sides when either of its domains is reset.
+Each side learns of the other's reset only through a synchronizer of its own
+clock, and stays idle until the other side has confirmed that it is empty, so
+no running domain sees a reset edge that is not aligned to its clock.
+
+No port accepts a transfer while the logic behind it is in reset:
+``s_carrier_tready`` is low and ring requests get error replies from the node
+while the core is in reset, and lane words are dropped while a lane or the core
+is in reset.
