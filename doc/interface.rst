@@ -314,6 +314,17 @@ on writes. RW1C bits are cleared by writing 1.
      - RW
      - 32768
      - 15:0
+   * - 0x00F
+     - RELEASE_TIME
+     - RO
+     - 0
+     - 31:0 core cycles from the SYSREF pulse that last set the LMFC to the
+       first release after it, saturating
+   * - 0x100
+     - RELEASE_SAMPLE
+     - RO
+     - 0
+     - 31:0 the first sample released after the last alignment (lane 0)
    * - 0x010 + 0x10c
      - FILTER c
      - RW

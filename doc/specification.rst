@@ -192,6 +192,12 @@ the transmitter is aligned to the same SYSREF, the latency from the
 transmitter's send time to the release is identical after every reset, for any
 lane phases and lane skew up to the depth of the buffers.
 
+To make the latency observable, the core counts cycles from the SYSREF pulse
+that last set the LMFC, and captures that count (RELEASE_TIME) and the first
+released sample of lane 0 (RELEASE_SAMPLE) when a release starts. A transmitter
+that marks each multiframe in its first sample can then compute the latency of
+every alignment.
+
 The release stops (a release break) when a lane buffer is empty at a take, when
 the word taken at LMFC count ``release_delay`` is not a multiframe start on
 every lane, when a lane leaves data state, when a lane or the core side of a
