@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the statement of work and the plan. A second review of the plan
+added cases S1 to S6. Each row gives the failing case, its severity, the fix
+and the test or run that covers it. Bench runs are named by their plusargs
+(``test=NAME``) in the testbench guide. A row whose cover is marked *open* has
+no passing test yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Replaying the old hop and then taking the new hop as it arrived needed
+       832 cycles of FFT input per 576-cycle hop, so 112 samples a segment had
+       no slot.
+     - serious
+     - Every sample is written to the overlap buffer and the new hop is read
+       back at one sample a cycle until it catches up, then taken as
+       released. A segment takes 576 cycles.
+     - ``test=workload``: every average against the model,
+       ``FIGURE obs_cycles_per_sample`` of 2.25
+   * - R2
+     - A crossing FIFO with one side reset replayed stale ring requests after
+       a core reset, and a lane reset made a multi-bit Gray jump.
+     - serious
+     - Either domain's reset empties both sides of the FIFO, and each side
+       stays idle until the other confirms that it is empty.
+     - reset runs: core, each lane and the ring reset alone in mid-traffic,
+       with an access in the first cycle after each reset
+   * - R3
+     - Clock gate enables that reset to 0 left gated logic at its power-up
+       state, and window writes with the estimator gated were lost.
+     - serious
+     - Each gate enable is ORed with its domain's synchronized reset, and all
+       six macros sit on the ungated core branch, enabled by ``ce_in``.
+     - window load and readback with the estimator disabled, gate-level runs
+       from random and all-ones starts, four-state reset simulation
+   * - R4
+     - Back-to-back requests to one node left no slot for replies, and the
+       ninth overtook the first as an error reply.
+     - serious
+     - A node puts its oldest reply into the slot that it empties, and the
+       master keeps at most four requests unanswered.
+     - ring run with a 256-word back-to-back window load
+   * - R5
+     - The NCO add and its table lookup in one stage (about 730 ps) fitted an
+       850 ps logic budget that the flops' timing does not leave.
+     - serious
+     - Stages are planned at about 600 ps of unloaded logic, and the NCO add
+       and lookup sit in separate stages.
+     - placed timing at SS, within 5% of the period
+   * - R6
+     - The six macros did not fit in two columns under the north corridor.
+     - serious
+     - Three columns in data-flow order, all pins west, channels of 18 um
+       or more.
+     - the layout check in CI (keep-outs, orientation, pin sides) and placed
+       utilization
+   * - R7
+     - An RVT clock tree from the north pin reached the far corners after
+       more than 350 ps.
+     - moderate
+     - LVT clock cells, ``test_clk`` beside ``core_clk`` and an insertion
+       budget of 75, 125, 25 and 90 ps.
+     - *open*: the skew and insertion script after the clock tree
+   * - R8
+     - The unit estimates omitted port, hold and tree buffers.
+     - moderate
+     - Estimates corrected, and placed instances counted at the first
+       synthesis and placement before ``NUM_CARRIERS`` is set.
+     - the cell count record in runs/
+   * - R9
+     - In shift, crossings missed hold because ``test_clk`` reached the core
+       later than the lanes and the ring.
+     - moderate
+     - The ``test_clk`` branches into the lane and ring muxes are delayed to
+       the core's insertion.
+     - *open*: shift-mode timing at SS and FF after the clock tree
+   * - R10
+     - A latency measured from the lane pins moves with the applied skew.
+     - moderate
+     - The latency is measured from the transmitter's SYSREF-aligned send
+       time, and the latency run fails on any spread.
+     - ``test=latency`` on RTL and on netlists
+   * - R11
+     - Throughput goals in MS/s allowed one lost sample in thousands.
+     - moderate
+     - Goals are cycles per sample with exact bounds, and the workload fails
+       on any lost or inserted sample.
+     - ``test=workload``
+   * - R12
+     - The first average after a step used segments made with the old setting.
+     - moderate
+     - A settling time register, and segments are discarded until one starts
+       late enough (see S3).
+     - loop run against the model
+   * - R13
+     - A full spectrum readback meets a bank swap.
+     - minor
+     - A hold bit stops the swap, and the average counter shows each swap.
+     - readback run across a swap, with and without hold
+   * - R14
+     - A registered ``s_carrier_tready`` accepted a beat that the reset then
+       lost.
+     - minor
+     - ``tready`` and the ring node's take logic are gated by the
+       synchronized reset itself.
+     - core reset run at random phases of a transfer
+   * - R15
+     - The locked cell ceiling is twice the requirement's size.
+     - minor
+     - None. The ceiling stands, and the size is held by the placed-instance
+       count against 50,000 and the choice of ``NUM_CARRIERS``.
+     - the cell count record in runs/ and the README's target table
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A core reset with four reads outstanding erased the requests, and the
+       master waited for replies that never came.
+     - serious
+     - The ring node keeps its list of taken requests in the ring domain,
+       reset only by the ring reset, and answers each with error code 2 in
+       order after a core reset.
+     - ring run: core reset with four requests listed
+   * - S2
+     - A K28.3 marker in the last octet of every multiframe destroyed Q[15:8]
+       of one sample a lane.
+     - serious
+     - K28.3 marks multiframes only during the start sequence. In data it
+       replaces the last octet only when that octet is 0x7C, and decodes back
+       to it. Alignment is kept by counting words.
+     - ``test=workload`` with 0x7C in the last octets of the stimulus,
+       spectrum compared with the model
+   * - S3
+     - The first segment after settling replayed a hop released before the
+       settling time ended.
+     - serious
+     - A segment is accepted only when its oldest sample was released at
+       least the settling time after the setting took effect.
+     - loop run against the model, which applies the same rule
+   * - S4
+     - A reset of one domain asserted asynchronously inside another domain
+       that was still running.
+     - serious
+     - No raw or foreign reset reaches a running domain. A FIFO side learns of
+       the other side's reset only through its own synchronizer, and the Gray
+       pointers cross with three stages, so the running side is idle before
+       it sees cleared pointers.
+     - reset runs, and the crossing check of the sign-off
+   * - S5
+     - After a realign, lanes could start on different multiframes and
+       overflow their buffers.
+     - moderate
+     - No lane chooses a start multiframe. The core keeps a multiframe start
+       at the head of each buffer, drops an old one at 15 words, and releases
+       only when every head is a start at the programmed LMFC count.
+     - lane reset run, realigned at several LMFC phases
+   * - S6
+     - The estimator joined samples from before and after a held release into
+       one segment.
+     - moderate
+     - A release break abandons the current average, and the estimator refills
+       the overlap buffer with a full hop before its next segment.
+     - lane reset run with the estimator enabled, next average against the
+       model
