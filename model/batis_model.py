@@ -1,0 +1,484 @@
+#!/usr/bin/env python3
+# Batis-DUC reference model
+import sys
+from pathlib import Path
+
+import numpy as np
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+from model import tables
+
+NUM_CARRIERS = 2
+FILTER_SETS = np.array(tables.CHANNEL_FILTERS, dtype=np.int64)
+INTERP = np.array(tables.INTERP_PROTOTYPE, dtype=np.int64)
+SINE = np.array(tables.SINE, dtype=np.int64)
+TWIDDLE_RE = np.array([t[0] for t in tables.TWIDDLE], dtype=np.int64)
+TWIDDLE_IM = np.array([t[1] for t in tables.TWIDDLE], dtype=np.int64)
+
+FFT_POINTS = 512
+HOP = 256
+ACC_MAX = 2**32 - 1
+BAND_SUM_BITS = 41
+RATIO_SHIFT = 24
+CYCLES_PER_HOP = 576
+SETTLE_CYCLES = 1024
+
+K28_0 = 0x1C
+K28_3 = 0x7C
+K28_5 = 0xBC
+CONTROL_CODES = (0x1C, 0x3C, 0x5C, 0x7C, 0x9C, 0xBC, 0xDC, 0xFC, 0xF7, 0xFB, 0xFD, 0xFE)
+
+
+# Arithmetic primitives
+
+def round15(x):
+    return np.right_shift(np.asarray(x, dtype=np.int64) + 2**14, 15)
+
+
+def sat16(x):
+    return np.clip(np.asarray(x, dtype=np.int64), -32768, 32767)
+
+
+def _per_sample(value, count):
+    array = np.asarray(value, dtype=np.int64)
+    if array.ndim == 0:
+        return np.full(count, int(array), dtype=np.int64)
+    if array.shape[0] != count:
+        raise ValueError(f"expected {count} per-sample values, got {array.shape[0]}")
+    return array
+
+
+def _history(x, taps):
+    padded = np.concatenate([np.zeros(taps - 1, dtype=np.int64), np.asarray(x, dtype=np.int64)])
+    return np.lib.stride_tricks.sliding_window_view(padded, taps)[:, ::-1]
+
+
+# Channel filter
+
+def channel_filter(x_i, x_q, filter_sets_per_sample=0):
+    """y[n] = sat16(round15(sum h[k] x[n-k])) with the set in force at instant n."""
+    x_i = np.asarray(x_i, dtype=np.int64)
+    x_q = np.asarray(x_q, dtype=np.int64)
+    sets = _per_sample(filter_sets_per_sample, len(x_i))
+    coefficients = FILTER_SETS[sets]
+    y_i = sat16(round15(np.sum(_history(x_i, tables.FILTER_TAPS) * coefficients, axis=1)))
+    y_q = sat16(round15(np.sum(_history(x_q, tables.FILTER_TAPS) * coefficients, axis=1)))
+    return y_i, y_q
+
+
+# Interpolator
+
+def interp3(y):
+    """z[3n+p] = sat16(round15(sum g[3j+p] y[n-j])) for one real stream."""
+    history = _history(y, tables.INTERP_TAPS // 3)
+    z = np.empty(3 * len(history), dtype=np.int64)
+    for phase in range(3):
+        z[phase::3] = sat16(round15(history @ INTERP[phase::3]))
+    return z
+
+
+# NCO and mixer
+
+def nco(frequency_per_output_sample, start_phase=0):
+    """Return (sin, cos, phase) for each output sample.
+
+    frequency_per_output_sample[m] is the increment from p[m] to p[m+1].
+    """
+    freq = np.asarray(frequency_per_output_sample, dtype=np.int64) & 0xFFFFFFFF
+    phase = np.empty(len(freq), dtype=np.int64)
+    if len(freq):
+        phase[0] = start_phase & 0xFFFFFFFF
+        phase[1:] = (start_phase + np.cumsum(freq[:-1] % 2**32)) & 0xFFFFFFFF
+    quadrant = phase >> 30
+    index = (phase >> 22) & 0xFF
+
+    def sine_of(q):
+        q = q & 3
+        magnitude = np.where(q & 1, SINE[255 - index], SINE[index])
+        return np.where(q & 2, -magnitude, magnitude)
+
+    return sine_of(quadrant), sine_of(quadrant + 1), phase
+
+
+def next_phase(phase, frequency_per_output_sample):
+    return (int(phase) + int(np.sum(np.asarray(frequency_per_output_sample, dtype=np.int64) % 2**32))) & 0xFFFFFFFF
+
+
+def mix(z_i, z_q, sin, cos):
+    z_i = np.asarray(z_i, dtype=np.int64)
+    z_q = np.asarray(z_q, dtype=np.int64)
+    u_i = sat16(round15(z_i * cos - z_q * sin))
+    u_q = sat16(round15(z_i * sin + z_q * cos))
+    return u_i, u_q
+
+
+def apply_gain(u, gain):
+    return sat16(round15(np.asarray(u, dtype=np.int64) * np.asarray(gain, dtype=np.int64)))
+
+
+# Carrier path
+
+class PathState:
+    """Delay lines and NCO phase of one carrier path (zero after reset)."""
+
+    def __init__(self):
+        self.x_i = np.zeros(0, dtype=np.int64)
+        self.x_q = np.zeros(0, dtype=np.int64)
+        self.y_i = np.zeros(0, dtype=np.int64)
+        self.y_q = np.zeros(0, dtype=np.int64)
+        self.phase = 0
+
+
+def carrier_path(samples, settings_per_instant, state=None):
+    """Run one path over the samples it takes, one per sample instant.
+
+    samples: (N, 2) I/Q taken at N instants (zero for a starved instant).
+    settings_per_instant: dict with 'filter', 'gain' and 'freq', each a scalar
+    or N values, the setting in force at each instant. Returns (3N, 2) outputs.
+    Pass a PathState to carry the path's history across calls.
+    """
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    count = len(samples)
+    filters = _per_sample(settings_per_instant.get("filter", 0), count)
+    gains = _per_sample(settings_per_instant.get("gain", 32768), count)
+    freqs = _per_sample(settings_per_instant.get("freq", 0), count)
+    if state is None:
+        state = PathState()
+
+    # Filter with the earlier inputs as history
+    keep_x = tables.FILTER_TAPS - 1
+    x_i = np.concatenate([state.x_i, samples[:, 0]])
+    x_q = np.concatenate([state.x_q, samples[:, 1]])
+    lead = len(state.x_i)
+    sets = np.concatenate([np.zeros(lead, dtype=np.int64), filters])
+    y_i, y_q = channel_filter(x_i, x_q, sets)
+    y_i, y_q = y_i[lead:], y_q[lead:]
+
+    # Interpolate with the earlier filter outputs as history
+    keep_y = tables.INTERP_TAPS // 3 - 1
+    lead_y = len(state.y_i)
+    z_i = interp3(np.concatenate([state.y_i, y_i]))[3 * lead_y:]
+    z_q = interp3(np.concatenate([state.y_q, y_q]))[3 * lead_y:]
+
+    # Mix and scale
+    freq_out = np.repeat(freqs, 3)
+    sin, cos, _ = nco(freq_out, state.phase)
+    u_i, u_q = mix(z_i, z_q, sin, cos)
+    gain_out = np.repeat(gains, 3)
+    v = np.stack([apply_gain(u_i, gain_out), apply_gain(u_q, gain_out)], axis=1)
+
+    # Save history for the next call
+    state.x_i = x_i[-keep_x:] if len(x_i) >= keep_x else np.concatenate([np.zeros(keep_x - len(x_i), dtype=np.int64), x_i])
+    state.x_q = x_q[-keep_x:] if len(x_q) >= keep_x else np.concatenate([np.zeros(keep_x - len(x_q), dtype=np.int64), x_q])
+    all_y_i = np.concatenate([state.y_i, y_i])
+    all_y_q = np.concatenate([state.y_q, y_q])
+    state.y_i = all_y_i[-keep_y:] if len(all_y_i) >= keep_y else np.concatenate([np.zeros(keep_y - len(all_y_i), dtype=np.int64), all_y_i])
+    state.y_q = all_y_q[-keep_y:] if len(all_y_q) >= keep_y else np.concatenate([np.zeros(keep_y - len(all_y_q), dtype=np.int64), all_y_q])
+    state.phase = next_phase(state.phase, freq_out)
+    return v
+
+
+# Combiner and DAC stream
+
+def combine(paths):
+    """Saturated sum of (M, 2) path outputs, sample by sample."""
+    total = np.sum(np.stack([np.asarray(p, dtype=np.int64) for p in paths]), axis=0)
+    return sat16(total)
+
+
+def pack_iq(samples):
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    return (samples[:, 0] & 0xFFFF) | ((samples[:, 1] & 0xFFFF) << 16)
+
+
+def unpack_iq(words):
+    words = np.asarray(words, dtype=np.int64)
+    i = ((words & 0xFFFF) ^ 0x8000) - 0x8000
+    q = (((words >> 16) & 0xFFFF) ^ 0x8000) - 0x8000
+    return np.stack([i, q], axis=-1)
+
+
+def dac_stream(carrier_inputs, settings, num_carriers=NUM_CARRIERS):
+    """Composite samples for T sample instants after a core reset.
+
+    carrier_inputs: T entries, each None for a starved instant, or the taken
+    instant as num_carriers (I, Q) pairs. settings: one dict per carrier with
+    'filter', 'gain', 'freq' and 'enable', each a scalar or T values.
+    Returns (3T, 2) composite I/Q, sample m of instant n at m = 3n..3n+2.
+    """
+    count = len(carrier_inputs)
+    taken = np.zeros((count, num_carriers, 2), dtype=np.int64)
+    for n, instant in enumerate(carrier_inputs):
+        if instant is not None:
+            taken[n] = np.asarray(instant, dtype=np.int64).reshape(num_carriers, 2)
+
+    outputs = []
+    for carrier in range(num_carriers):
+        path_settings = settings[carrier]
+        enable = _per_sample(path_settings.get("enable", 1), count).astype(bool)
+        active = {key: _per_sample(path_settings.get(key, default), count)[enable]
+                  for key, default in (("filter", 0), ("gain", 32768), ("freq", 0))}
+        v = carrier_path(taken[enable, carrier], active)
+
+        # Disabled instants give zero and leave the path's state alone
+        full = np.zeros((count, 3, 2), dtype=np.int64)
+        full[enable] = v.reshape(-1, 3, 2)
+        outputs.append(full.reshape(-1, 2))
+    return combine(outputs)
+
+
+# Window and FFT
+
+def hann_window():
+    n = np.arange(FFT_POINTS)
+    return np.round(65535 * 0.5 * (1 - np.cos(2 * np.pi * n / FFT_POINTS))).astype(np.int64)
+
+
+def apply_window(x, window):
+    """xw[n] = (x[n] w[n] + 2**15) >> 16 on I and Q; x is (..., 512, 2)."""
+    x = np.asarray(x, dtype=np.int64)
+    w = np.asarray(window, dtype=np.int64)[:, None]
+    return np.right_shift(x * w + 2**15, 16)
+
+
+def _cmul(a_re, a_im, w_re, w_im):
+    return (sat16(round15(a_re * w_re - a_im * w_im)),
+            sat16(round15(a_re * w_im + a_im * w_re)))
+
+
+def _butterfly(a_re, a_im, c_re, c_im):
+    return ((a_re + c_re) >> 1, (a_im + c_im) >> 1, (a_re - c_re) >> 1, (a_im - c_im) >> 1)
+
+
+def bitrev9(i):
+    i = np.asarray(i, dtype=np.int64)
+    out = np.zeros_like(i)
+    for bit in range(9):
+        out |= ((i >> bit) & 1) << (8 - bit)
+    return out
+
+
+def fft512(x, pipeline_order=False):
+    """Fixed-point radix-2 squared DIF FFT, scaled by 1/512.
+
+    x is (..., 512, 2) integer I/Q. Returns (..., 512, 2) in bin order, or in
+    the pipeline's bit-reversed output order when pipeline_order is set.
+    """
+    x = np.asarray(x, dtype=np.int64)
+    lead = x.shape[:-2]
+    re = x[..., 0].reshape(-1, FFT_POINTS).copy()
+    im = x[..., 1].reshape(-1, FFT_POINTS).copy()
+    batch = re.shape[0]
+
+    for pair in range(4):
+        size = FFT_POINTS >> (2 * pair)
+        quarter = size // 4
+        re = re.reshape(batch, -1, 4, quarter)
+        im = im.reshape(batch, -1, 4, quarter)
+
+        # BF2I, span M/2
+        a_re, a_im = re[:, :, 0:2], im[:, :, 0:2]
+        c_re, c_im = re[:, :, 2:4], im[:, :, 2:4]
+        s_re, s_im, d_re, d_im = _butterfly(a_re, a_im, c_re, c_im)
+        re = np.concatenate([s_re, d_re], axis=2)
+        im = np.concatenate([s_im, d_im], axis=2)
+
+        # BF2II, span M/4, -j on the second half
+        a_re, a_im = re[:, :, 0::2], im[:, :, 0::2]
+        c_re, c_im = re[:, :, 1::2].copy(), im[:, :, 1::2].copy()
+        c_re[:, :, 1], c_im[:, :, 1] = im[:, :, 3], -re[:, :, 3]
+        s_re, s_im, d_re, d_im = _butterfly(a_re, a_im, c_re, c_im)
+        re = np.stack([s_re, d_re], axis=3).reshape(batch, -1, 4, quarter)
+        im = np.stack([s_im, d_im], axis=3).reshape(batch, -1, 4, quarter)
+
+        # Twiddles, every one multiplied
+        n = np.arange(quarter)
+        k = (n[None, :] * np.array([0, 2, 1, 3])[:, None] * (FFT_POINTS // size)) % FFT_POINTS
+        re, im = _cmul(re, im, TWIDDLE_RE[k], TWIDDLE_IM[k])
+        re = re.reshape(batch, FFT_POINTS)
+        im = im.reshape(batch, FFT_POINTS)
+
+    # Stage 9, span 1
+    s_re, s_im, d_re, d_im = _butterfly(re[:, 0::2], im[:, 0::2], re[:, 1::2], im[:, 1::2])
+    re = np.stack([s_re, d_re], axis=2).reshape(batch, FFT_POINTS)
+    im = np.stack([s_im, d_im], axis=2).reshape(batch, FFT_POINTS)
+
+    out = np.stack([re, im], axis=-1)
+    if not pipeline_order:
+        ordered = np.empty_like(out)
+        ordered[:, bitrev9(np.arange(FFT_POINTS))] = out
+        out = ordered
+    return out.reshape(lead + (FFT_POINTS, 2))
+
+
+def power(spectrum):
+    """P[k] = X_i**2 + X_q**2 for (..., 512, 2) bins."""
+    spectrum = np.asarray(spectrum, dtype=np.int64)
+    return spectrum[..., 0] ** 2 + spectrum[..., 1] ** 2
+
+
+# 8b/10b tables, abcdei and fghj as written, a sent first
+
+_CODE_5B6B = {
+    0: ("100111", "011000"), 1: ("011101", "100010"), 2: ("101101", "010010"), 3: ("110001", "110001"),
+    4: ("110101", "001010"), 5: ("101001", "101001"), 6: ("011001", "011001"), 7: ("111000", "000111"),
+    8: ("111001", "000110"), 9: ("100101", "100101"), 10: ("010101", "010101"), 11: ("110100", "110100"),
+    12: ("001101", "001101"), 13: ("101100", "101100"), 14: ("011100", "011100"), 15: ("010111", "101000"),
+    16: ("011011", "100100"), 17: ("100011", "100011"), 18: ("010011", "010011"), 19: ("110010", "110010"),
+    20: ("001011", "001011"), 21: ("101010", "101010"), 22: ("011010", "011010"), 23: ("111010", "000101"),
+    24: ("110011", "001100"), 25: ("100110", "100110"), 26: ("010110", "010110"), 27: ("110110", "001001"),
+    28: ("001110", "001110"), 29: ("101110", "010001"), 30: ("011110", "100001"), 31: ("101011", "010100"),
+}
+_K28_6B = ("001111", "110000")
+_DATA_3B4B = {
+    0: ("1011", "0100"), 1: ("1001", "1001"), 2: ("0101", "0101"), 3: ("1100", "0011"),
+    4: ("1101", "0010"), 5: ("1010", "1010"), 6: ("0110", "0110"), 7: ("1110", "0001"),
+}
+_A7 = ("0111", "1000")
+_CONTROL_3B4B = {
+    0: ("1011", "0100"), 1: ("0110", "1001"), 2: ("1010", "0101"), 3: ("1100", "0011"),
+    4: ("1101", "0010"), 5: ("0101", "1010"), 6: ("1001", "0110"), 7: ("0111", "1000"),
+}
+
+
+def _block_disparity(bits, running_disparity):
+    ones = bits.count("1")
+    zeros = len(bits) - ones
+    if ones > zeros or bits in ("000111", "0011"):
+        return 1
+    if zeros > ones or bits in ("111000", "1100"):
+        return -1
+    return running_disparity
+
+
+def _symbol_value(bits):
+    # Put a (the first bit sent) in bit 0 and j in bit 9
+    return sum(1 << position for position, bit in enumerate(bits) if bit == "1")
+
+
+def encode_8b10b(octet, is_control=False, running_disparity=-1):
+    """Return (symbol, new running disparity); symbol bit 0 is a, bit 9 is j."""
+    if is_control and octet not in CONTROL_CODES:
+        raise ValueError(f"0x{octet:02X} is not a control code")
+    low = octet & 0x1F
+    high = octet >> 5
+    column = 0 if running_disparity < 0 else 1
+    six = _K28_6B[column] if is_control and low == 28 else _CODE_5B6B[low][column]
+    middle = _block_disparity(six, running_disparity)
+    column = 0 if middle < 0 else 1
+    if is_control:
+        four = _CONTROL_3B4B[high][column]
+    elif high == 7 and ((middle < 0 and low in (17, 18, 20)) or (middle > 0 and low in (11, 13, 14))):
+        four = _A7[column]
+    else:
+        four = _DATA_3B4B[high][column]
+    return _symbol_value(six + four), _block_disparity(four, middle)
+
+
+def _decode_table():
+    table = {}
+    for disparity in (-1, 1):
+        for octet in range(256):
+            symbol, _ = encode_8b10b(octet, False, disparity)
+            table[(symbol, disparity)] = (octet, False)
+        for octet in CONTROL_CODES:
+            symbol, _ = encode_8b10b(octet, True, disparity)
+            table[(symbol, disparity)] = (octet, True)
+    return table
+
+
+_DECODE = _decode_table()
+
+
+def symbol_disparity(symbol, running_disparity):
+    """Running disparity after a received symbol, taken from its sub-blocks."""
+    bits = "".join("1" if (symbol >> position) & 1 else "0" for position in range(10))
+    return _block_disparity(bits[6:], _block_disparity(bits[:6], running_disparity))
+
+
+def decode_8b10b(symbol, running_disparity=-1):
+    """Return (octet, is_control, new running disparity, code error).
+
+    A code valid only in the other disparity decodes to its value and is a
+    code error. A code valid in neither gives octet None.
+    """
+    new_disparity = symbol_disparity(symbol, running_disparity)
+    entry = _DECODE.get((symbol, running_disparity))
+    if entry is not None:
+        return entry[0], entry[1], new_disparity, False
+    entry = _DECODE.get((symbol, -running_disparity))
+    if entry is not None:
+        return entry[0], entry[1], new_disparity, True
+    return None, False, new_disparity, True
+
+
+# Lane transmitter
+
+def lane_octets(samples, lanes=4, sync_words=4, ilas_fill=None):
+    """Octet and control flags of every lane word, before encoding.
+
+    Returns a list per lane of words, each a list of four (octet, is_control).
+    """
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    if len(samples) % lanes:
+        raise ValueError("sample count must be a multiple of the lane count")
+    per_lane = len(samples) // lanes
+    streams = []
+    for lane in range(lanes):
+        words = [[(K28_5, True)] * 4 for _ in range(sync_words)]
+
+        # Alignment multiframes
+        for frame in range(4):
+            for word in range(32):
+                octets = []
+                for position in range(4):
+                    value = (4 * word + position) & 0xFF if ilas_fill is None else ilas_fill
+                    octets.append((value, False))
+                if word == 0:
+                    octets[0] = (K28_0, True)
+                if word == 31:
+                    octets[3] = (K28_3, True)
+                words.append(octets)
+
+        # Data words, the multiframe marker where the last octet is 0x7C
+        for n in range(per_lane):
+            i, q = (int(v) & 0xFFFF for v in samples[lanes * n + lane])
+            octets = [(i & 0xFF, False), (i >> 8, False), (q & 0xFF, False), (q >> 8, False)]
+            if n % 32 == 31 and octets[3][0] == K28_3:
+                octets[3] = (K28_3, True)
+            words.append(octets)
+        streams.append(words)
+    return streams
+
+
+def lane_symbols(samples, lanes=4, sync_words=4, ilas_fill=None, running_disparity=-1):
+    """40-bit words of each lane, symbol 0 in bits 9:0.
+
+    Each lane sends sync_words words of K28.5, four alignment multiframes and
+    then its data, lane k carrying samples 4n+k from multiframe word 0.
+    """
+    result = []
+    for words in lane_octets(samples, lanes, sync_words, ilas_fill):
+        disparity = running_disparity
+        encoded = []
+        for octets in words:
+            value = 0
+            for position, (octet, control) in enumerate(octets):
+                symbol, disparity = encode_8b10b(octet, control, disparity)
+                value |= symbol << (10 * position)
+            encoded.append(value)
+        result.append(encoded)
+    return result
+
+
+def lane_decode(words, running_disparity=-1):
+    """Decode 40-bit lane words into (octet, is_control, code error) per symbol."""
+    disparity = running_disparity
+    decoded = []
+    for value in words:
+        for position in range(4):
+            octet, control, disparity, error = decode_8b10b((value >> (10 * position)) & 0x3FF, disparity)
+            decoded.append((octet, control, error))
+    return decoded
