@@ -232,8 +232,12 @@ def dac_stream(carrier_inputs, settings, num_carriers=NUM_CARRIERS):
 # Window and FFT
 
 def hann_window():
+    # Set cos to exactly 0 at n = 128 and 384, where w is exactly 32767.5 and
+    # a float cos would round the two halves differently.
     n = np.arange(FFT_POINTS)
-    return np.round(65535 * 0.5 * (1 - np.cos(2 * np.pi * n / FFT_POINTS))).astype(np.int64)
+    cos = np.cos(2 * np.pi * n / FFT_POINTS)
+    cos[n % (FFT_POINTS // 2) == FFT_POINTS // 4] = 0.0
+    return np.floor(65535 * 0.5 * (1 - cos) + 0.5).astype(np.int64)
 
 
 def apply_window(x, window):
@@ -482,3 +486,303 @@ def lane_decode(words, running_disparity=-1):
             octet, control, disparity, error = decode_8b10b((value >> (10 * position)) & 0x3FF, disparity)
             decoded.append((octet, control, error))
     return decoded
+
+
+# Welch estimator
+
+def release_cycle(n):
+    """Core cycle at which released sample n enters, sample 0 at cycle 0."""
+    n = np.asarray(n, dtype=np.int64)
+    return 9 * (n // 4) + n % 4
+
+
+def segment_count(sample_count):
+    return max(0, (sample_count - FFT_POINTS) // HOP + 1)
+
+
+def segment_power(samples, window, first=0, count=None):
+    """Power of every bin for segments first.. of the released samples."""
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    total = segment_count(len(samples))
+    if count is None:
+        count = total - first
+    if first + count > total:
+        raise ValueError(f"segments {first}..{first + count - 1} need more than {len(samples)} samples")
+    starts = HOP * np.arange(first, first + count)
+    segments = samples[starts[:, None] + np.arange(FFT_POINTS)[None, :]]
+    return power(fft512(apply_window(segments, window)))
+
+
+def accumulate(powers):
+    """Bank after an average: the first segment writes, the rest add with saturation."""
+    powers = np.asarray(powers, dtype=np.int64)
+    bank = powers[0].copy()
+    for row in powers[1:]:
+        bank = np.minimum(bank + row, ACC_MAX)
+    return bank
+
+
+def bank_words(bank):
+    """64-bit bank words, bin k in bits 31:0 and bin k+256 in bits 63:32."""
+    return [int(bank[k]) | (int(bank[k + 256]) << 32) for k in range(256)]
+
+
+def welch_spectra(samples, window, avg_segments, hold=False):
+    """Segments and averages of a released stream starting at sample 0.
+
+    hold is one flag, or one flag per average (HOLD when that average ends).
+    Returns a dict: 'segment_power' (S, 512), 'banks' (one 512-bin bank per
+    finished average), 'idle_banks' (the bank software reads after each
+    average) and 'avg_count' (AVG_COUNT after each average).
+    """
+    powers = segment_power(samples, window)
+    averages = len(powers) // avg_segments
+    holds = [bool(hold)] * averages if np.ndim(hold) == 0 else [bool(h) for h in hold]
+    banks, idle_banks, counts = [], [], []
+    idle = None
+    swaps = 0
+    for average in range(averages):
+        bank = accumulate(powers[average * avg_segments:(average + 1) * avg_segments])
+        banks.append(bank)
+        if not holds[average]:
+            idle = bank
+            swaps += 1
+        idle_banks.append(idle)
+        counts.append(swaps & 0xFFFF)
+    return {"segment_power": powers, "banks": banks, "idle_banks": idle_banks, "avg_count": counts}
+
+
+def band_sums(bank, bands):
+    """41-bit sums of the inclusive bin ranges (lo, hi); empty when lo > hi."""
+    sums = []
+    for lo, hi in bands:
+        total = sum(int(v) for v in bank[lo:hi + 1]) if lo <= hi else 0
+        sums.append(total & (2**BAND_SUM_BITS - 1))
+    return sums
+
+
+# Loop controller
+
+def aclr_fails(chan, lower, upper, limit):
+    """L * 2**24 > C * limit or U * 2**24 > C * limit, in exact integers."""
+    threshold = int(chan) * int(limit)
+    return (int(lower) << RATIO_SHIFT) > threshold or (int(upper) << RATIO_SHIFT) > threshold
+
+
+def loop_step(filter, gain, fails, gain_step, gain_min, gain_max):
+    """Return (filter, gain, changed) after one judgement of a carrier.
+
+    A gain already outside GAIN_MIN..GAIN_MAX is never moved against the
+    step's direction: a fail never raises it and a pass never lowers it.
+    """
+    if fails:
+        if filter < 3:
+            new_filter, new_gain = filter + 1, gain
+        else:
+            new_filter, new_gain = filter, max(gain - gain_step, min(gain, gain_min))
+    else:
+        new_filter, new_gain = filter, min(gain + gain_step, max(gain, gain_max))
+    return new_filter, new_gain, (new_filter, new_gain) != (filter, gain)
+
+
+def loop_run(samples, window, avg_segments, carriers, limit, gain_step, gain_min, gain_max,
+             settle_cycles, latency):
+    """Follow the loop over a released stream, one judgement per average.
+
+    carriers: one dict per carrier with 'filter', 'gain', 'enable' and 'bands'
+    (the channel, lower and upper (lo, hi) ranges). latency: cycles from the
+    release of an average's last sample to the sample instant at which its
+    step took effect, a scalar or one value per step. Returns a list of
+    averages, each a dict with its first and last segment, the band sums,
+    the results, the settings after the step and whether anything changed.
+    """
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    total = segment_count(len(samples))
+    powers = segment_power(samples, window)
+    settings = [(int(c["filter"]), int(c["gain"])) for c in carriers]
+    records = []
+    steps = 0
+    start = 0
+    while start + avg_segments <= total:
+        last = start + avg_segments - 1
+        bank = accumulate(powers[start:last + 1])
+        sums, results = [], []
+        changed = False
+        for index, carrier in enumerate(carriers):
+            chan, lower, upper = band_sums(bank, carrier["bands"])
+            sums.append((chan, lower, upper))
+            if not carrier.get("enable", True):
+                results.append(False)
+                continue
+            fails = aclr_fails(chan, lower, upper, limit)
+            results.append(fails)
+            filter_set, gain, moved = loop_step(*settings[index], fails, gain_step, gain_min, gain_max)
+            settings[index] = (filter_set, gain)
+            changed |= moved
+        record = {"first_segment": start, "last_segment": last, "sums": sums, "fails": results,
+                  "settings": list(settings), "changed": changed, "bank": bank}
+
+        # Find the first settled segment after a step
+        if changed:
+            delay = latency if np.ndim(latency) == 0 else latency[steps]
+            effect = int(release_cycle(HOP * last + FFT_POINTS - 1)) + int(delay)
+            steps += 1
+            start = max(last + 1, -(-(effect + settle_cycles) // CYCLES_PER_HOP))
+            record["effect_cycle"] = effect
+        else:
+            start = last + 1
+        record["next_segment"] = start
+        records.append(record)
+    return records
+
+
+# Self-checks, each returning (passed, detail)
+
+FFT_TOLERANCE = 8.0
+
+
+def check_fft(x, spectrum=None):
+    """Compare the fixed-point FFT with a float FFT of the same input over 512."""
+    x = np.asarray(x, dtype=np.int64)
+    if spectrum is None:
+        spectrum = fft512(x)
+    spectrum = np.asarray(spectrum)
+    reference = np.fft.fft(x[..., 0] + 1j * x[..., 1]) / FFT_POINTS
+    error = float(np.max(np.abs(spectrum[..., 0] + 1j * spectrum[..., 1] - reference)))
+    return error <= FFT_TOLERANCE, f"largest bin error {error:.2f} LSB (limit {FFT_TOLERANCE})"
+
+
+def check_filter_dc_gain(level=20000):
+    """Each set must pass a constant input unchanged once its delay line is full."""
+    x = np.full(2 * tables.FILTER_TAPS, level, dtype=np.int64)
+    outputs = []
+    for index in range(len(FILTER_SETS)):
+        y_i, y_q = channel_filter(x, -x, index)
+        outputs.append((int(y_i[-1]), int(y_q[-1])))
+    passed = all(pair == (level, -level) for pair in outputs)
+    return passed, f"outputs for {level}: {outputs}"
+
+
+def check_nco_tone(freq, expected_bin, length=4096):
+    """The NCO's cos + j sin must peak at the bin that freq gives."""
+    sin, cos, _ = nco(np.full(length, freq))
+    spectrum = np.abs(np.fft.fft(cos + 1j * sin))
+    peak = int(np.argmax(spectrum))
+    return peak == expected_bin % length, f"peak at bin {peak}, expected {expected_bin % length} of {length}"
+
+
+def check_window(window):
+    window = np.asarray(window, dtype=np.int64)
+    symmetric = bool(np.all(window[1:] == window[1:][::-1]))
+    ends = int(window[0]) == 0 and int(window[FFT_POINTS // 2]) == 65535
+    return symmetric and ends, f"symmetric {symmetric}, w[0]={int(window[0])}, w[256]={int(window[256])}"
+
+
+def check_8b10b_round_trip(corrupt=None):
+    """Encode and decode every data octet and control code in both disparities.
+
+    corrupt, if given, is applied to each symbol before decoding.
+    """
+    failures = []
+    for disparity in (-1, 1):
+        codes = [(octet, False) for octet in range(256)] + [(octet, True) for octet in CONTROL_CODES]
+        for octet, control in codes:
+            symbol, after = encode_8b10b(octet, control, disparity)
+            received = corrupt(symbol) if corrupt else symbol
+            ones = bin(symbol).count("1")
+            result = decode_8b10b(received, disparity)
+            if result != (octet, control, after, False) or ones not in (4, 5, 6):
+                failures.append((octet, control, disparity))
+    return not failures, f"{2 * (256 + len(CONTROL_CODES))} codes, {len(failures)} failed"
+
+
+def check_aclr(function=None):
+    """Compare an ACLR test with exact cases at the 41-bit extremes."""
+    function = function or aclr_fails
+    top = 2**BAND_SUM_BITS - 1
+    cases = [
+        (top, 0, 0, 0, False),
+        (top, 1, 0, 0, True),
+        (0, 0, 0, 65535, False),
+        (0, 0, 1, 65535, True),
+        (top, top, top, 65535, True),
+        (top, top // 2**9, 0, 65535, False),
+        (top, top // 2**8, 0, 65535, True),
+        (2**24 * 65535, 65535**2, 0, 65535, False),
+        (2**24 * 65535, 65535**2 + 1, 0, 65535, True),
+        (top, 0, (top * 65535) >> 24, 65535, False),
+        (top, 0, ((top * 65535) >> 24) + 1, 65535, True),
+    ]
+    wrong = [case for case in cases if bool(function(*case[:4])) != case[4]]
+    return not wrong, f"{len(cases)} cases, wrong: {wrong}"
+
+
+def check_loop_saturation(function=None):
+    """Steps at GAIN_MIN and GAIN_MAX with the default register values."""
+    function = function or loop_step
+    cases = [
+        ((3, 8192 + 1000, True), (3, 8192)),
+        ((3, 8192, True), (3, 8192)),
+        ((3, 9216, True), (3, 8192)),
+        ((3, 9217, True), (3, 8193)),
+        ((1, 8192, True), (2, 8192)),
+        ((0, 32768 - 1000, False), (0, 32768)),
+        ((0, 32768, False), (0, 32768)),
+        ((2, 31744, False), (2, 32768)),
+        ((2, 31743, False), (2, 32767)),
+    ]
+    wrong = []
+    for (filter_set, gain, fails), expected in cases:
+        result = function(filter_set, gain, fails, 1024, 8192, 32768)
+        if tuple(result[:2]) != expected:
+            wrong.append(((filter_set, gain, fails), tuple(result[:2]), expected))
+    return not wrong, f"{len(cases)} cases, wrong: {wrong}"
+
+
+def check_lanes(samples):
+    """Send samples through the lane transmitter and decode them back."""
+    samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
+    lanes = lane_symbols(samples)
+    recovered = np.zeros_like(samples)
+    errors = 0
+    for lane, words in enumerate(lanes):
+        decoded = lane_decode(words)
+        data = decoded[4 * (4 + 4 * 32):]
+        errors += sum(1 for octet, _, error in decoded if error or octet is None)
+        for n in range(len(data) // 4):
+            octets = [data[4 * n + k][0] for k in range(4)]
+            i = octets[0] | (octets[1] << 8)
+            q = octets[2] | (octets[3] << 8)
+            recovered[4 * n + lane] = [(i ^ 0x8000) - 0x8000, (q ^ 0x8000) - 0x8000]
+    same = bool(np.array_equal(recovered, samples))
+    return same and errors == 0, f"{len(samples)} samples, equal {same}, code errors {errors}"
+
+
+def selftest():
+    rng = np.random.default_rng(2024)
+    tone = np.arange(FFT_POINTS)
+    checks = [
+        ("fft512 against float FFT", check_fft(rng.integers(-32768, 32768, (4, FFT_POINTS, 2)))),
+        ("fft512 tone", check_fft(np.stack([np.round(30000 * np.cos(2 * np.pi * 37 * tone / 512)),
+                                            np.round(30000 * np.sin(2 * np.pi * 37 * tone / 512))], -1))),
+        ("filter DC gain", check_filter_dc_gain()),
+        ("NCO tone", check_nco_tone(2**32 // 4096 * 100, 100)),
+        ("Hann window", check_window(hann_window())),
+        ("8b/10b round trip", check_8b10b_round_trip()),
+        ("ACLR at 41-bit extremes", check_aclr()),
+        ("loop step saturation", check_loop_saturation()),
+        ("lane round trip", check_lanes(rng.integers(-32768, 32768, (512, 2)))),
+    ]
+    failed = 0
+    for name, (passed, detail) in checks:
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+        failed += not passed
+    print("selftest PASS" if not failed else f"selftest FAIL ({failed} of {len(checks)})")
+    return failed == 0
+
+
+if __name__ == "__main__":
+    if sys.argv[1:] == ["selftest"]:
+        sys.exit(0 if selftest() else 1)
+    print("usage: batis_model.py selftest", file=sys.stderr)
+    sys.exit(2)
