@@ -1,0 +1,35 @@
+# Batis-DUC synthesis
+
+set top $::env(TOP)
+set out $::env(SYNTH_DIR)
+set_thread_count $::env(THREADS)
+
+# Read libraries
+read_liberty {*}$::env(SYNTH_LIBS)
+
+# Keep SLVT, scan flops and clock gates out of mapping
+# DFFHQx4 has no scan twin, so the later scan swap could not replace it.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# Read the design
+read_slang -top $top -G NUM_CARRIERS=$::env(NUM_CARRIERS) {*}$::env(RTL_FILES)
+
+# Keep every register of the text under its own name
+# Registers that are constant or equal from reset on would else be merged, which the RTL equivalence check cannot follow.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read constraints
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+
+# Map and size
+synthesize -stages $out/stages
+
+# Write netlist and reports
+write_netlist $out/$top.synth.v
+report_results > $out/results.rpt
+report_cell_usage -flat > $out/cells.rpt
+report_checks -path_count 20 > $out/timing.rpt
+report_estimate -path_count 4 > $out/estimate.rpt
+write_register_record $out/registers.tsv

@@ -1,0 +1,89 @@
+# Synthesis and equivalence targets
+
+tools_default_goal := $(.DEFAULT_GOAL)
+
+TOP ?= batis_duc
+NUM_CARRIERS ?= 2
+THREADS ?= 4
+BUILD_DIR ?= build
+
+# Libraries and views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+MACROS := fakeram7_128x64 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+cell_libs = $(foreach vt,$(2),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+# Macros come last because the first library sets the units (ps, fF).
+SYNTH_LIBS := $(call cell_libs,SS,R L) $(MACRO_LIBS)
+LIBS_SS := $(call cell_libs,SS,R L SL) $(MACRO_LIBS)
+LIBS_TT := $(call cell_libs,TT,R L SL) $(MACRO_LIBS)
+LIBS_FF := $(call cell_libs,FF,R L SL) $(MACRO_LIBS)
+
+TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# Sources
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+SDC_FUNC := constraints/func.sdc
+SDC_SHIFT := constraints/shift.sdc
+
+# Synthesis
+SYNTH_DIR := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).synth.sdc
+SYNTH_STAGES := $(SYNTH_DIR)/stages
+
+export TOP NUM_CARRIERS THREADS SYNTH_LIBS RTL_FILES SDC_FUNC SYNTH_DIR
+
+.PHONY: synth synth-unit eqcheck
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(SYNTH_DIR)
+	rm -rf $@ $(SYNTH_STAGES)
+	bash -o pipefail -c 'timeout 3600 gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
+	cp $(SDC_FUNC) $(SYNTH_SDC)
+
+# Unit timing: make synth-unit UNIT=fft512 [UNIT_PERIOD=904.2]
+UNIT ?=
+UNIT_PERIOD ?= 904.2
+UNIT_DIR := $(SYNTH_DIR)/unit/$(UNIT)
+
+synth-unit:
+	@test -n "$(UNIT)" || { echo "name the module: make synth-unit UNIT=name"; exit 1; }
+	@mkdir -p $(UNIT_DIR)
+	rm -f $(UNIT_DIR)/*.rpt
+	UNIT=$(UNIT) UNIT_PERIOD=$(UNIT_PERIOD) UNIT_DIR=$(UNIT_DIR) \
+	  bash -o pipefail -c 'timeout 3600 gatesyn tools/synth_unit.tcl 2>&1 | tee $(UNIT_DIR)/synth.log'
+	@grep -E "^(cells|registers|area|worst slack)" $(UNIT_DIR)/results.rpt
+
+# Equivalence of the last netlist of the flow with the RTL
+PLACED_NETLIST ?= $(BUILD_DIR)/pnr/$(TOP).placed.v
+EQ_NETLIST ?= $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQ_DIR := $(BUILD_DIR)/eqcheck
+EQ_CLOCKS := core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk test_clk
+EQ_WALL_S ?= 5400
+
+eqcheck: $(EQ_NETLIST)
+	TOP=$(TOP) EQ_NETLIST=$(EQ_NETLIST) EQ_DIR=$(EQ_DIR) EQ_CLOCKS="$(EQ_CLOCKS)" \
+	  EQ_WALL_S=$(EQ_WALL_S) SYNTH_STAGES=$(SYNTH_STAGES) LIBS_SS="$(LIBS_SS)" \
+	  timeout $$(( $(EQ_WALL_S) + 900 )) tools/eqcheck.sh
+
+.DEFAULT_GOAL := $(tools_default_goal)
