@@ -1,0 +1,265 @@
+# Floorplan
+
+source [file join [file dirname [info script]] platform.tcl]
+suppress_message PPL 70
+
+read_lef $::env(TECH_LEF)
+foreach file [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $file
+}
+read_verilog $::env(PNR_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_sdc $::env(PNR_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# Measure the netlist as it will be placed
+# A flop that has a scan twin is counted at the twin's area, since the scan
+# stage swaps it after the floorplan.
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+    continue
+  }
+  if {[regexp {^DFF([HL])QNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> edge drive suffix]} {
+    set twin [$db findMaster SDF${edge}x${drive}_$suffix]
+    if {$twin != "NULL"} {
+      set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    }
+  }
+  set cell_area [expr {$cell_area + $area}]
+}
+
+# Size the core
+# Placement repair and taps add to the synthesized area, so the core is
+# sized for the utilization expected once the design is placed.
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set growth [expr {1.0 + $::env(PLACE_GROWTH) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
+foreach lib [$db getLibs] {
+  set site [$lib findSite $::env(PLACE_SITE)]
+  if {$site != "NULL"} {
+    break
+  }
+}
+set row_height [um [$site getHeight]]
+set site_width [um [$site getWidth]]
+set rows [expr {int(round(sqrt($core_area * $aspect) / $row_height))}]
+set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" \
+  $cell_area $macro_area $rows $sites]
+
+initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
+  -core_space $::env(CORE_MARGIN)
+source $::env(MAKE_TRACKS)
+
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_x1 [um [$core xMax]]
+set core_y1 [um [$core yMax]]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+puts [format "Floorplan: die %.3f x %.3f um, core %.3f x %.3f um" \
+  $die_width $die_height [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+
+# Find the memories
+# Each column is listed west to east in data-flow order, each bottom up.
+set columns {
+  {overlap_ram window_ram}
+  {fft_delay1_ram fft_delay2_ram}
+  {acc_bank0 acc_bank1}
+}
+foreach role [concat {*}$columns] {
+  set found {}
+  foreach inst $macros {
+    if {[regexp "(^|\[./\])u_${role}(\[./\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "Floorplan: [llength $found] macros match u_$role"
+  }
+  set memory($role) [lindex $found 0]
+}
+if {[llength $macros] != 6} {
+  error "Floorplan: [llength $macros] macros in the netlist, 6 expected"
+}
+
+# Place the memory columns
+# Columns stand on the south edge, the last flush with the east edge, with
+# every pin edge facing west into a channel. Heights are kept on a 2.16 um
+# step, which is both a row and an M4 track multiple, so the M4 pins sit
+# on tracks.
+set step 2.16
+set channel $::env(MACRO_CHANNEL)
+set east_edge $core_x1
+set column_x {}
+foreach column [lreverse $columns] {
+  set width 0.0
+  foreach role $column {
+    set width [expr {max($width, [um [[$memory($role) getMaster] getWidth]])}]
+  }
+  set x [expr {$east_edge - $width}]
+  if {$east_edge != $core_x1} {
+    set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width) * $site_width}]
+  }
+  set y $core_y0
+  foreach role $column {
+    set inst $memory($role)
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    set top [expr {$y + [um [[$inst getMaster] getHeight]]}]
+    set y [expr {ceil(($top + $::env(MACRO_STACK_GAP)) / $step - 1e-9) * $step}]
+  }
+  set column_x [linsert $column_x 0 [list $x $width $top]]
+  set east_edge [expr {$x - $channel}]
+}
+set macro_top [tcl::mathfunc::max {*}[lmap column $column_x {lindex $column 2}]]
+
+# Keep the channels open for pin access
+# A partial blockage in front of each pin edge keeps the placer from filling
+# the channel, which the memories' hold buffers and pin routes need.
+foreach column $column_x {
+  lassign $column x width top
+  set x0 [expr {$x - $channel + $::env(MACRO_HALO)}]
+  set x1 [expr {$x - $::env(MACRO_HALO)}]
+  create_blockage -region [list $x0 $core_y0 $x1 $top] -max_density $::env(CHANNEL_DENSITY)
+}
+
+# Place the through-bus pins
+# thru_in and thru_out bits share heights across the block, alternating
+# between M4 and M6 tracks at the top of the west and east edges.
+set thru_bits [llength [get_ports thru_in*]]
+if {$thru_bits != [llength [get_ports thru_out*]] || $thru_bits == 0} {
+  error "Floorplan: thru_in and thru_out differ in width"
+}
+set pair_pitch 0.192
+set thru_top [expr {$die_height - $::env(PIN_CORNER_SPACE)}]
+set thru_top [expr {floor($thru_top / $pair_pitch) * $pair_pitch}]
+for {set bit 0} {$bit < $thru_bits} {incr bit} {
+  set pair [expr {$bit / 2}]
+  if {$bit % 2 == 0} {
+    set layer M4
+    set y [expr {$thru_top - $pair * $pair_pitch + 0.012}]
+  } else {
+    set layer M6
+    set y [expr {$thru_top - $pair * $pair_pitch - 0.128 + 0.016}]
+  }
+  place_pin -pin_name "thru_in\[$bit\]" -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name "thru_out\[$bit\]" -layer $layer -location [list $die_width $y] -force_to_die_boundary
+}
+set thru_bottom [expr {$thru_top - ($thru_bits / 2 + 1) * $pair_pitch}]
+
+# Place the clock pins
+# core_clk stands at the middle of the north edge with test_clk beside it,
+# where the core clock mux sits.
+set middle [expr {$die_width / 2.0}]
+place_pin -pin_name core_clk -layer M5 -location [list $middle $die_height] -force_to_die_boundary
+place_pin -pin_name test_clk -layer M5 -location [list [expr {$middle + 1.0}] $die_height] -force_to_die_boundary
+
+# Constrain the other pins by interface
+set gap 2.0
+set carrier_top [expr {$thru_bottom - $gap}]
+set_io_pin_constraint -pin_names [get_ports s_carrier_*] \
+  -region left:[expr {$carrier_top - 20.0}]-$carrier_top
+set_io_pin_constraint -pin_names [get_ports m_dac_*] -region bottom:4-30
+set lane_x $::env(LANE_PIN_START)
+set lane_width $::env(LANE_PIN_WIDTH)
+for {set lane 0} {$lane < 4} {incr lane} {
+  set x0 [expr {$lane_x + $lane * $lane_width}]
+  set x1 [expr {$x0 + $lane_width - 1.0}]
+  set ports [concat [get_ports lane${lane}_clk] [get_ports lane${lane}_rst_n] [get_ports lane${lane}_data*]]
+  set_io_pin_constraint -pin_names $ports -region bottom:$x0-$x1
+}
+set sysref_x [expr {$lane_x + 4 * $lane_width + 2.0}]
+set_io_pin_constraint -pin_names [get_ports sysref] -region bottom:$sysref_x-[expr {$sysref_x + 4.0}]
+set_io_pin_constraint -pin_names [get_ports ring_*] -region top:10-[expr {$middle - 30.0}]
+set test_ports [concat [get_ports core_rst_n] [get_ports test_mode] [get_ports scan_*]]
+set_io_pin_constraint -pin_names $test_ports \
+  -region top:[expr {$middle - 20.0}]-[expr {$middle + 20.0}]
+
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $::env(PIN_CORNER_SPACE) \
+  -min_distance 2 -min_distance_in_tracks
+
+# Find the registers behind each port, through buffers and inverters
+proc port_registers {port_name} {
+  set bterm [$::block findBTerm $port_name]
+  set nets [list [$bterm getNet]]
+  set registers {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[$bterm getIoType] == "INPUT"} {
+      set iterms [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    } else {
+      set iterms [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    }
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential]} {
+        lappend registers $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getSigType] == "SIGNAL" && [$other getNet] != "NULL" && $other != $iterm} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# Hold the through-bus stages at their pins
+# Stage 1 is kept within reach of the west pins and stage 2 of the east pins,
+# so the whole traverse falls in the register-to-register cycle.
+set reach $::env(THRU_STAGE_REACH)
+set corridor_y0 [expr {max($macro_top + $::env(MACRO_HALO), $thru_bottom - 2.0)}]
+foreach {side x0 x1 direction} [list \
+    west $core_x0 [expr {$core_x0 + $reach}] in \
+    east [expr {$core_x1 - $reach}] $core_x1 out] {
+  set region [odb::dbRegion_create $block thru_stage_$side]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+  set count 0
+  for {set bit 0} {$bit < $thru_bits} {incr bit} {
+    set registers [port_registers "thru_${direction}\[$bit\]"]
+    if {[llength $registers] != 1} {
+      error "Floorplan: thru_${direction}\[$bit\] reaches [llength $registers] registers"
+    }
+    $region addInst [lindex $registers 0]
+    incr count
+  }
+  puts [format "Floorplan: %d through-bus registers held in the %s region" $count $side]
+}
+
+# Insert taps
+# The row halo around each memory is also its placement keep-out.
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Report the outline
+report_design_area
+puts [format "Floorplan: memory columns at x %s, top of memories %.2f um, corridor %.2f um" \
+  [join [lmap column $column_x {format %.2f [lindex $column 0]}] ", "] \
+  $macro_top [expr {$core_y1 - $macro_top}]]
+
+write_db $::env(OUTPUT_DB)
