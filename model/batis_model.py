@@ -393,13 +393,17 @@ def _decode_table():
     return table
 
 
-_DECODE = _decode_table()
 
 
 def symbol_disparity(symbol, running_disparity):
     """Running disparity after a received symbol, taken from its sub-blocks."""
     bits = "".join("1" if (symbol >> position) & 1 else "0" for position in range(10))
     return _block_disparity(bits[6:], _block_disparity(bits[:6], running_disparity))
+
+
+_DECODE = _decode_table()
+_ENCODE = {(octet, control, disparity): (symbol, symbol_disparity(symbol, disparity))
+           for (symbol, disparity), (octet, control) in _DECODE.items()}
 
 
 def decode_8b10b(symbol, running_disparity=-1):
@@ -470,7 +474,7 @@ def lane_symbols(samples, lanes=4, sync_words=4, ilas_fill=None, running_dispari
         for octets in words:
             value = 0
             for position, (octet, control) in enumerate(octets):
-                symbol, disparity = encode_8b10b(octet, control, disparity)
+                symbol, disparity = _ENCODE[(octet, control, disparity)]
                 value |= symbol << (10 * position)
             encoded.append(value)
         result.append(encoded)
