@@ -78,8 +78,13 @@ Carrier path
 Each carrier path contains a channel filter, a 3x interpolator, an NCO mixer
 and a gain, in that order. The filter choice, gain and NCO frequency of a path
 are taken into the path at a sample instant, so a change never splits a
-sample. A disabled path produces zero samples, holds its state and resumes from
-it when enabled again. Its clock is gated while disabled.
+sample. Settings taken at the instant of input ``x[n]`` apply to that sample
+all the way down the pipeline: the filter set forms ``y[n]``, and the gain and
+frequency serve outputs ``3n`` to ``3n+2``. A disabled path holds its delay
+lines and NCO phase, adds zero to the composite samples of that time and
+resumes from its state when enabled again. Its clock is gated while disabled.
+A starved instant gives every enabled path a zero input, and its delay lines
+and NCO advance as usual.
 
 Channel filter
 ~~~~~~~~~~~~~~
@@ -106,7 +111,10 @@ NCO and mixer
 
 The NCO has a 32-bit phase accumulator. Output sample ``m`` of the path uses
 phase ``p[m]``, and ``p[m+1] = p[m] + freq`` modulo 2**32, with ``p = 0`` after
-the core reset. The top 10 bits give the quadrant ``q = p[31:30]`` and index
+the core reset. The ``freq`` of that step is the one taken with the input of
+output ``m``, so after a change at instant ``n`` the output ``3n`` still has a
+phase advanced by the old value and ``p[3n+1]`` is the first to move by the new
+one. The top 10 bits give the quadrant ``q = p[31:30]`` and index
 ``i = p[29:22]`` into a 256-entry quarter-wave table
 ``S[i] = round(32767 * sin(2*pi*(i + 0.5)/1024))``::
 
@@ -144,7 +152,8 @@ Observation lanes
 
 Each lane delivers 40 bits per lane clock, four 8b/10b symbols with symbol 0 in
 bits 9:0 (the earliest). The symbols are already aligned to the 10-bit
-boundaries. Lane ``k`` carries observation samples ``4n+k``. Octets 0 to 3 of a
+boundaries. Within a symbol, code bit ``a`` (the first on the line) is bit 0
+and bit ``j`` is bit 9, and octet bits A to H are bits 0 to 7. Lane ``k`` carries observation samples ``4n+k``. Octets 0 to 3 of a
 lane word are I[7:0], I[15:8], Q[7:0] and Q[15:8].
 
 Link start
@@ -162,7 +171,8 @@ lane's sticky error flag. The link starts in three steps:
    multiframes, each of 32 words with K28.0 as its first octet and K28.3 as its
    last. The lane sets its multiframe word counter (0 to 31) at that K28.0. A
    K28.0 or K28.3 in another position sets the sticky ``lane_align_error``
-   flag and the lane hunts again.
+   flag and the lane hunts again. Other octets of the alignment multiframes
+   carry no meaning and are not checked.
 3. Data. Words after the fourth alignment multiframe carry samples. The lane
    writes every data word into its elastic buffer with a flag that marks word 0
    of each multiframe (the multiframe start) and a flag for a code error in the
@@ -173,7 +183,9 @@ In data, the transmitter sends the last octet of a multiframe (Q[15:8] of word
 receiver decodes K28.3 at that position as 0x7C, so no sample is damaged by the
 marker. Alignment is kept by counting words. A K28.3 in any other data
 position, or any other control symbol in data, is a code error and decodes to
-its octet value.
+its octet value. The octet of an invalid code is undefined, and the word
+carries its code-error flag. The running disparity after any received code is
+the one that its sub-blocks give.
 
 Release into the core
 ~~~~~~~~~~~~~~~~~~~~~
@@ -286,8 +298,8 @@ segment is bin ``bitrev9(n)``. Outputs ``2m`` and ``2m+1`` are bins ``k`` and
 Power and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The power of bin ``k`` is ``P[k] = X_i[k]**2 + X_q[k]**2`` (31 bits,
-unsigned). An average is ``AVG_SEGMENTS`` consecutive segments (1 to 256). The
+The power of bin ``k`` is ``P[k] = X_i[k]**2 + X_q[k]**2`` (32 bits,
+unsigned, since both parts may be -32768). An average is ``AVG_SEGMENTS`` consecutive segments (1 to 256). The
 first segment of an average writes ``P[k]`` into the active bank, and each
 further one adds ``P[k]`` with saturation at 2**32 - 1. Each bank word holds
 bin ``k`` in bits 31:0 and bin ``k+256`` in bits 63:32, at address ``k``
@@ -319,9 +331,13 @@ fails when::
     L * 2**24 > C * ACLR_LIMIT    or    U * 2**24 > C * ACLR_LIMIT
 
 A failing carrier takes one step down: the next sharper filter if its filter is
-below 3, otherwise its gain falls by GAIN_STEP, not below GAIN_MIN. A passing
-carrier takes one step up: its gain rises by GAIN_STEP, not above GAIN_MAX. A
-carrier whose setting does not change takes no step.
+below 3, otherwise its gain falls to ``max(gain - GAIN_STEP, min(gain,
+GAIN_MIN))``. A passing carrier takes one step up, to ``min(gain + GAIN_STEP,
+max(gain, GAIN_MAX))``. A gain is therefore never moved against the direction
+of its step, even when it lies outside GAIN_MIN to GAIN_MAX. A carrier whose
+setting does not change takes no step. A disabled carrier is neither judged
+nor stepped, and its result bit is 0. With HOLD set the band sums are still
+formed and every finished average is still judged.
 
 The new settings take effect at the next sample instant. The cycle count from
 the release of the last sample of the average into the core to that instant is
@@ -332,7 +348,9 @@ Settling
 
 After any carrier's setting has changed, the estimator discards segments until
 one whose oldest sample was released at least SETTLE_CYCLES core cycles after
-the new setting took effect. The next average starts with that segment. Without
+the new setting took effect. During a continuous release, sample ``n`` after
+the first enters the core ``9*(n//4) + n%4`` cycles after it, so segment
+``s`` starts 576 ``s`` cycles after segment 0. The next average starts with that segment. Without
 a change the next average starts with the next segment.
 
 Resets
