@@ -249,7 +249,7 @@ Window
 
 The window RAM holds 512 unsigned Q0.16 coefficients ``w[n]``. Software loads
 it through the ring while the estimator is disabled. The periodic Hann window
-``w[n] = round(65535 * 0.5 * (1 - cos(2*pi*n/512)))`` is the expected load.
+``w[n] = floor(65535 * (1 - cos(2*pi*n/512)) / 2 + 1/2)`` is the expected load.
 Each windowed sample is::
 
     xw[n] = (x[n] * w[n] + 2**15) >> 16     (I and Q alike)

@@ -73,7 +73,12 @@ def twiddle_table():
 
 
 def hann_window():
-    return [int(round(65535 * 0.5 * (1 - math.cos(2 * math.pi * n / FFT_POINTS)))) for n in range(FFT_POINTS)]
+    # Round half up, with the cosine exact at the quarter points so the window stays symmetric
+    window = []
+    for n in range(FFT_POINTS):
+        cosine = 0.0 if n % (FFT_POINTS // 2) == FFT_POINTS // 4 else math.cos(2 * math.pi * n / FFT_POINTS)
+        window.append(math.floor(65535 * 0.5 * (1 - cosine) + 0.5))
+    return window
 
 
 CHANNEL_FILTERS = channel_filter_sets()

@@ -260,10 +260,8 @@ class Window(unittest.TestCase):
         say(f"Hann window with w[10] one high: {detail}")
         self.assertFalse(passed, "the window check passed an asymmetric window")
 
-    @unittest.expectedFailure
     def test_table_window_matches_the_formula(self):
-        # tables.HANN rounds the float cos at n = 128 and 384, giving 32767 and 32768
-        say("tables.HANN against the exact formula (known miss at n = 128)")
+        say("tables.HANN against the exact formula")
         self.assertEqual(list(tables.HANN), model.hann_window().tolist())
 
     def test_apply_window_rounding(self):
