@@ -1,0 +1,72 @@
+// Numerically controlled oscillator
+
+module nco
+  import duc_tables_pkg::*;
+(
+  input  logic        clk,
+  input  logic        reset,
+  input  logic [4:0]  sample_phase,
+  input  logic        take,
+  input  logic [31:0] frequency,
+  output logic [14:0] sine_magnitude,
+  output logic        sine_negative,
+  output logic [14:0] cosine_magnitude,
+  output logic        cosine_negative
+);
+
+  logic [31:0]        frequency_q;
+  logic [31:0]        frequency_step_q;
+  logic [31:0]        phase_q;
+  logic               sine_slot;
+  logic               cosine_slot;
+  logic [7:0]         address;
+  logic [14:0]        table_value;
+  logic [14:0]        sine_magnitude_q;
+  logic               sine_negative_q;
+  logic [14:0]        cosine_magnitude_q;
+  logic               cosine_negative_q;
+
+  // Take the frequency at the sample instant
+  // The steps of one instant run from phase 5 of the next frame to phase 17,
+  // after the following instant has been taken, so the value is held twice.
+  always_ff @(posedge clk) begin
+    if (sample_phase == 5'd0)
+      frequency_q <= frequency;
+    if (sample_phase == 5'd17)
+      frequency_step_q <= frequency_q;
+  end
+
+  assign sine_slot = (sample_phase == 5'd4) || (sample_phase == 5'd10) || (sample_phase == 5'd16);
+  assign cosine_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
+
+  // Step the phase after each output sample of a taken instant
+  always_ff @(posedge clk) begin
+    if (reset)
+      phase_q <= '0;
+    else if (take && cosine_slot)
+      phase_q <= phase_q + frequency_step_q;
+  end
+
+  // Read the quarter-wave table at i or 255 - i
+  // Sine reads S[i] in even quadrants and S[255-i] in odd ones, and cosine the other.
+  assign address = phase_q[29:22] ^ {8{phase_q[30] ^ cosine_slot}};
+  assign table_value = 15'(SINE[address]);
+
+  // Register the magnitude and sign of each
+  always_ff @(posedge clk) begin
+    if (sine_slot) begin
+      sine_magnitude_q <= table_value[14:0];
+      sine_negative_q <= phase_q[31];
+    end
+    if (cosine_slot) begin
+      cosine_magnitude_q <= table_value[14:0];
+      cosine_negative_q <= phase_q[31] ^ phase_q[30];
+    end
+  end
+
+  assign sine_magnitude = sine_magnitude_q;
+  assign sine_negative = sine_negative_q;
+  assign cosine_magnitude = cosine_magnitude_q;
+  assign cosine_negative = cosine_negative_q;
+
+endmodule
