@@ -1,0 +1,86 @@
+// FFT twiddle multiplier
+
+module fft_twiddle
+  import duc_tables_pkg::*;
+#(
+  parameter int SPAN = 512
+) (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               in_valid,
+  input  logic signed [15:0] in_i,
+  input  logic signed [15:0] in_q,
+  output logic               out_valid,
+  output logic signed [15:0] out_i,
+  output logic signed [15:0] out_q
+);
+
+  localparam int SPAN_BITS = $clog2(SPAN);
+  localparam int STRIDE_BITS = 9 - SPAN_BITS;
+
+  // The multiplier sees its block of SPAN shifted by a quarter
+  localparam logic [SPAN_BITS-1:0] POSITION_START = SPAN_BITS'(SPAN / 4);
+
+  logic [SPAN_BITS-1:0] position_q;
+  logic [1:0]           quarter;
+  logic [SPAN_BITS-3:0] offset;
+  logic [SPAN_BITS-1:0] product;
+  logic [8:0]           index;
+  logic                 valid_q;
+  logic signed [15:0]   data_i_q;
+  logic signed [15:0]   data_q_q;
+  logic signed [15:0]   twiddle_i_q;
+  logic signed [15:0]   twiddle_q_q;
+
+  // Count positions within the block
+  always_ff @(posedge clk) begin
+    if (reset)
+      position_q <= POSITION_START;
+    else if (in_valid)
+      position_q <= position_q + 1'b1;
+  end
+
+  // Form the twiddle index, offset times 0, 2, 1 or 3 by quarter
+  assign quarter = position_q[SPAN_BITS-1:SPAN_BITS-2];
+  assign offset = position_q[SPAN_BITS-3:0];
+
+  always_comb begin
+    case (quarter)
+      2'd1:    product = {1'b0, offset, 1'b0};
+      2'd2:    product = SPAN_BITS'(offset);
+      2'd3:    product = {1'b0, offset, 1'b0} + SPAN_BITS'(offset);
+      default: product = '0;
+    endcase
+  end
+
+  assign index = 9'(product) << STRIDE_BITS;
+
+  // Look up the twiddle beside the delayed sample
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid_q <= 1'b0;
+    else
+      valid_q <= in_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    data_i_q <= in_i;
+    data_q_q <= in_q;
+    twiddle_i_q <= TWIDDLE_RE[index];
+    twiddle_q_q <= TWIDDLE_IM[index];
+  end
+
+  complex_multiplier u_multiplier (
+    .clk       (clk),
+    .reset     (reset),
+    .in_valid  (valid_q),
+    .a_i       (data_i_q),
+    .a_q       (data_q_q),
+    .w_i       (twiddle_i_q),
+    .w_q       (twiddle_q_q),
+    .out_valid (out_valid),
+    .out_i     (out_i),
+    .out_q     (out_q)
+  );
+
+endmodule
