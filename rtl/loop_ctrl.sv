@@ -1,0 +1,237 @@
+// Loop controller
+
+module loop_ctrl #(
+  parameter int NUM_CARRIERS = 2
+) (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        loop_enable,
+  input  logic [NUM_CARRIERS-1:0] carrier_enable,
+  input  logic        avg_done,
+  input  logic        avg_last_sample,
+  input  logic [40:0] chan_sum  [NUM_CARRIERS],
+  input  logic [40:0] lower_sum [NUM_CARRIERS],
+  input  logic [40:0] upper_sum [NUM_CARRIERS],
+  input  logic [15:0] aclr_limit,
+  input  logic [15:0] gain_step,
+  input  logic [15:0] gain_min,
+  input  logic [15:0] gain_max,
+  input  logic [1:0]  filter [NUM_CARRIERS],
+  input  logic [15:0] gain   [NUM_CARRIERS],
+  input  logic [4:0]  sample_phase,
+  output logic        update,
+  output logic [1:0]  new_filter [NUM_CARRIERS],
+  output logic [15:0] new_gain   [NUM_CARRIERS],
+  output logic        settle_start,
+  output logic [15:0] loop_latency,
+  output logic [15:0] loop_status
+);
+
+  localparam int INDEX_BITS = NUM_CARRIERS > 1 ? $clog2(NUM_CARRIERS) : 1;
+  localparam logic [INDEX_BITS-1:0] LAST_CARRIER = INDEX_BITS'(NUM_CARRIERS - 1);
+
+  // An average completes at least one FFT length after its last sample, and the last
+  // samples of two averages are at least one hop (576 cycles) apart.
+  localparam logic [15:0] MIN_AGE = 16'd512;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_MULTIPLY,
+    STATE_JUDGE
+  } state_t;
+
+  state_t                  state_q;
+  logic [INDEX_BITS-1:0]   carrier_q;
+  logic [2:0]              digit_count_q;
+  logic [15:0]             limit_q;
+  logic [40:0]             single_q;
+  logic [42:0]             triple_q;
+  logic [40:0]             high_q;
+
+  logic [INDEX_BITS-1:0]   load_carrier;
+  logic [40:0]             chan_selected;
+  logic [42:0]             multiple;
+  logic [42:0]             partial_sum;
+  logic                    load;
+  logic [32:0]             threshold;
+  logic                    fails;
+  logic                    judged_changed;
+
+  logic [1:0]              down_filter_q;
+  logic [15:0]             down_gain_q;
+  logic [15:0]             up_gain_q;
+  logic                    down_changed;
+  logic                    up_changed;
+  logic [1:0]              selected_filter_q;
+  logic [15:0]             selected_gain_q;
+  logic [16:0]             lowered_q;
+  logic [16:0]             raised_q;
+  logic                    any_changed_q;
+  logic [NUM_CARRIERS-1:0] results_q;
+  logic [7:0]              judged_count_q;
+  logic                    pending_q;
+
+  logic [15:0]             now_q;
+  logic [15:0]             latest_stamp_q;
+  logic [15:0]             previous_stamp_q;
+  logic [15:0]             base_stamp_q;
+
+  // Load a carrier's channel sum and its triple
+  assign load = (state_q == STATE_IDLE && avg_done && loop_enable)
+             || (state_q == STATE_JUDGE && carrier_q != LAST_CARRIER);
+  assign load_carrier  = state_q == STATE_IDLE ? '0 : carrier_q + 1'b1;
+  assign chan_selected = chan_sum[load_carrier];
+
+  // Multiply by ACLR_LIMIT two bits a step, least significant first. Bits shifted out
+  // below the kept 41 never carry into the bits that are compared, so they are dropped.
+  always_comb
+    case (limit_q[1:0])
+      2'd0:    multiple = 43'd0;
+      2'd1:    multiple = {2'd0, single_q};
+      2'd2:    multiple = {1'b0, single_q, 1'b0};
+      default: multiple = triple_q;
+    endcase
+
+  assign partial_sum = {2'd0, high_q} + multiple;
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      single_q  <= chan_selected;
+      triple_q  <= {2'd0, chan_selected} + {1'b0, chan_selected, 1'b0};
+      limit_q   <= aclr_limit;
+      high_q    <= 41'd0;
+    end else if (state_q == STATE_MULTIPLY) begin
+      limit_q   <= {2'd0, limit_q[15:2]};
+      high_q    <= partial_sum[42:2];
+    end
+  end
+
+  // Prepare both outcomes of the carrier being multiplied
+  always_ff @(posedge clk) begin
+    selected_filter_q <= filter[carrier_q];
+    selected_gain_q   <= gain[carrier_q];
+    lowered_q <= {1'b0, gain[carrier_q]} - {1'b0, gain_step};
+    raised_q  <= {1'b0, gain[carrier_q]} + {1'b0, gain_step};
+  end
+
+  always_ff @(posedge clk) begin
+    if (selected_filter_q != 2'd3)
+      down_filter_q <= selected_filter_q + 2'd1;
+    else
+      down_filter_q <= selected_filter_q;
+
+    if (selected_filter_q != 2'd3)
+      down_gain_q <= selected_gain_q;
+    else if (lowered_q[16] || lowered_q[15:0] < gain_min)
+      down_gain_q <= selected_gain_q < gain_min ? selected_gain_q : gain_min;
+    else
+      down_gain_q <= lowered_q[15:0];
+
+    if (raised_q > {1'b0, gain_max})
+      up_gain_q <= selected_gain_q > gain_max ? selected_gain_q : gain_max;
+    else
+      up_gain_q <= raised_q[15:0];
+  end
+
+  assign down_changed = down_filter_q != selected_filter_q || down_gain_q != selected_gain_q;
+  assign up_changed   = up_gain_q != selected_gain_q;
+
+  // Judge the carrier against the product
+  assign threshold = high_q[40:8];
+  assign fails = lower_sum[carrier_q] > {8'd0, threshold} || upper_sum[carrier_q] > {8'd0, threshold};
+  assign judged_changed = carrier_enable[carrier_q] && (fails ? down_changed : up_changed);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_q        <= STATE_IDLE;
+      carrier_q      <= '0;
+      digit_count_q  <= 3'd0;
+      any_changed_q  <= 1'b0;
+      results_q      <= '0;
+      judged_count_q <= 8'd0;
+      update         <= 1'b0;
+    end else begin
+      update <= 1'b0;
+      case (state_q)
+        STATE_IDLE:
+          if (load) begin
+            state_q       <= STATE_MULTIPLY;
+            any_changed_q <= 1'b0;
+          end
+        STATE_MULTIPLY: begin
+          digit_count_q <= digit_count_q + 3'd1;
+          if (digit_count_q == 3'd7)
+            state_q <= STATE_JUDGE;
+        end
+        default: begin
+          results_q[carrier_q] <= carrier_enable[carrier_q] && fails;
+          any_changed_q <= any_changed_q || judged_changed;
+          if (carrier_q == LAST_CARRIER) begin
+            state_q        <= STATE_IDLE;
+            carrier_q      <= '0;
+            judged_count_q <= judged_count_q + 8'd1;
+            update         <= any_changed_q || judged_changed;
+          end else begin
+            state_q   <= STATE_MULTIPLY;
+            carrier_q <= carrier_q + 1'b1;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Hold the new settings, unchanged for a carrier that takes no step
+  for (genvar carrier = 0; carrier < NUM_CARRIERS; carrier++) begin : g_carrier
+    always_ff @(posedge clk)
+      if (state_q == STATE_JUDGE && carrier_q == INDEX_BITS'(carrier)) begin
+        if (!carrier_enable[carrier]) begin
+          new_filter[carrier] <= selected_filter_q;
+          new_gain[carrier]   <= selected_gain_q;
+        end else if (fails) begin
+          new_filter[carrier] <= down_filter_q;
+          new_gain[carrier]   <= down_gain_q;
+        end else begin
+          new_filter[carrier] <= selected_filter_q;
+          new_gain[carrier]   <= up_gain_q;
+        end
+      end
+  end
+
+  // Signal the sample instant at which the step takes effect
+  always_ff @(posedge clk) begin
+    if (reset)
+      pending_q <= 1'b0;
+    else if (update)
+      pending_q <= 1'b1;
+    else if (settle_start)
+      pending_q <= 1'b0;
+  end
+
+  assign settle_start = pending_q && sample_phase == 5'd0;
+
+  // Time the step from the last sample of its average
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      now_q            <= 16'd0;
+      latest_stamp_q   <= 16'd0;
+      previous_stamp_q <= 16'd0;
+      base_stamp_q     <= 16'd0;
+      loop_latency     <= 16'd0;
+    end else begin
+      now_q <= now_q + 16'd1;
+      if (avg_last_sample) begin
+        latest_stamp_q   <= now_q;
+        previous_stamp_q <= latest_stamp_q;
+      end
+      // With one segment an average, the next average's last sample can arrive
+      // before this average completes, and is then too young to be its own.
+      if (state_q == STATE_IDLE && load)
+        base_stamp_q <= now_q - latest_stamp_q < MIN_AGE ? previous_stamp_q : latest_stamp_q;
+      if (settle_start)
+        loop_latency <= now_q - base_stamp_q;
+    end
+  end
+
+  assign loop_status = {judged_count_q, 5'd0, 3'(results_q)};
+
+endmodule
