@@ -44,10 +44,12 @@ foreach inst [$block getInsts] {
 
 # Size the core
 # Placement repair and taps add to the synthesized area, so the core is
-# sized for the utilization expected once the design is placed.
+# sized for the utilization expected once the design is placed. The die,
+# core and margins together keep the outline ratio.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set growth [expr {1.0 + $::env(PLACE_GROWTH) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
+set ratio [expr {1.0 / $::env(DIE_ASPECT_RATIO)}]
+set margin $::env(CORE_MARGIN)
 set core_area [expr {($cell_area * $growth + $macro_area) / $utilization}]
 foreach lib [$db getLibs] {
   set site [$lib findSite $::env(PLACE_SITE)]
@@ -57,7 +59,9 @@ foreach lib [$db getLibs] {
 }
 set row_height [um [$site getHeight]]
 set site_width [um [$site getWidth]]
-set rows [expr {int(round(sqrt($core_area * $aspect) / $row_height))}]
+set skew [expr {2.0 * $margin * ($ratio - 1.0)}]
+set height [expr {(sqrt($skew * $skew + 4.0 * $ratio * $core_area) - $skew) / (2.0 * $ratio)}]
+set rows [expr {int(round($height / $row_height))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" \
   $cell_area $macro_area $rows $sites]
@@ -130,16 +134,6 @@ foreach column [lreverse $columns] {
   set east_edge [expr {$x - $channel}]
 }
 set macro_top [tcl::mathfunc::max {*}[lmap column $column_x {lindex $column 2}]]
-
-# Keep the channels open for pin access
-# A partial blockage in front of each pin edge keeps the placer from filling
-# the channel, which the memories' hold buffers and pin routes need.
-foreach column $column_x {
-  lassign $column x width top
-  set x0 [expr {$x - $channel + $::env(MACRO_HALO)}]
-  set x1 [expr {$x - $::env(MACRO_HALO)}]
-  create_blockage -region [list $x0 $core_y0 $x1 $top] -max_density $::env(CHANNEL_DENSITY)
-}
 
 # Place the through-bus pins
 # thru_in and thru_out bits share heights across the block, alternating

@@ -1,0 +1,276 @@
+#!/usr/bin/env python3
+"""Floorplan and scan check"""
+
+import json
+import re
+import sys
+
+# Targets from the statement of work (Targets) and the plan (First floorplan,
+# Memories, Interfaces and pins, Scan and clock gating)
+UTILIZATION_PCT = 54.0
+UTILIZATION_TOLERANCE_PCT = 2.0
+ASPECT = 1.6
+ASPECT_TOLERANCE = 0.03
+CHANNEL_UM = 18.0
+SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_LAYER = "M7"
+COLUMNS = [
+    [("overlap_ram", "fakeram7_128x64"), ("window_ram", "fakeram7_256x32")],
+    [("fft_delay1_ram", "fakeram7_128x64"), ("fft_delay2_ram", "fakeregfile_64x64")],
+    [("acc_bank0", "fakeram_256x64"), ("acc_bank1", "fakeram_256x64")],
+]
+CHAINS = {"core_clk": 15, "lane0_clk": 1, "lane1_clk": 1, "lane2_clk": 1, "lane3_clk": 1,
+          "ring_clk": 1}
+EDGE_UM = 0.01
+
+
+class Check:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, name, condition, detail):
+        if condition:
+            self.passed += 1
+            print(f"PASS {name}: {detail}")
+        else:
+            self.failed += 1
+            print(f"FAIL {name}: {detail}")
+
+
+def check_outline(check, facts):
+    settings = facts["settings"]
+    die = facts["die"]
+    width = die[2] - die[0]
+    height = die[3] - die[1]
+    check.expect("outline", width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+                 f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, target {ASPECT}:1 "
+                 "long side east-west")
+    utilization = float(facts["utilization_pct"])
+    check.expect("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                 f"{utilization:.2f}% of the core, target {UTILIZATION_PCT}% within "
+                 f"{UTILIZATION_TOLERANCE_PCT}")
+    check.expect("utilization setting", float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT,
+                 f"CORE_UTILIZATION {settings['CORE_UTILIZATION']}")
+    ratio = float(settings["DIE_ASPECT_RATIO"])
+    check.expect("aspect setting", abs(1.0 / ratio - ASPECT) < 1e-6,
+                 f"DIE_ASPECT_RATIO {ratio} (height over width)")
+
+
+def check_macros(check, facts):
+    core = facts["core"]
+    macros = facts["macros"]
+    settings = facts["settings"]
+    check.expect("macro count", len(macros) == 6, f"{len(macros)} macros")
+    found = {}
+    for column in COLUMNS:
+        for role, master in column:
+            matches = [m for m in macros if re.search(rf"(^|[./])u_{role}([./]|$)", m["name"])]
+            if len(matches) != 1:
+                check.expect(f"macro {role}", False, f"{len(matches)} instances match u_{role}")
+                continue
+            macro = matches[0]
+            found[role] = macro
+            check.expect(f"macro {role}", macro["master"] == master,
+                         f"{macro['name']} is {macro['master']}, {macro['orient']}, "
+                         f"pins face {macro['pin_side']}")
+            check.expect(f"macro {role} pins west", macro["pin_side"] == "west",
+                         f"pins face {macro['pin_side']}")
+    if len(found) != 6:
+        return
+
+    # Columns in data-flow order, flush south, the last flush east
+    column_x = []
+    for number, column in enumerate(COLUMNS):
+        boxes = [found[role]["box"] for role, _ in column]
+        pin_edges = {round(box[0], 3) for box in boxes}
+        check.expect(f"column {number} pin edge", len(pin_edges) == 1,
+                     f"pin edges at x {sorted(pin_edges)}")
+        bottom = min(box[1] for box in boxes)
+        check.expect(f"column {number} south", abs(bottom - core[1]) <= EDGE_UM,
+                     f"bottom at {bottom:.3f}, core edge {core[1]:.3f}")
+        column_x.append(min(box[0] for box in boxes))
+    check.expect("column order", column_x == sorted(column_x) and len(set(column_x)) == 3,
+                 f"columns west to east at x {', '.join(f'{x:.2f}' for x in column_x)}")
+    east = max(found[role]["box"][2] for role, _ in COLUMNS[-1])
+    check.expect("east column flush", abs(east - core[2]) <= EDGE_UM,
+                 f"east edge {east:.3f}, core edge {core[2]:.3f}")
+
+    # Channels in front of every pin edge
+    for role, macro in found.items():
+        box = macro["box"]
+        gap = box[0] - core[0]
+        for other in macros:
+            ob = other["box"]
+            if other is macro or ob[2] > box[0] or ob[3] <= box[1] or ob[1] >= box[3]:
+                continue
+            gap = min(gap, box[0] - ob[2])
+        check.expect(f"channel {role}", gap >= CHANNEL_UM,
+                     f"{gap:.2f} um free west of the pin edge, at least {CHANNEL_UM}")
+
+    # Keep-outs
+    halo = float(settings["MACRO_HALO"])
+    check.expect("keep-out setting", halo > 0 and float(settings["MACRO_CHANNEL"]) >= CHANNEL_UM,
+                 f"MACRO_HALO {halo} um, MACRO_CHANNEL {settings['MACRO_CHANNEL']} um")
+    check.expect("keep-out", facts["cells_in_keepout"] == 0,
+                 f"{facts['cells_in_keepout']} standard cells within {halo} um of a macro")
+
+    # Through-bus corridor along the north edge
+    thru = [p["y"] for p in facts["pins"] if p["name"].startswith("thru_")]
+    if thru:
+        floor = min(thru)
+        top = max(m["box"][3] for m in macros)
+        check.expect("corridor", top < floor,
+                     f"macros end at y {top:.2f}, through bus from y {floor:.2f} to the north edge")
+
+
+def pin_groups(facts):
+    groups = {}
+    for pin in facts["pins"]:
+        base = re.sub(r"\[\d+\]$", "", pin["name"])
+        groups.setdefault(base, []).append(pin)
+    return groups
+
+
+def check_pins(check, facts):
+    die = facts["die"]
+    width = die[2] - die[0]
+    middle = (die[0] + die[2]) / 2
+    pins = facts["pins"]
+    groups = pin_groups(facts)
+
+    def side(names, expected):
+        chosen = [p for p in pins if any(re.fullmatch(n, re.sub(r"\[\d+\]$", "", p["name"])) for n in names)]
+        wrong = [p["name"] for p in chosen if p["side"] != expected]
+        check.expect(f"pins {'/'.join(names)}", chosen and not wrong,
+                     f"{len(chosen)} pins, {len(wrong)} off the {expected} edge"
+                     + (f" such as {wrong[0]}" if wrong else ""))
+        return chosen
+
+    thru_in = side(["thru_in"], "west")
+    thru_out = side(["thru_out"], "east")
+    carrier = side([r"s_carrier_\w+"], "west")
+    dac = side([r"m_dac_\w+"], "south")
+    side(["sysref"], "south")
+    ring = side([r"ring_\w+"], "north")
+    test = side(["core_clk", "core_rst_n", "test_clk", "test_mode", "scan_en", "scan_in", "scan_out"], "north")
+
+    # Through bus at the top, in and out at the same heights
+    heights_in = {p["name"].split("[")[1]: p["y"] for p in thru_in}
+    heights_out = {p["name"].split("[")[1]: p["y"] for p in thru_out}
+    offset = max((abs(heights_in[b] - heights_out.get(b, -1e9)) for b in heights_in), default=1e9)
+    check.expect("thru heights", heights_in.keys() == heights_out.keys() and offset < 0.05,
+                 f"largest height difference between thru_in and thru_out bits {offset:.3f} um")
+    if thru_in and carrier:
+        check.expect("carrier below thru", max(p["y"] for p in carrier) < min(p["y"] for p in thru_in),
+                     f"carrier pins up to y {max(p['y'] for p in carrier):.2f}, "
+                     f"thru_in from y {min(p['y'] for p in thru_in):.2f}")
+    if dac:
+        check.expect("dac west end", max(p["x"] for p in dac) < die[0] + width / 4,
+                     f"DAC pins up to x {max(p['x'] for p in dac):.2f}")
+    if ring:
+        check.expect("ring west part", max(p["x"] for p in ring) < middle,
+                     f"ring pins up to x {max(p['x'] for p in ring):.2f}, middle {middle:.2f}")
+    if test:
+        spread = max(abs(p["x"] - middle) for p in test)
+        check.expect("test and core pins centre", spread < width / 4,
+                     f"furthest {spread:.2f} um from the middle of the north edge")
+    clocks = {p["name"]: p for p in pins if p["name"] in ("core_clk", "test_clk")}
+    if len(clocks) == 2:
+        distance = abs(clocks["core_clk"]["x"] - clocks["test_clk"]["x"])
+        check.expect("test_clk beside core_clk", distance <= 5.0, f"{distance:.2f} um apart")
+    else:
+        check.expect("test_clk beside core_clk", False, "a clock pin is missing")
+
+    # Lanes side by side, west of the centre
+    spans = []
+    for lane in range(4):
+        lane_pins = [p for p in pins if re.match(rf"lane{lane}_", p["name"])]
+        wrong = [p["name"] for p in lane_pins if p["side"] != "south" or p["x"] >= middle]
+        check.expect(f"lane{lane} pins", len(lane_pins) == 42 and not wrong,
+                     f"{len(lane_pins)} pins, {len(wrong)} off the south edge west of the middle")
+        if lane_pins:
+            spans.append((min(p["x"] for p in lane_pins), max(p["x"] for p in lane_pins), lane))
+    spans.sort()
+    apart = all(spans[i][1] < spans[i + 1][0] for i in range(len(spans) - 1))
+    check.expect("lanes side by side", len(spans) == 4 and apart,
+                 ", ".join(f"lane{lane} x {lo:.1f}-{hi:.1f}" for lo, hi, lane in spans))
+
+    unplaced = [name for name, group in groups.items() if any(p["side"] not in
+                ("west", "east", "north", "south") for p in group)]
+    check.expect("pins placed", not unplaced, f"{len(pins)} pins on the die edge")
+
+
+def check_scan(check, facts):
+    settings = facts["settings"]
+    planned = settings["SCAN_CHAINS"].split()
+    plan = dict(zip(planned[0::2], (int(n) for n in planned[1::2])))
+    check.expect("chain setting", plan == CHAINS, f"SCAN_CHAINS {settings['SCAN_CHAINS']}")
+    chains = facts["chains"]
+    check.expect("chain count", len(chains) == sum(CHAINS.values()), f"{len(chains)} chains")
+    groups = {}
+    for chain in chains:
+        index = chain["index"]
+        ok = (not chain["fault"] and len(chain["clocks"]) == 1
+              and chain["scan_out"] == f"scan_out[{index}]")
+        check.expect(f"chain {index}", ok,
+                     f"{chain['length']} flops on {', '.join(chain['clocks']) or 'no clock'}, "
+                     f"to {chain['scan_out'] or 'nowhere'}"
+                     + (", inverted" if chain["inverted"] else "")
+                     + (f", {chain['fault']}" if chain["fault"] else ""))
+        check.expect(f"chain {index} tail", not chain["tail_first_stage"],
+                     "ends on a synchronizer first stage" if chain["tail_first_stage"]
+                     else "ends on an ordinary flop")
+        if len(chain["clocks"]) == 1:
+            groups.setdefault(chain["clocks"][0], []).append(chain["length"])
+    for clock, count in CHAINS.items():
+        lengths = groups.get(clock, [])
+        check.expect(f"chains on {clock}", len(lengths) == count and
+                     (not lengths or max(lengths) - min(lengths) <= 1),
+                     f"{len(lengths)} chains of {count}, lengths {min(lengths, default=0)} "
+                     f"to {max(lengths, default=0)}")
+    check.expect("scan flops chained", facts["chained_flops"] == facts["scan_flops"],
+                 f"{facts['chained_flops']} of {facts['scan_flops']} scan flops")
+
+
+def check_layers(check, facts):
+    settings = facts["settings"]
+    lowest = settings["MIN_ROUTING_LAYER"]
+    highest = settings["MAX_ROUTING_LAYER"]
+    check.expect("routing layer setting", (lowest, highest) == (SIGNAL_LAYERS[0], SIGNAL_LAYERS[-1]),
+                 f"signals on {lowest} to {highest}")
+    wrong = sorted({p["layer"] for p in facts["pins"]} - set(SIGNAL_LAYERS))
+    check.expect("signal pin layers", not wrong, f"pins on {', '.join(wrong) or 'signal layers only'}")
+    wires = sorted(set(facts["signal_wire_layers"]) - set(SIGNAL_LAYERS))
+    check.expect("signal wire layers", not wires,
+                 f"wires on {', '.join(facts['signal_wire_layers']) or 'no layer yet'}")
+    supply = {p["layer"] for p in facts["supply_pins"]}
+    nets = {p["net"] for p in facts["supply_pins"]}
+    check.expect("supply pins", supply == {SUPPLY_LAYER} and nets == {"VDD", "VSS"},
+                 f"{len(facts['supply_pins'])} supply pins on {', '.join(sorted(supply)) or 'no layer'}")
+
+
+def main():
+    if len(sys.argv) != 2:
+        print("usage: check_layout.py FACTS.json")
+        return 2
+    try:
+        with open(sys.argv[1]) as file:
+            facts = json.load(file)
+        check = Check()
+        print(f"Checking {sys.argv[1]}")
+        check_outline(check, facts)
+        check_macros(check, facts)
+        check_pins(check, facts)
+        check_scan(check, facts)
+        check_layers(check, facts)
+    except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
+        print(f"FAIL facts: cannot check {sys.argv[1]}: {error!r}")
+        print("0 passed, 1 failed")
+        return 1
+    print(f"{check.passed} passed, {check.failed} failed")
+    return 1 if check.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,29 @@
+# Global placement
+
+source [file join [file dirname [info script]] platform.tcl]
+read_db $::env(INPUT_DB)
+read_sdc $::env(PNR_SDC)
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Buffer the ports
+buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
+
+# Buffer the inputs held by case analysis, which buffer_ports leaves out
+set block [ord::get_db_block]
+foreach port {test_mode scan_en} {
+  set net [[$block findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+    -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# Place
+global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
+
+estimate_parasitics -placement
+report_design_area
+report_wns
+report_tns
+
+write_db $::env(OUTPUT_DB)
