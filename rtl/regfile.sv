@@ -1,0 +1,447 @@
+// Register file
+
+module regfile #(
+  parameter int NUM_CARRIERS = 2
+) (
+  input  logic        clk,
+  input  logic        reset,
+
+  // Requests and replies
+  output logic        request_read_enable,
+  input  logic [47:0] request_read_data,
+  input  logic        request_empty,
+  input  logic        request_ready,
+  output logic        reply_write_enable,
+  output logic [47:0] reply_write_data,
+  input  logic        reply_full,
+  input  logic        reply_ready,
+
+  // Control
+  output logic        estimator_enable,
+  output logic        loop_enable,
+  output logic        hold,
+  output logic        lane_resync,
+  output logic [NUM_CARRIERS-1:0] carrier_enable,
+  output logic [8:0]  avg_segments,
+  output logic [15:0] settle_cycles,
+  output logic [8:0]  release_delay,
+  output logic [15:0] aclr_limit,
+  output logic [15:0] gain_step,
+  output logic [15:0] gain_min,
+  output logic [15:0] gain_max,
+
+  // Carrier settings
+  output logic [NUM_CARRIERS-1:0][1:0]   filter,
+  output logic [NUM_CARRIERS-1:0][15:0]  gain,
+  output logic [NUM_CARRIERS-1:0][31:0]  frequency,
+  output logic [NUM_CARRIERS-1:0][8:0]   chan_lo,
+  output logic [NUM_CARRIERS-1:0][8:0]   chan_hi,
+  output logic [NUM_CARRIERS-1:0][8:0]   lower_lo,
+  output logic [NUM_CARRIERS-1:0][8:0]   lower_hi,
+  output logic [NUM_CARRIERS-1:0][8:0]   upper_lo,
+  output logic [NUM_CARRIERS-1:0][8:0]   upper_hi,
+
+  // Status
+  input  logic        released,
+  input  logic [3:0]  lane_in_data,
+  input  logic        active_bank,
+  input  logic        settling,
+  input  logic [15:0] avg_count,
+  input  logic [15:0] loop_latency,
+  input  logic [15:0] loop_status,
+  input  logic [31:0] release_time,
+  input  logic [31:0] release_sample,
+  input  logic [NUM_CARRIERS-1:0][40:0]  chan_sum,
+  input  logic [NUM_CARRIERS-1:0][40:0]  lower_sum,
+  input  logic [NUM_CARRIERS-1:0][40:0]  upper_sum,
+
+  // Events
+  input  logic        underrun_pulse,
+  input  logic        framing_pulse,
+  input  logic        overflow_pulse,
+  input  logic        release_break_pulse,
+  input  logic        sysref_phase_pulse,
+  input  logic [3:0]  lane_code_error_toggle,
+  input  logic [3:0]  lane_align_error_toggle,
+  input  logic [3:0]  lane_sync_loss_toggle,
+  input  logic [3:0]  lane_drop_toggle,
+
+  // Loop steps
+  input  logic        loop_update,
+  input  logic [NUM_CARRIERS-1:0][1:0]   loop_filter,
+  input  logic [NUM_CARRIERS-1:0][15:0]  loop_gain,
+
+  // Window and spectrum access
+  output logic        window_request,
+  output logic        window_write,
+  output logic [7:0]  window_address,
+  output logic [31:0] window_write_data,
+  input  logic [31:0] window_read_data,
+  input  logic        window_done,
+  output logic        spectrum_request,
+  output logic [8:0]  spectrum_address,
+  input  logic [31:0] spectrum_read_data,
+  input  logic        spectrum_done
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4244_5543;
+  localparam logic [1:0]  KIND_REPLY = 2'd2;
+  localparam logic [1:0]  KIND_ERROR = 2'd3;
+  localparam logic [31:0] CODE_UNMAPPED = 32'd3;
+  localparam logic [31:0] CODE_REFUSED = 32'd4;
+
+  localparam logic [10:0] ADDRESS_ID             = 11'h000;
+  localparam logic [10:0] ADDRESS_PARAMS         = 11'h001;
+  localparam logic [10:0] ADDRESS_CONTROL        = 11'h002;
+  localparam logic [10:0] ADDRESS_STATUS         = 11'h003;
+  localparam logic [10:0] ADDRESS_FLAGS          = 11'h004;
+  localparam logic [10:0] ADDRESS_AVG_COUNT      = 11'h005;
+  localparam logic [10:0] ADDRESS_AVG_SEGMENTS   = 11'h006;
+  localparam logic [10:0] ADDRESS_SETTLE_CYCLES  = 11'h007;
+  localparam logic [10:0] ADDRESS_RELEASE_DELAY  = 11'h008;
+  localparam logic [10:0] ADDRESS_ACLR_LIMIT     = 11'h009;
+  localparam logic [10:0] ADDRESS_LOOP_LATENCY   = 11'h00A;
+  localparam logic [10:0] ADDRESS_LOOP_STATUS    = 11'h00B;
+  localparam logic [10:0] ADDRESS_GAIN_STEP      = 11'h00C;
+  localparam logic [10:0] ADDRESS_GAIN_MIN       = 11'h00D;
+  localparam logic [10:0] ADDRESS_GAIN_MAX       = 11'h00E;
+  localparam logic [10:0] ADDRESS_RELEASE_TIME   = 11'h00F;
+  localparam logic [10:0] ADDRESS_RELEASE_SAMPLE = 11'h100;
+
+  localparam logic [3:0] OFFSET_FILTER          = 4'h0;
+  localparam logic [3:0] OFFSET_GAIN            = 4'h1;
+  localparam logic [3:0] OFFSET_FREQ            = 4'h2;
+  localparam logic [3:0] OFFSET_CHAN_BAND       = 4'h3;
+  localparam logic [3:0] OFFSET_LOWER_BAND      = 4'h4;
+  localparam logic [3:0] OFFSET_UPPER_BAND      = 4'h5;
+  localparam logic [3:0] OFFSET_CHAN_SUM        = 4'h6;
+  localparam logic [3:0] OFFSET_CHAN_SUM_HIGH   = 4'h7;
+  localparam logic [3:0] OFFSET_LOWER_SUM       = 4'h8;
+  localparam logic [3:0] OFFSET_LOWER_SUM_HIGH  = 4'h9;
+  localparam logic [3:0] OFFSET_UPPER_SUM       = 4'hA;
+  localparam logic [3:0] OFFSET_UPPER_SUM_HIGH  = 4'hB;
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_DECODE,
+    STATE_WAIT,
+    STATE_REPLY
+  } state_t;
+
+  state_t      state_q;
+  logic [47:0] request_q;
+  logic [47:0] reply_q;
+
+  logic        is_write;
+  logic [10:0] address;
+  logic [31:0] write_data;
+  logic        mapped;
+  logic        writable;
+  logic        refused;
+  logic        bad_value;
+  logic        is_window;
+  logic        is_spectrum;
+  logic [31:0] read_data;
+  logic [31:0] error_code;
+  logic        write_strobe;
+
+  logic [4:0]  core_flags_q;
+  logic [15:0] lane_flags_q;
+  logic [4:0]  core_events;
+  logic [15:0] lane_events;
+  logic        flags_clear;
+  logic [3:0]  code_error_seen_q;
+  logic [3:0]  align_error_seen_q;
+  logic [3:0]  sync_loss_seen_q;
+  logic [3:0]  drop_seen_q;
+
+  // Split the request
+  assign is_write   = !request_q[46];
+  assign address    = request_q[42:32];
+  assign write_data = request_q[31:0];
+  assign is_window   = address[10:8] == 3'b010;
+  assign is_spectrum = address[10:9] == 2'b10;
+
+  // Decode the address
+  always_comb begin
+    mapped    = 1'b1;
+    writable  = 1'b0;
+    refused   = 1'b0;
+    bad_value = 1'b0;
+    read_data = 32'd0;
+    case (address)
+      ADDRESS_ID:             read_data = ID_VALUE;
+      ADDRESS_PARAMS:         read_data = 32'(NUM_CARRIERS);
+      ADDRESS_CONTROL: begin
+        writable  = 1'b1;
+        read_data = {25'd0, 3'(carrier_enable), lane_resync, hold, loop_enable, estimator_enable};
+      end
+      ADDRESS_STATUS:         read_data = {22'd0, settling, active_bank, 3'd0, lane_in_data, released};
+      ADDRESS_FLAGS: begin
+        writable  = 1'b1;
+        read_data = {8'd0, lane_flags_q, 3'd0, core_flags_q};
+      end
+      ADDRESS_AVG_COUNT:      read_data = {16'd0, avg_count};
+      ADDRESS_AVG_SEGMENTS: begin
+        writable  = 1'b1;
+        bad_value = write_data[8:0] == 9'd0 || write_data[8:0] > 9'd256;
+        read_data = {23'd0, avg_segments};
+      end
+      ADDRESS_SETTLE_CYCLES: begin
+        writable  = 1'b1;
+        read_data = {16'd0, settle_cycles};
+      end
+      ADDRESS_RELEASE_DELAY: begin
+        writable  = 1'b1;
+        bad_value = write_data[8:0] > 9'd287;
+        read_data = {23'd0, release_delay};
+      end
+      ADDRESS_ACLR_LIMIT: begin
+        writable  = 1'b1;
+        read_data = {16'd0, aclr_limit};
+      end
+      ADDRESS_LOOP_LATENCY:   read_data = {16'd0, loop_latency};
+      ADDRESS_LOOP_STATUS:    read_data = {16'd0, loop_status};
+      ADDRESS_GAIN_STEP: begin
+        writable  = 1'b1;
+        read_data = {16'd0, gain_step};
+      end
+      ADDRESS_GAIN_MIN: begin
+        writable  = 1'b1;
+        read_data = {16'd0, gain_min};
+      end
+      ADDRESS_GAIN_MAX: begin
+        writable  = 1'b1;
+        read_data = {16'd0, gain_max};
+      end
+      ADDRESS_RELEASE_TIME:   read_data = release_time;
+      ADDRESS_RELEASE_SAMPLE: read_data = release_sample;
+      default: begin
+        mapped = is_window || is_spectrum;
+        writable = is_window;
+        refused = is_window && estimator_enable;
+        for (int carrier = 0; carrier < NUM_CARRIERS; carrier++) begin
+          if (address[10:4] == 7'(carrier + 1)) begin
+            mapped = 1'b1;
+            case (address[3:0])
+              OFFSET_FILTER: begin
+                writable  = 1'b1;
+                refused   = loop_enable && is_write;
+                read_data = {30'd0, filter[carrier]};
+              end
+              OFFSET_GAIN: begin
+                writable  = 1'b1;
+                refused   = loop_enable && is_write;
+                read_data = {16'd0, gain[carrier]};
+              end
+              OFFSET_FREQ: begin
+                writable  = 1'b1;
+                read_data = frequency[carrier];
+              end
+              OFFSET_CHAN_BAND: begin
+                writable  = 1'b1;
+                read_data = {7'd0, chan_hi[carrier], 7'd0, chan_lo[carrier]};
+              end
+              OFFSET_LOWER_BAND: begin
+                writable  = 1'b1;
+                read_data = {7'd0, lower_hi[carrier], 7'd0, lower_lo[carrier]};
+              end
+              OFFSET_UPPER_BAND: begin
+                writable  = 1'b1;
+                read_data = {7'd0, upper_hi[carrier], 7'd0, upper_lo[carrier]};
+              end
+              OFFSET_CHAN_SUM:       read_data = chan_sum[carrier][31:0];
+              OFFSET_CHAN_SUM_HIGH:  read_data = {23'd0, chan_sum[carrier][40:32]};
+              OFFSET_LOWER_SUM:      read_data = lower_sum[carrier][31:0];
+              OFFSET_LOWER_SUM_HIGH: read_data = {23'd0, lower_sum[carrier][40:32]};
+              OFFSET_UPPER_SUM:      read_data = upper_sum[carrier][31:0];
+              OFFSET_UPPER_SUM_HIGH: read_data = {23'd0, upper_sum[carrier][40:32]};
+              default:               mapped = 1'b0;
+            endcase
+          end
+        end
+      end
+    endcase
+  end
+
+  // Judge the access
+  always_comb begin
+    error_code = 32'd0;
+    if (!mapped || (is_write && (!writable || bad_value)))
+      error_code = CODE_UNMAPPED;
+    else if (refused)
+      error_code = CODE_REFUSED;
+  end
+
+  assign write_strobe = state_q == STATE_DECODE && is_write && error_code == 32'd0;
+
+  // Sequence one request at a time
+  assign request_read_enable = state_q == STATE_IDLE && !request_empty && request_ready;
+  assign reply_write_enable  = state_q == STATE_REPLY && reply_ready && !reply_full;
+  assign reply_write_data    = reply_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_q          <= STATE_IDLE;
+      window_request   <= 1'b0;
+      spectrum_request <= 1'b0;
+    end else begin
+      window_request   <= 1'b0;
+      spectrum_request <= 1'b0;
+      case (state_q)
+        STATE_IDLE:
+          if (request_read_enable)
+            state_q <= STATE_DECODE;
+        STATE_DECODE: begin
+          state_q <= STATE_REPLY;
+          if (error_code != 32'd0)
+            reply_q <= {KIND_ERROR, 3'd0, address, error_code};
+          else if (is_window || is_spectrum) begin
+            window_request   <= is_window;
+            spectrum_request <= is_spectrum;
+            state_q <= STATE_WAIT;
+          end else
+            reply_q <= {KIND_REPLY, 3'd0, address, is_write ? write_data : read_data};
+        end
+        STATE_WAIT:
+          if (window_done || spectrum_done) begin
+            state_q <= STATE_REPLY;
+            if (is_write)
+              reply_q <= {KIND_REPLY, 3'd0, address, write_data};
+            else
+              reply_q <= {KIND_REPLY, 3'd0, address, is_window ? window_read_data : spectrum_read_data};
+          end
+        // A reply meets a full crossing only while the ring side is slow to return its
+        // read pointer. While the ring side is in reset the reply is dropped.
+        default:
+          if (!(reply_ready && reply_full))
+            state_q <= STATE_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (request_read_enable)
+      request_q <= request_read_data;
+
+  assign window_write      = is_write;
+  assign window_address    = address[7:0];
+  assign window_write_data = write_data;
+  assign spectrum_address  = address[8:0];
+
+  // Control registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      estimator_enable <= 1'b0;
+      loop_enable      <= 1'b0;
+      hold             <= 1'b0;
+      lane_resync      <= 1'b0;
+      carrier_enable   <= '0;
+      avg_segments     <= 9'd4;
+      settle_cycles    <= 16'd1024;
+      release_delay    <= 9'd32;
+      aclr_limit       <= 16'd530;
+      gain_step        <= 16'd1024;
+      gain_min         <= 16'd8192;
+      gain_max         <= 16'd32768;
+    end else if (write_strobe) begin
+      case (address)
+        ADDRESS_CONTROL: begin
+          estimator_enable <= write_data[0];
+          loop_enable      <= write_data[1];
+          hold             <= write_data[2];
+          lane_resync      <= write_data[3];
+          carrier_enable   <= write_data[4 +: NUM_CARRIERS];
+        end
+        ADDRESS_AVG_SEGMENTS:  avg_segments  <= write_data[8:0];
+        ADDRESS_SETTLE_CYCLES: settle_cycles <= write_data[15:0];
+        ADDRESS_RELEASE_DELAY: release_delay <= write_data[8:0];
+        ADDRESS_ACLR_LIMIT:    aclr_limit    <= write_data[15:0];
+        ADDRESS_GAIN_STEP:     gain_step     <= write_data[15:0];
+        ADDRESS_GAIN_MIN:      gain_min      <= write_data[15:0];
+        ADDRESS_GAIN_MAX:      gain_max      <= write_data[15:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // Carrier registers
+  for (genvar carrier = 0; carrier < NUM_CARRIERS; carrier++) begin : g_carrier
+    logic carrier_write;
+
+    assign carrier_write = write_strobe && address[10:4] == 7'(carrier + 1);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        filter[carrier]    <= 2'd0;
+        gain[carrier]      <= 16'd32768;
+        frequency[carrier] <= 32'd0;
+        chan_lo[carrier]   <= 9'd1;
+        chan_hi[carrier]   <= 9'd0;
+        lower_lo[carrier]  <= 9'd1;
+        lower_hi[carrier]  <= 9'd0;
+        upper_lo[carrier]  <= 9'd1;
+        upper_hi[carrier]  <= 9'd0;
+      end else begin
+        // Ring writes to FILTER and GAIN are refused while the loop is enabled, so
+        // they never meet a loop step.
+        if (loop_update && loop_enable) begin
+          filter[carrier] <= loop_filter[carrier];
+          gain[carrier]   <= loop_gain[carrier];
+        end
+        if (carrier_write)
+          case (address[3:0])
+            OFFSET_FILTER: filter[carrier] <= write_data[1:0];
+            OFFSET_GAIN:   gain[carrier]   <= write_data[15:0];
+            OFFSET_FREQ:   frequency[carrier] <= write_data;
+            OFFSET_CHAN_BAND: begin
+              chan_lo[carrier] <= write_data[8:0];
+              chan_hi[carrier] <= write_data[24:16];
+            end
+            OFFSET_LOWER_BAND: begin
+              lower_lo[carrier] <= write_data[8:0];
+              lower_hi[carrier] <= write_data[24:16];
+            end
+            OFFSET_UPPER_BAND: begin
+              upper_lo[carrier] <= write_data[8:0];
+              upper_hi[carrier] <= write_data[24:16];
+            end
+            default: ;
+          endcase
+      end
+    end
+  end
+
+  // Sticky flags
+  assign lane_events = {lane_drop_toggle ^ drop_seen_q,
+                        lane_sync_loss_toggle ^ sync_loss_seen_q,
+                        lane_align_error_toggle ^ align_error_seen_q,
+                        lane_code_error_toggle ^ code_error_seen_q};
+  // Count a starved instant only when some path takes it
+  assign core_events = {sysref_phase_pulse, release_break_pulse, overflow_pulse,
+                        framing_pulse, underrun_pulse && carrier_enable != '0};
+  assign flags_clear = write_strobe && address == ADDRESS_FLAGS;
+
+  // Follow the lane toggles during reset too, so a toggle left from before the reset
+  // sets no flag.
+  always_ff @(posedge clk) begin
+    code_error_seen_q  <= lane_code_error_toggle;
+    align_error_seen_q <= lane_align_error_toggle;
+    sync_loss_seen_q   <= lane_sync_loss_toggle;
+    drop_seen_q        <= lane_drop_toggle;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      core_flags_q <= 5'd0;
+      lane_flags_q <= 16'd0;
+    end else if (flags_clear) begin
+      core_flags_q <= (core_flags_q & ~write_data[4:0]) | core_events;
+      lane_flags_q <= (lane_flags_q & ~write_data[23:8]) | lane_events;
+    end else begin
+      core_flags_q <= core_flags_q | core_events;
+      lane_flags_q <= lane_flags_q | lane_events;
+    end
+  end
+
+endmodule
