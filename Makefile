@@ -102,8 +102,50 @@ endef
 $(eval $(call report,global,$(scan_stitch_DB),0))
 $(eval $(call report,placed,$(detail_place_DB),1))
 
-.PHONY: all floorplan pdn scan global-place stitch place clean-pnr FORCE
+# Floorplan and scan check, with a layout that must fail it
+CHECK_LAYOUT = python3 flow/check_layout.py
+
+.PHONY: check-layout check-layout-global check-layout-bad
+check-layout: $(PNR_DIR)/$(TOP).placed.def check-layout-bad
+	$(CHECK_LAYOUT) $(PNR_DIR)/reports/placed_facts.json
+
+check-layout-global: $(PNR_DIR)/$(TOP).global.def check-layout-bad
+	$(CHECK_LAYOUT) $(PNR_DIR)/reports/global_facts.json
+
+check-layout-bad: | $(PNR_DIR)
+	@echo "Check: tests/cases/layout_bad.json must fail every check it breaks"
+	@if $(CHECK_LAYOUT) tests/cases/layout_bad.json > $(PNR_DIR)/layout_bad.out; then \
+	  echo "FAIL: the bad layout passed"; exit 1; fi
+	@missing=0; while read -r name; do \
+	  grep -q "^FAIL $$name:" $(PNR_DIR)/layout_bad.out || { echo "FAIL: $$name was not caught"; missing=1; }; \
+	done < tests/cases/layout_bad.expected; \
+	test $$missing = 0
+	@echo "Check: $$(grep -c '^FAIL' $(PNR_DIR)/layout_bad.out) faults of the bad layout caught"
+
+# Layout picture, reduced to 16 colours to stay small
+IMAGE_WIDTH := 800
+doc/layout.png: $(PNR_DIR)/$(TOP).placed.def flow/layout_image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$(PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/layout_image.tcl
+	convert $(PNR_DIR)/layout_full.png -colors 16 PNG8:$@
+	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }
+
+# Continuous integration: sign-off groups, the flow through global placement
+# and its checks, equivalence of its netlist and the early sign-off on its DEF
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: flow-ci ci
+flow-ci: check-layout-global
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) flow-ci
+	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/$(TOP).global.def
+
+.PHONY: all floorplan pdn scan global-place stitch place layout-picture clean-pnr FORCE
 all: place
+layout-picture: doc/layout.png
 floorplan: $(floorplan_DB)
 pdn: $(pdn_DB)
 scan: $(scan_swap_DB)
