@@ -7,16 +7,16 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
 
-# Repair slew, load and fanout
+# Repair slew, load and fanout in RVT and LVT
 # scan_en is held at 0 in the functional constraints, so its net is only
 # buffered with -case_ports.
+set_dont_use $::env(REPAIR_LAST_CELLS)
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
 
 # Repair setup in RVT and LVT
 estimate_parasitics -placement
-set_dont_use $::env(REPAIR_LAST_CELLS)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 

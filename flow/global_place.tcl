@@ -17,7 +17,8 @@ foreach port {test_mode scan_en} {
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
 }
 
-# Place
+# Place, keeping SLVT for the last setup repair
+set_dont_use $::env(REPAIR_LAST_CELLS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
   -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
 
