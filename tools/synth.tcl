@@ -23,6 +23,10 @@ set_design_rules -same_polarity
 # Read constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# Add a late derate of 5% on top of the constraints' own
+# Synthesis builds each path just fast enough, so this leaves room for what placement loses.
+set_layout_estimate -figures {derate 0.05}
+
 # Map and size
 synthesize -stages $out/stages
 

@@ -30,7 +30,9 @@ set_timing_derate -late 1.05
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells -quiet {*/fakeram* */fakeregfile*}]
 
 # Map, then report the worst paths
-synthesize
+# The speed goal shows how far the unit could go past its period, which the default goal trades for area.
+synthesize -goal $::env(UNIT_GOAL)
 report_results > $out/results.rpt
 report_checks -path_count 10 > $out/timing.rpt
 report_cell_usage -flat > $out/cells.rpt
+write_register_record $out/registers.tsv

@@ -61,16 +61,17 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	bash -o pipefail -c 'timeout 3600 gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
 	cp $(SDC_FUNC) $(SYNTH_SDC)
 
-# Unit timing: make synth-unit UNIT=fft512 [UNIT_PERIOD=904.2]
+# Unit timing: make synth-unit UNIT=fft512 [UNIT_PERIOD=904.2] [UNIT_GOAL=speed]
 UNIT ?=
 UNIT_PERIOD ?= 904.2
-UNIT_DIR := $(SYNTH_DIR)/unit/$(UNIT)
+UNIT_GOAL ?= balanced
+UNIT_DIR := $(SYNTH_DIR)/unit/$(UNIT)$(if $(filter-out balanced,$(UNIT_GOAL)),.$(UNIT_GOAL))
 
 synth-unit:
 	@test -n "$(UNIT)" || { echo "name the module: make synth-unit UNIT=name"; exit 1; }
 	@mkdir -p $(UNIT_DIR)
 	rm -f $(UNIT_DIR)/*.rpt
-	UNIT=$(UNIT) UNIT_PERIOD=$(UNIT_PERIOD) UNIT_DIR=$(UNIT_DIR) \
+	RTL_FILES="$(wildcard $(RTL_FILES))" UNIT=$(UNIT) UNIT_GOAL=$(UNIT_GOAL) UNIT_PERIOD=$(UNIT_PERIOD) UNIT_DIR=$(UNIT_DIR) \
 	  bash -o pipefail -c 'timeout 3600 gatesyn tools/synth_unit.tcl 2>&1 | tee $(UNIT_DIR)/synth.log'
 	@grep -E "^(cells|registers|area|worst slack)" $(UNIT_DIR)/results.rpt
 
