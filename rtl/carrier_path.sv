@@ -33,7 +33,7 @@ module carrier_path (
   // Follow each taken instant through the pipeline
   // Only a taken instant changes the history, the NCO phase or the output, so
   // a path that is not enabled keeps its state whether its clock runs or not.
-  assign output_slot = (sample_phase == 5'd14) || (sample_phase == 5'd2) || (sample_phase == 5'd8);
+  assign output_slot = (sample_phase == 5'd2) || (sample_phase == 5'd8) || (sample_phase == 5'd14);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -42,11 +42,11 @@ module carrier_path (
       output_take_q <= 1'b0;
       output_live_q <= 1'b0;
     end else begin
-      if (sample_phase == 5'd0)
+      if (sample_phase == 5'd0) begin
         take_q <= enable;
-      if (sample_phase == 5'd17)
         take_delay_q <= take_q;
-      if (sample_phase == 5'd13)
+      end
+      if (sample_phase == 5'd17)
         output_take_q <= take_delay_q;
       if (output_slot)
         output_live_q <= output_take_q;
@@ -107,7 +107,7 @@ module carrier_path (
     .out_q            (out_q)
   );
 
-  // Output sample 3n + p of instant n is valid 33 + 6p cycles after the instant.
-  assign out_valid = (sample_phase == 5'd15) || (sample_phase == 5'd3) || (sample_phase == 5'd9);
+  // Output sample 3n + p of instant n is valid 39 + 6p cycles after the instant.
+  assign out_valid = (sample_phase == 5'd3) || (sample_phase == 5'd9) || (sample_phase == 5'd15);
 
 endmodule

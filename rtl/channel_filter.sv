@@ -75,7 +75,7 @@ module channel_filter
     );
   end
 
-  // The sum is complete during phase 1
+  // The sum is complete during phase 2
   assign filter_i = g_lane[0].rounded;
   assign filter_q = g_lane[1].rounded;
 

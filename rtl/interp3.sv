@@ -26,33 +26,33 @@ module interp3
   // Schedule the taps of each output phase
   // Each output phase p takes six cycles, newest sample last, and the window
   // of phase 0 opens before the new filter output arrives at the end of phase
-  // 1. Until then the history is one sample behind, so the index is one lower.
+  // 2. Until then the history is one sample behind, so the index is one lower.
   always_comb begin
     case (sample_phase)
-      5'd15: begin index = 3'd4; tap = 5'd15; end
-      5'd16: begin index = 3'd3; tap = 5'd12; end
-      5'd17: begin index = 3'd2; tap = 5'd9; end
-      5'd0: begin index = 3'd1; tap = 5'd6; end
-      5'd1: begin index = 3'd0; tap = 5'd3; end
-      5'd2: begin index = 3'd0; tap = 5'd0; end
-      5'd3: begin index = 3'd5; tap = 5'd16; end
-      5'd4: begin index = 3'd4; tap = 5'd13; end
-      5'd5: begin index = 3'd3; tap = 5'd10; end
-      5'd6: begin index = 3'd2; tap = 5'd7; end
-      5'd7: begin index = 3'd1; tap = 5'd4; end
-      5'd8: begin index = 3'd0; tap = 5'd1; end
-      5'd9: begin index = 3'd5; tap = 5'd17; end
-      5'd10: begin index = 3'd4; tap = 5'd14; end
-      5'd11: begin index = 3'd3; tap = 5'd11; end
-      5'd12: begin index = 3'd2; tap = 5'd8; end
-      5'd13: begin index = 3'd1; tap = 5'd5; end
+      5'd16: begin index = 3'd4; tap = 5'd15; end
+      5'd17: begin index = 3'd3; tap = 5'd12; end
+      5'd0: begin index = 3'd2; tap = 5'd9; end
+      5'd1: begin index = 3'd1; tap = 5'd6; end
+      5'd2: begin index = 3'd0; tap = 5'd3; end
+      5'd3: begin index = 3'd0; tap = 5'd0; end
+      5'd4: begin index = 3'd5; tap = 5'd16; end
+      5'd5: begin index = 3'd4; tap = 5'd13; end
+      5'd6: begin index = 3'd3; tap = 5'd10; end
+      5'd7: begin index = 3'd2; tap = 5'd7; end
+      5'd8: begin index = 3'd1; tap = 5'd4; end
+      5'd9: begin index = 3'd0; tap = 5'd1; end
+      5'd10: begin index = 3'd5; tap = 5'd17; end
+      5'd11: begin index = 3'd4; tap = 5'd14; end
+      5'd12: begin index = 3'd3; tap = 5'd11; end
+      5'd13: begin index = 3'd2; tap = 5'd8; end
+      5'd14: begin index = 3'd1; tap = 5'd5; end
       default: begin index = 3'd0; tap = 5'd2; end
     endcase
   end
 
   assign coefficient = INTERP_PROTOTYPE[tap];
-  assign restart = (sample_phase == 5'd15) || (sample_phase == 5'd3) || (sample_phase == 5'd9);
-  assign output_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
+  assign restart = (sample_phase == 5'd16) || (sample_phase == 5'd4) || (sample_phase == 5'd10);
+  assign output_slot = (sample_phase == 5'd7) || (sample_phase == 5'd13) || (sample_phase == 5'd1);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic signed [15:0] history_q [6];
@@ -64,7 +64,7 @@ module interp3
       if (reset) begin
         for (int j = 0; j < 6; j++)
           history_q[j] <= '0;
-      end else if (take && sample_phase == 5'd1) begin
+      end else if (take && sample_phase == 5'd2) begin
         history_q[0] <= filtered[lane];
         for (int j = 1; j < 6; j++)
           history_q[j] <= history_q[j - 1];

@@ -25,22 +25,22 @@ module mixer_gain (
   logic        output_slot;
 
   // Take the gain at the sample instant
-  // An instant's three gain products run from phase 11 of the next frame to
-  // phase 5 of the one after, so the value passes through two more registers.
+  // An instant's three gain products start at phase 16 of the next frame and
+  // end at phase 10 of the one after, so the value passes two more registers.
   always_ff @(posedge clk) begin
-    if (sample_phase == 5'd0)
+    if (sample_phase == 5'd0) begin
       gain_q <= gain;
-    if (sample_phase == 5'd17)
       gain_delay_q <= gain_q;
-    if (sample_phase == 5'd10)
+    end
+    if (sample_phase == 5'd15)
       gain_use_q <= gain_delay_q;
   end
 
   // Share each multiplier between the two mixer products and the gain
-  assign first_slot = (sample_phase == 5'd6) || (sample_phase == 5'd12) || (sample_phase == 5'd0);
-  assign second_slot = (sample_phase == 5'd7) || (sample_phase == 5'd13) || (sample_phase == 5'd1);
-  assign mixed_slot = (sample_phase == 5'd10) || (sample_phase == 5'd16) || (sample_phase == 5'd4);
-  assign output_slot = (sample_phase == 5'd14) || (sample_phase == 5'd2) || (sample_phase == 5'd8);
+  assign first_slot = (sample_phase == 5'd8) || (sample_phase == 5'd14) || (sample_phase == 5'd2);
+  assign second_slot = (sample_phase == 5'd9) || (sample_phase == 5'd15) || (sample_phase == 5'd3);
+  assign mixed_slot = (sample_phase == 5'd13) || (sample_phase == 5'd1) || (sample_phase == 5'd7);
+  assign output_slot = (sample_phase == 5'd2) || (sample_phase == 5'd8) || (sample_phase == 5'd14);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [14:0]        magnitude;

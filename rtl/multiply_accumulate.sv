@@ -13,29 +13,37 @@ module multiply_accumulate (
 
   logic signed [16:0] operand_a_q;
   logic signed [15:0] operand_b_q;
-  logic               restart_q;
-  logic signed [24:0] product_high_q;
-  logic signed [25:0] product_low_q;
-  logic               restart_delay_q;
+  logic signed [17:0] low_low_q;
+  logic signed [16:0] low_high_q;
+  logic signed [17:0] high_low_q;
+  logic signed [16:0] high_high_q;
+  logic signed [31:0] product_q;
   logic signed [31:0] accumulator_q;
+  logic [2:0]         restart_q;
 
   // Register operands
   always_ff @(posedge clk) begin
     operand_a_q <= operand_a;
     operand_b_q <= operand_b;
-    restart_q <= restart;
   end
 
-  // Form partial products on the two bytes of operand b
+  // Multiply byte by byte, the high bytes signed and the low ones unsigned
   always_ff @(posedge clk) begin
-    product_high_q <= operand_a_q * $signed(operand_b_q[15:8]);
-    product_low_q <= operand_a_q * $signed({1'b0, operand_b_q[7:0]});
-    restart_delay_q <= restart_q;
+    low_low_q <= $signed({1'b0, operand_a_q[7:0]}) * $signed({1'b0, operand_b_q[7:0]});
+    low_high_q <= $signed({1'b0, operand_a_q[7:0]}) * $signed(operand_b_q[15:8]);
+    high_low_q <= $signed(operand_a_q[16:8]) * $signed({1'b0, operand_b_q[7:0]});
+    high_high_q <= $signed(operand_a_q[16:8]) * $signed(operand_b_q[15:8]);
+  end
+
+  // Add the byte products
+  always_ff @(posedge clk) begin
+    product_q <= (32'(high_high_q) <<< 16) + ((32'(high_low_q) + 32'(low_high_q)) <<< 8) + 32'(low_low_q);
   end
 
   // Accumulate
   always_ff @(posedge clk) begin
-    accumulator_q <= (restart_delay_q ? ROUNDING : accumulator_q) + (32'(product_high_q) <<< 8) + 32'(product_low_q);
+    restart_q <= {restart_q[1:0], restart};
+    accumulator_q <= (restart_q[2] ? ROUNDING : accumulator_q) + product_q;
   end
 
   // Round and saturate
