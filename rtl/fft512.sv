@@ -239,9 +239,7 @@ module fft512 (
     .out_q     (data_q[8])
   );
 
-  fft_twiddle #(
-    .SPAN (8)
-  ) u_twiddle4 (
+  fft_eighth_twiddle u_twiddle4 (
     .clk       (clk_gated),
     .reset     (reset),
     .in_valid  (valid[8]),

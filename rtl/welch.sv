@@ -648,7 +648,6 @@ module welch #(
   // Swap the banks when the last word of an average is written
   logic        average_written;
   logic [15:0] avg_count_q;
-  logic [1:0]  done_q;
 
   assign average_written = result_valid && result_last && result_word == 8'd255;
 
@@ -656,62 +655,99 @@ module welch #(
     if (reset) begin
       active_bank_q <= 1'b0;
       avg_count_q <= '0;
-      done_q <= '0;
-    end else begin
-      if (average_written && !hold) begin
-        active_bank_q <= !active_bank_q;
-        avg_count_q <= avg_count_q + 16'd1;
-      end
-      done_q <= {done_q[0], average_written};
+    end else if (average_written && !hold) begin
+      active_bank_q <= !active_bank_q;
+      avg_count_q <= avg_count_q + 16'd1;
     end
   end
 
   assign active_bank = active_bank_q;
   assign avg_count = avg_count_q;
-  assign avg_done = done_q[1];
 
-  // Band sums of the last segment of each average
+  // Pass the last segment's bins to the band sums one at a time
+  // Words are written at most every other cycle, so bin k + 256 of a word
+  // goes out in the cycle after bin k.
+  logic        bin_valid_q;
+  logic        bin_first_q;
+  logic        bin_final_q;
+  logic [8:0]  bin_number_q;
+  logic [31:0] bin_value_q;
+  logic        high_pending_q;
+  logic        high_final_q;
+  logic [7:0]  high_address_q;
+  logic [31:0] high_value_q;
+  logic        bins_done_q;
+
+  always_ff @(posedge clk_gated) begin
+    if (reset) begin
+      bin_valid_q <= 1'b0;
+      high_pending_q <= 1'b0;
+      bins_done_q <= 1'b0;
+    end else begin
+      bin_valid_q <= (result_valid && result_last) || high_pending_q;
+      high_pending_q <= result_valid && result_last;
+      bins_done_q <= bin_valid_q && bin_final_q;
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (high_pending_q) begin
+      bin_first_q <= 1'b0;
+      bin_final_q <= high_final_q;
+      bin_number_q <= {1'b1, high_address_q};
+      bin_value_q <= high_value_q;
+    end else begin
+      bin_first_q <= result_word == 8'd0;
+      bin_final_q <= 1'b0;
+      bin_number_q <= {1'b0, result_address};
+      bin_value_q <= result_low;
+    end
+    high_final_q <= result_word == 8'd255;
+    high_address_q <= result_address;
+    high_value_q <= result_high;
+  end
+
+  // Signal the average once the band sums hold it
+  assign avg_done = bins_done_q;
+
   for (genvar carrier = 0; carrier < NUM_CARRIERS; carrier++) begin : g_band
     band_integrator u_chan (
-      .clk        (clk_gated),
-      .reset      (reset),
-      .in_valid   (result_valid && result_last),
-      .in_first   (result_word == 8'd0),
-      .in_final   (result_word == 8'd255),
-      .in_address (result_address),
-      .in_low     (result_low),
-      .in_high    (result_high),
-      .lo         (chan_lo[carrier]),
-      .hi         (chan_hi[carrier]),
-      .sum        (chan_sum[carrier])
+      .clk      (clk_gated),
+      .reset    (reset),
+      .in_valid (bin_valid_q),
+      .in_first (bin_first_q),
+      .in_final (bin_final_q),
+      .in_bin   (bin_number_q),
+      .in_value (bin_value_q),
+      .lo       (chan_lo[carrier]),
+      .hi       (chan_hi[carrier]),
+      .sum      (chan_sum[carrier])
     );
 
     band_integrator u_lower (
-      .clk        (clk_gated),
-      .reset      (reset),
-      .in_valid   (result_valid && result_last),
-      .in_first   (result_word == 8'd0),
-      .in_final   (result_word == 8'd255),
-      .in_address (result_address),
-      .in_low     (result_low),
-      .in_high    (result_high),
-      .lo         (lower_lo[carrier]),
-      .hi         (lower_hi[carrier]),
-      .sum        (lower_sum[carrier])
+      .clk      (clk_gated),
+      .reset    (reset),
+      .in_valid (bin_valid_q),
+      .in_first (bin_first_q),
+      .in_final (bin_final_q),
+      .in_bin   (bin_number_q),
+      .in_value (bin_value_q),
+      .lo       (lower_lo[carrier]),
+      .hi       (lower_hi[carrier]),
+      .sum      (lower_sum[carrier])
     );
 
     band_integrator u_upper (
-      .clk        (clk_gated),
-      .reset      (reset),
-      .in_valid   (result_valid && result_last),
-      .in_first   (result_word == 8'd0),
-      .in_final   (result_word == 8'd255),
-      .in_address (result_address),
-      .in_low     (result_low),
-      .in_high    (result_high),
-      .lo         (upper_lo[carrier]),
-      .hi         (upper_hi[carrier]),
-      .sum        (upper_sum[carrier])
+      .clk      (clk_gated),
+      .reset    (reset),
+      .in_valid (bin_valid_q),
+      .in_first (bin_first_q),
+      .in_final (bin_final_q),
+      .in_bin   (bin_number_q),
+      .in_value (bin_value_q),
+      .lo       (upper_lo[carrier]),
+      .hi       (upper_hi[carrier]),
+      .sum      (upper_sum[carrier])
     );
   end
 
