@@ -6,8 +6,10 @@ module complex_multiplier (
   input  logic               in_valid,
   input  logic signed [15:0] a_i,
   input  logic signed [15:0] a_q,
-  input  logic signed [15:0] w_i,
-  input  logic signed [15:0] w_q,
+  input  logic [14:0]        w_i_magnitude,
+  input  logic               w_i_negative,
+  input  logic [14:0]        w_q_magnitude,
+  input  logic               w_q_negative,
   output logic               out_valid,
   output logic signed [15:0] out_i,
   output logic signed [15:0] out_q
@@ -16,10 +18,18 @@ module complex_multiplier (
   localparam logic signed [32:0] ROUNDING = 33'sd16384;
 
   logic [2:0]         valid_q;
-  logic signed [31:0] ii_q;
-  logic signed [31:0] qq_q;
-  logic signed [31:0] iq_q;
-  logic signed [31:0] qi_q;
+  logic signed [15:0] w_i;
+  logic signed [15:0] w_q;
+  logic signed [30:0] ii_q;
+  logic signed [30:0] qq_q;
+  logic signed [30:0] iq_q;
+  logic signed [30:0] qi_q;
+  logic               w_i_negative_q;
+  logic               w_q_negative_q;
+  logic signed [32:0] ii_term;
+  logic signed [32:0] qq_term;
+  logic signed [32:0] iq_term;
+  logic signed [32:0] qi_term;
   logic signed [32:0] real_q;
   logic signed [32:0] imaginary_q;
   logic signed [17:0] real_shifted;
@@ -34,18 +44,28 @@ module complex_multiplier (
       valid_q <= {valid_q[1:0], in_valid};
   end
 
-  // Form the four products
+  // Form the four products with the twiddle magnitudes
+  assign w_i = signed'({1'b0, w_i_magnitude});
+  assign w_q = signed'({1'b0, w_q_magnitude});
+
   always_ff @(posedge clk) begin
-    ii_q <= a_i * w_i;
-    qq_q <= a_q * w_q;
-    iq_q <= a_i * w_q;
-    qi_q <= a_q * w_i;
+    ii_q <= 31'(a_i * w_i);
+    qq_q <= 31'(a_q * w_q);
+    iq_q <= 31'(a_i * w_q);
+    qi_q <= 31'(a_q * w_i);
+    w_i_negative_q <= w_i_negative;
+    w_q_negative_q <= w_q_negative;
   end
 
-  // Sum with the rounding constant
+  // Sum with the signs of the twiddle and the rounding constant
+  assign ii_term = w_i_negative_q ? -33'(ii_q) : 33'(ii_q);
+  assign qq_term = w_q_negative_q ? 33'(qq_q) : -33'(qq_q);
+  assign iq_term = w_q_negative_q ? -33'(iq_q) : 33'(iq_q);
+  assign qi_term = w_i_negative_q ? -33'(qi_q) : 33'(qi_q);
+
   always_ff @(posedge clk) begin
-    real_q <= 33'(ii_q) - 33'(qq_q) + ROUNDING;
-    imaginary_q <= 33'(iq_q) + 33'(qi_q) + ROUNDING;
+    real_q <= ii_term + qq_term + ROUNDING;
+    imaginary_q <= iq_term + qi_term + ROUNDING;
   end
 
   // Shift by 15 and saturate

@@ -13,8 +13,8 @@ module fft_eighth_twiddle (
 
   // Twiddles of these blocks are W0, W64, W128 and W192 only
   localparam logic signed [33:0] ROUNDING = 34'sd16384;
-  localparam logic signed [15:0] UNIT = 16'sd32767;
-  localparam logic signed [15:0] DIAGONAL = 16'sd23170;
+  localparam logic signed [33:0] UNIT = 34'sd32767;
+  localparam logic signed [33:0] DIAGONAL = 34'sd23170;
 
   logic [2:0]         position_q;
   logic signed [17:0] sum;
@@ -86,8 +86,8 @@ module fft_eighth_twiddle (
 
   // Multiply by the constant with the rounding term
   always_ff @(posedge clk) begin
-    real_q <= real_operand_q * (diagonal_q ? DIAGONAL : UNIT) + ROUNDING;
-    imaginary_q <= imaginary_operand_q * (diagonal_q ? DIAGONAL : UNIT) + ROUNDING;
+    real_q <= (diagonal_q ? real_operand_q * DIAGONAL : real_operand_q * UNIT) + ROUNDING;
+    imaginary_q <= (diagonal_q ? imaginary_operand_q * DIAGONAL : imaginary_operand_q * UNIT) + ROUNDING;
   end
 
   // Shift by 15 and saturate

@@ -26,11 +26,16 @@ module fft_twiddle
   logic [SPAN_BITS-3:0] offset;
   logic [SPAN_BITS-1:0] product;
   logic [8:0]           index;
+  logic [7:0]           mirror;
+  logic [14:0]          cosine;
+  logic [14:0]          sine;
   logic                 valid_q;
   logic signed [15:0]   data_i_q;
   logic signed [15:0]   data_q_q;
-  logic signed [15:0]   twiddle_i_q;
-  logic signed [15:0]   twiddle_q_q;
+  logic [14:0]          twiddle_i_q;
+  logic [14:0]          twiddle_q_q;
+  logic                 twiddle_i_negative_q;
+  logic                 twiddle_q_negative_q;
 
   // Count positions within the block
   always_ff @(posedge clk) begin
@@ -63,11 +68,21 @@ module fft_twiddle
       valid_q <= in_valid;
   end
 
+  // Fold the index onto the quarter wave Q, entries 0 to 128 of the table
+  // Indices up to 383 fold exactly: W[k] = (Q[k], -Q[128-k]) below 128,
+  // (-Q[256-k], -Q[k-128]) below 256 and (-Q[k-256], Q[384-k]) above. The
+  // signs go to the multiplier, which adds or subtracts each product.
+  assign mirror = 8'd128 - {1'b0, index[6:0]};
+  assign cosine = 15'(TWIDDLE_RE[9'(index[6:0])]);
+  assign sine = mirror[7] ? 15'd0 : 15'(TWIDDLE_RE[9'(mirror[6:0])]);
+
   always_ff @(posedge clk) begin
     data_i_q <= in_i;
     data_q_q <= in_q;
-    twiddle_i_q <= TWIDDLE_RE[index];
-    twiddle_q_q <= TWIDDLE_IM[index];
+    twiddle_i_q <= index[7] ? sine : cosine;
+    twiddle_q_q <= index[7] ? cosine : sine;
+    twiddle_i_negative_q <= index[8:7] != 2'd0;
+    twiddle_q_negative_q <= index[8:7] != 2'd2;
   end
 
   complex_multiplier u_multiplier (
@@ -76,8 +91,10 @@ module fft_twiddle
     .in_valid  (valid_q),
     .a_i       (data_i_q),
     .a_q       (data_q_q),
-    .w_i       (twiddle_i_q),
-    .w_q       (twiddle_q_q),
+    .w_i_magnitude (twiddle_i_q),
+    .w_i_negative  (twiddle_i_negative_q),
+    .w_q_magnitude (twiddle_q_q),
+    .w_q_negative  (twiddle_q_negative_q),
     .out_valid (out_valid),
     .out_i     (out_i),
     .out_q     (out_q)
