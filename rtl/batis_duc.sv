@@ -461,11 +461,8 @@ module batis_duc #(
   logic        request_read_enable;
   logic [47:0] request_read_data;
   logic        request_empty;
-  logic        request_read_ready;
   logic        reply_write_enable;
   logic [47:0] reply_write_data;
-  logic        reply_full;
-  logic        reply_write_ready;
   logic        reply_read_enable;
   logic [47:0] reply_read_data;
   logic        reply_empty;
@@ -506,7 +503,7 @@ module batis_duc #(
     .read_data       (request_read_data),
     .read_empty      (request_empty),
     .read_level      (),
-    .read_ready      (request_read_ready),
+    .read_ready      (),
     .read_peer_reset ()
   );
 
@@ -515,8 +512,8 @@ module batis_duc #(
     .write_reset     (core_reset),
     .write_enable    (reply_write_enable),
     .write_data      (reply_write_data),
-    .write_full      (reply_full),
-    .write_ready     (reply_write_ready),
+    .write_full      (),
+    .write_ready     (),
     .write_peer_reset(),
     .read_clk        (ring_clk_muxed),
     .read_reset      (ring_reset),
@@ -535,11 +532,8 @@ module batis_duc #(
     .request_read_enable    (request_read_enable),
     .request_read_data      (request_read_data),
     .request_empty          (request_empty),
-    .request_ready          (request_read_ready),
     .reply_write_enable     (reply_write_enable),
     .reply_write_data       (reply_write_data),
-    .reply_full             (reply_full),
-    .reply_ready            (reply_write_ready),
     .estimator_enable       (estimator_enable),
     .loop_enable            (loop_enable),
     .hold                   (hold),

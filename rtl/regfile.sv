@@ -10,11 +10,8 @@ module regfile #(
   output logic        request_read_enable,
   input  logic [47:0] request_read_data,
   input  logic        request_empty,
-  input  logic        request_ready,
   output logic        reply_write_enable,
   output logic [47:0] reply_write_data,
-  input  logic        reply_full,
-  input  logic        reply_ready,
 
   // Control
   output logic        estimator_enable,
@@ -276,8 +273,11 @@ module regfile #(
   assign write_strobe = state_q == STATE_DECODE && is_write && error_code == 32'd0;
 
   // Sequence one request at a time
-  assign request_read_enable = state_q == STATE_IDLE && !request_empty && request_ready;
-  assign reply_write_enable  = state_q == STATE_REPLY && reply_ready && !reply_full;
+  // The crossing reads empty and full while either side is in reset, so a reply meets
+  // a full crossing only then and is dropped. The ring node keeps at most four requests
+  // in the core, so the crossing never fills otherwise.
+  assign request_read_enable = state_q == STATE_IDLE && !request_empty;
+  assign reply_write_enable  = state_q == STATE_REPLY;
   assign reply_write_data    = reply_q;
 
   always_ff @(posedge clk) begin
@@ -311,11 +311,8 @@ module regfile #(
             else
               reply_q <= {KIND_REPLY, 3'd0, address, is_window ? window_read_data : spectrum_read_data};
           end
-        // A reply meets a full crossing only while the ring side is slow to return its
-        // read pointer. While the ring side is in reset the reply is dropped.
         default:
-          if (!(reply_ready && reply_full))
-            state_q <= STATE_IDLE;
+          state_q <= STATE_IDLE;
       endcase
     end
   end
