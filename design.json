@@ -2,32 +2,33 @@
   "top": "batis_duc",
   "files": [
     "rtl/duc_tables_pkg.sv",
+    "rtl/fifo_handshake.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/async_fifo.sv",
+    "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sync_2ff.sv",
-    "rtl/fifo_handshake.sv",
-    "rtl/async_fifo.sv",
-    "rtl/sram_128x64.sv",
-    "rtl/sram_256x32.sv",
-    "rtl/sram_256x64.sv",
-    "rtl/sram_64x64_2p.sv",
     "rtl/thru_pipe.sv",
     "rtl/carrier_ingress.sv",
     "rtl/multiply_accumulate.sv",
     "rtl/channel_filter.sv",
     "rtl/interp3.sv",
-    "rtl/nco.sv",
     "rtl/mixer_gain.sv",
+    "rtl/nco.sv",
     "rtl/carrier_path.sv",
     "rtl/combiner.sv",
     "rtl/decoder_8b10b.sv",
     "rtl/lane_rx.sv",
     "rtl/lane_align.sv",
-    "rtl/complex_multiplier.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_256x32.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_64x64_2p.sv",
     "rtl/fft_butterfly.sv",
     "rtl/fft_delay_stage.sv",
     "rtl/fft_memory_stage.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/fft_eighth_twiddle.sv",
     "rtl/fft_twiddle.sv",
     "rtl/fft512.sv",
     "rtl/window_multiplier.sv",
