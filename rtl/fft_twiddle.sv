@@ -60,14 +60,6 @@ module fft_twiddle
 
   assign index = 9'(product) << STRIDE_BITS;
 
-  // Look up the twiddle beside the delayed sample
-  always_ff @(posedge clk) begin
-    if (reset)
-      valid_q <= 1'b0;
-    else
-      valid_q <= in_valid;
-  end
-
   // Fold the index onto the quarter wave Q, entries 0 to 128 of the table
   // Indices up to 383 fold exactly: W[k] = (Q[k], -Q[128-k]) below 128,
   // (-Q[256-k], -Q[k-128]) below 256 and (-Q[k-256], Q[384-k]) above. The
@@ -75,6 +67,14 @@ module fft_twiddle
   assign mirror = 8'd128 - {1'b0, index[6:0]};
   assign cosine = 15'(TWIDDLE_RE[9'(index[6:0])]);
   assign sine = mirror[7] ? 15'd0 : 15'(TWIDDLE_RE[9'(mirror[6:0])]);
+
+  // Look up the twiddle beside the delayed sample
+  always_ff @(posedge clk) begin
+    if (reset)
+      valid_q <= 1'b0;
+    else
+      valid_q <= in_valid;
+  end
 
   always_ff @(posedge clk) begin
     data_i_q <= in_i;
@@ -86,18 +86,18 @@ module fft_twiddle
   end
 
   complex_multiplier u_multiplier (
-    .clk       (clk),
-    .reset     (reset),
-    .in_valid  (valid_q),
-    .a_i       (data_i_q),
-    .a_q       (data_q_q),
+    .clk           (clk),
+    .reset         (reset),
+    .in_valid      (valid_q),
+    .a_i           (data_i_q),
+    .a_q           (data_q_q),
     .w_i_magnitude (twiddle_i_q),
     .w_i_negative  (twiddle_i_negative_q),
     .w_q_magnitude (twiddle_q_q),
     .w_q_negative  (twiddle_q_negative_q),
-    .out_valid (out_valid),
-    .out_i     (out_i),
-    .out_q     (out_q)
+    .out_valid     (out_valid),
+    .out_i         (out_i),
+    .out_q         (out_q)
   );
 
 endmodule
