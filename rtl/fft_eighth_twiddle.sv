@@ -1,6 +1,8 @@
 // FFT twiddles of the span-8 blocks
 
-module fft_eighth_twiddle (
+module fft_eighth_twiddle
+  import duc_tables_pkg::*;
+(
   input  logic               clk,
   input  logic               reset,
   input  logic               in_valid,
@@ -13,8 +15,8 @@ module fft_eighth_twiddle (
 
   // Twiddles of these blocks are W0, W64, W128 and W192 only
   localparam logic signed [33:0] ROUNDING = 34'sd16384;
-  localparam logic signed [33:0] UNIT = 34'sd32767;
-  localparam logic signed [33:0] DIAGONAL = 34'sd23170;
+  localparam logic signed [33:0] UNIT = 34'(TWIDDLE_RE[0]);
+  localparam logic signed [33:0] DIAGONAL = 34'(TWIDDLE_RE[64]);
 
   logic [2:0]         position_q;
   logic signed [17:0] sum;
@@ -40,9 +42,10 @@ module fft_eighth_twiddle (
   end
 
   // Fold each twiddle into one constant and an operand
-  // W0 = (c, 0) and W128 = (0, -c) with c = 32767 scale a or -j a, and
-  // W64 = (d, -d) and W192 = (-d, -d) with d = 23170 scale sums of a_i and
-  // a_q. The products are those of the full complex multiply, term by term.
+  // W0 = (c, 0) and W128 = (0, -c) with c = W0's real part scale a or -j a,
+  // and W64 = (d, -d) and W192 = (-d, -d) with d = W64's real part scale sums
+  // of a_i and a_q. The products are those of the full complex multiply, term
+  // by term.
   assign sum = 18'(in_i) + 18'(in_q);
   assign difference = 18'(in_q) - 18'(in_i);
 
