@@ -33,7 +33,7 @@ module carrier_path (
   // Follow each taken instant through the pipeline
   // Only a taken instant changes the history, the NCO phase or the output, so
   // a path that is not enabled keeps its state whether its clock runs or not.
-  assign output_slot = (sample_phase == 5'd2) || (sample_phase == 5'd8) || (sample_phase == 5'd14);
+  assign output_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -45,9 +45,8 @@ module carrier_path (
       if (sample_phase == 5'd0) begin
         take_q <= enable;
         take_delay_q <= take_q;
-      end
-      if (sample_phase == 5'd17)
         output_take_q <= take_delay_q;
+      end
       if (output_slot)
         output_live_q <= output_take_q;
     end
@@ -107,7 +106,7 @@ module carrier_path (
     .out_q            (out_q)
   );
 
-  // Output sample 3n + p of instant n is valid 39 + 6p cycles after the instant.
+  // Output sample 3n + p of instant n is valid 45 + 6p cycles after the instant.
   assign out_valid = (sample_phase == 5'd3) || (sample_phase == 5'd9) || (sample_phase == 5'd15);
 
 endmodule

@@ -14,10 +14,10 @@ module combiner #(
   output logic                          overflow_pulse
 );
 
-  // The carrier paths show six output slots after a reset before the first
+  // The carrier paths show seven output slots after a reset before the first
   // sample of the first instant. Skipping them makes the first DAC word
   // composite sample 0.
-  localparam int LEAD_SLOTS = 6;
+  localparam int LEAD_SLOTS = 7;
   localparam int DEPTH = 4;
 
   logic [2:0]              lead_count_q;

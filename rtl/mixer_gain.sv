@@ -16,88 +16,111 @@ module mixer_gain (
   output logic [15:0] out_q
 );
 
-  logic [15:0] gain_q;
-  logic [15:0] gain_delay_q;
-  logic [15:0] gain_use_q;
-  logic        first_slot;
-  logic        second_slot;
-  logic        mixed_slot;
-  logic        output_slot;
+  logic [15:0]        gain_q;
+  logic [15:0]        gain_delay_q;
+  logic [15:0]        gain_use_q;
+  logic [2:0]         slot;
+  logic [14:0]        magnitude;
+  logic               negative;
+  logic signed [16:0] multiplier;
+  logic signed [15:0] multiplicand;
+  logic signed [15:0] rounded;
+  logic signed [15:0] mixed_i_q;
+  logic signed [15:0] mixed_q_q;
+  logic signed [15:0] result_i_q;
+  logic signed [15:0] result_q_q;
 
   // Take the gain at the sample instant
-  // An instant's three gain products start at phase 16 of the next frame and
-  // end at phase 10 of the one after, so the value passes two more registers.
+  // An instant's three gain products fall at phases 0, 6 and 12 of the frame
+  // after next, so the value passes two more registers.
   always_ff @(posedge clk) begin
     if (sample_phase == 5'd0) begin
       gain_q <= gain;
       gain_delay_q <= gain_q;
     end
-    if (sample_phase == 5'd15)
+    if (sample_phase == 5'd17)
       gain_use_q <= gain_delay_q;
   end
 
-  // Share each multiplier between the two mixer products and the gain
-  assign first_slot = (sample_phase == 5'd8) || (sample_phase == 5'd14) || (sample_phase == 5'd2);
-  assign second_slot = (sample_phase == 5'd9) || (sample_phase == 5'd15) || (sample_phase == 5'd3);
-  assign mixed_slot = (sample_phase == 5'd13) || (sample_phase == 5'd1) || (sample_phase == 5'd7);
-  assign output_slot = (sample_phase == 5'd2) || (sample_phase == 5'd8) || (sample_phase == 5'd14);
+  // Number the six cycles of an output slot from phase 8
+  always_comb begin
+    case (sample_phase)
+      5'd8, 5'd14, 5'd2: slot = 3'd0;
+      5'd9, 5'd15, 5'd3: slot = 3'd1;
+      5'd10, 5'd16, 5'd4: slot = 3'd2;
+      5'd11, 5'd17, 5'd5: slot = 3'd3;
+      5'd12, 5'd0, 5'd6: slot = 3'd4;
+      default: slot = 3'd5;
+    endcase
+  end
 
-  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic [14:0]        magnitude;
-    logic               negative;
-    logic signed [16:0] multiplier;
-    logic signed [15:0] multiplicand;
-    logic signed [15:0] rounded;
-    logic signed [15:0] mixed_q;
-    logic signed [15:0] result_q;
-
-    // Select the operands of this cycle
-    // The in-phase lane forms z_i cos - z_q sin and the quadrature lane z_i sin + z_q cos.
-    always_comb begin
-      magnitude = '0;
-      negative = 1'b0;
-      if (first_slot) begin
-        magnitude = (lane == 0) ? cosine_magnitude : sine_magnitude;
-        negative = (lane == 0) ? cosine_negative : sine_negative;
+  // Select the operands of this cycle
+  // One multiplier forms z_i cos - z_q sin, then z_i sin + z_q cos, then the
+  // gain products of the previous output sample, I and Q.
+  always_comb begin
+    magnitude = '0;
+    negative = 1'b0;
+    case (slot)
+      3'd0: begin
+        magnitude = cosine_magnitude;
+        negative = cosine_negative;
         multiplicand = interp_i;
-      end else if (second_slot) begin
-        magnitude = (lane == 0) ? sine_magnitude : cosine_magnitude;
-        negative = (lane == 0) ? !sine_negative : cosine_negative;
-        multiplicand = interp_q;
-      end else begin
-        multiplicand = mixed_q;
       end
+      3'd1: begin
+        magnitude = sine_magnitude;
+        negative = !sine_negative;
+        multiplicand = interp_q;
+      end
+      3'd2: begin
+        magnitude = sine_magnitude;
+        negative = sine_negative;
+        multiplicand = interp_i;
+      end
+      3'd3: begin
+        magnitude = cosine_magnitude;
+        negative = cosine_negative;
+        multiplicand = interp_q;
+      end
+      3'd4: multiplicand = mixed_i_q;
+      default: multiplicand = mixed_q_q;
+    endcase
 
-      if (first_slot || second_slot)
-        multiplier = negative ? -17'(magnitude) : 17'(magnitude);
-      else
-        multiplier = 17'(gain_use_q);
-    end
+    if (slot < 3'd4)
+      multiplier = negative ? -17'(magnitude) : 17'(magnitude);
+    else
+      multiplier = 17'(gain_use_q);
+  end
 
-    multiply_accumulate u_multiply_accumulate (
-      .clk         (clk),
-      .operand_a   (multiplier),
-      .operand_b   (multiplicand),
-      .restart     (!second_slot),
-      .rounded     (rounded)
-    );
+  multiply_accumulate u_multiply_accumulate (
+    .clk       (clk),
+    .operand_a (multiplier),
+    .operand_b (multiplicand),
+    .restart   (slot != 3'd1 && slot != 3'd3),
+    .rounded   (rounded)
+  );
 
-    // Register the mixed sample
-    always_ff @(posedge clk) begin
-      if (mixed_slot)
-        mixed_q <= rounded;
-    end
+  // Register the mixed sample, I in slot 5 and Q in slot 1 of the next
+  always_ff @(posedge clk) begin
+    if (slot == 3'd5)
+      mixed_i_q <= rounded;
+    if (slot == 3'd1)
+      mixed_q_q <= rounded;
+  end
 
-    // Register the output, zero for an instant that was not taken
-    always_ff @(posedge clk) begin
-      if (reset)
-        result_q <= '0;
-      else if (output_slot)
-        result_q <= take ? rounded : '0;
+  // Register the output, zero for an instant that was not taken
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_i_q <= '0;
+      result_q_q <= '0;
+    end else begin
+      if (slot == 3'd2)
+        result_i_q <= take ? rounded : '0;
+      if (slot == 3'd3)
+        result_q_q <= take ? rounded : '0;
     end
   end
 
-  assign out_i = g_lane[0].result_q;
-  assign out_q = g_lane[1].result_q;
+  assign out_i = result_i_q;
+  assign out_q = result_q_q;
 
 endmodule

@@ -27,7 +27,7 @@ module nco
   logic               cosine_negative_q;
 
   // Take the frequency at the sample instant
-  // The steps of one instant fall at phases 4, 10 and 16 of the next frame,
+  // The steps of one instant fall at phases 6, 12 and 0 of the next frame,
   // after the following instant has been taken, so the value is held twice.
   always_ff @(posedge clk) begin
     if (sample_phase == 5'd0) begin
@@ -36,8 +36,8 @@ module nco
     end
   end
 
-  assign sine_slot = (sample_phase == 5'd3) || (sample_phase == 5'd9) || (sample_phase == 5'd15);
-  assign cosine_slot = (sample_phase == 5'd4) || (sample_phase == 5'd10) || (sample_phase == 5'd16);
+  assign sine_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
+  assign cosine_slot = (sample_phase == 5'd6) || (sample_phase == 5'd12) || (sample_phase == 5'd0);
 
   // Step the phase after each output sample of a taken instant
   always_ff @(posedge clk) begin
