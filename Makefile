@@ -122,12 +122,13 @@ check-layout-bad: | $(PNR_DIR)
 	test $$missing = 0
 	@echo "Check: $$(grep -c '^FAIL' $(PNR_DIR)/layout_bad.out) faults of the bad layout caught"
 
-# Layout picture, reduced to 16 colours to stay small
-IMAGE_WIDTH := 800
+# Layout picture, drawn large enough to show the cells, then reduced in size
+# and to 16 colours to stay small
+IMAGE_WIDTH := 1200
 doc/layout.png: $(PNR_DIR)/$(TOP).placed.def flow/layout_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$(PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/layout_image.tcl
-	convert $(PNR_DIR)/layout_full.png -colors 16 PNG8:$@
+	convert $(PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
 	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }
 
 # Continuous integration: sign-off groups, the flow through global placement
