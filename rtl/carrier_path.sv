@@ -30,11 +30,11 @@ module carrier_path (
   logic [14:0] cosine_magnitude;
   logic        cosine_negative;
 
+  assign output_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
+
   // Follow each taken instant through the pipeline
   // Only a taken instant changes the history, the NCO phase or the output, so
   // a path that is not enabled keeps its state whether its clock runs or not.
-  assign output_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
-
   always_ff @(posedge clk) begin
     if (reset) begin
       take_q <= 1'b0;

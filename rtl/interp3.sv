@@ -24,9 +24,9 @@ module interp3
   assign filtered[1] = filter_q;
 
   // Schedule the taps of each output phase
-  // Each output phase p takes six cycles, newest sample last, and the window
-  // of phase 0 opens before the new filter output arrives at the end of phase
-  // 2. Until then the history is one sample behind, so the index is one lower.
+  // Each output phase takes six cycles with the newest sample last. Output
+  // phase 0 starts while the history is still one sample behind (the filter
+  // output lands at the end of sample phase 2), so its index is one lower.
   always_comb begin
     case (sample_phase)
       5'd16: begin index = 3'd4; tap = 5'd15; end

@@ -27,8 +27,8 @@ module nco
   logic               cosine_negative_q;
 
   // Take the frequency at the sample instant
-  // The steps of one instant fall at phases 6, 12 and 0 of the next frame,
-  // after the following instant has been taken, so the value is held twice.
+  // An instant's last step falls two frames later at phase 0, as the next
+  // instant is taken, so a second register holds the value for the steps.
   always_ff @(posedge clk) begin
     if (sample_phase == 5'd0) begin
       frequency_q <= frequency;
