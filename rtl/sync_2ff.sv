@@ -10,11 +10,14 @@ module sync_2ff #(
   output logic [WIDTH-1:0] out_sync
 );
 
-  logic [STAGES-1:0][WIDTH-1:0] stage_q;
+  // Keep one array entry a stage, so the first stage is stage_q[0][*]
+  logic [WIDTH-1:0] stage_q [STAGES];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_q <= '0;
+      for (int stage = 0; stage < STAGES; stage++) begin
+        stage_q[stage] <= '0;
+      end
     end else begin
       stage_q[0] <= in_async;
       for (int stage = 1; stage < STAGES; stage++) begin
