@@ -321,10 +321,12 @@ module batis_duc #(
     .obs_break           (obs_break),
     .released            (released),
     .release_break_pulse (release_break_pulse),
-    .sysref_phase_pulse  (sysref_phase_pulse),
-    .release_time        (release_time),
-    .release_sample      (release_sample)
+    .sysref_phase_pulse  (sysref_phase_pulse)
   );
+
+  // The release capture is not in the alignment yet, so both registers read zero
+  assign release_time   = 32'd0;
+  assign release_sample = 32'd0;
 
   // Welch estimator on its own gated clock
   logic                          welch_clk;
