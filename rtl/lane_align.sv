@@ -18,7 +18,9 @@ module lane_align (
   output logic             obs_break,
   output logic             released,
   output logic             release_break_pulse,
-  output logic             sysref_phase_pulse
+  output logic             sysref_phase_pulse,
+  output logic [31:0]      release_time,
+  output logic [31:0]      release_sample
 );
 
   localparam int          LANES            = 4;
@@ -171,6 +173,36 @@ module lane_align (
   assign obs_q                = slot_q[0][31:16];
   assign obs_multiframe_start = slot_start_q;
   assign released             = released_q;
+
+  // Count cycles from the SYSREF pulse that last set the LMFC. The count
+  // lags a cycle, so at the release decision it holds the count of the
+  // cycle whose LMFC matched release_delay.
+  logic [31:0] sysref_cycles_q;
+  logic [31:0] release_time_q;
+  logic [31:0] release_sample_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sysref_cycles_q <= '0;
+    end else if (sysref_q && (!sysref_seen_q || lmfc_q != 9'd0)) begin
+      sysref_cycles_q <= 32'd1;
+    end else if (sysref_cycles_q != '1) begin
+      sysref_cycles_q <= sysref_cycles_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      release_time_q   <= '0;
+      release_sample_q <= '0;
+    end else if (start_release) begin
+      release_time_q   <= sysref_cycles_q;
+      release_sample_q <= fifo_read_data[0][31:0];
+    end
+  end
+
+  assign release_time   = release_time_q;
+  assign release_sample = release_sample_q;
 
   // Pulse the break and SYSREF phase events
   logic break_q;

@@ -8,6 +8,7 @@ module lane_rx (
   output logic        fifo_write_enable,
   output logic [33:0] fifo_write_data,
   input  logic        fifo_ready,
+  input  logic        fifo_peer_reset,
   output logic        in_data,
   output logic        code_error_toggle,
   output logic        align_error_toggle,
@@ -143,8 +144,6 @@ module lane_rx (
           end else if ((marker_end || end_slot) && !(marker_end && end_slot)) begin
             state       = HUNT;
             align_error = 1'b1;
-          end else if (is_control[position] && !start_slot && !end_slot) begin
-            bad_code = 1'b1;
           end
         end
 
@@ -229,14 +228,16 @@ module lane_rx (
   assign fifo_write_enable = word_valid_q && fifo_ready;
   assign fifo_write_data   = word_data_q;
 
-  // Flip an event toggle once per word
+  // Flip an event toggle once per word. The toggles are cleared only while
+  // the core side is in reset too, because the core takes any edge of a
+  // toggle as an event and a lane reset alone must not make one.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset && fifo_peer_reset) begin
       code_error_toggle  <= 1'b0;
       align_error_toggle <= 1'b0;
       sync_loss_toggle   <= 1'b0;
       drop_toggle        <= 1'b0;
-    end else begin
+    end else if (!reset) begin
       code_error_toggle  <= code_error_toggle ^ (word_code_error && !resync);
       align_error_toggle <= align_error_toggle ^ (align_error && !resync);
       sync_loss_toggle   <= sync_loss_toggle ^ (sync_loss && !resync);
