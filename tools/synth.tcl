@@ -23,6 +23,15 @@ set_design_rules -same_polarity
 # Read constraints
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# Count port delays from the clock edge at the registers
+# The port budgets follow the mean clock arrival once the tree is built, so the tree must not be charged against them.
+set_clock_latency 0 [all_clocks]
+
+# Leave the reset ports untimed
+# Synthesis applies case analysis at the port alone and does not carry it through logic, so the test-mode path from
+# the reset ports around their synchronizers, which test_mode 0 closes, would else be timed and set the clock.
+set_false_path -from [get_ports {core_rst_n lane*_rst_n ring_rst_n}]
+
 # Add a late derate of 5% on top of the constraints' own
 # Synthesis builds each path just fast enough, so this leaves room for what placement loses.
 set_layout_estimate -figures {derate 0.05}
