@@ -14,6 +14,11 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 # Read the design
 read_slang -top $top -G NUM_CARRIERS=$::env(NUM_CARRIERS) {*}$::env(RTL_FILES)
 
+# Keep unit borders for a count by unit
+if {$::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy -in_place {*}$::env(SYNTH_KEEP)
+}
+
 # Keep every register of the text under its own name
 # Registers that are constant or equal from reset on would else be merged, which the RTL equivalence check cannot follow.
 set_register_policy keep
@@ -43,6 +48,7 @@ synthesize -stages $out/stages
 write_netlist $out/$top.synth.v
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
+report_cell_usage > $out/cells_by_module.rpt
 report_checks -path_count 20 > $out/timing.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 write_register_record $out/registers.tsv

@@ -49,9 +49,12 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 SYNTH_SDC := $(SYNTH_DIR)/$(TOP).synth.sdc
 SYNTH_STAGES := $(SYNTH_DIR)/stages
 
-export TOP NUM_CARRIERS THREADS SYNTH_LIBS RTL_FILES SDC_FUNC SYNTH_DIR
+SYNTH_KEEP ?=
+UNIT_MODULES := thru_pipe carrier_ingress carrier_path combiner lane_rx lane_align welch loop_ctrl ring_node regfile async_fifo
 
-.PHONY: synth synth-unit eqcheck
+export TOP NUM_CARRIERS THREADS SYNTH_LIBS RTL_FILES SDC_FUNC SYNTH_DIR SYNTH_KEEP
+
+.PHONY: synth synth-by-unit synth-unit eqcheck
 
 synth: $(SYNTH_NETLIST)
 
@@ -60,6 +63,12 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
 	rm -rf $@ $(SYNTH_STAGES)
 	bash -o pipefail -c 'timeout 3600 gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
 	cp $(SDC_FUNC) $(SYNTH_SDC)
+
+# Cell counts by unit, from a build that keeps the units' borders
+synth-by-unit:
+	@mkdir -p $(SYNTH_DIR)/by_unit
+	SYNTH_DIR=$(SYNTH_DIR)/by_unit SYNTH_KEEP="$(UNIT_MODULES)" \
+	  bash -o pipefail -c 'timeout 3600 gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/by_unit/synth.log'
 
 # Unit timing: make synth-unit UNIT=fft512 [UNIT_PERIOD=904.2] [UNIT_GOAL=speed]
 UNIT ?=
