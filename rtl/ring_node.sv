@@ -43,9 +43,19 @@ module ring_node (
   logic [2:0]   count_q;
   logic [2:0]   waiting_q;
 
+  // Slots of the last two edges, kept through reset
+  logic [1:0]  held_for_node_q;
+  logic [43:0] held_request_q [2];
+  logic        reset_q;
+
   logic        core_down;
   logic        for_node;
+  logic        starting;
   logic        take;
+  logic [2:0]  arrival_valid;
+  logic [43:0] arrival_request [3];
+  logic [1:0]  arrival_index [3];
+  logic [1:0]  arrival_count;
   logic        refuse;
   logic        head_failed;
   logic        head_replied;
@@ -59,6 +69,32 @@ module ring_node (
   assign for_node  = ring_in_valid && !ring_in_data[47] && ring_in_data[45:43] == node_id;
   assign take      = for_node && !count_q[2];
   assign refuse    = for_node && count_q[2];
+
+  // The reset synchronizer holds the node in reset for two edges after ring_rst_n rises.
+  // Requests that arrive on those edges are listed in the first cycle out of reset, so
+  // the first request after the rise is answered.
+  always_ff @(posedge clk) begin
+    reset_q           <= reset;
+    held_for_node_q   <= {held_for_node_q[0], for_node};
+    held_request_q[1] <= held_request_q[0];
+    held_request_q[0] <= {ring_in_data[46], ring_in_data[42:0]};
+  end
+
+  assign starting = reset_q && !reset;
+
+  // List up to three requests a cycle, oldest first
+  assign arrival_valid      = {take, starting && held_for_node_q[0], starting && held_for_node_q[1]};
+  assign arrival_request[0] = held_request_q[1];
+  assign arrival_request[1] = held_request_q[0];
+  assign arrival_request[2] = {ring_in_data[46], ring_in_data[42:0]};
+
+  always_comb begin
+    arrival_count = 2'd0;
+    for (int arrival = 0; arrival < 3; arrival++) begin
+      arrival_index[arrival] = tail_q + arrival_count;
+      arrival_count = arrival_count + {1'b0, arrival_valid[arrival]};
+    end
+  end
 
   // Answer the head entry when its reply is known
   assign head_failed  = count_q != 3'd0 && entry_state_q[head_q] == ENTRY_FAILED;
@@ -115,23 +151,24 @@ module ring_node (
         for (int index = 0; index < 4; index++)
           entry_state_q[index] <= ENTRY_FAILED;
 
-      if (take) begin
-        entry_state_q[tail_q]   <= core_down ? ENTRY_FAILED : ENTRY_WAITING;
-        entry_read_q[tail_q]    <= ring_in_data[46];
-        entry_address_q[tail_q] <= ring_in_data[42:32];
-        entry_data_q[tail_q]    <= ring_in_data[31:0];
-        tail_q <= tail_q + 2'd1;
-      end
+      for (int arrival = 0; arrival < 3; arrival++)
+        if (arrival_valid[arrival]) begin
+          entry_state_q[arrival_index[arrival]]   <= core_down ? ENTRY_FAILED : ENTRY_WAITING;
+          entry_read_q[arrival_index[arrival]]    <= arrival_request[arrival][43];
+          entry_address_q[arrival_index[arrival]] <= arrival_request[arrival][42:32];
+          entry_data_q[arrival_index[arrival]]    <= arrival_request[arrival][31:0];
+        end
+      tail_q <= tail_q + arrival_count;
 
       if (answer)
         head_q <= head_q + 2'd1;
 
-      count_q <= count_q + {2'd0, take} - {2'd0, answer};
+      count_q <= count_q + {1'b0, arrival_count} - {2'd0, answer};
 
       if (core_down)
         waiting_q <= 3'd0;
       else
-        waiting_q <= waiting_q + {2'd0, take} - {2'd0, request_write_enable};
+        waiting_q <= waiting_q + {1'b0, arrival_count} - {2'd0, request_write_enable};
     end
   end
 
