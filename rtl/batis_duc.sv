@@ -221,6 +221,7 @@ module batis_duc #(
     logic        fifo_write_enable;
     logic [33:0] fifo_write_data;
     logic        fifo_write_ready;
+    logic        fifo_peer_reset;
     logic        in_data;
     logic        code_error_toggle;
     logic        align_error_toggle;
@@ -256,6 +257,7 @@ module batis_duc #(
       .fifo_write_enable (fifo_write_enable),
       .fifo_write_data   (fifo_write_data),
       .fifo_ready        (fifo_write_ready),
+      .fifo_peer_reset   (fifo_peer_reset),
       .in_data           (in_data),
       .code_error_toggle (code_error_toggle),
       .align_error_toggle(align_error_toggle),
@@ -270,7 +272,7 @@ module batis_duc #(
       .write_data      (fifo_write_data),
       .write_full      (),
       .write_ready     (fifo_write_ready),
-      .write_peer_reset(),
+      .write_peer_reset(fifo_peer_reset),
       .read_clk        (core_clk_muxed),
       .read_reset      (core_reset),
       .read_enable     (lane_fifo_read_enable[lane]),
@@ -321,12 +323,10 @@ module batis_duc #(
     .obs_break           (obs_break),
     .released            (released),
     .release_break_pulse (release_break_pulse),
-    .sysref_phase_pulse  (sysref_phase_pulse)
+    .sysref_phase_pulse  (sysref_phase_pulse),
+    .release_time        (release_time),
+    .release_sample      (release_sample)
   );
-
-  // The release capture is not in the alignment yet, so both registers read zero
-  assign release_time   = 32'd0;
-  assign release_sample = 32'd0;
 
   // Welch estimator on its own gated clock
   logic                          welch_clk;
