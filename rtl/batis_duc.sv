@@ -1,7 +1,7 @@
 // Batis-DUC top level
 
 module batis_duc #(
-  parameter int NUM_CARRIERS = 2
+  parameter int NUM_CARRIERS = 1
 ) (
   // Core
   input  logic         core_clk,
