@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 THREADS ?= 4
 BUILD_DIR := build
-PNR_DIR := $(BUILD_DIR)/pnr
+PNR_DIR ?= $(BUILD_DIR)/pnr
 STAGE_TIMEOUT ?= 3600
 
 # Synthesis, equivalence, platform views and tool commands
@@ -51,6 +51,7 @@ export PLACE_DENSITY := 0.65
 export CELL_PAD_IN_SITES := 1
 export SETUP_MARGIN := 0
 export REPAIR_LAST_CELLS := *_ASAP7_75t_SL
+export ROUTING_LAYER_ADJUSTMENT := 0.25
 
 # Layout settings: scan
 export SCAN_CHAINS := core_clk 15 lane0_clk 1 lane1_clk 1 lane2_clk 1 lane3_clk 1 ring_clk 1
@@ -92,7 +93,7 @@ $(eval $(call stage,detail_place,6,scan_stitch))
 # Check and report a placement: name, database, legality
 define report
 $(PNR_DIR)/$(TOP).$(1).def: $(2) flow/report.tcl flow/layout_facts.tcl flow/scan_trace.tcl \
-  flow/platform.tcl $(PNR_SDC)
+  flow/platform.tcl $(PNR_SDC) Makefile
 	@echo "Report $(1): running"
 	INPUT_DB=$(2) REPORT_NAME=$(1) REPORT_DIR=$(PNR_DIR)/reports CHECK_LEGAL=$(3) \
 	  FACTS_FILE=$(PNR_DIR)/reports/$(1)_facts.json \

@@ -7,6 +7,8 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
 
+set_opt_config -keep_port_buffers 1
+
 # Repair slew, load and fanout in RVT and LVT
 # scan_en is held at 0 in the functional constraints, so its net is only
 # buffered with -case_ports.

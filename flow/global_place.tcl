@@ -7,6 +7,9 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Buffer the ports
+# Repairs keep every port buffer, because sign-off wants a buffer at each
+# switching port.
+set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
 # Buffer the inputs held by case analysis, which buffer_ports leaves out

@@ -77,6 +77,22 @@ foreach net {VDD VSS} {
   }
 }
 
+# Check that each port but the clocks has a buffer of its own
+# Clock ports feed their clock muxes and are left to the clock tree stage.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND} || [regexp {_clk$} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set iterms {}
+  if {$net != "NULL"} {
+    set iterms [$net getITerms]
+  }
+  if {[llength $iterms] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    lappend failures "port [$bterm getName] has no buffer of its own"
+  }
+}
+
 # Check legality once the cells are legalized
 if {$::env(CHECK_LEGAL)} {
   if {[catch {check_placement -verbose -report_file_name $reports/${name}_placement.rpt} message]} {
@@ -96,6 +112,17 @@ report_clock_min_period > $reports/${name}_period.rpt
 set setup_wns [sta::worst_slack -max]
 set setup_tns [sta::total_negative_slack -max]
 set hold_wns [sta::worst_slack -min]
+
+# Estimate congestion with a trial global route
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -allow_congestion -congestion_report_file $reports/${name}_congestion.rpt
+set overflow 0
+if {[file exists $reports/${name}_congestion.rpt]} {
+  set file [open $reports/${name}_congestion.rpt]
+  set overflow [regexp -all -line {^violation type:} [read $file]]
+  close $file
+}
 
 # Count the instances
 # Placed instances are standard cells and macros, without taps, fill and decap.
@@ -132,6 +159,7 @@ foreach {key value} [list \
     setup_wns_ps [format %.1f $setup_wns] \
     setup_tns_ps [format %.1f $setup_tns] \
     hold_wns_ps [format %.1f $hold_wns] \
+    congested_edges $overflow \
     placed_instances $placed \
     standard_cells $cells \
     macros [llength $macros] \
