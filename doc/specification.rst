@@ -1,7 +1,7 @@
 Batis-DUC specification
 =======================
 
-Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, 2 as built) into one
+Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, 1 as built) into one
 composite I/Q stream for the DAC link layer, and measures the adjacent-channel
 leakage of the transmitted signal through an observation receiver. A loop
 controller steps each carrier's channel filter and gain once per averaged
