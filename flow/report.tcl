@@ -79,6 +79,8 @@ foreach net {VDD VSS} {
 
 # Check that each port but the clocks has a buffer of its own
 # Clock ports feed their clock muxes and are left to the clock tree stage.
+# An input that drives nothing, such as an unused carrier slot, needs none.
+set unused_inputs 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || [regexp {_clk$} [$bterm getName]]} {
     continue
@@ -87,6 +89,10 @@ foreach bterm [$block getBTerms] {
   set iterms {}
   if {$net != "NULL"} {
     set iterms [$net getITerms]
+  }
+  if {[$bterm getIoType] == "INPUT" && [llength $iterms] == 0} {
+    incr unused_inputs
+    continue
   }
   if {[llength $iterms] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     lappend failures "port [$bterm getName] has no buffer of its own"
@@ -163,6 +169,7 @@ foreach {key value} [list \
     placed_instances $placed \
     standard_cells $cells \
     macros [llength $macros] \
+    unused_inputs $unused_inputs \
     taps $taps \
     cell_area_um2 [format %.1f $cell_area] \
     macro_area_um2 [format %.1f $macro_area] \
