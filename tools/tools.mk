@@ -3,7 +3,7 @@
 tools_default_goal := $(.DEFAULT_GOAL)
 
 TOP ?= batis_duc
-NUM_CARRIERS ?= 2
+NUM_CARRIERS ?= 1
 THREADS ?= 4
 BUILD_DIR ?= build
 
@@ -86,7 +86,8 @@ synth-unit:
 
 # Equivalence of the last netlist of the flow with the RTL
 PLACED_NETLIST ?= $(BUILD_DIR)/pnr/$(TOP).placed.v
-EQ_NETLIST ?= $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+# The placed netlist counts only when it is newer than the synthesized one.
+EQ_NETLIST ?= $(if $(shell test $(PLACED_NETLIST) -nt $(SYNTH_NETLIST) && echo newer),$(PLACED_NETLIST),$(SYNTH_NETLIST))
 EQ_DIR := $(BUILD_DIR)/eqcheck
 EQ_CLOCKS := core_clk lane0_clk lane1_clk lane2_clk lane3_clk ring_clk test_clk
 EQ_WALL_S ?= 5400
