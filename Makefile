@@ -90,18 +90,18 @@ $(eval $(call stage,global_place,4,scan_swap))
 $(eval $(call stage,scan_stitch,5,global_place))
 $(eval $(call stage,detail_place,6,scan_stitch))
 
-# Check and report a placement: name, database, legality
+# Check and report a placement: name, database
 define report
 $(PNR_DIR)/$(TOP).$(1).def: $(2) flow/report.tcl flow/layout_facts.tcl flow/scan_trace.tcl \
   flow/platform.tcl $(PNR_SDC) Makefile
 	@echo "Report $(1): running"
-	INPUT_DB=$(2) REPORT_NAME=$(1) REPORT_DIR=$(PNR_DIR)/reports CHECK_LEGAL=$(3) \
+	INPUT_DB=$(2) REPORT_NAME=$(1) REPORT_DIR=$(PNR_DIR)/reports \
 	  FACTS_FILE=$(PNR_DIR)/reports/$(1)_facts.json \
 	  OUTPUT_DEF=$$@ OUTPUT_NETLIST=$(PNR_DIR)/$(TOP).$(1).v timeout $(STAGE_TIMEOUT) \
 	  $(PNR) flow/report.tcl 2>&1 | tee $(PNR_DIR)/report_$(1).log
 endef
-$(eval $(call report,global,$(scan_stitch_DB),0))
-$(eval $(call report,placed,$(detail_place_DB),1))
+$(eval $(call report,global,$(scan_stitch_DB)))
+$(eval $(call report,placed,$(detail_place_DB)))
 
 # Floorplan and scan check, with a layout that must fail it
 CHECK_LAYOUT = python3 flow/check_layout.py

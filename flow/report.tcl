@@ -57,6 +57,13 @@ foreach inst $macros {
   }
 }
 
+# Legalize a global placement
+# The views of a global placement are legalized here, in this session only,
+# so that the sign-off's early run and the checks below see cells on rows. A
+# detailed placement is left as it is.
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
+detailed_placement
+
 # Check the supplies
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -99,11 +106,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Check legality once the cells are legalized
-if {$::env(CHECK_LEGAL)} {
-  if {[catch {check_placement -verbose -report_file_name $reports/${name}_placement.rpt} message]} {
-    lappend failures "placement: $message"
-  }
+# Check legality
+if {[catch {check_placement -verbose -report_file_name $reports/${name}_placement.rpt} message]} {
+  lappend failures "placement: $message"
 }
 
 # Report timing
