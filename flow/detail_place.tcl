@@ -7,14 +7,10 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
 
-set_opt_config -keep_port_buffers 1
-
 # Repair slew, load and fanout in RVT and LVT
-# scan_en is held at 0 in the functional constraints, so its net is only
-# buffered with -case_ports.
 set_dont_use $::env(REPAIR_LAST_CELLS)
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 
 # Repair setup in RVT and LVT

@@ -66,8 +66,11 @@ set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" \
   $cell_area $macro_area $rows $sites]
 
-initialize_floorplan -site $::env(PLACE_SITE) -rows $rows -sites $sites \
-  -core_space $::env(CORE_MARGIN)
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $::env(MAKE_TRACKS)
 
 set core [$block getCoreArea]

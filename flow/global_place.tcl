@@ -7,9 +7,6 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Buffer the ports
-# Repairs keep every port buffer, because sign-off wants a buffer at each
-# switching port.
-set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER_CELL)
 
 # Buffer the inputs held by case analysis, which buffer_ports leaves out
@@ -18,6 +15,20 @@ foreach port {test_mode scan_en} {
   set net [[$block findBTerm $port] getNet]
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
     -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
+# Keep every port buffer through the repairs
+# Sign-off wants a buffer at each switching port, and setup repair would
+# otherwise remove some or turn them into inverter pairs.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getITermCount] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
 }
 
 # Place, keeping SLVT for the last setup repair

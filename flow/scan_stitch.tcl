@@ -52,6 +52,32 @@ proc serpentine {instances strip} {
   return [lmap item $keyed {lindex $item 2}]
 }
 
+# Remove a net that nothing reads, with the tie or buffer chain behind it
+proc remove_unloaded {net} {
+  while {$net != "NULL" && [$net getBTermCount] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    set inst "NULL"
+    if {$driver != "NULL"} {
+      set inst [$driver getInst]
+      $inst setDoNotTouch 0
+    }
+    odb::dbNet_destroy $net
+    set net "NULL"
+    if {$inst != "NULL"} {
+      set input [$inst getFirstInput]
+      if {$input != "NULL"} {
+        set net [$input getNet]
+      }
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
 # Put a new port buffer at its pin, inside the core
 proc place_at_port {inst bterm} {
   set core [$::block getCoreArea]
@@ -117,6 +143,7 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set head_net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
     [$buffer findITerm Y] connect $head_net
     [[lindex $flops 0] findITerm SI] connect $head_net
+    $buffer setDoNotTouch 1
     place_at_port $buffer $scan_in
 
     # Link each QN to the next SI
@@ -131,19 +158,14 @@ foreach {clock count} $::env(SCAN_CHAINS) {
     set tied [$scan_out getNet]
     if {$tied != "NULL"} {
       $scan_out disconnect
-      if {[$tied getBTermCount] == 0 && [llength [lmap iterm [$tied getITerms] {
-            expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
-        foreach iterm [$tied getITerms] {
-          odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $tied
-      }
+      remove_unloaded $tied
     }
     set out_net [odb::dbNet_create $block "scan_out_${chain}_port"]
     $scan_out connect $out_net
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_port_buffer"]
     [$buffer findITerm A] connect [pin_net $tail QN]
     [$buffer findITerm Y] connect $out_net
+    $buffer setDoNotTouch 1
     place_at_port $buffer $scan_out
 
     set length [llength $flops]
