@@ -146,6 +146,7 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/$(TOP).global.def
 
 .PHONY: all floorplan pdn scan global-place stitch place layout-picture clean-pnr FORCE
+.DEFAULT_GOAL := all
 all: place
 layout-picture: doc/layout.png
 floorplan: $(floorplan_DB)
