@@ -5,6 +5,9 @@
 set_case_analysis 1 [get_ports test_mode]
 # Hold every scan flop in shift and open every clock gate.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset port inactive while it shifts. In test mode the reset ports bypass their synchronizers
+# and gate the stream outputs within the cycle, a path that could never fit 5 ns in and 5 ns out.
+set_case_analysis 1 [get_ports {core_rst_n lane*_rst_n ring_rst_n}]
 
 # Test clock
 create_clock -name test_clk -period 10000 [get_ports test_clk]
