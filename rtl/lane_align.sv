@@ -23,6 +23,7 @@ module lane_align (
   output logic [31:0]      release_sample
 );
 
+  // Takes are nine cycles apart, so the take count runs from 8 down to 0
   localparam int          LANES            = 4;
   localparam logic [8:0]  LMFC_LAST        = 9'd287;
   localparam logic [3:0]  TAKE_INTERVAL    = 4'd8;
@@ -105,6 +106,8 @@ module lane_align (
     end
   end
 
+  // Release only once a SYSREF has set the LMFC since reset, since the count
+  // before it has no relation to the transmitter
   assign start_release = !released_q && sysref_seen_q && match_q && (&eligible) && !rephase;
   assign take          = released_q && (take_count_q == 4'd0);
   assign take_failed   = take && (!(&head_valid_q) || (match_q && !(&head_start_q)));

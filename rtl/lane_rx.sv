@@ -187,7 +187,7 @@ module lane_rx (
   end
 
   // Register the link state
-  logic       word_valid_q;
+  logic        word_valid_q;
   logic [33:0] word_data_q;
 
   always_ff @(posedge clk) begin
