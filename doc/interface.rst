@@ -319,12 +319,12 @@ on writes. RW1C bits are cleared by writing 1.
      - RO
      - 0
      - 31:0 core cycles from the SYSREF pulse that last set the LMFC to the
-       first release after it, saturating
+       last release start, saturating
    * - 0x100
      - RELEASE_SAMPLE
      - RO
      - 0
-     - 31:0 the first sample released after the last alignment (lane 0)
+     - 31:0 the first sample of lane 0 at the last release start
    * - 0x010 + 0x10c
      - FILTER c
      - RW

@@ -165,7 +165,8 @@ lane's sticky error flag. The link starts in three steps:
 
 1. Code-group sync. The lane hunts for K28.5. Four consecutive K28.5 symbols
    give code-group sync. Four consecutive code errors lose it, and the lane
-   hunts again.
+   hunts again. Code errors are counted only while the lane has code-group
+   sync.
 2. Initial alignment. After sync, the first symbol that is not K28.5 must be
    K28.0 at symbol 0 of a word. It starts the first of four alignment
    multiframes, each of 32 words with K28.0 as its first octet and K28.3 as its
@@ -202,11 +203,17 @@ from that count, and the four samples of a slot (lanes 0 to 3) enter the core
 on four consecutive cycles. Because the release point is fixed to the LMFC and
 the transmitter is aligned to the same SYSREF, the latency from the
 transmitter's send time to the release is identical after every reset, for any
-lane phases and lane skew up to the depth of the buffers.
+lane phases and lane skew up to the depth of the buffers. With 16-word buffers
+and the crossing's pointer delay, RELEASE_DELAY must lie 66 to 141 cycles after
+the LMFC count at which the transmitter sends a multiframe start, and the lanes
+then tolerate up to about 11 lane cycles of skew, against the 3 that the
+statement of work asks for.
 
-To make the latency observable, the core counts cycles from the SYSREF pulse
-that last set the LMFC, and captures that count (RELEASE_TIME) and the first
-released sample of lane 0 (RELEASE_SAMPLE) when a release starts. A transmitter
+After a core reset no release starts before the first SYSREF pulse has set
+the LMFC. To make the latency observable, the core counts cycles from the
+SYSREF pulse that last set the LMFC, and captures that count (RELEASE_TIME)
+and the first released sample of lane 0 (RELEASE_SAMPLE) at every release
+start. A transmitter
 that marks each multiframe in its first sample can then compute the latency of
 every alignment.
 
