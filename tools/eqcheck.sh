@@ -41,7 +41,6 @@ echo "eqcheck: proving $EQ_NETLIST against the RTL (at most $EQ_WALL_S s)"
 cd "$dir"
 status=0
 eqcheck --config job.yaml || status=$?
-grep -h "Verdict" out/eqcheck.log | tail -1 || true
 if [ $status -ne 0 ]; then
   echo "eqcheck: FAIL (exit $status)"
   exit 1
