@@ -63,8 +63,6 @@ module ring_node (
   logic [1:0]  send_index;
   logic        out_valid;
   logic [47:0] out_data;
-  logic        out_valid_q;
-  logic [47:0] out_data_q;
 
   // Classify the incoming slot
   assign core_down = request_peer_reset | reply_peer_reset;
@@ -129,17 +127,13 @@ module ring_node (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      out_valid_q <= 1'b0;
-      out_data_q  <= 48'd0;
+      ring_out_valid <= 1'b0;
+      ring_out_data  <= 48'd0;
     end else begin
-      out_valid_q <= out_valid;
-      out_data_q  <= out_data;
+      ring_out_valid <= out_valid;
+      ring_out_data  <= out_data;
     end
   end
-
-  // Empty the outgoing slot as soon as the reset is asserted, before the next edge
-  assign ring_out_valid = out_valid_q && !reset;
-  assign ring_out_data  = reset ? 48'd0 : out_data_q;
 
   // Update the list
   always_ff @(posedge clk) begin
