@@ -7,8 +7,8 @@ set_thread_count $::env(THREADS)
 # Read libraries
 read_liberty {*}$::env(SYNTH_LIBS)
 
-# Keep SLVT, scan flops and clock gates out of mapping
-# DFFHQx4 has no scan twin, so the later scan swap could not replace it.
+# Keep barred cells, scan flops and clock gates out of mapping
+# The platform bars the xp and x1p sizes. DFFHQx4 has no scan twin, so the later scan swap could not replace it.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Read the design
