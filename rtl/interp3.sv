@@ -50,7 +50,7 @@ module interp3
     endcase
   end
 
-  assign coefficient = INTERP_PROTOTYPE[tap];
+  assign coefficient = tap < 5'(INTERP_TAPS) ? INTERP_PROTOTYPE[tap] : 16'sd0;
   assign restart = (sample_phase == 5'd16) || (sample_phase == 5'd4) || (sample_phase == 5'd10);
   assign output_slot = (sample_phase == 5'd7) || (sample_phase == 5'd13) || (sample_phase == 5'd1);
 

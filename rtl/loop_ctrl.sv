@@ -80,7 +80,7 @@ module loop_ctrl #(
   assign load = (state_q == STATE_IDLE && avg_done && loop_enable)
              || (state_q == STATE_JUDGE && carrier_q != LAST_CARRIER);
   assign load_carrier  = state_q == STATE_IDLE ? '0 : carrier_q + 1'b1;
-  assign chan_selected = chan_sum[load_carrier];
+  assign chan_selected = int'(load_carrier) < NUM_CARRIERS ? chan_sum[load_carrier] : 41'd0;
 
   // Multiply by ACLR_LIMIT two bits a step, least significant first. Bits shifted out
   // below the kept 41 never carry into the bits that are compared, so they are dropped.

@@ -29,6 +29,28 @@ module reset_sync (
   );
 
   // Bypass the synchronizer in test mode
-  assign reset = test_mode ? !rst_n_async : second_qn;
+  // The bypass is built from kit cells so that synthesis cannot merge it with
+  // other logic. Case analysis on test_mode then stops the raw reset here in
+  // functional mode, and only the two flops see it.
+  logic test_mode_n;
+  logic reset_async;
+
+  INVx1_ASAP7_75t_L u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  INVx1_ASAP7_75t_L u_reset_invert (
+    .A (rst_n_async),
+    .Y (reset_async)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (reset_async),
+    .A2 (test_mode),
+    .B1 (second_qn),
+    .B2 (test_mode_n),
+    .Y  (reset)
+  );
 
 endmodule
