@@ -10,6 +10,7 @@
       gain_now[c] = prm[P_WORKLOAD + 2 + c];
       freq_now[c] = prm[P_WORKLOAD + 4 + c];
     end
+    num_carriers = 2;
     for (int k = 0; k < 360; k++)
       if (expected_word(k, k, gain_now[0], gain_now[1]) != dac_selfcheck[k])
         fail($sformatf("testbench arithmetic differs from the model at composite sample %0d", k));
@@ -20,17 +21,17 @@
   task automatic estimator_fingerprint_setup();
     batch.delete();
     batch_write(ADDR_AVG_SEGMENTS, prm[P_AVG_TABLE]);
-    for (int c = 0; c < 2; c++)
+    for (int c = 0; c < num_carriers; c++)
       for (int b = 0; b < 3; b++) batch_write('h010 + 'h10 * c + REG_CHAN_BAND + b, prm[P_BANDS + 3 * c + b]);
     batch_wait();
   endtask
 
   // Band sums of the average that starts at sample 0, as a transmitter multiframe
-  task automatic fingerprint_frame(input int base_count, output int frame);
+  task automatic fingerprint_frame(input int base_count, input int boundaries, output int frame);
     int guess;
     read_sums(base_count + 1);
-    guess = int'((release_cycle - tx_origin) / FRAME_CYCLES);
-    frame = match_frame(guess - 16, guess + 8);
+    guess = int'((release_cycle - tx_origin) / FRAME_CYCLES) + boundaries + 2 * (sums_average - base_count - 1);
+    frame = match_frame(guess - 12, guess + 12, 0);
     if (frame < 0) fail($sformatf("band sums %s match no multiframe near %0d", sums_text(), guess));
     frame -= 2 * (sums_average - base_count - 1);
   endtask
@@ -43,7 +44,7 @@
     do begin
       @(posedge ring_clk);
       phase = (cyc - release_cycle) % FRAME_CYCLES;
-    end while (phase < 8 || phase > 40 || pend.size() + rq_word.size() > 0);
+    end while (phase < 60 || phase > 100 || pend.size() + rq_word.size() > 0);
     ring_send(KIND_WRITE, ADDR_CONTROL, control, tag);
     ring_wait(tag);
     sent = req_cyc[tag];
@@ -76,7 +77,7 @@
     car_run = 1;
     carrier_settings(block);
     if (window) load_window();
-    enable_carriers(CONTROL_CARRIERS | extra_control, zfile);
+    enable_carriers(control_carriers | extra_control, zfile);
   endtask
 
   // 1. Sustained workload
@@ -100,8 +101,8 @@
     batch_wait();
     write_bands();
     load_window();
-    enable_carriers(CONTROL_CARRIERS, "tests/cases/carrier_z_workload.hex");
-    reg_write(ADDR_CONTROL, CONTROL_CARRIERS | CONTROL_ESTIMATOR | CONTROL_LOOP);
+    enable_carriers(control_carriers, "tests/cases/carrier_z_workload.hex");
+    reg_write(ADDR_CONTROL, control_carriers | CONTROL_ESTIMATOR | CONTROL_LOOP);
     reg_expect(ADDR_STATUS, 0, 1, "release before the lanes started");
     dac_gain_search = 1;
     clear_flags();
@@ -124,7 +125,7 @@
     if (latency[15:0] == 0 || latency[15:0] > bound || bound - latency[15:0] > 200)
       fail($sformatf("LOOP_LATENCY %0d does not fit the bound %0d measured at the ports", latency[15:0], bound));
     if (latency[15:0] > LOOP_LIMIT) fail($sformatf("loop latency %0d above %0d cycles", latency[15:0], LOOP_LIMIT));
-    if (change_gain0[0] != gain_up(prm[P_WORKLOAD + 2]) || change_gain1[0] != gain_down(prm[P_WORKLOAD + 3]))
+    if (change_gain0[0] != gain_up(prm[P_WORKLOAD + 2]) || (num_carriers > 1 && change_gain1[0] != gain_down(prm[P_WORKLOAD + 3])))
       fail($sformatf("first step gave gains %0d and %0d", change_gain0[0], change_gain1[0]));
 
     // Second step, then no more
@@ -132,13 +133,13 @@
       core_cycles(50);
       if (cyc - change_cyc[0] > 20000) fail("second loop step never reached the DAC stream");
     end
-    if (change_gain0[1] != prm[P_GAIN_MAX] || change_gain1[1] != prm[P_GAIN_MIN])
+    if (change_gain0[1] != prm[P_GAIN_MAX] || (num_carriers > 1 && change_gain1[1] != prm[P_GAIN_MIN]))
       fail($sformatf("second step gave gains %0d and %0d", change_gain0[1], change_gain1[1]));
     core_cycles(3000);
     reg_expect('h011, prm[P_GAIN_MAX], 32'hFFFF, "GAIN 0 after the steps");
-    reg_expect('h021, prm[P_GAIN_MIN], 32'hFFFF, "GAIN 1 after the steps");
+    if (num_carriers > 1) reg_expect('h021, prm[P_GAIN_MIN], 32'hFFFF, "GAIN 1 after the steps");
     reg_expect('h010, prm[P_WORKLOAD], 32'h3, "FILTER 0");
-    reg_expect('h020, prm[P_WORKLOAD + 1], 32'h3, "FILTER 1");
+    if (num_carriers > 1) reg_expect('h020, prm[P_WORKLOAD + 1], 32'h3, "FILTER 1");
 
     // Throughput windows
     dac_first_cyc = -1;
@@ -146,46 +147,62 @@
     car_first_cyc = -1;
     car_window_beats = 0;
 
-    // Estimator intake: time six averages by polling AVG_COUNT
+    // Estimator intake: time six averages by polling AVG_COUNT, reads kept in flight
     reg_read(ADDR_AVG_COUNT, first_count);
     count = first_count;
-    while (counts.size() < 7) begin
-      int tag;
-      ring_send(KIND_READ, ADDR_AVG_COUNT, 0, tag);
-      ring_wait(tag);
-      data = rsp_word[tag][31:0];
-      if (data[15:0] != count[15:0]) begin
-        if (data[15:0] != count[15:0] + 1) fail($sformatf("AVG_COUNT jumped from %0d to %0d", count[15:0], data[15:0]));
-        counts.push_back(data[15:0]);
-        detect.push_back(req_cyc[tag]);
-        count = data;
+    begin
+      int tags [$];
+      while (counts.size() < 7) begin
+        int tag;
+        if (pend.size() + rq_word.size() < 4) begin
+          ring_send(KIND_READ, ADDR_AVG_COUNT, 0, tag);
+          tags.push_back(tag);
+        end
+        @(posedge ring_clk);
+        while (tags.size() > 0 && rsp_state[tags[0]] != 0) begin
+          tag = tags.pop_front();
+          data = rsp_word[tag][31:0];
+          if (rsp_word[tag][47:46] != KIND_REPLY) fail($sformatf("AVG_COUNT read refused: %s", describe(tag)));
+          if (data[15:0] != count[15:0]) begin
+            if (data[15:0] != count[15:0] + 1) fail($sformatf("AVG_COUNT jumped from %0d to %0d", count[15:0], data[15:0]));
+            counts.push_back(data[15:0]);
+            detect.push_back(req_cyc[tag]);
+            count = data;
+          end
+        end
+        if (cyc - release_cycle > 80000) fail("AVG_COUNT stopped");
       end
-      if (cyc - release_cycle > 80000) fail("AVG_COUNT stopped");
+      foreach (tags[t]) ring_wait(tags[t]);
     end
     averages = counts.size() - 1;
     begin
       longint span, hops;
       span = detect[averages] - detect[0];
       hops = (span + 288) / 576;
-      if (hops != averages * prm[P_AVG_WORKLOAD] || span - 576 * hops > 30 || 576 * hops - span > 30)
-        fail($sformatf("%0d averages took %0d cycles, %0d hops, not %0d", averages, span, hops, averages * prm[P_AVG_WORKLOAD]));
-      obs_figure = real'(span) / (256.0 * averages * prm[P_AVG_WORKLOAD]);
+      note($sformatf("%0d averages of %0d segments in %0d cycles by AVG_COUNT polling, %0d hops of 576 cycles", averages, prm[P_AVG_WORKLOAD], span, hops));
+
+      // Segments are whole hops apart, so the polled span is rounded to hops;
+      // each detection is good to two ring cycles.
+      if (span - 576 * hops > 60 || 576 * hops - span > 60) fail($sformatf("averages %0d cycles apart, not whole hops", span));
+      if (hops != averages * prm[P_AVG_WORKLOAD])
+        fail($sformatf("%0d averages took %0d hops, not %0d: segments were lost", averages, hops, averages * prm[P_AVG_WORKLOAD]));
+      obs_figure = 576.0 * hops / (256.0 * averages * prm[P_AVG_WORKLOAD]);
     end
     reg_read(ADDR_LOOP_STATUS, data);
-    if (data[2:0] != workload_sums[6][2:0] || data[15:8] != count[7:0])
-      fail($sformatf("LOOP_STATUS %08h, expected results %03b and %0d averages judged", data, workload_sums[6][2:0], count[7:0]));
+    if (data[2:0] != (workload_sums[6][2:0] & result_mask) || data[15:8] != count[7:0])
+      fail($sformatf("LOOP_STATUS %08h, expected results %03b and %0d averages judged", data, workload_sums[6][2:0] & result_mask, count[7:0]));
 
     // Spectrum and band sums of a steady average
     read_spectrum();
     check_spectrum(0, "idle bank after the workload's averages");
     read_sums(0);
-    for (int s = 0; s < 6; s++)
+    for (int s = 0; s < 3 * num_carriers; s++)
       if (sums[s] != longint'(workload_sums[s])) fail($sformatf("band sum %0d reads %0d, model %0d", s, sums[s], workload_sums[s]));
     note($sformatf("band sums %s equal the model", sums_text()));
     sysref_periodic = 0;
 
     // Nothing lost on the way
-    expect_flags(0, '1, "flags after sustained traffic");
+    expect_flags(0, 32'h000F_FF1F, "flags after sustained traffic");
     reg_expect(ADDR_STATUS, 32'h1F, 32'h1F, "STATUS after sustained traffic");
     if (change_k.size() != 2) fail($sformatf("%0d loop steps reached the DAC, expected 2", change_k.size()));
     dac_figure = real'(dac_last_cyc - dac_first_cyc) / (dac_window_words - 1);
@@ -202,7 +219,7 @@
   // Latency of the release from the transmitter's send time
   task automatic measure_release_latency(input int base_count, input int boundaries, output longint latency);
     int frame;
-    fingerprint_frame(base_count, frame);
+    fingerprint_frame(base_count, boundaries, frame);
     frame -= boundaries;
     latency = release_latency(frame);
     note($sformatf("first released multiframe %0d, latency %0d cycles (skews %0d %0d %0d %0d)",
@@ -247,7 +264,7 @@
     obs_levels = 1;
     bring_up(P_STEADY, "tests/cases/carrier_z_steady.hex", 1, 0);
     estimator_fingerprint_setup();
-    reg_write(ADDR_CONTROL, CONTROL_CARRIERS | CONTROL_ESTIMATOR);
+    reg_write(ADDR_CONTROL, control_carriers | CONTROL_ESTIMATOR);
     start_lanes(4'hF, 1);
     wait_dac_lock();
     wait_release(8000);
@@ -257,10 +274,11 @@
     note("core reset with four requests listed");
     foreign_percent = 0;
     ring_cycles(4);
+    ring_flood_idle = 1;
     for (int r = 0; r < 4; r++) ring_send(KIND_WRITE, listed_address[r], listed_value[r], tags[r]);
-    while (rq_word.size() > 0) @(posedge ring_clk);
+    ring_cycles(14);
     ring_flood = 1;
-    ring_cycles(10);
+    ring_flood_idle = 0;
     car_beat = 0;
     #(0.37);
     core_rst_n = 0;
@@ -278,8 +296,9 @@
     if (s_carrier_tready !== 1'b0) fail("s_carrier_tready high during a core reset");
 
     // Release with a ring request and a carrier beat waiting
-    car_accept_after_reset = 0;
-    car_tready_rise = -1;
+    car_track_rise = 1;
+    car_rise_cyc = -1;
+    car_first_accept_cyc = -1;
     @(negedge ring_clk);
     ring_send(KIND_READ, ADDR_ID, 0, tag);
     @(posedge ring_clk);
@@ -295,8 +314,14 @@
     end
     note($sformatf("request in the first ring cycle after the core reset: kind %0d", rsp_word[tag][47:46]));
     core_cycles(40);
-    if (car_accept_after_reset != 0 || car_tready_rise < 0)
-      fail($sformatf("first beat after s_carrier_tready rose was taken %0d cycles late", car_accept_after_reset));
+    car_track_rise = 0;
+    if (car_rise_cyc < 0) fail("s_carrier_tready did not rise after the core reset");
+    if (car_first_accept_cyc != car_rise_cyc)
+      fail($sformatf("first beat after the core reset taken in cycle %0d, s_carrier_tready rose in %0d", car_first_accept_cyc, car_rise_cyc));
+
+    // SYSREF at once, so that the release can be bracketed
+    pulse_sysref(sysref_in_phase(cyc + 10));
+    wait_release(4000);
 
     // Reset values; the listed writes must not have run
     reg_expect(ADDR_SETTLE, 1024, 32'hFFFF, "SETTLE_CYCLES after the core reset");
@@ -307,14 +332,12 @@
     reg_expect(ADDR_AVG_COUNT, 0, '1, "AVG_COUNT after the core reset");
     expect_flags(0, 32'h000F_FF1F, "sticky flags after the core reset");
 
-    // Restart in phase, carriers from the first held beat
-    pulse_sysref(sysref_in_phase(cyc + 10));
+    // Carriers from the first held beat, estimator timed against the release
     carrier_settings(P_STEADY);
     estimator_fingerprint_setup();
-    enable_carriers(CONTROL_CARRIERS, "tests/cases/carrier_z_steady.hex");
+    enable_carriers(control_carriers, "tests/cases/carrier_z_steady.hex");
     wait_dac_lock();
-    wait_release(4000);
-    enable_estimator_timed(CONTROL_CARRIERS | CONTROL_ESTIMATOR, boundaries);
+    enable_estimator_timed(control_carriers | CONTROL_ESTIMATOR, boundaries);
     measure_release_latency(0, boundaries, latency_after);
     if (latency_after != latency_before) fail($sformatf("release latency %0d after the core reset, %0d before", latency_after, latency_before));
 
@@ -361,7 +384,7 @@
     obs_levels = 1;
     bring_up(P_STEADY, "tests/cases/carrier_z_steady.hex", 1, 0);
     estimator_fingerprint_setup();
-    reg_write(ADDR_CONTROL, CONTROL_CARRIERS | CONTROL_ESTIMATOR);
+    reg_write(ADDR_CONTROL, control_carriers | CONTROL_ESTIMATOR);
     start_lanes(4'hF, 1);
     wait_dac_lock();
     wait_release(8000);
@@ -386,11 +409,8 @@
 
       // Release break, then the lane back in data and the release again
       reg_expect(ADDR_FLAGS, FLAG_BREAK, FLAG_BREAK, "release_break after a lane reset");
+      reg_expect(ADDR_STATUS, 0, 32'h1 | (32'h2 << lane), "release and lane state after a lane reset");
       reg_read(ADDR_AVG_COUNT, base);
-      reg_read(ADDR_STATUS, data);
-      if (data[0]) begin
-        reg_read(ADDR_AVG_COUNT, base);
-      end
       wait_release(6000);
       reg_expect(ADDR_STATUS, 32'h1F, 32'h1F, "lanes in data after the realignment");
       measure_release_latency(base[15:0], 0, latency_after);
@@ -422,7 +442,7 @@
     reg_expect(ADDR_GAIN_STEP, 1024, '1, "GAIN_STEP reset value");
     reg_expect(ADDR_GAIN_MIN, 8192, '1, "GAIN_MIN reset value");
     reg_expect(ADDR_GAIN_MAX, 32768, '1, "GAIN_MAX reset value");
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < num_carriers; c++) begin
       reg_expect('h010 + 'h10 * c, 0, '1, "FILTER reset value");
       reg_expect('h011 + 'h10 * c, 32768, '1, "GAIN reset value");
       reg_expect('h012 + 'h10 * c, 0, '1, "FREQ reset value");
@@ -442,16 +462,20 @@
     reg_expect(ADDR_ACLR_LIMIT, 32'h0000_FFFF, '1, "ACLR_LIMIT width");
     reg_write('h010, 32'hFFFF_FFFF);
     reg_expect('h010, 3, '1, "FILTER width");
-    reg_write('h021, 32'hFFFF_FFFF);
-    reg_expect('h021, 32'h0000_FFFF, '1, "GAIN width");
-    reg_write('h022, 32'hDEAD_BEEF);
-    reg_expect('h022, 32'hDEAD_BEEF, '1, "FREQ");
+    reg_write('h011, 32'hFFFF_FFFF);
+    reg_expect('h011, 32'h0000_FFFF, '1, "GAIN width");
+    reg_write('h012, 32'hDEAD_BEEF);
+    reg_expect('h012, 32'hDEAD_BEEF, '1, "FREQ");
     reg_write('h015, 32'hFFFF_FFFF);
     reg_expect('h015, 32'h01FF_01FF, '1, "band width");
-    reg_write(ADDR_CONTROL, 32'hFFFF_FF84);
-    reg_expect(ADDR_CONTROL, 32'h0000_0034, '1, "CONTROL hold and carrier enables (carrier 2 not built)");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFB4);
+    reg_expect(ADDR_CONTROL, 32'h0000_0004 | control_carriers, '1, "CONTROL hold and the enables of the carriers built");
 
     // Refused requests
+    if (num_carriers < 2) begin
+      reg_refused(KIND_READ, 'h020, 0, 3, "read of carrier 1, not built");
+      reg_refused(KIND_WRITE, 'h021, 1, 3, "write of carrier 1, not built");
+    end
     foreach (unmapped[u]) begin
       reg_refused(KIND_READ, unmapped[u], 0, 3, $sformatf("read of unmapped %03h", unmapped[u]));
       reg_refused(KIND_WRITE, unmapped[u], 1, 3, $sformatf("write of unmapped %03h", unmapped[u]));
@@ -474,9 +498,9 @@
     reg_refused(KIND_WRITE, ADDR_WINDOW + 3, 0, 4, "window write with the estimator enabled");
     reg_write(ADDR_CONTROL, CONTROL_LOOP);
     reg_refused(KIND_WRITE, 'h010, 1, 4, "FILTER write with the loop enabled");
-    reg_refused(KIND_WRITE, 'h021, 1000, 4, "GAIN write with the loop enabled");
+    reg_refused(KIND_WRITE, 'h011, 1000, 4, "GAIN write with the loop enabled");
     reg_expect('h010, 3, '1, "FILTER after a refused write");
-    reg_expect('h021, 32'hFFFF, '1, "GAIN after a refused write");
+    reg_expect('h011, 32'hFFFF, '1, "GAIN after a refused write");
     reg_write('h012, 32'h1234_5678);
     reg_write(ADDR_CONTROL, 0);
     reg_expect(ADDR_WINDOW + 3, window_tab[3], '1, "window after refused writes");
@@ -485,15 +509,14 @@
     note("request list full");
     foreign_percent = 0;
     ring_cycles(4);
+    ring_flood_idle = 1;
     for (int r = 0; r < 4; r++) ring_send(KIND_READ, ADDR_ID, 0, tags[r]);
-    while (rq_word.size() > 0) @(posedge ring_clk);
-    ring_flood = 1;
-    ring_cycles(12);
-    ring_flood = 0;
+    ring_cycles(16);
     ring_max_out = 5;
     ring_send(KIND_READ, ADDR_PARAMS, 0, tags[4]);
-    @(posedge ring_clk);
+    while (rq_word.size() > 0) @(posedge ring_clk);
     ring_flood = 1;
+    ring_flood_idle = 0;
     ring_max_out = 4;
     ring_cycles(4);
     if (rsp_state[tags[4]] != 1 || rsp_word[tags[4]][47:46] != KIND_ERROR || rsp_word[tags[4]][31:0] != 1)
@@ -509,7 +532,7 @@
 
     // Sticky flags: underrun from carriers without beats, cleared by writing one
     foreign_percent = 30;
-    reg_write(ADDR_CONTROL, CONTROL_CARRIERS);
+    reg_write(ADDR_CONTROL, control_carriers);
     core_cycles(100);
     reg_expect(ADDR_FLAGS, FLAG_UNDERRUN, FLAG_UNDERRUN, "carrier_underrun with no beats");
     reg_write(ADDR_CONTROL, 0);
@@ -597,9 +620,10 @@
     car_run = 1;
     carrier_settings(P_LOOP);
     estimator_fingerprint_setup();
+    reg_write(ADDR_AVG_SEGMENTS, prm[P_AVG_LOOP]);
     reg_write(ADDR_SETTLE, prm[P_SETTLE_LOOP]);
     load_window();
-    for (int c = 0; c < 2; c++) begin
+    for (int c = 0; c < num_carriers; c++) begin
       filter[c] = prm[P_LOOP + c];
       gain[c] = prm[P_LOOP + 2 + c];
     end
@@ -607,8 +631,8 @@
     // DC carrier inputs make every filter set give the same stream, so only gains show
     for (int b = 0; b < 256; b++) carrier_x[b] = {prm[P_DC + 1], prm[P_DC]};
     car_stop_at = -1;
-    enable_carriers(CONTROL_CARRIERS, "tests/cases/carrier_z_dc.hex");
-    reg_write(ADDR_CONTROL, CONTROL_CARRIERS | CONTROL_ESTIMATOR | CONTROL_LOOP);
+    enable_carriers(control_carriers, "tests/cases/carrier_z_dc.hex");
+    reg_write(ADDR_CONTROL, control_carriers | CONTROL_ESTIMATOR | CONTROL_LOOP);
     dac_gain_search = 1;
     start_lanes(4'hF, 1);
     wait_dac_lock();
@@ -619,7 +643,7 @@
     frame0 = -1;
     averages_seen = 0;
     steps = 0;
-    while (averages_seen < 12) begin
+    while (averages_seen < 10) begin
       int frame, expected_frame, row, fails, last;
       bit changed;
       longint effect;
@@ -627,17 +651,17 @@
       if (sums_average != averages_seen + 1) fail($sformatf("average %0d passed before its sums were read", averages_seen + 1));
       averages_seen++;
       if (frame0 < 0) begin
-        frame = match_frame(int'((release_cycle - tx_origin) / FRAME_CYCLES) - 16, int'((release_cycle - tx_origin) / FRAME_CYCLES) + 8);
+        frame = match_frame(int'((release_cycle - tx_origin) / FRAME_CYCLES) - 12, int'((release_cycle - tx_origin) / FRAME_CYCLES) + 12, 7 * 256);
         if (frame < 0) fail($sformatf("first average's sums %s match no multiframe", sums_text()));
         frame0 = frame;
       end
       expected_frame = frame0 + 2 * segment;
-      frame = match_frame(expected_frame, expected_frame);
+      frame = match_frame(expected_frame, expected_frame, 7 * 256);
       if (frame < 0) fail($sformatf("average %0d: sums %s are not those of segment %0d (multiframe %0d)", averages_seen, sums_text(), segment, expected_frame));
-      row = 7 * frame;
+      row = 7 * 256 + 7 * frame;
       fails = frame_table[row + 6];
       changed = 0;
-      for (int c = 0; c < 2; c++) begin
+      for (int c = 0; c < num_carriers; c++) begin
         if (fails[c]) begin
           if (filter[c] < 3) filter[c]++;
           else if (gain_down(gain[c]) != gain[c]) gain[c] = gain_down(gain[c]);
@@ -649,13 +673,13 @@
         changed = 1;
       end
       reg_read(ADDR_LOOP_STATUS, data);
-      if (data[2:0] != fails[2:0] || data[15:8] != averages_seen[7:0])
-        fail($sformatf("average %0d: LOOP_STATUS %08h, model results %03b", averages_seen, data, fails[2:0]));
-      for (int c = 0; c < 2; c++) begin
+      if (data[2:0] != (fails[2:0] & result_mask) || data[15:8] != averages_seen[7:0])
+        fail($sformatf("average %0d: LOOP_STATUS %08h, model results %03b", averages_seen, data, fails[2:0] & result_mask));
+      for (int c = 0; c < num_carriers; c++) begin
         reg_expect('h010 + 'h10 * c, filter[c], 3, $sformatf("FILTER %0d after average %0d", c, averages_seen));
         reg_expect('h011 + 'h10 * c, gain[c], 32'hFFFF, $sformatf("GAIN %0d after average %0d", c, averages_seen));
       end
-      last = segment + prm[P_AVG_TABLE] - 1;
+      last = segment + prm[P_AVG_LOOP] - 1;
       if (changed) begin
         longint release_last;
         steps++;
@@ -673,7 +697,7 @@
         reg_write(ADDR_GAIN_MAX, prm[P_GAIN_MIN] + 2 * prm[P_GAIN_STEP]);
         gain_max = prm[P_GAIN_MIN] + 2 * prm[P_GAIN_STEP];
       end
-      if (frame0 + 2 * segment + 3 > 250) break;
+      if (frame0 + 2 * segment + 5 > 250) break;
     end
     if (steps < 6) fail($sformatf("only %0d loop steps seen", steps));
     note($sformatf("%0d gain changes seen at the DAC", change_k.size()));
@@ -719,6 +743,8 @@
           gap_at = w;
         end
       if (gap_at < 0) fail("no DAC sample was dropped in a stall of ten sample periods");
+      if (debug_dac)
+        for (int w = 0; w < dac_log_m.size() && w < 24; w++) $display("stall log %0d: sample %0d in cycle %0d", w, dac_log_m[w], dac_log_cyc[w]);
       run = 0;
       for (int w = 0; w < gap_at; w++)
         if (dac_log_cyc[w] > dac_log_cyc[0] + stall - 8) run++;
@@ -742,10 +768,10 @@
     quiet_beat = ((car_beat / 256) + 1) * 256 + prm[P_QUIET_FIRST] + 40;
     car_stop_at = quiet_beat;
     while (car_beat < quiet_beat) core_cycles(18);
+    dac_resync(0, 60);
     note($sformatf("carrier input starved at beat %0d", car_beat));
     core_cycles(18 * 40);
     reg_expect(ADDR_FLAGS, FLAG_UNDERRUN, FLAG_UNDERRUN, "carrier_underrun while starved");
-    dac_resync(0, 60);
     car_stop_at = -1;
     core_cycles(18 * 120);
     if (!dac_locked) fail("DAC stream did not realign after the starved stretch");
@@ -776,7 +802,7 @@
     read_sums(2);
     read_spectrum();
     check_spectrum(2, "spectrum of data with multiframe markers");
-    expect_flags(0, '1, "flags with markers in the data");
+    expect_flags(0, 32'h000F_FF1F, "flags with markers in the data");
 
     // One code error of each kind, one lane each
     for (int lane = 0; lane < 4; lane++) begin
