@@ -167,3 +167,148 @@ $(PNR_DIR)/%.inputs: FORCE | $(PNR_DIR)
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.inputs $(PNR_DIR)/*.log $(PNR_DIR)/$(TOP).* \
 	  $(PNR_DIR)/reports
+
+# ---------------------------------------------------------------------------
+# Own checks of what the sign-off command does not measure
+# Each check reads what the flow left and never rebuilds it. Each check-NAME
+# first runs check-NAME-bad, which passes only if the check fails on a bad
+# input for the expected reason.
+
+include tools/sim.mk
+
+CHECK_DIR := $(BUILD_DIR)/checks
+CHECK_TIMEOUT ?= 1800
+
+# Inputs: the routed design once it exists, else the placed one
+FINAL_DEF ?= $(PNR_DIR)/final.def
+FINAL_NETLIST ?= $(PNR_DIR)/final.v
+FINAL_SPEF ?= $(PNR_DIR)/final.spef
+ifneq ($(wildcard $(FINAL_DEF)),)
+CHECK_DEF ?= $(FINAL_DEF)
+CHECK_NETLIST ?= $(FINAL_NETLIST)
+GRAY_DESIGN ?= $(FINAL_DEF)
+GRAY_SPEF ?= $(FINAL_SPEF)
+else
+CHECK_DEF ?= $(PNR_DIR)/$(TOP).placed.def
+CHECK_NETLIST ?= $(PNR_DIR)/$(TOP).placed.v
+GRAY_DESIGN ?= $(detail_place_DB)
+GRAY_SPEF ?=
+endif
+CHECK_CHAINS ?= $(SCAN_CHAIN_FILE)
+KIT_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS := $(sort $(wildcard models/*.sv))
+
+# Limits of the specification
+GRAY_SPREAD_LIMIT ?= 200
+GRAY_DATAPATH_LIMIT ?= 900
+SLVT_LIMIT_PCT ?= 28
+PLANNED_INSTANCES ?= 50000
+
+# Clocks are ideal until the clock tree is built, which the parasitics stand for.
+GRAY_CLOCKS ?= $(if $(GRAY_SPEF),propagated,ideal)
+
+# Run a check on a bad input: name, command, text that the failure must hold
+define expect_failure
+	@mkdir -p $(CHECK_DIR)
+	@echo "Check $(1): must fail on a bad input"
+	@if $(2) > $(CHECK_DIR)/$(1)-bad.out 2>&1; then \
+	  echo "FAIL: $(1) passed a bad input"; exit 1; fi
+	@tail -n 1 $(CHECK_DIR)/$(1)-bad.out | grep -F "CHECK FAIL $(1): " | grep -qF '$(3)' || { \
+	  echo "FAIL: $(1) failed for another reason: $$(tail -n 1 $(CHECK_DIR)/$(1)-bad.out)"; exit 1; }
+	@echo "Check $(1): the bad input gave $$(tail -n 1 $(CHECK_DIR)/$(1)-bad.out)"
+endef
+
+# Scan shift through every chain of the netlist
+scan_shift = timeout $(CHECK_TIMEOUT) python3 checks/scan_shift.py --netlist $(1) --chains $(CHECK_CHAINS) \
+  --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --testbench checks/scan_shift_tb.sv \
+  --work $(CHECK_DIR)/$(2) --simulator "$(call sim_gates,scan_shift_tb)"
+SCAN_BAD_NETLIST := $(CHECK_DIR)/scan_shift_bad/broken.v
+
+.PHONY: check-scan-shift check-scan-shift-bad
+check-scan-shift: check-scan-shift-bad
+	$(call scan_shift,$(CHECK_NETLIST),scan_shift)
+
+check-scan-shift-bad:
+	python3 checks/break_chain.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --chain 3 --positions 100 101 --output $(SCAN_BAD_NETLIST)
+	$(call expect_failure,scan-shift,$(call scan_shift,$(SCAN_BAD_NETLIST),scan_shift_bad),chain 3 returned)
+
+# Unknown outputs after each reset, on the RTL
+reset_x = timeout $(CHECK_TIMEOUT) python3 checks/reset_x.py --rtl $(1) --kit-models $(KIT_MODELS) \
+  --macro-models $(MACRO_MODELS) --testbench checks/reset_x_tb.sv --work $(CHECK_DIR)/$(2) \
+  --simulator "$(call sim_rtl,reset_x_tb)"
+RESET_BAD_DIR := $(CHECK_DIR)/reset_x_bad/rtl
+
+.PHONY: check-reset-x check-reset-x-bad
+check-reset-x: check-reset-x-bad
+	@$(call reset_x,$(RTL_FILES),reset_x)
+
+# Copy the RTL with the reset of the DAC queue's valid bits removed
+check-reset-x-bad:
+	@rm -rf $(RESET_BAD_DIR) && mkdir -p $(RESET_BAD_DIR)
+	@cp $(RTL_FILES) $(RESET_BAD_DIR)/
+	sed -i "/entry_valid_q <= '0;/d" $(RESET_BAD_DIR)/combiner.sv
+	! cmp -s rtl/combiner.sv $(RESET_BAD_DIR)/combiner.sv
+	$(call expect_failure,reset-x,$(call reset_x,$(addprefix $(RESET_BAD_DIR)/,$(notdir $(RTL_FILES))),reset_x_bad),first unknown m_dac_tvalid)
+
+# Gray pointer bus spread and datapath at SS and FF
+gray_skew = GRAY_DESIGN=$(1) GRAY_SPEF=$(2) GRAY_CLOCKS=$(3) GRAY_SPREAD_LIMIT=$(GRAY_SPREAD_LIMIT) \
+  GRAY_DATAPATH_LIMIT=$(GRAY_DATAPATH_LIMIT) LIBS_SS="$(LIBS_SS)" LIBS_FF="$(LIBS_FF)" PNR_SDC=$(SDC_FUNC) \
+  timeout $(CHECK_TIMEOUT) $(PNR) checks/gray_skew.tcl
+GRAY_BAD_DB := $(CHECK_DIR)/gray_skew_bad/moved.odb
+
+.PHONY: check-gray-skew check-gray-skew-bad
+check-gray-skew: check-gray-skew-bad
+	@$(call gray_skew,$(GRAY_DESIGN),$(GRAY_SPEF),$(GRAY_CLOCKS))
+
+# Move one write pointer flop of lane 0 to the far corner of the core
+check-gray-skew-bad:
+	@mkdir -p $(dir $(GRAY_BAD_DB))
+	INPUT_DB=$(detail_place_DB) OUTPUT_DB=$(GRAY_BAD_DB) MOVE_X=200 MOVE_Y=120 \
+	  MOVE_INSTANCE='g_lane[0].u_lane_fifo.write_gray_q[2]$$_DFFE_PP_' \
+	  timeout $(CHECK_TIMEOUT) $(PNR) checks/move_instance.tcl > $(CHECK_DIR)/gray_skew_move.out 2>&1
+	@grep '^Move:' $(CHECK_DIR)/gray_skew_move.out
+	$(call expect_failure,gray-skew,$(call gray_skew,$(GRAY_BAD_DB),,ideal),g_lane[0].u_lane_fifo write pointer spread)
+
+# SLVT share of the placed instances
+slvt = python3 checks/slvt_share.py --def $(1) --limit-pct $(SLVT_LIMIT_PCT)
+
+.PHONY: check-slvt check-slvt-bad
+check-slvt: check-slvt-bad
+	$(call slvt,$(CHECK_DEF))
+
+check-slvt-bad:
+	$(call expect_failure,slvt,$(call slvt,tests/cases/checks_bad/slvt_over.def),SLVT share 37.50% over 28%)
+
+# Placed instances against the planned size, a record with no limit
+size = python3 checks/size.py --def $(1) --planned $(PLANNED_INSTANCES)
+
+.PHONY: check-size check-size-bad
+check-size: check-size-bad
+	$(call size,$(CHECK_DEF))
+
+check-size-bad:
+	$(call expect_failure,size,$(call size,tests/cases/checks_bad/size_unreadable.def),cannot parse component)
+
+# Every own check and the layout check, with a table of results
+# The layout check runs on the placed design as it stands, never rebuilt.
+OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout
+
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(CHECK_DIR)
+	@passed=0; failed=0; \
+	printf '%-18s %-6s %6s  %s\n' check result time_s "last line" | tee $(CHECK_DIR)/own_checks.txt; \
+	for target in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$target -o $(PNR_DIR)/$(TOP).placed.def \
+	      > $(CHECK_DIR)/$$target.out 2>&1; then \
+	    result=pass; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  printf '%-18s %-6s %6d  %s\n' $$target $$result $$(( $$(date +%s) - start )) \
+	    "$$(grep -v '^make' $(CHECK_DIR)/$$target.out | tail -n 1 | cut -c 1-100)" | tee -a $(CHECK_DIR)/own_checks.txt; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; \
+	test $$failed = 0
