@@ -705,7 +705,8 @@
 
   // 7. DAC backpressure, starved input and a framing error
   task automatic run_dac_stall();
-    int stall, words_before, quiet_beat;
+    int stall, words_before, quiet_beat, shift_before;
+    longint stall_end;
     bit [31:0] data;
     bring_up(P_STEADY, "tests/cases/carrier_z_steady.hex", 0, 0);
     wait_dac_lock();
@@ -731,6 +732,7 @@
     dac_ready_mode = 1;
     core_cycles(stall);
     dac_ready_mode = 0;
+    stall_end = cyc;
     core_cycles(120);
     dac_drop_ok = 0;
     dac_log_on = 0;
@@ -747,7 +749,7 @@
         for (int w = 0; w < dac_log_m.size() && w < 24; w++) $display("stall log %0d: sample %0d in cycle %0d", w, dac_log_m[w], dac_log_cyc[w]);
       run = 0;
       for (int w = 0; w < gap_at; w++)
-        if (dac_log_cyc[w] > dac_log_cyc[0] + stall - 8) run++;
+        if (dac_log_cyc[w] >= stall_end) run++;
       note($sformatf("stall of %0d cycles: %0d words then a gap of %0d samples", stall, run, dac_log_m[gap_at] - dac_log_m[gap_at - 1] - 1));
       if (run != 4) fail($sformatf("%0d words waited in the DAC FIFO, expected 4", run));
       if (dac_log_m[gap_at] - dac_log_m[gap_at - 1] - 1 < stall / 6 - 4 - 1 || dac_log_m[gap_at] - dac_log_m[gap_at - 1] - 1 > stall / 6 - 3 + 1)
@@ -768,14 +770,15 @@
     quiet_beat = ((car_beat / 256) + 1) * 256 + prm[P_QUIET_FIRST] + 40;
     car_stop_at = quiet_beat;
     while (car_beat < quiet_beat) core_cycles(18);
-    dac_resync(0, 60);
+    shift_before = dac_d0;
+    dac_resync(0, 60, quiet_beat);
     note($sformatf("carrier input starved at beat %0d", car_beat));
     core_cycles(18 * 40);
     reg_expect(ADDR_FLAGS, FLAG_UNDERRUN, FLAG_UNDERRUN, "carrier_underrun while starved");
     car_stop_at = -1;
     core_cycles(18 * 120);
     if (!dac_locked) fail("DAC stream did not realign after the starved stretch");
-    note($sformatf("stream resumed %0d instants later", (dac_d0 / 3)));
+    note($sformatf("stream resumed after %0d starved instants", (dac_d0 - shift_before) / 3));
     clear_flags();
     core_cycles(18 * 20);
     expect_flags(0, FLAG_UNDERRUN | FLAG_FRAMING | FLAG_OVERFLOW, "carrier flags after the input resumed");
@@ -853,9 +856,16 @@
     core_cycles(600);
     expect_flags(0, FLAG_SYSREF | FLAG_BREAK, "SYSREF in phase");
     pulse_sysref(sysref_in_phase(cyc + 10) + 100);
+    note($sformatf("SYSREF 100 cycles out of phase in cycle %0d", sysref_cyc));
     core_cycles(100);
     reg_expect(ADDR_FLAGS, FLAG_SYSREF | FLAG_BREAK, FLAG_SYSREF | FLAG_BREAK, "SYSREF out of phase");
-    pulse_sysref(sysref_in_phase(cyc + 10));
     clear_flags();
-    wait_release(4000);
+    core_cycles(600);
+    reg_expect(ADDR_FLAGS, 0, FLAG_SYSREF, "a further SYSREF not yet sent");
+    pulse_sysref(sysref_in_phase(cyc + 10));
+    note($sformatf("SYSREF back in phase in cycle %0d", sysref_cyc));
+    core_cycles(40);
+    reg_expect(ADDR_FLAGS, FLAG_SYSREF, FLAG_SYSREF, "SYSREF back in the transmitter's phase");
+    clear_flags();
+    wait_release(4000, sysref_cyc);
   endtask
