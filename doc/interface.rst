@@ -198,8 +198,9 @@ words on unchanged. When a request addressed to it arrives, the node takes it
 and sends its oldest waiting reply in that slot, or an empty slot. A waiting
 reply also goes into the first empty slot that reaches the node. Replies leave
 in the order in which their requests were taken. A reply carries the request's
-address, and its data is the read data, or for a write the data that was
-written.
+address, and its data is the read data, or for a write the whole data word of
+the request. A request that the node takes while the core is in reset gets its
+error reply in a later empty slot, never in its own.
 
 The node keeps a list of up to four requests taken and not yet answered. The
 ring master must keep at most four requests unanswered for each node. A
@@ -382,8 +383,10 @@ on writes. RW1C bits are cleared by writing 1.
      - address 0x400 + k reads bin k of the idle bank
 
 A carrier ``c`` at or above NUM_CARRIERS has no registers. AVG_SEGMENTS
-written with 0 or more than 256 is refused with code 3. RELEASE_DELAY written
-above 287 is refused with code 3. The window and bank contents are kept through
+written with 0 or more than 256 in bits 8:0 is refused with code 3.
+RELEASE_DELAY written above 287 in bits 8:0 is refused with code 3. Other
+bits of these writes are ignored. ``carrier_underrun`` is set only while at
+least one carrier is enabled. The window and bank contents are kept through
 a core reset and are undefined after power-up.
 
 Where requests meet

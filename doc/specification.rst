@@ -141,8 +141,10 @@ saturates the sum to 16 bits, with no scaling. Composite sample ``m`` of the
 DAC stream is the sum of output sample ``m`` of each path. Each composite sample
 enters a four-word FIFO that drives ``m_dac_*``. If the FIFO is full when a
 sample arrives, that sample is dropped and the sticky ``dac_overflow`` flag is
-set. The DAC stream is therefore exact and in order until the sink holds
-``m_dac_tready`` low for more than three sample periods.
+set, even if the head word leaves in the same cycle. The DAC stream is
+therefore exact and in order until the sink holds ``m_dac_tready`` low for
+more than three sample periods. While the core is in reset ``m_dac_tvalid``
+is low, and ``m_dac_tdata`` is zero whenever ``m_dac_tvalid`` is low.
 
 After a core reset all delay lines are zero, so every composite sample is zero
 until the first held carrier sample has been taken.
@@ -316,7 +318,9 @@ When the last segment of an average has been written, the banks swap: the
 finished bank becomes the idle bank that software reads, and the average
 counter (AVG_COUNT) increments. While the HOLD bit is set the banks do not
 swap, and the next average is written over the active bank again. The counter
-increments only at a swap.
+increments only at a swap. HOLD is read when the last word of an average is
+written. A release break or a disable abandons every average whose last word
+has not been written, with no swap and no decision of the loop.
 
 Band sums
 ~~~~~~~~~
@@ -355,7 +359,8 @@ Settling
 
 After any carrier's setting has changed, the estimator discards segments until
 one whose oldest sample was released at least SETTLE_CYCLES core cycles after
-the new setting took effect. During a continuous release, sample ``n`` after
+the new setting took effect. STATUS bit 9 (settling) is set from that moment
+until SETTLE_CYCLES cycles have passed. During a continuous release, sample ``n`` after
 the first enters the core ``9*(n//4) + n%4`` cycles after it, so segment
 ``s`` starts 576 ``s`` cycles after segment 0. The next average starts with that segment. Without
 a change the next average starts with the next segment.
