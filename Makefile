@@ -53,6 +53,33 @@ export SETUP_MARGIN := 0
 export REPAIR_LAST_CELLS := *_ASAP7_75t_SL
 export ROUTING_LAYER_ADJUSTMENT := 0.25
 
+# Layout settings: clock trees and repair
+export SLOW_LIB_FILES := $(LIBS_SS)
+export FAST_LIB_FILES := $(LIBS_FF)
+export SHIFT_SDC := $(SDC_SHIFT)
+export TEST_CLOCK_PORT := test_clk
+export CTS_WIRE_LAYER := M5
+export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+  BUFx16f_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW := 60
+export CTS_MAX_SLEW := 40
+export HOLD_SLACK_MARGIN := 10
+
+# Layout settings: routing and final views
+export MIN_CLOCK_ROUTING_LAYER := M4
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export REPORT_DIR := $(PNR_DIR)/reports
+export FINAL_DB := $(PNR_DIR)/final.odb
+export FINAL_DEF := $(PNR_DIR)/final.def
+export FINAL_NETLIST := $(PNR_DIR)/final.v
+export FINAL_SPEF := $(PNR_DIR)/final.spef
+FINAL_GDS := $(PNR_DIR)/final.gds
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
 # Layout settings: scan
 export SCAN_CHAINS := core_clk 15 lane0_clk 1 lane1_clk 1 lane2_clk 1 lane3_clk 1 ring_clk 1
 export SCAN_STRIP := 5.4
@@ -73,6 +100,21 @@ scan_stitch_SETTINGS := SCAN_CHAINS SCAN_STRIP PORT_BUFFER_CELL
 scan_stitch_INPUTS := $(PNR_SDC) flow/scan_trace.tcl
 detail_place_SETTINGS := CELL_PAD_IN_SITES SETUP_MARGIN REPAIR_LAST_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 detail_place_INPUTS := $(PNR_SDC)
+timing_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+timing_INPUTS := flow/scenes.tcl $(PNR_SDC) $(SHIFT_SDC)
+clock_tree_SETTINGS := $(timing_SETTINGS) TEST_CLOCK_PORT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
+  CTS_ARGS CELL_PAD_IN_SITES MACRO_HALO
+clock_tree_INPUTS := $(timing_INPUTS)
+clock_repair_SETTINGS := $(timing_SETTINGS) CTS_WIRE_LAYER CELL_PAD_IN_SITES SETUP_MARGIN \
+  HOLD_SLACK_MARGIN REPAIR_LAST_CELLS
+clock_repair_INPUTS := $(timing_INPUTS)
+global_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
+  CELL_PAD_IN_SITES SETUP_MARGIN HOLD_SLACK_MARGIN REPAIR_LAST_CELLS
+global_route_INPUTS := $(timing_INPUTS)
+detail_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER RCX_RULES
+detail_route_INPUTS := $(timing_INPUTS) flow/summary.tcl
+finish_SETTINGS := FILL_CELLS TAP_CELL_NAME RCX_RULES
+finish_INPUTS := flow/platform.tcl
 
 # Define one stage: name, number, previous stage
 define stage
@@ -89,6 +131,22 @@ $(eval $(call stage,scan_swap,3,pdn))
 $(eval $(call stage,global_place,4,scan_swap))
 $(eval $(call stage,scan_stitch,5,global_place))
 $(eval $(call stage,detail_place,6,scan_stitch))
+$(eval $(call stage,clock_tree,7,detail_place))
+$(eval $(call stage,clock_repair,8,clock_tree))
+$(eval $(call stage,global_route,9,clock_repair))
+$(eval $(call stage,detail_route,10,global_route))
+$(eval $(call stage,finish,11,detail_route))
+
+# Final views: the finish stage writes them, and a later ECO writes them again
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(finish_DB)
+	@test -f $@
+
+# Merge the cells' layouts into the routed design, keeping them as instances
+$(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
+	@echo "GDS: merging"
+	timeout $(STAGE_TIMEOUT) $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty 'fake(ram|regfile).*' --output $@ \
+	  2>&1 | tee $(PNR_DIR)/merge_gds.log
 
 # Check and report a placement: name, database
 define report
@@ -102,6 +160,35 @@ $(PNR_DIR)/$(TOP).$(1).def: $(2) flow/report.tcl flow/layout_facts.tcl flow/scan
 endef
 $(eval $(call report,global,$(scan_stitch_DB)))
 $(eval $(call report,placed,$(detail_place_DB)))
+
+# ECO on the routed design: make eco rewrites the final views
+ECO_SPEF ?= $(FINAL_SPEF)
+export ECO_SPEF
+eco_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER CELL_PAD_IN_SITES SETUP_MARGIN \
+  HOLD_SLACK_MARGIN REPAIR_LAST_CELLS FILL_CELLS RCX_RULES ECO_SPEF
+eco_INPUTS := $(timing_INPUTS) flow/summary.tcl
+$(eval $(call stage,eco,12,finish))
+
+# Clock skew and insertion of every domain on the routed design, with limits
+# that it must fail
+CLOCK_SKEW_LIMIT ?= 80
+CLOCK_INSERTION_LIMIT ?= 350
+clock_report = INPUT_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_SKEW_LIMIT=$(1) \
+  CLOCK_INSERTION_LIMIT=$(2) REPORT_DIR=$(3) timeout $(STAGE_TIMEOUT) $(PNR) flow/clock_report.tcl
+
+.PHONY: clock-report clock-report-bad
+clock-report: clock-report-bad
+	$(call clock_report,$(CLOCK_SKEW_LIMIT),$(CLOCK_INSERTION_LIMIT),$(REPORT_DIR)) 2>&1 \
+	  | tee $(PNR_DIR)/clock_report.log
+
+clock-report-bad: $(FINAL_DB) $(FINAL_SPEF)
+	@echo "Check: the clock report must fail with limits of 1 ps skew and 100 ps insertion"
+	@if $(call clock_report,1,100,$(PNR_DIR)/clock_bad) > $(PNR_DIR)/clock_bad.log 2>&1; then \
+	  echo "FAIL: the clock report passed"; exit 1; fi
+	@grep -q "FAIL core_clk ss: insertion" $(PNR_DIR)/clock_bad.log && \
+	  grep -q "FAIL test_clk ff: skew" $(PNR_DIR)/clock_bad.log || { \
+	  echo "FAIL: the clock report failed for another reason"; tail -n 5 $(PNR_DIR)/clock_bad.log; exit 1; }
+	@echo "Check: $$(grep -c '^Clock report: FAIL' $(PNR_DIR)/clock_bad.log) figures over the bad limits caught"
 
 # Floorplan and scan check, with a layout that must fail it
 CHECK_LAYOUT = python3 flow/check_layout.py
@@ -145,7 +232,8 @@ ci:
 	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/$(TOP).global.def
 
-.PHONY: all floorplan pdn scan global-place stitch place layout-picture clean-pnr FORCE
+.PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
+  detail-route route gds eco layout-picture clean-pnr FORCE
 .DEFAULT_GOAL := all
 all: place
 layout-picture: doc/layout.png
@@ -155,6 +243,14 @@ scan: $(scan_swap_DB)
 global-place: $(PNR_DIR)/$(TOP).global.def
 stitch: $(scan_stitch_DB)
 place: $(PNR_DIR)/$(TOP).placed.def
+clock-tree: $(clock_tree_DB)
+clock-repair: $(clock_repair_DB)
+global-route: $(global_route_DB)
+detail-route: $(detail_route_DB)
+route: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+gds: $(FINAL_GDS)
+eco: $(eco_DB)
+	$(MAKE) gds
 
 $(PNR_DIR):
 	mkdir -p $@
@@ -166,7 +262,7 @@ $(PNR_DIR)/%.inputs: FORCE | $(PNR_DIR)
 
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.inputs $(PNR_DIR)/*.log $(PNR_DIR)/$(TOP).* \
-	  $(PNR_DIR)/reports
+	  $(PNR_DIR)/reports $(PNR_DIR)/final.*
 
 # ---------------------------------------------------------------------------
 # Own checks of what the sign-off command does not measure

@@ -19,7 +19,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 
 # Repair what is left with SLVT as well
+# Freeing SLVT frees its weak and fractional drives too, so those are barred again.
 unset_dont_use $::env(REPAIR_LAST_CELLS)
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement

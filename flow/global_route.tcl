@@ -1,0 +1,37 @@
+# Global route and repair
+
+source [file join [file dirname [info script]] scenes.tcl]
+read_db $::env(INPUT_DB)
+set ::clock_tree_built 1
+read_modes
+source $::env(SET_RC_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
+file mkdir $::env(REPORT_DIR)
+
+# Route on the gcell grid
+# Any overflow stops the stage, since detailed routing would not close it.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTING_LAYER_ADJUSTMENT)
+global_route -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt
+estimate_parasitics -global_routing
+report_scenes "Global route: before"
+
+# Repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set_dont_use $::env(REPAIR_LAST_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_use $::env(REPAIR_LAST_CELLS)
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/global_route_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+report_design_area
+report_scenes "Global route: after"
+
+write_db $::env(OUTPUT_DB)
