@@ -42,40 +42,133 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9042, "target_ns": 0.9042},
-    {"port": "lane0_clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "lane1_clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "lane2_clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "lane3_clk", "period_ns": 8.138, "target_ns": 8.138},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "test_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "test_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane0_rst_n", "active": "low", "sync": false},
-    {"port": "lane1_rst_n", "active": "low", "sync": false},
-    {"port": "lane2_rst_n", "active": "low", "sync": false},
-    {"port": "lane3_rst_n", "active": "low", "sync": false},
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "batis_duc_tb",
-    "files": ["tb/batis_duc_tb.sv"],
+    "files": [
+      "tb/batis_duc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_lanes",
+      "+test=ring",
+      "+test=window",
+      "+test=loop",
+      "+test=dac_stall",
+      "+test=lane_errors",
+      "+test=latency +seed=1",
+      "+test=reset_lanes +seed=2",
+      "+test=ring +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/batis_model.py",
   "macros": [
-    {"name": "fakeram7_128x64", "model": "models/fakeram7_128x64.sv"},
-    {"name": "fakeram7_256x32", "model": "models/fakeram7_256x32.sv"},
-    {"name": "fakeram_256x64", "model": "models/fakeram_256x64.sv"},
-    {"name": "fakeregfile_64x64", "model": "models/fakeregfile_64x64.sv"}
+    {
+      "name": "fakeram7_128x64",
+      "model": "models/fakeram7_128x64.sv"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "models/fakeram7_256x32.sv"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "models/fakeram_256x64.sv"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "models/fakeregfile_64x64.sv"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
