@@ -213,7 +213,7 @@ check-layout-bad: | $(PNR_DIR)
 # Layout picture, drawn large enough to show the cells, then reduced in size
 # and to 16 colours to stay small
 IMAGE_WIDTH := 1200
-doc/layout.png: $(PNR_DIR)/$(TOP).placed.def flow/layout_image.tcl
+doc/layout.png: $(FINAL_DEF) flow/layout_image.tcl
 	IMAGE_DEF=$< IMAGE_FILE=$(PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/layout_image.tcl
 	convert $(PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
@@ -235,7 +235,7 @@ ci:
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
 .DEFAULT_GOAL := all
-all: place
+all: gds
 layout-picture: doc/layout.png
 floorplan: $(floorplan_DB)
 pdn: $(pdn_DB)
