@@ -1,5 +1,5 @@
 # Batis-DUC sign-off configuration
-include = "signoff/batis_duc.limits.toml"
+include = ["signoff/batis_duc.limits.toml", "signoff/power_feeds.toml"]
 design = "design.json"
 
 [files]
