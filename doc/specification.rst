@@ -66,7 +66,8 @@ in bits 63:32. A sample instant takes ``ceil(NUM_CARRIERS/2)`` beats, and
 
 The ingress holds up to two sample instants. ``s_carrier_tready`` is asserted
 while there is room for a whole instant and the core is out of reset. At each
-sample instant every enabled carrier path takes the oldest held instant. If no
+sample instant the oldest held instant is taken, whether or not any path is
+enabled, and every enabled carrier path uses it. If no
 complete instant is held, each path takes a zero sample and the sticky
 ``carrier_underrun`` flag is set. A beat with ``tlast`` where it is not
 expected, or without it where it is, sets ``carrier_framing`` and the ingress
@@ -232,8 +233,11 @@ SYSREF
 ``sysref`` is a single-cycle pulse in the core domain. The first pulse after a
 core reset sets the LMFC to 0 on the following cycle. A later pulse that
 arrives when the LMFC would be 0 anyway changes nothing. A later pulse at any
-other count re-phases the LMFC, sets the sticky ``sysref_phase`` flag and
-causes a release break.
+other count re-phases the LMFC, sets the sticky ``sysref_phase`` flag and, if
+a release is running, causes a release break. Note that after a re-phase the
+release can start again only once the transmitter sends its multiframe starts
+in the new phase, so that they reach the buffer heads inside the release
+window. RELEASE_TIME counts from the cycle in which the LMFC is set to 0.
 
 Welch estimator
 ---------------
@@ -325,8 +329,8 @@ has not been written, with no swap and no decision of the loop.
 Band sums
 ~~~~~~~~~
 
-Each carrier has three bands of bins: its channel and its lower and upper
-adjacent channels, each an inclusive range ``lo..hi`` of bin numbers (0 to
+Each carrier, enabled or not, has three bands of bins: its channel and its
+lower and upper adjacent channels, each an inclusive range ``lo..hi`` of bin numbers (0 to
 511, an empty band when ``lo > hi``). While the last segment of an average is
 written, every final bin value is added into the 41-bit sums of the bands that
 contain it. The sums of the last average are readable in the registers.
@@ -350,7 +354,8 @@ setting does not change takes no step. A disabled carrier is neither judged
 nor stepped, and its result bit is 0. With HOLD set the band sums are still
 formed and every finished average is still judged.
 
-The new settings take effect at the next sample instant. The cycle count from
+The new settings of every carrier take effect together at the next sample
+instant. The cycle count from
 the release of the last sample of the average into the core to that instant is
 the loop latency, at most 900 cycles, and is readable in LOOP_LATENCY.
 
@@ -386,11 +391,14 @@ every reset.
        Lane words are dropped until release starts again. The SRAM contents
        (window and banks) are kept.
    * - ``laneK_rst_n``
-     - Lane K returns to code-group hunt and its buffer is emptied. The core
+     - Lane K returns to code-group hunt and its buffer is emptied. Data
+       words that the lane decodes while its side of the buffer is idle are
+       dropped and set its ``lane word dropped`` flag. The core
        takes a release break and aligns again once lane K is in data.
    * - ``ring_rst_n``
-     - The ring node empties its queues and passes slots on as empty until it
-       is out of reset. Requests that the core has taken still complete in the
+     - The ring node empties its queues and sends empty slots until its reset
+       synchronizer lets go, two ring edges after the port rises. Requests
+       that arrive on those two edges are taken and answered. Requests that the core has taken still complete in the
        core, and their replies are dropped.
 
 A crossing FIFO is emptied on both sides when either of its domains is reset.
