@@ -326,47 +326,47 @@ on writes. RW1C bits are cleared by writing 1.
      - RO
      - 0
      - 31:0 the first sample of lane 0 at the last release start
-   * - 0x010 + 0x10 c
+   * - 0x010 + 16c
      - FILTER c
      - RW
      - 0
      - 1:0 coefficient set, refused while the loop is enabled
-   * - 0x011 + 0x10 c
+   * - 0x011 + 16c
      - GAIN c
      - RW
      - 32768
      - 15:0 Q1.15, refused while the loop is enabled
-   * - 0x012 + 0x10 c
+   * - 0x012 + 16c
      - FREQ c
      - RW
      - 0
      - 31:0 NCO phase increment
-   * - 0x013 + 0x10 c
+   * - 0x013 + 16c
      - CHAN_BAND c
      - RW
      - 0x00000001
      - 8:0 lo, 24:16 hi (reset is an empty band)
-   * - 0x014 + 0x10 c
+   * - 0x014 + 16c
      - LOWER_BAND c
      - RW
      - 0x00000001
      - as CHAN_BAND
-   * - 0x015 + 0x10 c
+   * - 0x015 + 16c
      - UPPER_BAND c
      - RW
      - 0x00000001
      - as CHAN_BAND
-   * - 0x016 + 0x10 c
+   * - 0x016 + 16c
      - CHAN_SUM c
      - RO
      - 0
      - 31:0 of the 41-bit sum
-   * - 0x017 + 0x10 c
+   * - 0x017 + 16c
      - CHAN_SUM_HIGH c
      - RO
      - 0
      - 8:0 bits 40:32 of the sum
-   * - 0x018 to 0x01B + 0x10 c
+   * - 0x018 to 0x01B + 16c
      - LOWER_SUM, LOWER_SUM_HIGH, UPPER_SUM, UPPER_SUM_HIGH c
      - RO
      - 0
@@ -382,7 +382,7 @@ on writes. RW1C bits are cleared by writing 1.
      - kept
      - address 0x400 + k reads bin k of the idle bank
 
-Carrier registers stand at 0x010 + 0x10 x c for carrier c. A carrier ``c``
+Carrier registers stand at 0x010 + 16c for carrier c. A carrier ``c``
 at or above NUM_CARRIERS has no registers. AVG_SEGMENTS
 written with 0 or more than 256 in bits 8:0 is refused with code 3.
 RELEASE_DELAY written above 287 in bits 8:0 is refused with code 3. Other
