@@ -151,7 +151,20 @@ over). The sign-off command's slack and electrical groups passed on
     PASS  slack        42 of 42 items passed, 582 s
     figures: period_ns=0.9042 setup_slack_ns=0.040154 hold_slack_ns=0.009951
 
-Its own figures agree with the flow's within 1.2 ps: setup +40.2 ps at SS,
+A second run of its placement, macros, grid, routing and clocks groups
+passed as well::
+
+    PASS  placement    4 of 4 items passed, 70 s
+    PASS  grid         7 of 7 items passed, 121 s
+    PASS  macros       19 of 19 items passed, 565 s
+    PASS  routing      6 of 6 items passed, 1013 s
+    PASS  clocks       25 of 25 items passed, 2552 s
+
+It gives a clock skew of 27.6 ps, registers on port paths within 17.8 ps of
+their mean arrival and a clock pin slew of 26.9 ps at TT. The mean arrival of
+``core_clk`` at SS is 255 ps and that of ``test_clk`` in shift 274 ps.
+
+The sign-off's slack figures agree with the flow's within 1.2 ps: setup +40.2 ps at SS,
 hold +26.2 ps at SS, +16.6 ps at TT and +10.0 ps at FF in both modes. Paths
 through the memories rest on their typical views and are estimates. A trial
 of ``make eco`` on a copy of this design, where nothing failed, added 590 hold
@@ -159,4 +172,5 @@ buffers (hold at FF went from +10.3 to +12.3 ps), unrouted 193 nets, routed
 them with no violation and wrote the views and the GDS again in 2 min 27 s.
 
 Not run here: the equivalence check of ``final.v``, the sign-off's DRC and LVS
-of ``final.gds``, power and IR drop, and the gate-level runs.
+of ``final.gds``, antennas (the kit has no rules), power and IR drop, and the
+gate-level runs.
