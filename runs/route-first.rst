@@ -171,6 +171,13 @@ of ``make eco`` on a copy of this design, where nothing failed, added 590 hold
 buffers (hold at FF went from +10.3 to +12.3 ps), unrouted 193 nets, routed
 them with no violation and wrote the views and the GDS again in 2 min 27 s.
 
-Not run here: the equivalence check of ``final.v``, the sign-off's DRC and LVS
-of ``final.gds``, antennas (the kit has no rules), power and IR drop, and the
-gate-level runs.
+A whole sign-off run on the same ``final.def`` and ``final.gds`` passed equiv,
+gatesim, lvs, drc, power and ir among the layout's groups. Its DRC ran the
+deck on 62 of the die's 308 windows and found 28,796 markers, all in 13 rules
+that stock blocks break as well (via width on the supply straps, M1 and M4
+spacing, and rules inside the cells), so none was judged. The LVS traced the
+GDS's metal and vias to every cell pin, with the memories as black boxes. The
+same run failed structure (the 32 unread inputs of the unused carrier slot)
+and crossings (the lane and ring FIFO crossings have no entry in the sign-off
+configuration), which the layout does not decide. Antennas were not checked,
+since the kit has no rules.
