@@ -174,7 +174,7 @@ them with no violation and wrote the views and the GDS again in 2 min 27 s.
 A whole sign-off run on the same ``final.def`` and ``final.gds`` passed equiv,
 gatesim, lvs, drc, power and ir among the layout's groups. Its DRC ran the
 deck on 62 of the die's 308 windows and found 28,796 markers, all in 13 rules
-that stock blocks break as well (via width on the supply straps, M1 and M4
+that stock blocks break as well (via widths under wide metal, M1, M4 and M5
 spacing, and rules inside the cells), so none was judged. The LVS traced the
 GDS's metal and vias to every cell pin, with the memories as black boxes. The
 same run failed structure (the 32 unread inputs of the unused carrier slot)
