@@ -130,9 +130,9 @@
       "+test=loop",
       "+test=dac_stall",
       "+test=lane_errors",
-      "+test=latency +seed=1",
-      "+test=reset_lanes +seed=2",
-      "+test=ring +seed=3"
+      "+test=release_window",
+      "+test=test_mode",
+      "+test=reset_lanes +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
