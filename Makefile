@@ -223,14 +223,27 @@ doc/layout.png: $(FINAL_DEF) flow/layout_image.tcl
 # and its checks, equivalence of its netlist and the early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: flow-ci ci
+.PHONY: flow-ci ci ci-function ci-layout signoff
 flow-ci: check-layout-global
 
+# The function checks and the layout checks run side by side, each sign-off
+# run in its own folder.
 ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	$(MAKE) -j2 ci-function ci-layout
+
+ci-function:
+	python3 -m unittest model.test_model
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+
+ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
-	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/$(TOP).global.def
+	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
+
+# Full sign-off: every stage to GDS, the sign-off command and the own checks
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full
+	$(MAKE) own-checks
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
@@ -263,6 +276,112 @@ $(PNR_DIR)/%.inputs: FORCE | $(PNR_DIR)
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.inputs $(PNR_DIR)/*.log $(PNR_DIR)/$(TOP).* \
 	  $(PNR_DIR)/reports $(PNR_DIR)/final.*
+
+# Hand-off views of the routed design
+# The views read the routed design as it stands. Its files are named by
+# absolute path, which no layout rule makes, so make views never reruns a
+# layout stage.
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
+LANE_CORNERS := ss ff
+views_libs_ss := $(LIBS_SS)
+views_libs_tt := $(LIBS_TT)
+views_libs_ff := $(LIBS_FF)
+views_sdc_func := $(SDC_FUNC)
+views_sdc_shift := $(SDC_SHIFT)
+VIEWS_DB := $(abspath $(FINAL_DB))
+VIEWS_ROUTED := $(VIEWS_DB) $(abspath $(FINAL_SPEF))
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
+VIEW_COPIES := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_COPIES) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
+  $(foreach corner,$(LANE_CORNERS),$(VIEWS_DIR)/lane_timing_$(corner).txt) $(VIEWS_DIR)/lane_arcs.txt
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+# Copy each mode's constraints without set_driving_cell for the timing views
+# The model would otherwise count the clock port's driver into every arc.
+$(VIEWS_DIR)/%.model.sdc: constraints/%.sdc | $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+	@grep -q '^set_driving_cell' $< || { echo "views: $< has no set_driving_cell to take out"; rm $@; exit 1; }
+	@! grep -q set_driving_cell $@ || { echo "views: $@ still drives a port"; rm $@; exit 1; }
+
+# Write one timing view: mode, corner
+define timing_view
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(VIEWS_ROUTED) $(VIEWS_DIR)/$(1).model.sdc flow/views.tcl
+	@echo "View $(1) $(2): writing"
+	LIB_FILES="$$(views_libs_$(2))" VIEW_SDC=$(VIEWS_DIR)/$(1).model.sdc VIEW_NAME=$(TOP)_$(1)_$(2) VIEW_LIB=$$@ \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(TOP)_$(1)_$(2).log
+	@test -s $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call timing_view,$(mode),$(corner)))))
+
+# Write the abstract
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DB) flow/views_abstract.tcl | $(VIEWS_DIR)
+	VIEW_LEF=$@ timeout $(STAGE_TIMEOUT) $(PNR) flow/views_abstract.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+	@test -s $@
+
+# Write each mode's constraints with the port references resolved on the built trees
+$(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_ROUTED) constraints/%.sdc flow/views_sdc.tcl | $(VIEWS_DIR)
+	LIB_FILES="$(LIBS_SS)" MODE_SDC=constraints/$*.sdc VIEW_SDC=$@ \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/sdc_$*.log
+	@test -s $@
+
+# Copy the netlist, parasitics and layout
+$(VIEWS_DIR)/$(TOP).v: $(abspath $(FINAL_NETLIST)) | $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).spef: $(abspath $(FINAL_SPEF)) | $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/$(TOP).gds: $(abspath $(FINAL_GDS)) | $(VIEWS_DIR)
+	cp $< $@
+
+# Time the lane interface at its pins
+$(VIEWS_DIR)/lane_timing_%.txt: $(VIEWS_ROUTED) $(SDC_FUNC) flow/views_lane.tcl | $(VIEWS_DIR)
+	LIB_FILES="$(views_libs_$*)" VIEW_CORNER=$* LANE_REPORT=$@.new \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/views_lane.tcl 2>&1 | tee $(VIEWS_DIR)/lane_timing_$*.log
+	@grep -q "^Lane timing: $* passed" $(VIEWS_DIR)/lane_timing_$*.log
+	mv $@.new $@
+
+# List the lane pins in order and their arcs in the functional views
+$(VIEWS_DIR)/lane_arcs.txt: $(abspath $(FINAL_DEF)) $(filter %_func_ss.lib %_func_tt.lib %_func_ff.lib,$(VIEW_LIBS)) \
+  flow/views_lane.py
+	python3 flow/views_lane.py --def $< --libs $(filter %.lib,$^) --pins-out $(VIEWS_DIR)/lane_pins.txt \
+	  --pins-rst $(VIEWS_DIR)/lane_pins.rst --arcs-out $@.new
+	mv $@.new $@
+
+# Read the abstract and every timing view in a fresh session, with a view
+# that must fail
+views_check = TECH_LEF=$(TECH_LEF) VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef SUPPLY_LAYER=M7 FUNC_LIBS="$(1)" \
+  SHIFT_LIBS="$(2)" timeout $(STAGE_TIMEOUT) $(PNR) flow/views_check.tcl
+VIEWS_BAD_LIB := $(VIEWS_DIR)/bad/$(TOP)_func_ss.lib
+
+.PHONY: views views-check views-check-bad
+views: views-check
+	@echo "Views in $(VIEWS_DIR):"
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES)) lane_pins.txt lane_pins.rst | awk '{printf "  %-28s %12d bytes\n", $$9, $$5}'
+	@cat $(VIEWS_DIR)/lane_timing_*.txt
+
+views-check: $(VIEW_FILES) views-check-bad
+	@for view in $(VIEW_COPIES); do \
+	  case $$view in *.v) source=$(FINAL_NETLIST);; *.spef) source=$(FINAL_SPEF);; *.gds) source=$(FINAL_GDS);; esac; \
+	  cmp -s $$source $$view || { echo "views: $$view differs from $$source"; exit 1; }; \
+	  echo "Views: $$(basename $$view) equals $$source"; done
+	$(call views_check,$(filter %_func_ss.lib %_func_tt.lib %_func_ff.lib,$(VIEW_LIBS)),$(filter %_shift_ss.lib %_shift_tt.lib %_shift_ff.lib,$(VIEW_LIBS))) \
+	  2>&1 | tee $(VIEWS_DIR)/check.log
+
+# Rename one lane data pin in a copy of a view, which drops its setup arc
+views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func_ss.lib
+	@mkdir -p $(dir $(VIEWS_BAD_LIB))
+	sed 's/pin("lane2_data\[7\]")/pin("lane2_spare")/' $(VIEWS_DIR)/$(TOP)_func_ss.lib > $(VIEWS_BAD_LIB)
+	@! cmp -s $(VIEWS_DIR)/$(TOP)_func_ss.lib $(VIEWS_BAD_LIB)
+	@echo "Check views: must fail on a view that lacks a lane pin"
+	@if $(call views_check,$(VIEWS_BAD_LIB),) > $(VIEWS_DIR)/check_bad.log 2>&1; then \
+	  echo "FAIL: views passed a bad view"; exit 1; fi
+	@grep -qF 'lane2_data[7] has no setup arc to lane2_clk' $(VIEWS_DIR)/check_bad.log || { \
+	  echo "FAIL: views failed for another reason: $$(tail -n 1 $(VIEWS_DIR)/check_bad.log)"; exit 1; }
+	@echo "Check views: the bad view gave $$(tail -n 1 $(VIEWS_DIR)/check_bad.log)"
 
 # ---------------------------------------------------------------------------
 # Own checks of what the sign-off command does not measure
