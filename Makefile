@@ -344,11 +344,13 @@ $(VIEWS_DIR)/lane_timing_%.txt: $(VIEWS_ROUTED) $(SDC_FUNC) flow/views_lane.tcl 
 	@grep -q "^Lane timing: $* passed" $(VIEWS_DIR)/lane_timing_$*.log
 	mv $@.new $@
 
-# List the lane pins in order and their arcs in the functional views
-$(VIEWS_DIR)/lane_arcs.txt: $(abspath $(FINAL_DEF)) $(filter %_func_ss.lib %_func_tt.lib %_func_ff.lib,$(VIEW_LIBS)) \
-  flow/views_lane.py
-	python3 flow/views_lane.py --def $< --libs $(filter %.lib,$^) --pins-out $(VIEWS_DIR)/lane_pins.txt \
-	  --pins-rst $(VIEWS_DIR)/lane_pins.rst --arcs-out $@.new
+# List the lane pins in order, their arcs and every view's clock insertion
+VIEW_FUNC_LIBS := $(filter %_func_ss.lib %_func_tt.lib %_func_ff.lib,$(VIEW_LIBS))
+VIEW_SHIFT_LIBS := $(filter %_shift_ss.lib %_shift_tt.lib %_shift_ff.lib,$(VIEW_LIBS))
+$(VIEWS_DIR)/lane_arcs.txt: $(abspath $(FINAL_DEF)) $(VIEW_LIBS) flow/views_report.py
+	python3 flow/views_report.py --def $< --libs $(VIEW_FUNC_LIBS) --shift-libs $(VIEW_SHIFT_LIBS) \
+	  --pins-out $(VIEWS_DIR)/lane_pins.txt --pins-rst $(VIEWS_DIR)/lane_pins.rst \
+	  --clocks-out $(VIEWS_DIR)/clock_arcs.txt --arcs-out $@.new
 	mv $@.new $@
 
 # Read the abstract and every timing view in a fresh session, with a view
@@ -360,7 +362,7 @@ VIEWS_BAD_LIB := $(VIEWS_DIR)/bad/$(TOP)_func_ss.lib
 .PHONY: views views-check views-check-bad
 views: views-check
 	@echo "Views in $(VIEWS_DIR):"
-	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES)) lane_pins.txt lane_pins.rst | awk '{printf "  %-28s %12d bytes\n", $$9, $$5}'
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES)) lane_pins.txt lane_pins.rst clock_arcs.txt | awk '{printf "  %-28s %12d bytes\n", $$9, $$5}'
 	@cat $(VIEWS_DIR)/lane_timing_*.txt
 
 views-check: $(VIEW_FILES) views-check-bad
@@ -368,8 +370,7 @@ views-check: $(VIEW_FILES) views-check-bad
 	  case $$view in *.v) source=$(FINAL_NETLIST);; *.spef) source=$(FINAL_SPEF);; *.gds) source=$(FINAL_GDS);; esac; \
 	  cmp -s $$source $$view || { echo "views: $$view differs from $$source"; exit 1; }; \
 	  echo "Views: $$(basename $$view) equals $$source"; done
-	$(call views_check,$(filter %_func_ss.lib %_func_tt.lib %_func_ff.lib,$(VIEW_LIBS)),$(filter %_shift_ss.lib %_shift_tt.lib %_shift_ff.lib,$(VIEW_LIBS))) \
-	  2>&1 | tee $(VIEWS_DIR)/check.log
+	$(call views_check,$(VIEW_FUNC_LIBS),$(VIEW_SHIFT_LIBS)) 2>&1 | tee $(VIEWS_DIR)/check.log
 
 # Rename one lane data pin in a copy of a view, which drops its setup arc
 views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func_ss.lib

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Lane pin order and arcs
+# Hand-off view tables
 import argparse
 import re
 import sys
@@ -19,7 +19,7 @@ def read_pins(def_path):
         layer = re.search(r"\+ LAYER (\S+)", entry)
         place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
         if not layer or not place:
-            sys.exit(f"views_lane: pin {name} has no layer or placement")
+            sys.exit(f"views_report: pin {name} has no layer or placement")
         pins.append((name, layer.group(1), int(place.group(1)) / units, int(place.group(2)) / units))
     return pins, [value / units for value in die]
 
@@ -43,7 +43,7 @@ def read_arcs(lib_path, pins, slew):
     for pin in pins:
         match = re.search(r'pin\("%s"\) \{(.*?)\n    \}' % re.escape(pin), text, re.S)
         if not match:
-            sys.exit(f"views_lane: no pin {pin} in {lib_path}")
+            sys.exit(f"views_report: no pin {pin} in {lib_path}")
         clock = pin.split("_")[0] + "_clk"
         for timing in re.findall(r"timing\(\) \{(.*?)\n      \}", match.group(1), re.S):
             related = re.search(r'related_pin : "([^"]*)"', timing)
@@ -56,14 +56,37 @@ def read_arcs(lib_path, pins, slew):
     return arcs
 
 
+def read_clock_arcs(lib_path, slew):
+    # Collect the earliest and latest clock tree path of every clock pin
+    text = Path(lib_path).read_text()
+    templates = {}
+    for name, body in re.findall(r"lu_table_template\((\w+)\) \{(.*?)\n  \}", text, re.S):
+        templates[name] = [float(number) for number in re.search(r'index_1\("([^"]*)"\)', body).group(1).split(",")]
+    arcs = {}
+    for pin, body in re.findall(r'pin\("(\w+)"\) \{(.*?)\n    \}', text, re.S):
+        if "clock : true;" not in body:
+            continue
+        for kind in ("min_clock_tree_path", "max_clock_tree_path"):
+            match = re.search(r"timing_type : %s;\s*cell_rise\((\w+)\) \{\s*values\(\"([^\"]*)\"" % kind, body)
+            if not match:
+                sys.exit(f"views_report: clock pin {pin} has no {kind} in {lib_path}")
+            values = [float(number) for number in match.group(2).split(",")]
+            arcs.setdefault(pin, {})[kind] = values[templates[match.group(1)].index(slew)]
+    if not arcs:
+        sys.exit(f"views_report: no clock pin in {lib_path}")
+    return arcs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--libs", nargs="+", required=True)
-    parser.add_argument("--slew", type=float, default=40.0)
+    parser.add_argument("--libs", nargs="+", required=True, help="functional views")
+    parser.add_argument("--shift-libs", nargs="+", required=True)
+    parser.add_argument("--slew", type=float, default=20.0)
     parser.add_argument("--pins-out", required=True)
     parser.add_argument("--pins-rst", required=True)
     parser.add_argument("--arcs-out", required=True)
+    parser.add_argument("--clocks-out", required=True)
     args = parser.parse_args()
 
     # Write the south edge in order, west to east
@@ -78,7 +101,7 @@ def main():
     for lane in range(4):
         own = [pin for pin in lanes if pin[0].startswith(f"lane{lane}_")]
         if len(own) != 42:
-            sys.exit(f"views_lane: lane {lane} has {len(own)} pins on the south edge, not 42")
+            sys.exit(f"views_report: lane {lane} has {len(own)} pins on the south edge, not 42")
         columns.append(own)
         print(f"Lane pins: lane{lane} from x = {own[0][2]:.3f} to {own[-1][2]:.3f} um, "
               f"{own[0][0]} first, {own[-1][0]} last, layers {sorted(set(pin[1] for pin in own))}")
@@ -107,11 +130,21 @@ def main():
             for kind in ("setup_rising", "hold_rising"):
                 values = [arcs.get((f"lane{lane}", kind, edge)) for edge in ("rise", "fall")]
                 if any(value is None or len(value) != 40 for value in values):
-                    sys.exit(f"views_lane: {lib} lacks {kind} on some data pins of lane {lane}")
+                    sys.exit(f"views_report: {lib} lacks {kind} on some data pins of lane {lane}")
                 lines.append(f"{Path(lib).stem:<24} lane{lane:<2} {kind:<13} {max(values[0]):10.2f} {max(values[1]):10.2f}")
     Path(args.arcs_out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"Lane arcs: written to {args.arcs_out}")
+
+    # Write the clock insertion that every view gives, rising edge
+    lines = [f"{'View':<24} {'Clock':<10} {'Min (ps)':>9} {'Max (ps)':>9}   at {args.slew:g} ps slew"]
+    for lib in args.libs + args.shift_libs:
+        for pin, arcs in sorted(read_clock_arcs(lib, args.slew).items()):
+            lines.append(f"{Path(lib).stem:<24} {pin:<10} {arcs['min_clock_tree_path']:9.1f} "
+                         f"{arcs['max_clock_tree_path']:9.1f}")
+    Path(args.clocks_out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    print(f"Clock arcs: written to {args.clocks_out}")
 
 
 if __name__ == "__main__":
