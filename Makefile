@@ -293,7 +293,7 @@ views_sdc_shift := $(SDC_SHIFT)
 VIEWS_DB := $(abspath $(FINAL_DB))
 VIEWS_ROUTED := $(VIEWS_DB) $(abspath $(FINAL_SPEF))
 VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(mode)_$(corner).lib))
-VIEW_COPIES := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds
+VIEW_COPIES := $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).spef $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/scan_chains.txt
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).lef $(VIEW_LIBS) $(VIEW_COPIES) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
   $(foreach corner,$(LANE_CORNERS),$(VIEWS_DIR)/lane_timing_$(corner).txt) $(VIEWS_DIR)/lane_arcs.txt
@@ -329,12 +329,14 @@ $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_ROUTED) constraints/%.sdc flow/views_sdc.tcl 
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/views_sdc.tcl 2>&1 | tee $(VIEWS_DIR)/sdc_$*.log
 	@test -s $@
 
-# Copy the netlist, parasitics and layout
+# Copy the netlist, parasitics, layout and scan chains
 $(VIEWS_DIR)/$(TOP).v: $(abspath $(FINAL_NETLIST)) | $(VIEWS_DIR)
 	cp $< $@
 $(VIEWS_DIR)/$(TOP).spef: $(abspath $(FINAL_SPEF)) | $(VIEWS_DIR)
 	cp $< $@
 $(VIEWS_DIR)/$(TOP).gds: $(abspath $(FINAL_GDS)) | $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/scan_chains.txt: $(abspath $(SCAN_CHAIN_FILE)) | $(VIEWS_DIR)
 	cp $< $@
 
 # Time the lane interface at its pins
@@ -367,7 +369,8 @@ views: views-check
 
 views-check: $(VIEW_FILES) views-check-bad
 	@for view in $(VIEW_COPIES); do \
-	  case $$view in *.v) source=$(FINAL_NETLIST);; *.spef) source=$(FINAL_SPEF);; *.gds) source=$(FINAL_GDS);; esac; \
+	  case $$view in *.v) source=$(FINAL_NETLIST);; *.spef) source=$(FINAL_SPEF);; *.gds) source=$(FINAL_GDS);; \
+	    *.txt) source=$(SCAN_CHAIN_FILE);; esac; \
 	  cmp -s $$source $$view || { echo "views: $$view differs from $$source"; exit 1; }; \
 	  echo "Views: $$(basename $$view) equals $$source"; done
 	$(call views_check,$(VIEW_FUNC_LIBS),$(VIEW_SHIFT_LIBS)) 2>&1 | tee $(VIEWS_DIR)/check.log
