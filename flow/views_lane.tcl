@@ -1,5 +1,6 @@
 # Lane interface timing at the pins
 
+# Read the routed design with the functional constraints
 foreach file $::env(LIB_FILES) {
   read_liberty $file
 }
@@ -9,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
+# Open the report
 set corner $::env(VIEW_CORNER)
 set period [get_property [get_clocks lane0_clk] period]
 puts "Lane timing: $::env(VIEW_CORNER), lane clock period $period ps"
@@ -43,9 +45,9 @@ foreach lane {0 1 2 3} {
   }
 
   # Turn the slacks into the setup and hold that the pins need
-  # Data is launched 0.4 to 2.85 ns after the lane clock edge at the pin and
-  # captured one period later, so setup at the pin is the period less the
-  # latest arrival that still passes, and hold the earliest arrival that passes.
+  # Data launched on one lane clock edge is captured on the next, so setup at
+  # the pin is the period less the latest arrival that still passes, and hold
+  # is the earliest arrival that still passes.
   lassign $setup_path setup_end input_max
   lassign $hold_path hold_end input_min
   set setup_slack [expr {[$setup_end slack] * 1e12}]

@@ -1,5 +1,6 @@
 # Constraints of one mode on the routed design
 
+# Read the routed design at SS
 foreach file $::env(LIB_FILES) {
   read_liberty $file
 }
@@ -13,5 +14,6 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
+# Write the constraints as read
 write_sdc $::env(VIEW_SDC)
 puts "Constraints: wrote $::env(VIEW_SDC)"
