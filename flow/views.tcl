@@ -17,7 +17,7 @@ set_propagated_clock [all_clocks]
 
 # Report the slack that the view stands for
 puts [format "View %s: setup WNS %.1f ps, hold WNS %.1f ps" $::env(VIEW_NAME) \
-  [expr {[sta::worst_slack -max] * 1e12}] [expr {[sta::worst_slack -min] * 1e12}]]
+  [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Write the view
 write_timing_model -library_name $::env(VIEW_NAME) -cell_name $::env(DESIGN_NAME) $::env(VIEW_LIB)
