@@ -331,7 +331,8 @@ Views
 
 ``make views`` writes the hand-off views from the routed design as it stands
 into ``build/views`` and never reruns a layout stage. It takes about two and
-a half minutes on 4 threads.
+a half minutes on 4 threads. Run it again after ``make eco``, which rewrites
+the final design.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,9 @@ extracted wires, and the views carry no clock uncertainty. The crossing
 bounds (``set_max_delay`` between the domains) are left out of the views.
 Each runs between registers inside the block, so no port arc depends on
 them. Paths through the memories rest on their single typical
-view and are estimates.
+view and are estimates. Inside the block, the sessions that wrote the
+functional views timed a setup slack of +39.5 ps at SS and a hold slack of
++26.1 ps at SS, +16.7 ps at TT and +10.3 ps at FF.
 
 Netlist, parasitics, layout and chain list are copies of the final ones, and
 the check compares each with its source. The check then reads the abstract
