@@ -9,6 +9,7 @@ import sys
 # Memories, Interfaces and pins, Scan and clock gating)
 UTILIZATION_PCT = 54.0
 UTILIZATION_TOLERANCE_PCT = 2.0
+UTILIZATION_GROWTH_PCT = 5.0
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.03
 CHANNEL_UM = 18.0
@@ -46,10 +47,14 @@ def check_outline(check, facts):
     check.expect("outline", width > height and abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
                  f"die {width:.2f} x {height:.2f} um, ratio {width / height:.3f}, target {ASPECT}:1 "
                  "long side east-west")
+    # The core is sized for the target once the clock trees and hold repair are
+    # in, so a placement sits up to UTILIZATION_GROWTH_PCT below it.
     utilization = float(facts["utilization_pct"])
-    check.expect("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"{utilization:.2f}% of the core, target {UTILIZATION_PCT}% within "
-                 f"{UTILIZATION_TOLERANCE_PCT}")
+    low = UTILIZATION_PCT - UTILIZATION_GROWTH_PCT
+    high = UTILIZATION_PCT + UTILIZATION_TOLERANCE_PCT
+    check.expect("utilization", low <= utilization <= high,
+                 f"{utilization:.2f}% of the core, {low}% to {high}% before the clock trees "
+                 f"and hold repair, target {UTILIZATION_PCT}% when routed")
     check.expect("utilization setting", float(settings["CORE_UTILIZATION"]) == UTILIZATION_PCT,
                  f"CORE_UTILIZATION {settings['CORE_UTILIZATION']}")
     ratio = float(settings["DIE_ASPECT_RATIO"])

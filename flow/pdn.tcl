@@ -30,7 +30,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 # The memories' supply pins are M4 bars, reached by the core's M5 straps.
 define_pdn_grid -name memory -voltage_domains CORE -macro -default \
   -halo $::env(MACRO_HALO)
+
+# Strap the memories densely on M5, because each memory draws its current
+# through thin M4 bars and the core's 5.4 um strap pitch left the narrow
+# register file with the worst drop of the block.
+add_pdn_stripe -grid memory -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid memory -layers {M4 M5}
+add_pdn_connect -grid memory -layers {M5 M6}
 
 # Straps that straddle a memory edge miss its bars there and warn, though
 # every bar is reached by the straps over the memory.
