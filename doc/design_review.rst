@@ -5,8 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the statement of work and the plan. A second review of the plan
 added cases S1 to S6. Each row gives the failing case, its severity, the fix
 and the test or run that covers it. Bench runs are named by their plusargs
-(``test=NAME``) in the testbench guide. A row whose cover is marked *open* has
-no passing test yet.
+(``test=NAME``) in the testbench guide, unit benches by their file in
+``tb/unit/``, the project's own checks by their make target and layout runs by
+their record in ``runs/``. Every cover named here passes on the design as
+built.
 
 First review
 ------------
@@ -36,63 +38,68 @@ First review
      - serious
      - Either domain's reset empties both sides of the FIFO, and each side
        stays idle until the other confirms that it is empty.
-     - reset runs: core, each lane and the ring reset alone in mid-traffic,
-       with an access in the first cycle after each reset
+     - ``test=reset_core`` (core and ring reset alone, with a carrier beat and
+       a ring request in the first cycle after), ``test=reset_lanes`` (each
+       lane alone), ``fifo_tb`` (thousands of resets on either side)
    * - R3
      - Clock gate enables that reset to 0 left gated logic at its power-up
        state, and window writes with the estimator gated were lost.
      - serious
      - Each gate enable is ORed with its domain's synchronized reset, and all
        six macros sit on the ungated core branch, enabled by ``ce_in``.
-     - window load and readback with the estimator disabled, gate-level runs
-       from random and all-ones starts, four-state reset simulation
+     - ``test=window`` (load and readback with the estimator disabled),
+       sign-off gatesim (every run on both netlists from random and all-ones
+       starts), ``make check-reset-x``
    * - R4
      - Back-to-back requests to one node left no slot for replies, and the
        ninth overtook the first as an error reply.
      - serious
      - A node puts its oldest reply into the slot that it empties, and the
        master keeps at most four requests unanswered.
-     - ring run with a 256-word back-to-back window load
+     - ``test=ring`` (256-word back-to-back window load, full list)
    * - R5
      - The NCO add and its table lookup in one stage (about 730 ps) fitted an
        850 ps logic budget that the flops' timing does not leave.
      - serious
      - Stages are planned at about 600 ps of unloaded logic, and the NCO add
        and lookup sit in separate stages.
-     - placed timing at SS, within 5% of the period
+     - ``runs/place-reset-bypass.rst`` (+40.6 ps placed),
+       ``runs/route-sized.rst`` (routed, SS)
    * - R6
      - The six macros did not fit in two columns under the north corridor.
      - serious
      - Three columns in data-flow order, all pins west, channels of 18 um
        or more.
-     - the layout check in CI (keep-outs, orientation, pin sides) and placed
-       utilization
+     - ``make check-layout-global`` in CI (keep-outs, orientation, pin sides,
+       channels)
    * - R7
      - An RVT clock tree from the north pin reached the far corners after
        more than 350 ps.
      - moderate
      - LVT clock cells, ``test_clk`` beside ``core_clk`` and an insertion
        budget of 75, 125, 25 and 90 ps.
-     - *open*: the skew and insertion script after the clock tree
+     - ``make clock-report`` on the routed design, both modes, SS and FF
    * - R8
      - The unit estimates omitted port, hold and tree buffers.
      - moderate
      - Estimates corrected, and placed instances counted at the first
        synthesis and placement before ``NUM_CARRIERS`` is set.
-     - the cell count record in runs/
+     - ``runs/num-carriers.rst``, ``make check-size``
    * - R9
      - In shift, crossings missed hold because ``test_clk`` reached the core
        later than the lanes and the ring.
      - moderate
      - The ``test_clk`` branches into the lane and ring muxes are delayed to
        the core's insertion.
-     - *open*: shift-mode timing at SS and FF after the clock tree
+     - routed shift-mode hold at SS and FF (``runs/route-sized.rst``),
+       sign-off slack
    * - R10
      - A latency measured from the lane pins moves with the applied skew.
      - moderate
      - The latency is measured from the transmitter's SYSREF-aligned send
        time, and the latency run fails on any spread.
-     - ``test=latency`` on RTL and on netlists
+     - ``test=latency`` on the RTL and, through sign-off gatesim, on both
+       netlists
    * - R11
      - Throughput goals in MS/s allowed one lost sample in thousands.
      - moderate
@@ -104,25 +111,27 @@ First review
      - moderate
      - A settling time register, and segments are discarded until one starts
        late enough (see S3).
-     - loop run against the model
+     - ``test=loop`` against the model
    * - R13
      - A full spectrum readback meets a bank swap.
      - minor
      - A hold bit stops the swap, and the average counter shows each swap.
-     - readback run across a swap, with and without hold
+     - ``test=window`` (readback under HOLD and across the first swap after
+       HOLD clears)
    * - R14
      - A registered ``s_carrier_tready`` accepted a beat that the reset then
        lost.
      - minor
      - ``tready`` and the ring node's take logic are gated by the
        synchronized reset itself.
-     - core reset run at random phases of a transfer
+     - ``test=reset_core`` and ``carrier_ingress_tb`` (tready low in the
+       cycle the reset rises)
    * - R15
      - The locked cell ceiling is twice the requirement's size.
      - minor
      - None. The ceiling stands, and the size is held by the placed-instance
        count against 50,000 and the choice of ``NUM_CARRIERS``.
-     - the cell count record in runs/ and the README's target table
+     - ``runs/num-carriers.rst`` and the README's target table
 
 Second review
 -------------
@@ -143,7 +152,8 @@ Second review
      - The ring node keeps its list of taken requests in the ring domain,
        reset only by the ring reset, and answers each with error code 2 in
        order after a core reset.
-     - ring run: core reset with four requests listed
+     - ``test=reset_core`` (four listed requests answered with error 2 in
+       order), ``ring_node_tb``
    * - S2
      - A K28.3 marker in the last octet of every multiframe destroyed Q[15:8]
        of one sample a lane.
@@ -151,15 +161,17 @@ Second review
      - K28.3 marks multiframes only during the start sequence. In data it
        replaces the last octet only when that octet is 0x7C, and decodes back
        to it. Alignment is kept by counting words.
-     - ``test=workload`` with 0x7C in the last octets of the stimulus,
-       spectrum compared with the model
+     - ``test=lane_errors`` (markers in data, spectrum against the model),
+       ``lane_tb``
    * - S3
      - The first segment after settling replayed a hop released before the
        settling time ended.
      - serious
      - A segment is accepted only when its oldest sample was released at
        least the settling time after the setting took effect.
-     - loop run against the model, which applies the same rule
+     - ``test=loop`` (where each average starts, against the model, which
+       applies the same rule), ``welch_tb`` (one cycle either side of the
+       threshold)
    * - S4
      - A reset of one domain asserted asynchronously inside another domain
        that was still running.
@@ -168,7 +180,8 @@ Second review
        the other side's reset only through its own synchronizer, and the Gray
        pointers cross with three stages, so the running side is idle before
        it sees cleared pointers.
-     - reset runs, and the crossing check of the sign-off
+     - ``fifo_tb``, ``test=reset_core``, ``test=reset_lanes``, sign-off
+       crossings
    * - S5
      - After a realign, lanes could start on different multiframes and
        overflow their buffers.
@@ -176,12 +189,13 @@ Second review
      - No lane chooses a start multiframe. The core keeps a multiframe start
        at the head of each buffer, drops an old one at 15 words, and releases
        only when every head is a start at the programmed LMFC count.
-     - lane reset run, realigned at several LMFC phases
+     - ``test=reset_lanes``, ``lane_tb`` (ten resets, random phases and
+       skews, late synchronizer captures)
    * - S6
      - The estimator joined samples from before and after a held release into
        one segment.
      - moderate
      - A release break abandons the current average, and the estimator refills
        the overlap buffer with a full hop before its next segment.
-     - lane reset run with the estimator enabled, next average against the
-       model
+     - ``welch_tb`` (release break). The top-level bench does not yet compare
+       the first average after a lane reset with the model.
