@@ -8,7 +8,7 @@ from simulation import fail
 
 MACROS = r"fakeram\w*|fakeregfile\w*"
 CELL = r"\w+_ASAP7_75t_(R|L|SL)"
-LEFT_OUT = {"fill": r"FILLER\w*_ASAP7_75t_R", "decap": r"DECAP\w*_ASAP7_75t_R", "tap": r"TAPCELL\w*_ASAP7_75t_R"}
+LEFT_OUT = {"fill": r"FILLER\w*_ASAP7_75t_(R|L|SL)", "decap": r"DECAP\w*_ASAP7_75t_(R|L|SL)", "tap": r"TAPCELL\w*_ASAP7_75t_(R|L|SL)"}
 
 
 def read_components(path):
