@@ -2,38 +2,43 @@ Floorplan, clocking and power
 =============================
 
 This guide gives the physical plan of ``batis_duc`` and derives its main
-sizes. Figures marked as measured come from the placement run recorded in
-``runs/place-one-carrier.rst`` (one carrier, RTL commit 355512e). The flow
-computes the outline from the netlist at every run, so the figures follow the
-RTL.
+sizes. Figures marked as measured come from the routed run recorded in
+``runs/route-sized.rst`` (one carrier, RTL commit ff9c0db). The flow computes
+the outline from the netlist at every run, so the figures follow the RTL.
 
 Outline
 -------
 
 The core is sized so that standard cells, taps and macros fill 54% of it once
-the design is placed. The floorplan stage measures the synthesized cells at
-the area of their scan twins, adds 4% for placement repair and the port
-buffers, adds the 2,711 um2 of the six macros and divides by 0.54. The die is
-then the core with a 2.16 um margin, in the ratio 1.6 to 1 with the long side
-east to west.
+the design is routed, with its clock trees and hold buffers. The floorplan
+stage measures the synthesized cells at the area of their scan twins, adds 9%
+for placement repair, port buffers, clock trees and hold repair, adds the
+2,712 um2 of the six macros and divides by 0.54. The die is then the core with
+a 2.16 um margin, in the ratio 1.6 to 1 with the long side east to west. The
+growth of 9% is the one measured from the synthesized netlist to the routed
+design in ``runs/route-first.rst``, where a growth of 4% left the routed
+design at 56.2%.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-   * - Standard-cell area after placement repair (measured)
-     - 11,156 um2
+   * - Synthesized cells at their scan twins' area
+     - 10,976 um2
    * - Macro area
-     - 2,711 um2
+     - 2,712 um2
    * - Core
-     - 206.01 x 126.90 um
+     - 209.68 x 129.60 um
    * - Die
-     - 210.33 x 131.22 um (ratio 1.603)
-   * - Utilization (measured)
-     - 53.41%
-   * - Placed instances, cells and macros without taps (measured)
-     - 69,875
+     - 214.00 x 133.92 um (ratio 1.598)
+   * - Standard-cell area, routed (measured)
+     - 11,784 um2
+   * - Utilization, routed (measured)
+     - 53.70%
+   * - Placed instances, cells and macros without taps, fill or decap
+       (measured)
+     - 74,966
 
 Memories
 --------
@@ -54,18 +59,18 @@ west to east.
    * - 1
      - ``u_overlap_ram`` (fakeram7_128x64)
      - ``u_window_ram`` (fakeram7_256x32)
-     - x = 117.99 um
+     - x = 121.66 um
    * - 2
      - ``u_fft_delay1_ram`` (fakeram7_128x64)
      - ``u_fft_delay2_ram`` (fakeregfile_64x64)
-     - x = 154.71 um
+     - x = 158.38 um
    * - 3
      - ``u_acc_bank0`` (fakeram_256x64)
      - ``u_acc_bank1`` (fakeram_256x64)
-     - x = 191.45 um
+     - x = 195.12 um
 
 The tallest column (two 42 um banks and a 2 um gap) ends at y = 89.52 um,
-which leaves a corridor of 39.5 um along the north edge with no macro in it.
+which leaves a corridor of 42.2 um along the north edge with no macro in it.
 Each channel in front of a pin edge is 20 um wide, above the 18 um that keeps
 its rows long enough for taps (rows under 14 um get none), and holds the logic
 that drives that column. Macro stacks keep a 2 um gap on a 2.16 um step, so
@@ -149,8 +154,11 @@ straps (0.288 um, 5.4 um pitch) carry the current across the core, and M7
 straps (0.544 um, 10.8 um pitch) are the block's supply pins. The parent feeds
 them from M8 straps that cross every 21.6 um, so the static drop is judged
 with sources only at those crossings. The M6 to M7 vias are spaced at 78 nm
-to meet the via spacing rule. The macros' M4 supply bars are reached by the
-M5 straps over them.
+to meet the via spacing rule. Each macro draws its current through thin M4
+bars, so the macros get M5 straps of their own at a 1.08 um pitch, joined to
+the M4 bars below and the M6 straps above. With only the core's 5.4 um straps,
+the narrow register file showed the worst drop of the block
+(``runs/route-sized.rst``).
 
 Scan
 ----

@@ -6,3 +6,4 @@ place-one-carrier-reset-untimed,placement,43.3,0.0,23.3,0,,
 synthesis-first,synthesis,-496.5,-60992.5,-42.5,,,12495.5
 place-reset-bypass,placement,40.6,0.0,3.2,2,,11175.8
 route-first,routed,39.0,0.0,10.3,0,0,11890.2
+route-sized,routed,43.1,0.0,8.0,17,0,11784.2
