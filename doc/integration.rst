@@ -5,18 +5,18 @@ Integration notes
 which places eight of them. It is one flat ASAP7 block with its own clocks,
 resets and scan chains, built with one carrier. These notes give what you need
 to place it, feed it and time it in the SoC. Figures come from the routed
-design of the run record First route, and from ``make views`` on that design.
-The block is not signed off yet. That run record lists what its sign-off run
-failed.
+design of the run record Route sized, and from ``make views`` on that design.
+The block is not signed off yet.
 
 Outline and pins
 ----------------
 
-The die is 210.06 x 131.49 um (core 205.74 x 127.17 um), the long side east
+The die is 214.00 x 133.92 um (core 209.68 x 129.60 um), the long side east
 to west. The block uses M1 to M7. Its abstract blocks every one of these
 layers over the whole outline, so you route over the block on M8 and above
 only. Every signal pin is a small rectangle at the die edge, 0.024 by
-0.084 um on M4 and M5 and 0.032 by 0.07 um on M6.
+0.084 um on M4 and M5 and 0.032 by 0.07 um on M6. The positions in the table
+are pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -28,23 +28,23 @@ only. Every signal pin is a small rectangle at the die edge, 0.024 by
    * - west
      - ``thru_in[271:0]``
      - M4, M6
-     - y = 103.38 to 129.42
+     - y = 105.87 to 131.92
    * - west
      - ``s_carrier_*``
      - M4, M6
-     - y = 81.13 to 101.10
+     - y = 83.63 to 103.60
    * - east
      - ``thru_out[271:0]``, each bit at the height of its ``thru_in``
      - M4, M6
-     - y = 103.38 to 129.42
+     - y = 105.87 to 131.92
    * - south
      - ``m_dac_*``
      - M5
-     - x = 25.64 to 29.96
+     - x = 26.80 to 29.96
    * - south
      - ``laneK_clk``, ``laneK_rst_n``, ``laneK_data[39:0]``
      - M5
-     - x = 46.19 to 83.44
+     - x = 48.20 to 83.44
    * - south
      - ``sysref``
      - M5
@@ -52,26 +52,34 @@ only. Every signal pin is a small rectangle at the die edge, 0.024 by
    * - north
      - ``ring_*``
      - M5
-     - x = 65.20 to 74.99
+     - x = 67.12 to 76.91
    * - north
-     - ``core_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[9]``, ``core_rst_n``
      - M5
-     - x = 85.07 to 89.10
+     - x = 87.08 to 88.43
+   * - north
+     - ``scan_out[19:0]``
+     - M5
+     - x = 92.94 to 95.34
    * - north
      - ``core_clk``, ``test_clk``
      - M5
-     - x = 105.04 and 106.04
+     - x = 107.00 and 108.01
+   * - north
+     - ``scan_in[19:10]``, ``scan_in[8:0]``
+     - M5
+     - x = 124.14 to 126.92
 
 The order of the lane pins, which the PHY routing needs, is in the lane
 interface timing guide, section Pin order.
 
-The supply pins are vertical M7 straps, 0.544 um wide, 19 for each net on a
-10.8 um pitch, running from y = 2.151 to 129.339 um. VDD straps are centred
+The supply pins are vertical M7 straps, 0.544 um wide, 20 for each net on a
+10.8 um pitch, running from y = 2.151 to 131.769 um. VDD straps are centred
 at x = 4.16 + 10.8 n um and VSS straps at x = 5.504 + 10.8 n um (n = 0 to
-18). The SoC's M8 straps must cross them every 21.6 um, VDD straps at
+19). The SoC's M8 straps must cross them every 21.6 um, VDD straps at
 y = 5.4 + 21.6 m um and VSS straps at y = 16.2 + 21.6 m um (m = 0 to 5).
-That gives 114 feed points on each net, and the block's static drop was
-judged with sources at those points alone.
+That gives 120 feed points on each net, and the block's static drop was
+judged with sources at those points alone (section Static IR drop).
 
 Clocks
 ------
@@ -80,7 +88,8 @@ The clocks are asynchronous to each other. Each clock port has a clock mux at
 its pin that selects ``test_clk`` while ``test_mode`` is 1. The insertion is
 the latest arrival of the rising edge at any register or memory clock pin,
 counted from the port with the late derate, and the skew is the spread of
-those arrivals (``make clock-report``, in the run record First route).
+those arrivals (``make clock-report`` on the routed design of the run record
+Route sized).
 
 .. list-table::
    :header-rows: 1
@@ -91,51 +100,60 @@ those arrivals (``make clock-report``, in the run record First route).
      - Insertion SS (ps)
      - Insertion FF (ps)
      - Skew SS (ps)
+     - Skew FF (ps)
    * - ``core_clk``
      - 904.2 ps
      - func
-     - 293.3
-     - 171.9
-     - 24.9
+     - 277.4
+     - 170.2
+     - 20.8
+     - 17.3
    * - ``lane0_clk``
      - 8.138 ns
      - func
-     - 175.3
-     - 106.6
-     - 5.5
+     - 166.2
+     - 97.5
+     - 5.3
+     - 3.7
    * - ``lane1_clk``
      - 8.138 ns
      - func
      - 155.0
-     - 91.3
-     - 5.2
+     - 91.7
+     - 5.7
+     - 4.6
    * - ``lane2_clk``
      - 8.138 ns
      - func
-     - 155.7
-     - 90.7
+     - 148.9
+     - 88.0
+     - 3.3
      - 3.2
    * - ``lane3_clk``
      - 8.138 ns
      - func
-     - 161.5
-     - 94.9
-     - 4.8
+     - 163.2
+     - 95.3
+     - 5.7
+     - 4.0
    * - ``ring_clk``
      - 10 ns
      - func
-     - 153.2
-     - 89.8
-     - 5.2
+     - 153.3
+     - 90.2
+     - 3.6
+     - 4.6
    * - ``test_clk``
      - 10 ns
      - shift
-     - 311.5
-     - 186.9
-     - 26.7
+     - 299.6
+     - 181.3
+     - 22.4
+     - 17.3
 
-The sign-off run of the same design gives a mean arrival of 255 ps for
-``core_clk`` and 274 ps for ``test_clk`` at SS. The timing views carry the
+On the layout of the run record First route, the sign-off run gave a mean
+arrival of 255 ps for ``core_clk`` and 274 ps for ``test_clk`` at SS. That
+figure has not been read on the current layout yet. The timing views carry the
 insertion as clock tree arcs, which count from the pin without a driver.
 Balance the SoC's trees against these arcs.
 
@@ -148,40 +166,40 @@ Balance the SoC's trees against these arcs.
      - FF earliest
      - FF latest
    * - ``core_clk``
-     - 237.3
-     - 274.5
-     - 144.2
-     - 163.1
+     - 225.0
+     - 259.5
+     - 137.9
+     - 161.6
    * - ``lane0_clk``
-     - 147.9
-     - 162.0
-     - 91.4
-     - 100.9
+     - 140.3
+     - 153.1
+     - 84.0
+     - 92.1
    * - ``lane1_clk``
-     - 128.3
-     - 142.2
+     - 128.4
+     - 142.8
      - 77.9
-     - 86.1
+     - 86.8
    * - ``lane2_clk``
-     - 130.6
-     - 142.4
-     - 78.4
-     - 85.4
+     - 124.2
+     - 136.6
+     - 75.4
+     - 83.1
    * - ``lane3_clk``
-     - 136.4
-     - 148.7
-     - 81.4
-     - 89.7
+     - 137.0
+     - 150.2
+     - 81.9
+     - 90.0
    * - ``ring_clk``
-     - 127.7
-     - 141.1
-     - 77.1
-     - 84.9
+     - 128.5
+     - 140.7
+     - 76.5
+     - 85.1
    * - ``test_clk``
-     - 251.6
-     - 290.2
-     - 152.4
-     - 176.8
+     - 241.3
+     - 277.3
+     - 147.3
+     - 170.9
 
 Port budgets
 ------------
@@ -310,21 +328,59 @@ Through bus
 ``thru_in[271:0]`` enters on the west edge and leaves as ``thru_out[271:0]``
 on the east edge at the same heights, exactly two ``core_clk`` cycles later.
 The bus has two register stages and no reset, and the block does not look at
-its contents. The first stage lies within 15 um of the west pins and the
-second within 15 um of the east pins, and each side has 450 ps of the core
-period outside the block.
+its contents. The first stage is placed in a 15 um wide region at the west
+core edge (x = 2.16 to 17.16 um) and the second in one at the east core edge
+(x = 196.84 to 211.84 um). Each side has 450 ps of the core period outside
+the block.
 
 Static IR drop
 --------------
 
 The statement of work allows a static drop of 3% of the supply on each rail,
 shared between the levels because their drops add. The block's sign-off
-judges its own drop from the feed points above at SS, with 2 mW on each SRAM
-(an estimate), against the whole 3%. The sign-off run of the run record First
-route passed that check, but its figure is not recorded, so the share that is
-left for the SoC's grid up to the M7 pins is not yet stated. Until it is, you
-must keep the sum of the SoC's drop to the feed points and the block's drop
-within 3% of the supply on each rail.
+judges its own drop at SS with ideal sources at the 120 feed points of each
+net (section Outline and pins) and 2 mW on each memory. In the run record
+Route sized it passed that check with the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of the supply
+     - Left for the SoC
+   * - VDD
+     - 12.5 mV
+     - 1.98%
+     - 1.02%
+   * - VSS
+     - 13.6 mV
+     - 2.15%
+     - 0.85%
+
+The 2 mW of each memory is the specification's estimate, so the block's drop
+is an estimate too. You must keep the SoC's own drop up to the feed points
+within the share that is left on each rail.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ff9c0db, the last change to it. A later change to
+the RTL needs a reason from a report, a review or a failing test, and that
+reason is recorded in a run record. At the freeze the block has the outline
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 214.002 x 133.920 um (28,659 um\ :sup:`2`)
+   * - Core
+     - 209.682 x 129.600 um
+   * - Utilization
+     - 54% target, 53.70% routed
 
 Views
 -----
@@ -368,8 +424,8 @@ bounds (``set_max_delay`` between the domains) are left out of the views.
 Each runs between registers inside the block, so no port arc depends on
 them. Paths through the memories rest on their single typical
 view and are estimates. Inside the block, the sessions that wrote the
-functional views timed a setup slack of +39.5 ps at SS and a hold slack of
-+26.1 ps at SS, +16.7 ps at TT and +10.3 ps at FF.
+functional views timed a setup slack of +43.1 ps at SS and a hold slack of
++28.5 ps at SS, +17.5 ps at TT and +8.6 ps at FF.
 
 Netlist, parasitics, layout and chain list are copies of the final ones, and
 the check compares each with its source. The check then reads the abstract

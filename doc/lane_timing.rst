@@ -9,7 +9,7 @@ guide gives the pin order of the lanes and the timing that the PHY must meet
 at those pins.
 
 The figures come from ``make views`` on the routed design of the run record
-First route, timed on its extracted wires with the functional constraints.
+Route sized, timed on its extracted wires with the functional constraints.
 
 Capture
 -------
@@ -54,73 +54,74 @@ the constraints (``BUFx4_ASAP7_75t_R``, 1 to 7 ps) as part of the arrival.
      - Window
    * - SS
      - 0
-     - 4,922.1
-     - 382.4
-     - 365.9
-     - 17.6
-     - 383.4
+     - 4,921.4
+     - 408.0
+     - 366.6
+     - -8.0
+     - 358.6
    * - SS
      - 1
-     - 4,929.0
-     - 388.5
-     - 359.0
-     - 11.5
-     - 370.5
+     - 4,913.3
+     - 416.3
+     - 374.7
+     - -16.3
+     - 358.4
    * - SS
      - 2
-     - 4,918.2
-     - 415.7
-     - 369.8
-     - -15.7
-     - 354.1
+     - 4,901.4
+     - 432.7
+     - 386.6
+     - -32.7
+     - 353.9
    * - SS
      - 3
-     - 4,921.2
-     - 388.4
-     - 366.8
-     - 11.6
-     - 378.4
+     - 4,919.1
+     - 407.5
+     - 368.9
+     - -7.5
+     - 361.5
    * - FF
      - 0
-     - 5,010.2
-     - 361.9
-     - 277.8
-     - 38.1
-     - 315.9
+     - 5,004.1
+     - 380.6
+     - 283.9
+     - 19.4
+     - 303.3
    * - FF
      - 1
-     - 5,005.9
-     - 368.7
-     - 282.1
-     - 31.3
-     - 313.4
+     - 4,998.7
+     - 383.2
+     - 289.3
+     - 16.8
+     - 306.1
    * - FF
      - 2
-     - 5,000.8
-     - 384.4
-     - 287.2
-     - 15.6
-     - 302.8
+     - 4,993.0
+     - 390.6
+     - 295.0
+     - 9.4
+     - 304.3
    * - FF
      - 3
-     - 5,003.7
-     - 368.8
-     - 284.3
-     - 31.2
-     - 315.4
+     - 5,002.6
+     - 381.6
+     - 285.4
+     - 18.4
+     - 303.8
 
-Over both corners and all lanes, data must be stable from 369.8 ps before to
-38.1 ps after the rising edge of ``laneK_clk`` at the pin, a window of
-407.9 ps. The specification's limits keep the data stable for 5.688 ns around
+Over both corners and all lanes, data must be stable from 386.6 ps before to
+19.4 ps after the rising edge of ``laneK_clk`` at the pin, a window of
+406.0 ps. The specification's limits keep the data stable for 5.688 ns around
 that edge (from 2.85 ns after the launching edge to 0.4 ns after the capturing
-one), so about 4.9 ns of setup and 0.36 ns of hold remain in every lane.
+one), so about 4.9 ns of setup and 0.38 ns of hold remain in every lane.
 
-Most of the setup at the pin is hold buffering. Hold repair put buffers on
-the lane data inputs (seven, about 213 ps at SS, on ``lane0_data[24]``),
-because in scan shift these pins count from the mean ``test_clk`` arrival with
-a minimum delay of 0, and the lane registers see ``test_clk`` later than that
-mean (by 34 ps at FF on ``lane0_data[13]``). The functional minimum of 0.4 ns
-alone would need none.
+Most of the setup at the pin is the setup uncertainty. Hold repair also put
+buffers on some lane data inputs (five in series on ``lane0_data[24]`` and on
+``lane3_data[21]``, none on lanes 1 and 2), because in scan shift these pins
+count from the mean ``test_clk`` arrival with a minimum delay of 0, and the
+lane registers see ``test_clk`` later than that mean. The functional minimum
+of 0.4 ns alone would need none. The buffer counts were read from the routed
+netlist, and their delay was not measured on this design.
 
 Liberty arcs
 ------------
@@ -158,76 +159,76 @@ clock and the data pin.
      - Reset hold
    * - SS
      - 0
-     - 125.1
-     - 11.5
-     - -11.9
-     - 81.5
+     - 125.8
+     - -19.6
+     - -17.1
+     - 86.6
    * - SS
      - 1
-     - 117.5
-     - -0.3
-     - 3.7
-     - 67.1
+     - 131.7
+     - -29.6
+     - 6.5
+     - 63.9
    * - SS
      - 2
-     - 128.5
-     - -29.9
-     - -3.2
-     - 71.5
+     - 145.4
+     - -45.1
+     - 10.2
+     - 61.8
    * - SS
      - 3
-     - 126.0
-     - -2.5
-     - 2.7
-     - 66.5
+     - 128.1
+     - -20.7
+     - 2.3
+     - 67.3
    * - TT
      - 0
-     - 66.1
-     - 22.1
+     - 70.4
+     - -3.9
      - -16.9
-     - 70.5
+     - 63.6
    * - TT
      - 1
-     - 63.7
-     - 12.0
-     - -4.5
-     - 57.3
+     - 73.0
+     - -8.3
+     - -2.2
+     - 54.8
    * - TT
      - 2
-     - 71.0
-     - -12.3
-     - -6.7
-     - 58.3
+     - 82.2
+     - -19.9
+     - 2.0
+     - 51.4
    * - TT
      - 3
-     - 69.4
-     - 11.5
-     - -5.6
-     - 52.1
+     - 71.8
+     - -5.8
+     - -6.1
+     - 52.9
    * - FF
      - 0
-     - 36.8
-     - 29.1
-     - -21.8
-     - 62.1
+     - 43.3
+     - 8.5
+     - -16.5
+     - 54.3
    * - FF
      - 1
-     - 40.9
-     - 20.2
-     - -11.2
-     - 50.2
+     - 47.2
+     - 5.0
+     - -9.2
+     - 48.1
    * - FF
      - 2
-     - 45.8
-     - 3.8
-     - -10.8
-     - 49.3
+     - 54.0
+     - -2.3
+     - -4.8
+     - 43.9
    * - FF
      - 3
-     - 43.7
-     - 19.2
-     - -10.8
-     - 45.7
+     - 44.7
+     - 6.2
+     - -11.2
+     - 46.2
 
 .. list-table:: Lane clock pins in the timing views (ps)
    :header-rows: 1
@@ -239,44 +240,44 @@ clock and the data pin.
      - Least period
    * - SS
      - ``lane0_clk``
-     - 147.9
-     - 162.0
-     - 2,327.3
+     - 140.3
+     - 153.1
+     - 2,420.2
    * - SS
      - ``lane1_clk``
-     - 128.3
-     - 142.2
-     - 2,403.2
+     - 128.4
+     - 142.8
+     - 2,421.8
    * - SS
      - ``lane2_clk``
-     - 130.6
-     - 142.4
-     - 2,428.8
+     - 124.2
+     - 136.6
+     - 2,426.8
    * - SS
      - ``lane3_clk``
-     - 136.4
-     - 148.7
-     - 2,330.4
+     - 137.0
+     - 150.2
+     - 2,327.8
    * - FF
      - ``lane0_clk``
-     - 91.4
-     - 100.9
-     - 1,247.4
+     - 84.0
+     - 92.1
+     - 1,288.1
    * - FF
      - ``lane1_clk``
      - 77.9
-     - 86.1
-     - 1,291.1
+     - 86.8
+     - 1,298.5
    * - FF
      - ``lane2_clk``
-     - 78.4
-     - 85.4
-     - 1,305.4
+     - 75.4
+     - 83.1
+     - 1,305.6
    * - FF
      - ``lane3_clk``
-     - 81.4
-     - 89.7
-     - 1,258.3
+     - 81.9
+     - 90.0
+     - 1,256.6
 
 Pin order
 ---------
@@ -286,66 +287,67 @@ Every lane pin is on M5 on the south edge (y = 0), 0.024 um wide and
 its own 11.5 um from x = 45 um, west to east in lane order. The placer
 ordered the pins within each lane to shorten the wires to the lane's capture
 registers, so bit order is not kept. The DAC stream lies to the west
-(x = 25.6 to 30.0 um) and ``sysref`` to the east (x = 93.04 um). The table
+(x = 26.8 to 30.0 um) and ``sysref`` to the east (x = 93.04 um). The table
 gives each lane's pins from west to east, with the x position of each pin's
-centre, as ``make views`` lists them from the final DEF of the first route
-(``lane_pins.rst`` in the views folder).
+centre, as ``make views`` lists them from the final DEF of the run record
+Route sized (``lane_pins.rst`` in the views folder).
 
 =====  ====================  =======  ====================  =======  ====================  =======  ====================  =======
 Order  Lane 0 pin            x (um)   Lane 1 pin            x (um)   Lane 2 pin            x (um)   Lane 3 pin            x (um)
 =====  ====================  =======  ====================  =======  ====================  =======  ====================  =======
-1      ``lane0_data[14]``    46.188   ``lane1_rst_n``       62.988   ``lane2_data[0]``     68.076   ``lane3_clk``         79.500
-2      ``lane0_data[13]``    46.284   ``lane1_data[9]``     63.084   ``lane2_data[10]``    68.172   ``lane3_data[0]``     79.596
-3      ``lane0_data[12]``    46.380   ``lane1_data[8]``     63.180   ``lane2_data[11]``    68.268   ``lane3_data[10]``    79.692
-4      ``lane0_data[11]``    46.476   ``lane1_data[7]``     63.276   ``lane2_data[12]``    68.364   ``lane3_data[11]``    79.788
-5      ``lane0_data[15]``    46.572   ``lane1_data[6]``     63.372   ``lane2_data[13]``    68.460   ``lane3_data[12]``    79.884
-6      ``lane0_data[10]``    46.668   ``lane1_data[5]``     63.468   ``lane2_data[14]``    68.556   ``lane3_data[13]``    79.980
-7      ``lane0_data[20]``    46.764   ``lane1_data[4]``     63.564   ``lane2_data[15]``    68.652   ``lane3_data[14]``    80.076
-8      ``lane0_data[21]``    46.860   ``lane1_data[3]``     63.660   ``lane2_data[16]``    68.748   ``lane3_data[15]``    80.172
-9      ``lane0_data[24]``    47.436   ``lane1_data[39]``    63.756   ``lane2_data[17]``    68.844   ``lane3_data[16]``    80.268
-10     ``lane0_data[25]``    47.820   ``lane1_data[38]``    63.852   ``lane2_data[18]``    68.940   ``lane3_data[17]``    80.364
-11     ``lane0_data[23]``    47.916   ``lane1_data[37]``    63.948   ``lane2_data[19]``    69.036   ``lane3_data[18]``    80.460
-12     ``lane0_data[22]``    48.204   ``lane1_data[36]``    64.044   ``lane2_data[1]``     69.132   ``lane3_data[19]``    80.556
-13     ``lane0_data[17]``    49.932   ``lane1_data[35]``    64.140   ``lane2_data[20]``    69.228   ``lane3_data[1]``     80.652
-14     ``lane0_data[18]``    50.028   ``lane1_data[34]``    64.236   ``lane2_data[21]``    69.324   ``lane3_data[20]``    80.748
-15     ``lane0_data[19]``    50.220   ``lane1_data[33]``    64.332   ``lane2_data[22]``    69.420   ``lane3_data[21]``    80.844
-16     ``lane0_data[16]``    50.316   ``lane1_data[32]``    64.428   ``lane2_data[23]``    69.516   ``lane3_data[22]``    80.940
-17     ``lane0_data[29]``    51.468   ``lane1_data[31]``    64.524   ``lane2_data[24]``    69.612   ``lane3_data[23]``    81.036
-18     ``lane0_data[28]``    51.564   ``lane1_data[30]``    64.620   ``lane2_data[25]``    69.708   ``lane3_data[24]``    81.132
-19     ``lane0_data[27]``    51.852   ``lane1_data[2]``     64.716   ``lane2_data[26]``    69.804   ``lane3_data[25]``    81.228
-20     ``lane0_data[26]``    51.948   ``lane1_data[29]``    64.812   ``lane2_data[27]``    69.900   ``lane3_data[26]``    81.324
-21     ``lane0_data[31]``    53.388   ``lane1_data[28]``    64.908   ``lane2_data[28]``    69.996   ``lane3_data[27]``    81.420
-22     ``lane0_data[35]``    53.484   ``lane1_data[27]``    65.004   ``lane2_data[29]``    70.092   ``lane3_data[28]``    81.516
-23     ``lane0_data[34]``    53.580   ``lane1_data[26]``    65.100   ``lane2_data[2]``     70.188   ``lane3_data[29]``    81.612
-24     ``lane0_data[30]``    53.676   ``lane1_data[25]``    65.196   ``lane2_data[32]``    70.284   ``lane3_data[2]``     81.708
-25     ``lane0_data[33]``    53.772   ``lane1_data[24]``    65.292   ``lane2_data[31]``    70.380   ``lane3_data[30]``    81.804
-26     ``lane0_data[32]``    53.868   ``lane1_data[23]``    65.388   ``lane2_data[33]``    70.476   ``lane3_data[31]``    81.900
-27     ``lane0_rst_n``       53.964   ``lane1_data[22]``    65.484   ``lane2_data[30]``    70.572   ``lane3_data[32]``    81.996
-28     ``lane0_data[9]``     54.060   ``lane1_data[21]``    65.580   ``lane2_data[34]``    70.668   ``lane3_data[33]``    82.092
-29     ``lane0_data[39]``    54.156   ``lane1_data[20]``    65.676   ``lane2_data[35]``    70.764   ``lane3_data[34]``    82.188
-30     ``lane0_data[38]``    54.252   ``lane1_data[1]``     65.772   ``lane2_data[36]``    70.860   ``lane3_data[35]``    82.284
-31     ``lane0_data[37]``    54.348   ``lane1_data[19]``    65.868   ``lane2_data[37]``    70.956   ``lane3_data[36]``    82.380
-32     ``lane0_data[36]``    54.444   ``lane1_data[18]``    65.964   ``lane2_data[38]``    71.052   ``lane3_data[37]``    82.476
-33     ``lane0_data[8]``     54.540   ``lane1_clk``         66.060   ``lane2_data[39]``    71.148   ``lane3_data[38]``    82.572
-34     ``lane0_data[7]``     54.636   ``lane1_data[17]``    66.156   ``lane2_data[3]``     71.244   ``lane3_data[39]``    82.668
-35     ``lane0_data[1]``     54.732   ``lane1_data[16]``    66.252   ``lane2_data[4]``     71.340   ``lane3_data[3]``     82.764
-36     ``lane0_data[4]``     54.828   ``lane1_data[15]``    66.348   ``lane2_data[5]``     71.436   ``lane3_data[4]``     82.860
-37     ``lane0_data[0]``     54.924   ``lane1_data[14]``    66.444   ``lane2_data[6]``     71.532   ``lane3_data[5]``     82.956
-38     ``lane0_data[3]``     55.020   ``lane1_data[13]``    66.540   ``lane2_clk``         71.628   ``lane3_data[6]``     83.052
-39     ``lane0_data[2]``     55.116   ``lane1_data[12]``    66.636   ``lane2_data[7]``     71.724   ``lane3_data[7]``     83.148
-40     ``lane0_data[6]``     55.212   ``lane1_data[11]``    66.732   ``lane2_data[8]``     71.820   ``lane3_data[8]``     83.244
-41     ``lane0_data[5]``     55.308   ``lane1_data[10]``    66.828   ``lane2_data[9]``     71.916   ``lane3_data[9]``     83.340
-42     ``lane0_clk``         55.404   ``lane1_data[0]``     66.924   ``lane2_rst_n``       77.964   ``lane3_rst_n``       83.436
+1      ``lane0_data[14]``    48.204   ``lane1_rst_n``       62.988   ``lane2_data[10]``    68.076   ``lane3_clk``         79.500
+2      ``lane0_data[13]``    48.300   ``lane1_data[9]``     63.084   ``lane2_data[11]``    68.172   ``lane3_data[0]``     79.596
+3      ``lane0_data[15]``    48.396   ``lane1_data[8]``     63.180   ``lane2_data[12]``    68.268   ``lane3_data[10]``    79.692
+4      ``lane0_data[11]``    48.492   ``lane1_data[7]``     63.276   ``lane2_data[13]``    68.364   ``lane3_data[11]``    79.788
+5      ``lane0_data[10]``    48.588   ``lane1_data[6]``     63.372   ``lane2_data[14]``    68.460   ``lane3_data[12]``    79.884
+6      ``lane0_data[12]``    48.684   ``lane1_data[5]``     63.468   ``lane2_data[15]``    68.556   ``lane3_data[13]``    79.980
+7      ``lane0_data[23]``    49.068   ``lane1_data[4]``     63.564   ``lane2_data[16]``    68.652   ``lane3_data[14]``    80.076
+8      ``lane0_data[24]``    49.164   ``lane1_data[3]``     63.660   ``lane2_data[17]``    68.748   ``lane3_data[15]``    80.172
+9      ``lane0_data[25]``    49.356   ``lane1_data[39]``    63.756   ``lane2_data[18]``    68.844   ``lane3_data[16]``    80.268
+10     ``lane0_data[20]``    49.548   ``lane1_data[38]``    63.852   ``lane2_data[19]``    68.940   ``lane3_data[17]``    80.364
+11     ``lane0_data[22]``    49.740   ``lane1_data[37]``    63.948   ``lane2_data[0]``     69.036   ``lane3_data[18]``    80.460
+12     ``lane0_data[21]``    49.836   ``lane1_data[36]``    64.044   ``lane2_data[20]``    69.132   ``lane3_data[19]``    80.556
+13     ``lane0_data[29]``    51.948   ``lane1_data[35]``    64.140   ``lane2_data[21]``    69.228   ``lane3_data[1]``     80.652
+14     ``lane0_data[18]``    52.044   ``lane1_data[34]``    64.236   ``lane2_data[1]``     69.324   ``lane3_data[20]``    80.748
+15     ``lane0_data[17]``    52.140   ``lane1_data[33]``    64.332   ``lane2_data[22]``    69.420   ``lane3_data[21]``    80.844
+16     ``lane0_data[28]``    52.236   ``lane1_data[32]``    64.428   ``lane2_data[23]``    69.516   ``lane3_data[22]``    80.940
+17     ``lane0_data[27]``    52.428   ``lane1_data[31]``    64.524   ``lane2_data[24]``    69.612   ``lane3_data[23]``    81.036
+18     ``lane0_data[19]``    52.524   ``lane1_data[30]``    64.620   ``lane2_data[25]``    69.708   ``lane3_data[24]``    81.132
+19     ``lane0_data[26]``    52.620   ``lane1_data[2]``     64.716   ``lane2_data[26]``    69.804   ``lane3_data[25]``    81.228
+20     ``lane0_data[16]``    52.716   ``lane1_data[29]``    64.812   ``lane2_data[27]``    69.900   ``lane3_data[26]``    81.324
+21     ``lane0_rst_n``       53.388   ``lane1_data[28]``    64.908   ``lane2_data[28]``    69.996   ``lane3_data[27]``    81.420
+22     ``lane0_data[9]``     53.484   ``lane1_data[27]``    65.004   ``lane2_data[29]``    70.092   ``lane3_data[28]``    81.516
+23     ``lane0_data[8]``     53.580   ``lane1_data[26]``    65.100   ``lane2_data[2]``     70.188   ``lane3_data[29]``    81.612
+24     ``lane0_data[7]``     53.676   ``lane1_data[25]``    65.196   ``lane2_data[3]``     70.284   ``lane3_data[2]``     81.708
+25     ``lane0_data[6]``     53.772   ``lane1_data[24]``    65.292   ``lane2_data[4]``     70.380   ``lane3_data[30]``    81.804
+26     ``lane0_data[5]``     53.868   ``lane1_data[23]``    65.388   ``lane2_data[5]``     70.476   ``lane3_data[31]``    81.900
+27     ``lane0_data[4]``     53.964   ``lane1_data[22]``    65.484   ``lane2_data[6]``     70.572   ``lane3_data[32]``    81.996
+28     ``lane0_data[3]``     54.060   ``lane1_data[21]``    65.580   ``lane2_data[7]``     70.668   ``lane3_data[33]``    82.092
+29     ``lane0_data[32]``    54.156   ``lane1_data[20]``    65.676   ``lane2_data[8]``     70.764   ``lane3_data[34]``    82.188
+30     ``lane0_data[31]``    54.252   ``lane1_data[1]``     65.772   ``lane2_data[9]``     70.860   ``lane3_data[35]``    82.284
+31     ``lane0_data[30]``    54.348   ``lane1_data[19]``    65.868   ``lane2_data[32]``    71.244   ``lane3_data[36]``    82.380
+32     ``lane0_data[34]``    54.444   ``lane1_data[18]``    65.964   ``lane2_data[34]``    71.340   ``lane3_data[37]``    82.476
+33     ``lane0_data[33]``    54.540   ``lane1_data[17]``    66.060   ``lane2_data[33]``    71.436   ``lane3_data[38]``    82.572
+34     ``lane0_data[35]``    54.636   ``lane1_data[16]``    66.156   ``lane2_data[35]``    71.532   ``lane3_data[39]``    82.668
+35     ``lane0_data[39]``    54.732   ``lane1_data[15]``    66.252   ``lane2_data[31]``    72.300   ``lane3_data[3]``     82.764
+36     ``lane0_data[38]``    54.828   ``lane1_data[14]``    66.348   ``lane2_data[30]``    72.492   ``lane3_data[4]``     82.860
+37     ``lane0_data[37]``    54.924   ``lane1_data[13]``    66.444   ``lane2_data[36]``    72.972   ``lane3_data[5]``     82.956
+38     ``lane0_data[36]``    55.020   ``lane1_data[12]``    66.540   ``lane2_data[37]``    73.068   ``lane3_data[6]``     83.052
+39     ``lane0_data[2]``     55.116   ``lane1_data[11]``    66.636   ``lane2_data[38]``    73.164   ``lane3_data[7]``     83.148
+40     ``lane0_data[1]``     55.212   ``lane1_data[10]``    66.732   ``lane2_data[39]``    73.260   ``lane3_data[8]``     83.244
+41     ``lane0_data[0]``     55.308   ``lane1_data[0]``     66.828   ``lane2_clk``         73.644   ``lane3_data[9]``     83.340
+42     ``lane0_clk``         55.404   ``lane1_clk``         66.924   ``lane2_rst_n``       78.444   ``lane3_rst_n``       83.436
 =====  ====================  =======  ====================  =======  ====================  =======  ====================  =======
 
 Checks
 ------
 
 ``make views`` fails when a lane has no constrained path from its data pins
-or a negative slack at SS or FF. With the maximum input delay raised to
-8 ns in a copy of the constraints, it failed at SS on every lane (setup slack
--221.0 to -231.8 ps), while the setup at the pins stayed as in the table
-above. The view check fails when a functional view lacks the setup or hold
+or a negative slack at SS or FF. On the layout of the run record First route,
+with the maximum input delay raised to 8 ns in a copy of the constraints, it
+failed at SS on every lane (setup slack -221.0 to -231.8 ps), while the setup
+at the pins stayed as measured on that layout. This probe was not repeated on
+the current layout. The view check fails when a functional view lacks the setup or hold
 arc of any lane data pin (see the integration notes, section Views).
 
 What was not done: the lane timing was not measured at TT, and no timing
