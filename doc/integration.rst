@@ -6,7 +6,7 @@ which places eight of them. It is one flat ASAP7 block with its own clocks,
 resets and scan chains, built with one carrier. These notes give what you need
 to place it, feed it and time it in the SoC. Figures come from the routed
 design of the run record Route sized, and from ``make views`` on that design.
-The block is not signed off yet.
+The sign-off command passes whole on that design (run record Whole sign-off runs).
 
 Outline and pins
 ----------------
@@ -151,9 +151,9 @@ Route sized).
      - 22.4
      - 17.3
 
-On the layout of the run record First route, the sign-off run gave a mean
-arrival of 255 ps for ``core_clk`` and 274 ps for ``test_clk`` at SS. That
-figure has not been read on the current layout yet. The timing views carry the
+The whole sign-off run on this layout gives a mean arrival at the port
+registers of 243.8 ps for ``core_clk`` and 265.7 ps for ``test_clk`` at SS,
+and 134 to 152 ps for the lane clocks and 140 ps for ``ring_clk``. The timing views carry the
 insertion as clock tree arcs, which count from the pin without a driver.
 Balance the SoC's trees against these arcs.
 
