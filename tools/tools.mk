@@ -98,3 +98,7 @@ eqcheck: $(EQ_NETLIST)
 	  timeout $$(( $(EQ_WALL_S) + 900 )) tools/eqcheck.sh
 
 .DEFAULT_GOAL := $(tools_default_goal)
+
+# Tool-neutral name of the equivalence target, for make files outside tools/
+.PHONY: equivalence
+equivalence: eqcheck
