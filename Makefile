@@ -237,7 +237,7 @@ ci-function:
 
 ci-layout:
 	$(MAKE) flow-ci
-	$(MAKE) eqcheck EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
+	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
 
 # Full sign-off: every stage to GDS, the sign-off command and the own checks

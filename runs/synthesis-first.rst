@@ -149,7 +149,7 @@ shift, which leaves no violation.
 Equivalence and early checks
 ----------------------------
 
-``make eqcheck`` proved the recorded netlist equal to the RTL of the same
+``make equivalence`` proved the recorded netlist equal to the RTL of the same
 commit in under a minute, and the two-carrier netlist before it. A copy of the
 two-carrier netlist with one ``AND2x2`` replaced by an ``OR2x2`` failed (exit 2,
 no proof found), and so did an earlier one-carrier netlist against RTL that had
