@@ -4,7 +4,6 @@ tools_default_goal := $(.DEFAULT_GOAL)
 
 TOP ?= batis_duc
 NUM_CARRIERS ?= 1
-THREADS ?= 4
 BUILD_DIR ?= build
 
 # Libraries and views
@@ -43,6 +42,16 @@ endif
 SDC_FUNC := constraints/func.sdc
 SDC_SHIFT := constraints/shift.sdc
 
+# Tools that no Debian package provides, installed with the machine's image
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+
+.PHONY: tool-check
+tool-check:
+	@missing=; for tool in $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "ci: not installed, and no Debian package provides it:$$missing"; exit 1; fi
+	@echo "Tools: $(TOOL_COMMANDS) found"
+
 # Synthesis
 SYNTH_DIR := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
@@ -58,7 +67,14 @@ export TOP NUM_CARRIERS THREADS SYNTH_LIBS RTL_FILES SDC_FUNC SYNTH_DIR SYNTH_KE
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+# Rerun synthesis only when the content of its inputs or settings changes
+$(SYNTH_DIR)/synth.inputs: FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@{ sha256sum $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk; \
+	  echo 'TOP=$(TOP) NUM_CARRIERS=$(NUM_CARRIERS) THREADS=$(THREADS) SYNTH_LIBS=$(SYNTH_LIBS) SYNTH_KEEP=$(SYNTH_KEEP)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Synthesis: inputs changed"; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.inputs
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $@ $(SYNTH_STAGES)
 	bash -o pipefail -c 'timeout 3600 gatesyn tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log'
