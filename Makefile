@@ -5,7 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 4
+# Release builds run at 8 threads, since global placement and routing give
+# other layouts at other counts
+THREADS := 8
 BUILD_DIR := build
 PNR_DIR ?= $(BUILD_DIR)/pnr
 STAGE_TIMEOUT ?= 3600
@@ -31,6 +33,12 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
 # Layout settings: floorplan
+# The die and core were frozen with the RTL at the outline that these
+# utilization, ratio and growth figures give. The floorplan stage still
+# derives that outline from the netlist and reports how far it lies from the
+# frozen one.
+export DIE_AREA := 0 0 214.002 133.920
+export CORE_AREA := 2.16 2.16 211.842 131.760
 export CORE_UTILIZATION := 54
 export DIE_ASPECT_RATIO := 0.625
 export CORE_MARGIN := 2.16
@@ -88,7 +96,7 @@ export SCAN_CHAIN_FILE := $(PNR_DIR)/scan_chains.txt
 # Stages, each rerun only when the content of its inputs changes
 floorplan_INPUTS := flow/platform.tcl $(PNR_NETLIST) $(PNR_SDC)
 floorplan_SETTINGS := DESIGN_NAME LIB_FILES SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
-  CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH MACRO_CHANNEL MACRO_HALO \
+  DIE_AREA CORE_AREA CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH MACRO_CHANNEL MACRO_HALO \
   MACRO_STACK_GAP PIN_CORNER_SPACE LANE_PIN_START LANE_PIN_WIDTH \
   TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH
 
@@ -210,6 +218,25 @@ check-layout-bad: | $(PNR_DIR)
 	test $$missing = 0
 	@echo "Check: $$(grep -c '^FAIL' $(PNR_DIR)/layout_bad.out) faults of the bad layout caught"
 
+# Floorplan stage on frozen outlines that it must refuse: a square die, and a
+# 1.6:1 die too low for the memory columns below the through-bus pins
+floorplan_bad = DIE_AREA="$(1)" CORE_AREA="$(2)" INPUT_DB= OUTPUT_DB=$(PNR_DIR)/floorplan_bad.odb \
+  timeout $(STAGE_TIMEOUT) $(PNR) flow/floorplan.tcl > $(PNR_DIR)/floorplan_bad_$(3).log 2>&1
+
+.PHONY: floorplan-bad
+floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
+	@echo "Check: the floorplan stage must refuse bad frozen outlines"
+	@if $(call floorplan_bad,0 0 170.046 169.920,2.16 2.16 167.886 167.760,square); then \
+	  echo "FAIL: the floorplan stage took a square die"; exit 1; fi
+	@grep -q "FAIL frozen outline: ratio 1.001" $(PNR_DIR)/floorplan_bad_square.log || { \
+	  echo "FAIL: the square die failed for another reason"; tail -n 3 $(PNR_DIR)/floorplan_bad_square.log; exit 1; }
+	@if $(call floorplan_bad,0 0 160.002 100.170,2.16 2.16 157.842 98.010,low); then \
+	  echo "FAIL: the floorplan stage took a die too low for the memories"; exit 1; fi
+	@grep -q "FAIL frozen outline: memory columns reach" $(PNR_DIR)/floorplan_bad_low.log || { \
+	  echo "FAIL: the low die failed for another reason"; tail -n 3 $(PNR_DIR)/floorplan_bad_low.log; exit 1; }
+	@test ! -e $(PNR_DIR)/floorplan_bad.odb
+	@grep -h "FAIL frozen outline" $(PNR_DIR)/floorplan_bad_square.log $(PNR_DIR)/floorplan_bad_low.log
+
 # Layout picture, drawn large enough to show the cells, then reduced in size
 # and to 16 colours to stay small
 IMAGE_WIDTH := 1200
@@ -224,7 +251,7 @@ doc/layout.png: $(FINAL_DEF) flow/layout_image.tcl
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: flow-ci ci ci-function ci-layout signoff
-flow-ci: check-layout-global
+flow-ci: check-layout-global floorplan-bad
 
 # The function checks and the layout checks run side by side, each sign-off
 # run in its own folder.
@@ -394,6 +421,7 @@ views-check-bad: $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP)_func_ss.lib
 # input for the expected reason.
 
 include tools/sim.mk
+include $(sort $(wildcard checks/*.mk))
 
 CHECK_DIR := $(BUILD_DIR)/checks
 CHECK_TIMEOUT ?= 1800

@@ -42,9 +42,9 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Size the core
+# Derive the outline of this netlist
 # Placement repair and taps add to the synthesized area, so the core is
-# sized for the utilization expected once the design is placed. The die,
+# sized for the utilization expected once the design is routed. The die,
 # core and margins together keep the outline ratio.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set growth [expr {1.0 + $::env(PLACE_GROWTH) / 100.0}]
@@ -63,14 +63,93 @@ set skew [expr {2.0 * $margin * ($ratio - 1.0)}]
 set height [expr {(sqrt($skew * $skew + 4.0 * $ratio * $core_area) - $skew) / (2.0 * $ratio)}]
 set rows [expr {int(round($height / $row_height))}]
 set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %d rows of %d sites" \
-  $cell_area $macro_area $rows $sites]
+set derived_width [expr {$sites * $site_width + 2 * $margin}]
+set derived_height [expr {$rows * $row_height + 2 * $margin}]
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, %s%% outline %d rows of %d sites" \
+  $cell_area $macro_area $::env(CORE_UTILIZATION) $rows $sites]
 
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
+# Compare it with the frozen outline
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+lassign $::env(CORE_AREA) frozen_x0 frozen_y0 frozen_x1 frozen_y1
+set frozen_width [expr {$die_x1 - $die_x0}]
+set frozen_height [expr {$die_y1 - $die_y0}]
+set derived_area [expr {$derived_width * $derived_height}]
+set frozen_area [expr {$frozen_width * $frozen_height}]
+puts [format "Floorplan: derived die %.3f x %.3f um (%.1f um2), frozen die %.3f x %.3f um (%.1f um2)" \
+  $derived_width $derived_height $derived_area $frozen_width $frozen_height $frozen_area]
+puts [format "Floorplan: derived outline lies %+.3f um in width, %+.3f um in height, %+.2f%% in area from the frozen one" \
+  [expr {$derived_width - $frozen_width}] [expr {$derived_height - $frozen_height}] \
+  [expr {100.0 * ($derived_area / $frozen_area - 1.0)}]]
+
+# Check the frozen outline
+set faults {}
+set frozen_ratio [expr {$frozen_width / $frozen_height}]
+if {$frozen_width < $frozen_height} {
+  lappend faults [format "long side runs north-south (%.3f x %.3f um)" $frozen_width $frozen_height]
+} elseif {abs($frozen_ratio / $ratio - 1.0) > 0.01} {
+  lappend faults [format "ratio %.3f is more than 1%% from %.3f" $frozen_ratio $ratio]
+}
+if {$frozen_x0 < $die_x0 || $frozen_y0 < $die_y0 || $frozen_x1 > $die_x1 || $frozen_y1 > $die_y1} {
+  lappend faults "core box reaches outside the die"
+}
+set core_sites [expr {($frozen_x1 - $frozen_x0) / $site_width}]
+set core_rows [expr {($frozen_y1 - $frozen_y0) / $row_height}]
+if {abs($core_sites - round($core_sites)) > 1e-6 || abs($core_rows - round($core_rows)) > 1e-6} {
+  lappend faults [format "core is %.4f sites by %.4f rows, not whole sites and rows" $core_sites $core_rows]
+}
+
+# Check that the memory columns fit
+# Each column needs its widest memory and a channel to the west, and the
+# tallest stack must end below the through-bus pins. The channels must also
+# stay east of the lane and SYSREF pins on the south edge.
+set column_width 0.0
+set stack_height 0.0
+foreach column {
+  {overlap_ram window_ram}
+  {fft_delay1_ram fft_delay2_ram}
+  {acc_bank0 acc_bank1}
+} {
+  set width 0.0
+  set y $frozen_y0
+  foreach role $column {
+    foreach inst $macros {
+      if {[regexp "(^|\[./\])u_${role}(\[./\]|$)" [$inst getName]]} {
+        set master [$inst getMaster]
+        set width [expr {max($width, [um [$master getWidth]])}]
+        set top [expr {$y + [um [$master getHeight]]}]
+        set y [expr {ceil(($top + $::env(MACRO_STACK_GAP)) / 2.16 - 1e-9) * 2.16}]
+      }
+    }
+  }
+  set column_width [expr {$column_width + $width + $::env(MACRO_CHANNEL)}]
+  set stack_height [expr {max($stack_height, $top - $frozen_y0)}]
+}
+set thru_pairs [expr {[llength [get_ports thru_in*]] / 2 + 1}]
+set corridor_floor [expr {floor(($frozen_height - $::env(PIN_CORNER_SPACE)) / 0.192) * 0.192 - $thru_pairs * 0.192}]
+set stack_top [expr {$frozen_y0 + $stack_height + $::env(MACRO_HALO)}]
+if {$stack_top > $corridor_floor} {
+  lappend faults [format "memory columns reach y = %.2f um, above the through-bus pins at %.2f um" \
+    $stack_top $corridor_floor]
+}
+set south_pins_end [expr {$::env(LANE_PIN_START) + 4 * $::env(LANE_PIN_WIDTH) + 6.0}]
+set channel_start [expr {$frozen_x1 - $column_width}]
+if {$channel_start < $south_pins_end} {
+  lappend faults [format "memory columns and channels need %.2f um, from x = %.2f um, west of the lane and SYSREF pins ending at %.2f um" \
+    $column_width $channel_start $south_pins_end]
+}
+foreach fault $faults {
+  puts "Floorplan: FAIL frozen outline: $fault"
+}
+puts [format "Floorplan: frozen ratio %.3f, memory columns to y = %.2f um below the through-bus pins at %.2f um, channels from x = %.2f um" \
+  $frozen_ratio $stack_top $corridor_floor $channel_start]
+if {[llength $faults] > 0} {
+  error "Floorplan: the frozen outline cannot hold this design"
+}
+
+# Size the die and core
 initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
-  -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
+  -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+  -core_area [list $frozen_x0 $frozen_y0 $frozen_x1 $frozen_y1]
 source $::env(MAKE_TRACKS)
 
 set core [$block getCoreArea]
