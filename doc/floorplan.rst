@@ -2,22 +2,87 @@ Floorplan, clocking and power
 =============================
 
 This guide gives the physical plan of ``batis_duc`` and derives its main
-sizes. Figures marked as measured come from the routed run recorded in
-``runs/route-sized.rst`` (one carrier, RTL commit ff9c0db). The flow computes
-the outline from the netlist at every run, so the figures follow the RTL.
+sizes. Figures marked as measured come from the routed design of the run
+record Route with the core sized for 54% when routed (one carrier, RTL commit
+ff9c0db). That design was built in a working build folder, and its figures
+will be replaced by those of a clean rebuild.
+
+Size
+----
+
+The block is built with one carrier, and its measured size is the planned
+size, in place of the statement of work's estimate of about 50,000 placed
+instances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run record
+   * - Cells synthesized, one carrier
+     - 65,582
+     - Carrier count from the first synthesis
+   * - Cells synthesized, two carriers
+     - 81,540
+     - Carrier count from the first synthesis
+   * - Placed instances, one carrier, routed (measured)
+     - 74,966
+     - Route with the core sized for 54% when routed
+
+Placed instances are the standard cells and macros without tap, fill and decap
+cells. Placement adds port buffers, the clock trees and about 3,900 hold
+buffers to the synthesized cells. The Welch estimator alone synthesizes to
+about 34,700 cells against an estimate of 17,000, mostly in the FFT's
+flip-flop delay lines with their hold multiplexers. Nothing was added or cut
+to approach the estimate, and one carrier is the accepted count nearest it.
+The specification, section Size, breaks the cells down by unit.
 
 Outline
 -------
 
-The core is sized so that standard cells, taps and macros fill 54% of it once
-the design is routed, with its clock trees and hold buffers. The floorplan
-stage measures the synthesized cells at the area of their scan twins, adds 9%
-for placement repair, port buffers, clock trees and hold repair, adds the
-2,712 um2 of the six macros and divides by 0.54. The die is then the core with
-a 2.16 um margin, in the ratio 1.6 to 1 with the long side east to west. The
-growth of 9% is the one measured from the synthesized netlist to the routed
-design in ``runs/route-first.rst``, where a growth of 4% left the routed
-design at 56.2%.
+The die and core were frozen with the RTL at commit ff9c0db. The flow
+settings of the floorplan stage hold them as figures, so every rebuild keeps
+this outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Meaning
+   * - ``DIE_AREA``
+     - 0 0 214.002 133.920
+     - die, 214.002 x 133.920 um
+   * - ``CORE_AREA``
+     - 2.16 2.16 211.842 131.760
+     - core, 209.682 x 129.600 um, 480 rows of 3,883 sites
+   * - ``CORE_UTILIZATION``
+     - 54
+     - utilization from which the outline is derived (%)
+   * - ``DIE_ASPECT_RATIO``
+     - 0.625
+     - height over width
+   * - ``CORE_MARGIN``
+     - 2.16
+     - margin from die to core (um)
+   * - ``PLACE_GROWTH``
+     - 9
+     - growth from the synthesized cells to the routed design (%)
+
+The die is 28,659.1 um\ :sup:`2`, within the specification's goal of at most
+28,660 um\ :sup:`2`, with a ratio of 1.598 and the long side east to west.
+
+The frozen figures were found as follows. The core is sized so that standard
+cells, taps and macros fill 54% of it once the design is routed, with its
+clock trees and hold buffers. The synthesized cells are measured at the area
+of their scan twins, 9% is added for placement repair, port buffers, clock
+trees and hold repair, the 2,712 um\ :sup:`2` of the six macros are added and
+the sum is divided by 0.54. The die is then the core with a 2.16 um margin, in
+the ratio 1.6 to 1 with the long side east to west, rounded to whole rows and
+sites. The growth of 9% is the one measured from the synthesized netlist to
+the routed design in the run record First route, where a growth of 4% left
+the routed design at 56.2%.
 
 .. list-table::
    :header-rows: 1
@@ -25,20 +90,34 @@ design at 56.2%.
    * - Figure
      - Value
    * - Synthesized cells at their scan twins' area
-     - 10,976 um2
+     - 10,976 um\ :sup:`2`
    * - Macro area
-     - 2,712 um2
-   * - Core
-     - 209.68 x 129.60 um
+     - 2,712 um\ :sup:`2`
+   * - Core for 54%
+     - 27,178 um\ :sup:`2`, rounded to 209.682 x 129.600 um
+       (27,174.8 um\ :sup:`2`)
    * - Die
-     - 214.00 x 133.92 um (ratio 1.598)
+     - 214.002 x 133.920 um (ratio 1.598)
    * - Standard-cell area, routed (measured)
-     - 11,784 um2
+     - 11,784 um\ :sup:`2`
    * - Utilization, routed (measured)
      - 53.70%
-   * - Placed instances, cells and macros without taps, fill or decap
-       (measured)
-     - 74,966
+
+The floorplan stage still derives the 54% outline from the netlist that it
+reads, in the same way, and reports how far that outline lies from the frozen
+die in width, height and area. A netlist that grows therefore shows in that
+report and in the utilization, while the outline stays. The stage stops
+before it places anything when the frozen outline can no longer hold the
+design:
+
+* its ratio lies more than 1% from 1.6 to 1, or its long side runs north to
+  south,
+* the core reaches outside the die, or is not a whole number of rows and
+  sites,
+* the three memory columns, stacked with their gaps and halo, reach above the
+  lowest through-bus pins, so they would enter the corridor,
+* the three columns with their channels reach west of the lane and SYSREF
+  pins on the south edge.
 
 Memories
 --------
@@ -157,8 +236,8 @@ with sources only at those crossings. The M6 to M7 vias are spaced at 78 nm
 to meet the via spacing rule. Each macro draws its current through thin M4
 bars, so the macros get M5 straps of their own at a 1.08 um pitch, joined to
 the M4 bars below and the M6 straps above. With only the core's 5.4 um straps,
-the narrow register file showed the worst drop of the block
-(``runs/route-sized.rst``).
+the narrow register file showed the worst drop of the block (run record
+Route with the core sized for 54% when routed).
 
 Scan
 ----

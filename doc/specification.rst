@@ -1,13 +1,13 @@
 Batis-DUC specification
 =======================
 
-Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, 1 as built) into one
-composite I/Q stream for the DAC link layer, and measures the adjacent-channel
-leakage of the transmitted signal through an observation receiver. A loop
-controller steps each carrier's channel filter and gain once per averaged
-spectrum. The block is one flat ASAP7 level, ``batis_duc``, clocked at
-1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are in the
-interface guide. This document gives the function, the numbers and the
+Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, built with 1, section
+Size) into one composite I/Q stream for the DAC link layer, and measures the
+adjacent-channel leakage of the transmitted signal through an observation
+receiver. A loop controller steps each carrier's channel filter and gain once
+per averaged spectrum. The block is one flat ASAP7 level, ``batis_duc``,
+clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
+in the interface guide. This document gives the function, the numbers and the
 behaviour that a testbench needs.
 
 Every sample rate is an integer division of the core clock, so rate changes use
@@ -410,3 +410,115 @@ No port accepts a transfer while the logic behind it is in reset:
 ``s_carrier_tready`` is low and ring requests get error replies from the node
 while the core is in reset, and lane words are dropped while a lane or the core
 is in reset.
+
+Size
+----
+
+The block is built with one carrier. The statement of work estimates the block
+at about 50,000 placed instances. The measured size below replaces that
+estimate as the planned size of the block. The figures come from the working
+builds named in each run record, and will be replaced by those of a clean
+rebuild.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run record
+   * - Cells synthesized, one carrier
+     - 65,582
+     - Carrier count from the first synthesis
+   * - Cells synthesized, two carriers
+     - 81,540
+     - Carrier count from the first synthesis
+   * - Cells synthesized, one carrier, frozen RTL (commit ff9c0db)
+     - 66,851
+     - Whole sign-off runs, section Second run
+   * - Placed instances, one carrier, routed
+     - 74,966
+     - Route with the core sized for 54% when routed
+
+Placed instances are the standard cells and macros of the routed design
+without tap, fill and decap cells. One carrier is the accepted count nearest
+the estimate. A carrier path is about 11,300 cells, so three carriers would
+synthesize to about 92,900. No logic was added to reach a size, and no unit was
+cut down to approach the estimate.
+
+The block is larger than estimated mainly because of the Welch estimator,
+which synthesizes to about 34,700 cells at two carriers against an estimate
+of 17,000. Most of the difference is the FFT's delay lines of stages 3 to 9
+(4,064 bits) and its three general twiddle multipliers. The delay lines are
+flip-flops, and each of them needs a hold multiplexer because the pipeline
+advances only on valid samples. The lane FIFOs had no estimate of their own. Each holds 16 words of 34 bits in flip-flops read
+through a multiplexer, about 2,200 cells a lane.
+
+The table gives the synthesized cells by unit. The one-carrier column comes
+from the run record First full synthesis (RTL commit 03ab481), from a build
+that keeps the units' borders, so it adds up to 66,181 cells against 65,405
+flat. The two-carrier column comes from the run record Carrier count from the
+first synthesis (RTL commit 15fa000). The two builds differ in carrier count
+and in RTL, so the smaller units differ between them by up to about 500 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First estimate, two carriers
+     - One carrier
+     - Two carriers
+   * - ``welch`` with ``fft512``
+     - 17,000
+     - 32,851 (with the six macros)
+     - 34,747
+   * - ``carrier_path``, each
+     - 11,000
+     - 10,866
+     - 11,000 to 11,700
+   * - ``async_fifo`` of a lane, each of four
+     - none
+     - 2,219 to 2,236
+     - 2,220
+   * - ``loop_ctrl``
+     - 1,500
+     - 1,873
+     - 2,212
+   * - ``regfile``
+     - 3,000
+     - 1,586
+     - 2,073
+   * - ``ring_node``
+     - 800
+     - 1,367
+     - 967
+   * - ``thru_pipe``
+     - 1,100
+     - 1,088
+     - 1,088
+   * - ``lane_rx``, each of four
+     - 1,500
+     - 976 to 1,013
+     - 970 to 1,000
+   * - ``lane_align``
+     - 1,200
+     - 937
+     - 949
+   * - ``async_fifo`` of the ring, each of two
+     - none
+     - 870 to 872
+     - 890
+   * - ``combiner``
+     - 600
+     - 546
+     - 637
+   * - ``carrier_ingress``
+     - 600
+     - 281
+     - 507
+   * - top-level glue
+     - none
+     - 165
+     - not given
+
+Placement adds port buffers, clock trees and hold buffers to the synthesized
+cells. The floorplan guide derives the outline from these sizes.
