@@ -5,8 +5,11 @@ Integration notes
 which places eight of them. It is one flat ASAP7 block with its own clocks,
 resets and scan chains, built with one carrier. These notes give what you need
 to place it, feed it and time it in the SoC. Figures come from the routed
-design of the run record Route sized, and from ``make views`` on that design.
-The sign-off command passes whole on that design (run record Whole sign-off runs).
+design of the run record Route with the core sized for 54% when routed (Route
+sized below), and from ``make views`` on that design. The sign-off command
+passes whole on that design (run record Whole sign-off runs, section Second
+run). That design was built in a working build folder, and its figures will
+be replaced by those of a clean rebuild.
 
 Outline and pins
 ----------------
@@ -163,43 +166,62 @@ Balance the SoC's trees against these arcs.
    * - Clock
      - SS earliest
      - SS latest
+     - TT earliest
+     - TT latest
      - FF earliest
      - FF latest
    * - ``core_clk``
      - 225.0
      - 259.5
+     - 169.9
+     - 197.2
      - 137.9
      - 161.6
    * - ``lane0_clk``
      - 140.3
      - 153.1
+     - 104.8
+     - 114.4
      - 84.0
      - 92.1
    * - ``lane1_clk``
      - 128.4
      - 142.8
+     - 96.3
+     - 107.0
      - 77.9
      - 86.8
    * - ``lane2_clk``
      - 124.2
      - 136.6
+     - 93.2
+     - 102.4
      - 75.4
      - 83.1
    * - ``lane3_clk``
      - 137.0
      - 150.2
+     - 101.9
+     - 111.8
      - 81.9
      - 90.0
    * - ``ring_clk``
      - 128.5
      - 140.7
+     - 95.3
+     - 105.2
      - 76.5
      - 85.1
    * - ``test_clk``
      - 241.3
      - 277.3
+     - 181.7
+     - 209.0
      - 147.3
      - 170.9
+
+The arcs of ``test_clk`` are in the shift views, the others in the functional
+views (``clock_arcs.txt``).
 
 Port budgets
 ------------
@@ -333,14 +355,48 @@ core edge (x = 2.16 to 17.16 um) and the second in one at the east core edge
 (x = 196.84 to 211.84 um). Each side has 450 ps of the core period outside
 the block.
 
+Power
+-----
+
+At the workload the block draws 63.3 mW at SS in the functional mode. The
+sign-off command took the activity from the testbench's workload run
+(``test=workload``) on the routed netlist with ``core_clk`` at 904.2 ps, and
+the power from the extracted parasitics. Its report line, from the whole
+sign-off run on the routed design (run record Whole sign-off runs, section
+Second run)::
+
+    63.33 mW on the run test=workload, mode func, corner SS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power (mW)
+   * - registers
+     - 15.7
+   * - logic
+     - 8.9
+   * - clock trees and gates
+     - 5.0
+   * - memories
+     - 33.7
+   * - total
+     - 63.3
+
+The memories have a typical view only. Their share is the power of that view
+plus the 2 mW a memory that the specification takes as an estimate, so the
+total is an estimate too. The activity comes from a simulation without cell
+delays, so glitch power is left out.
+
 Static IR drop
 --------------
 
 The statement of work allows a static drop of 3% of the supply on each rail,
-shared between the levels because their drops add. The block's sign-off
-judges its own drop at SS with ideal sources at the 120 feed points of each
-net (section Outline and pins) and 2 mW on each memory. In the run record
-Route sized it passed that check with the figures below.
+and the drops of the levels add, so the 3% is shared between the block and
+the SoC. The block's sign-off judges its own drop at SS and at the workload's
+power (section Power), with ideal sources at the 120 feed points of each net
+(section Outline and pins) and no other feed. It passed that check with the
+figures below, both worst at the supply pins of ``u_fft_delay2_ram``.
 
 .. list-table::
    :header-rows: 1
@@ -352,23 +408,26 @@ Route sized it passed that check with the figures below.
    * - VDD
      - 12.5 mV
      - 1.98%
-     - 1.02%
+     - 1.02% (6.4 mV)
    * - VSS
      - 13.6 mV
      - 2.15%
-     - 0.85%
+     - 0.85% (5.3 mV)
 
-The 2 mW of each memory is the specification's estimate, so the block's drop
-is an estimate too. You must keep the SoC's own drop up to the feed points
-within the share that is left on each rail.
+The SoC's grid, from its supplies down to the block's M7 pins at the feed
+points, may therefore drop at most the share that is left: 0.85% of the
+0.63 V supply on VSS and 1.02% on VDD. Plan for 0.85% on both rails if you
+budget them alike. The block's figures rest on the memories' estimated power,
+so they are estimates too.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ff9c0db, the last change to it. A later change to
 the RTL needs a reason from a report, a review or a failing test, and that
-reason is recorded in a run record. At the freeze the block has the outline
-below.
+reason is recorded in a run record. The outline was frozen with the RTL and is
+set as figures in the flow (``DIE_AREA`` and ``CORE_AREA``), so every rebuild
+keeps it. The floorplan guide, section Outline, shows how it was found.
 
 .. list-table::
    :header-rows: 1
@@ -376,7 +435,8 @@ below.
    * - Figure
      - Value
    * - Die
-     - 214.002 x 133.920 um (28,659 um\ :sup:`2`)
+     - 214.002 x 133.920 um (28,659.1 um\ :sup:`2`, the specification's goal
+       is at most 28,660 um\ :sup:`2`)
    * - Core
      - 209.682 x 129.600 um
    * - Utilization
@@ -437,5 +497,21 @@ in every view. It first runs on a copy of the SS functional view with one
 lane data pin renamed, and must fail there (``lane2_data[7] has no setup arc
 to lane2_clk``).
 
-The views were not checked against flat timing of the block inside a parent,
-and the abstract was not used to route a parent.
+Not checked
+-----------
+
+The sign-off passed on this design, but the following was not checked or
+rests on estimates:
+
+* The memories have a single typical view. Paths through them, their power
+  and the static drop are estimates.
+* The DRC deck ran on 62 of the die's 308 windows. 28,859 markers in 14 rules
+  that stock blocks break too were not judged. The memories were black boxes,
+  taken as the pins of their abstracts.
+* ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell
+  pins without extracting devices, and the memories were black boxes.
+* At the time of the whole sign-off run the hand-off views had not been tried
+  in a parent level. They were not checked against flat timing of the block
+  inside a parent, and the abstract was not used to route a parent.
+* No ``make signoff`` from a clean checkout has run yet. Every figure here
+  comes from the working build of Route sized and the sign-off run on it.
