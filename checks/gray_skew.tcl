@@ -113,6 +113,7 @@ proc measure {} {
         puts [format "Gray skew: %-28s %-6s %4d %10.1f %12.1f %7.1f to %6.1f" $fifo $side [llength $bits] \
           $spread $worst_datapath [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
         incr rows
+        lappend ::measured [list $corner "$fifo $side" [llength $bits] $spread $worst_datapath]
         if {$spread > $spread_limit} {
           lappend faults [format "%s %s pointer spread %.1f ps over %s at %s" $fifo $side $spread $spread_limit $corner]
         }
@@ -129,12 +130,61 @@ proc measure {} {
   return $faults
 }
 
+# Write the report: one row a bus and corner, then the worst of each corner
+proc write_report {path faults} {
+  set spread_limit $::env(GRAY_SPREAD_LIMIT)
+  set datapath_limit $::env(GRAY_DATAPATH_LIMIT)
+  set channel [open $path w]
+
+  # Name the commit and the layout
+  set changed [exec git status --porcelain -- $::script $::env(PNR_SDC)]
+  puts $channel "Commit: [exec git rev-parse --short HEAD][expr {$changed == "" ? "" : ", with local changes"}]"
+  foreach file [list $::env(GRAY_DESIGN) $::env(GRAY_SPEF)] {
+    if {$file != ""} {
+      set digest [string range [lindex [exec sha256sum $file] 0] 0 11]
+      set written [clock format [file mtime $file] -format {%Y-%m-%d %H:%M}]
+      puts $channel "Input: $file, sha256 $digest, written $written"
+    }
+  }
+  set parasitics [expr {$::env(GRAY_SPEF) == "" ? "estimated from placement" : "from $::env(GRAY_SPEF)"}]
+  puts $channel "Gray pointer buses: $::env(GRAY_DESIGN), parasitics $parasitics, clocks $::env(GRAY_CLOCKS)"
+  puts $channel "Limits: spread $spread_limit ps, datapath $datapath_limit ps"
+  puts $channel ""
+  puts $channel [format "%-6s %-32s %4s %10s %12s  %s" corner bus bits spread_ps datapath_ps result]
+  foreach row $::measured {
+    lassign $row corner bus bits spread datapath
+    set result [expr {$spread > $spread_limit || $datapath > $datapath_limit ? "FAIL" : "pass"}]
+    puts $channel [format "%-6s %-32s %4d %10.1f %12.1f  %s" $corner $bus $bits $spread $datapath $result]
+  }
+  puts $channel ""
+  foreach corner $::corners {
+    set rows [lsearch -all -inline -index 0 $::measured $corner]
+    set widest [lindex [lsort -real -decreasing -index 3 $rows] 0]
+    set longest [lindex [lsort -real -decreasing -index 4 $rows] 0]
+    puts $channel [format "worst at %s: spread %.1f ps (%s), datapath %.1f ps (%s)" $corner \
+      [lindex $widest 3] [lindex $widest 1] [lindex $longest 4] [lindex $longest 1]]
+  }
+  puts $channel "result: [expr {[llength $faults] > 0 ? "FAIL, [lindex $faults 0]" : "pass"}]"
+  close $channel
+  puts "Gray skew: report in $path"
+}
+
+set script [info script]
+set measured {}
+set report [expr {[info exists ::env(GRAY_REPORT)] ? $::env(GRAY_REPORT) : ""}]
+if {$report != ""} {
+  file delete -force $report
+}
 if {[catch measure faults]} {
   puts "CHECK FAIL gray-skew: $faults"
   exit 1
 }
 foreach fault $faults {
   puts "Gray skew: $fault"
+}
+if {$report != "" && [catch {write_report $report $faults} error]} {
+  puts "CHECK FAIL gray-skew: cannot write the report: $error"
+  exit 1
 }
 if {[llength $faults] > 0} {
   puts "CHECK FAIL gray-skew: [lindex $faults 0][expr {[llength $faults] > 1 ? ", and [expr {[llength $faults] - 1}] more" : ""}]"
