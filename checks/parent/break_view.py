@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+# Bad copies of the hand-off views
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def drop_checks(text, pin):
+    # Remove every setup and hold group of one pin
+    start = text.find('pin("%s") {' % pin)
+    if start < 0:
+        sys.exit(f"break_view: no pin {pin} in the view")
+    end = text.index("\n    }", start)
+    body = text[start:end]
+    groups = re.findall(r"\n      timing\(\) \{.*?\n      \}", body, re.S)
+    checks = [group for group in groups if re.search(r"timing_type : (setup|hold)_", group)]
+    if not checks:
+        sys.exit(f"break_view: pin {pin} has no setup or hold group")
+    for group in checks:
+        body = body.replace(group, "", 1)
+    print(f"break_view: removed {len(checks)} setup and hold groups of {pin}")
+    return text[:start] + body + text[end:]
+
+
+def move_pin(text, pin, edge):
+    # Move every shape of one pin to another edge of the abstract, keeping its size
+    width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
+    start = text.find(f"  PIN {pin}\n")
+    if start < 0:
+        sys.exit(f"break_view: no pin {pin} in the abstract")
+    end = text.index(f"  END {pin}\n", start)
+    body = text[start:end]
+
+    def moved(match):
+        x1, y1, x2, y2 = (float(value) for value in match.groups())
+        if edge == "west":
+            x1, x2 = 0.0, x2 - x1
+        elif edge == "east":
+            x1, x2 = width - (x2 - x1), width
+        elif edge == "south":
+            y1, y2 = 0.0, y2 - y1
+        else:
+            y1, y2 = height - (y2 - y1), height
+        return f"RECT  {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f} ;"
+
+    body, count = re.subn(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", moved, body)
+    if count == 0:
+        sys.exit(f"break_view: pin {pin} has no shape")
+    print(f"break_view: moved {count} shapes of {pin} to the {edge} edge")
+    return text[:start] + body + text[end:]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--drop-checks", metavar="PIN", help="Liberty view: remove the pin's setup and hold")
+    parser.add_argument("--move-pin", metavar="PIN", help="abstract: move the pin to --edge")
+    parser.add_argument("--edge", choices=["west", "east", "south", "north"])
+    args = parser.parse_args()
+
+    text = Path(args.input).read_text()
+    if args.drop_checks:
+        text = drop_checks(text, args.drop_checks)
+    elif args.move_pin and args.edge:
+        text = move_pin(text, args.move_pin, args.edge)
+    else:
+        sys.exit("break_view: give --drop-checks PIN, or --move-pin PIN with --edge")
+    Path(args.output).parent.mkdir(parents=True, exist_ok=True)
+    Path(args.output).write_text(text)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,79 @@
+# Parent constraints, functional mode
+
+# Clocks
+create_clock -name core_clk -period 904.2 [get_ports core_clk]
+set_clock_uncertainty -setup 27.2 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+foreach lane {0 1 2 3} {
+    create_clock -name lane${lane}_clk -period 8138 [get_ports lane${lane}_clk]
+}
+set_clock_uncertainty -setup 244.2 [get_clocks lane*_clk]
+set_clock_uncertainty -hold 8 [get_clocks lane*_clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+set_propagated_clock [all_clocks]
+
+# Port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# SoC registers
+# The SoC's trees are balanced to the block's, so its registers see each clock
+# at the block's clock pin plus the view's insertion, derated by 5% early and
+# late like the block's own. A reference pin counts from the pin alone, so
+# every budget below adds that insertion. The parent script defines
+# view_insertion and reads soc_arrival back for its comparison.
+set soc_early 0.95
+set soc_late 1.05
+set core_edge [list -clock core_clk -reference_pin [get_pins u_duc/core_clk]]
+set core_insertion [view_insertion core_clk]
+set core_early [expr {$soc_early * $core_insertion}]
+set core_late [expr {$soc_late * $core_insertion}]
+set soc_arrival(core_clk) [list $core_early $core_late]
+set ring_edge [list -clock ring_clk -reference_pin [get_pins u_duc/ring_clk]]
+set ring_insertion [view_insertion ring_clk]
+set ring_early [expr {$soc_early * $ring_insertion}]
+set ring_late [expr {$soc_late * $ring_insertion}]
+set soc_arrival(ring_clk) [list $ring_early $ring_late]
+
+# Through bus
+set_input_delay {*}$core_edge -max [expr {450 + $core_late}] [get_ports thru_in*]
+set_input_delay {*}$core_edge -min $core_early [get_ports thru_in*]
+set_output_delay {*}$core_edge -max [expr {450 - $core_early}] [get_ports thru_out*]
+set_output_delay {*}$core_edge -min [expr {-$core_late}] [get_ports thru_out*]
+
+# Carrier stream
+set carrier_in [get_ports {s_carrier_tdata* s_carrier_tvalid s_carrier_tlast}]
+set_input_delay {*}$core_edge -max [expr {360 + $core_late}] $carrier_in
+set_input_delay {*}$core_edge -min $core_early $carrier_in
+set_output_delay {*}$core_edge -max [expr {360 - $core_early}] [get_ports s_carrier_tready]
+set_output_delay {*}$core_edge -min [expr {-$core_late}] [get_ports s_carrier_tready]
+
+# DAC stream
+set_input_delay {*}$core_edge -max [expr {410 + $core_late}] [get_ports m_dac_tready]
+set_input_delay {*}$core_edge -min $core_early [get_ports m_dac_tready]
+set_output_delay {*}$core_edge -max [expr {410 - $core_early}] [get_ports {m_dac_tdata* m_dac_tvalid}]
+set_output_delay {*}$core_edge -min [expr {-$core_late}] [get_ports {m_dac_tdata* m_dac_tvalid}]
+
+# SYSREF
+set_input_delay {*}$core_edge -max [expr {400 + $core_late}] [get_ports sysref]
+set_input_delay {*}$core_edge -min $core_early [get_ports sysref]
+
+# Lanes
+# Lane data counts from its lane clock at the block's pin, with no insertion.
+foreach lane {0 1 2 3} {
+    set_input_delay -clock lane${lane}_clk -max 2850 [get_ports lane${lane}_data*]
+    set_input_delay -clock lane${lane}_clk -min 400 [get_ports lane${lane}_data*]
+}
+
+# Ring
+set ring_in [get_ports {ring_rst_n ring_in_valid ring_in_data* ring_node_id*}]
+set_input_delay {*}$ring_edge -max [expr {5000 + $ring_late}] $ring_in
+set_input_delay {*}$ring_edge -min $ring_early $ring_in
+set ring_out [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_edge -max [expr {5000 - $ring_early}] $ring_out
+set_output_delay {*}$ring_edge -min [expr {-$ring_late}] $ring_out
