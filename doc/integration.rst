@@ -515,3 +515,440 @@ rests on estimates:
   inside a parent, and the abstract was not used to route a parent.
 * No ``make signoff`` from a clean checkout has run yet. Every figure here
   comes from the working build of Route sized and the sign-off run on it.
+
+Parent-level check
+------------------
+
+``make check-parent`` places the block in a small parent level, times its
+ports from the parent's side with the hand-off views, as the SoC will, and
+compares every figure with the block's own timing. The parent
+(``checks/parent/parent.v``) contains ``batis_duc`` as ``u_duc``, with each
+pin wired to a parent port of the same name. Each of six sessions reads the
+abstract and one timing view (one mode at one corner, because with several
+corners loaded a view can take another corner's delays). It floorplans a die
+20 um larger than the block on every side, places ``u_duc`` in the middle as
+a macro and checks that every pin lies on the edge from which the parent
+routes it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+   * - west
+     - ``thru_in``, ``s_carrier_*``
+     - 339
+   * - east
+     - ``thru_out``
+     - 272
+   * - south
+     - ``m_dac_*``, ``laneK_*``, ``sysref``
+     - 203
+   * - north
+     - ``ring_*``, ``core_clk``, ``core_rst_n``, ``test_clk``, ``test_mode``,
+       ``scan_en``, ``scan_in``, ``scan_out``
+     - 148
+
+The session then reads the parent constraints of its mode
+(``checks/parent/func.sdc`` or ``shift.sdc``) and writes the setup and hold
+slack of every port. These constraints carry the specification's budgets
+(section Port budgets) with the block's port driver, 5 fF loads and clock
+uncertainties. Lane data counts from its lane clock at the pin, 0.4 to
+2.85 ns. Every other budget counts from an SoC register whose tree is
+balanced to the block's. That register sees the clock at the block's clock
+pin plus the midpoint of the view's clock tree arcs, with the 5% early and
+late derates of the block's own constraints. The view itself gets no derate,
+and the parent's wires are ideal.
+
+The block's figures come from its own timing of the same ports at the same
+corner. A session for each mode and corner reads the netlist and parasitics
+of the views folder with the mode's constraints. Its lane figures equal those
+of the lane interface timing guide.
+
+Tolerance
+~~~~~~~~~
+
+Two things differ between a port's slack in the block and in the parent.
+
+The first is the register on the other side of the port. The block counts
+each budget of a clock from one of its own registers near the mean arrival,
+at that register's late arrival for setup and its early arrival for hold, and
+it credits an output path with the clock path that this register shares with
+the launching register. The parent counts from the SoC register described
+above. Both sessions report this reference arrival for every port, and the
+check takes the difference out of the slack difference. The reference
+difference is bounded on its own. The block's register arrives within the
+view's insertion range, so within half the range of its midpoint. Its early
+and late arrivals spread beyond the 5% derate because the early and late
+analysis also take smaller and larger slews, which is allowed for with up to
+another 5% of the midpoint.
+
+.. list-table:: Bound on the reference difference (ps)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 29.7
+     - 22.9
+     - 19.3
+   * - ``ring_clk``
+     - 13.2
+     - 10.0
+     - 8.4
+   * - ``test_clk``
+     - 31.2
+     - 23.5
+     - 19.8
+   * - ``laneK_clk`` (data from the pin)
+     - 0.5
+     - 0.5
+     - 0.5
+
+The second is the boundary model with its driver and load, allowed 5 ps
+(``PARENT_MODEL_TOLERANCE``). In
+the block the port driver feeds the routed port net (6.4 fF on ``sysref``,
+with its resistance), and in the parent it feeds the view's lumped pin
+capacitance. That moves the driver's delay and the slew at the first cell by
+up to about 2 ps. The view keeps one arc for each pin and edge, the worst
+over every path from the pin, at slews of 0, 5, 10, 20 and 40 ps, and the
+parent interpolates between these points, which allows another 3 ps.
+
+A port passes when its slack difference, with the reference difference taken
+out, lies within 5 ps and the reference difference lies within its bound.
+The slack difference alone can therefore reach 5 ps plus the bound, for
+example 34.7 ps for ``core_clk`` at SS and 5.5 ps for lane data.
+
+Before the six sessions, the check runs three bad views and must fail on
+each for the stated reason. A copy of the SS functional view without the
+setup and hold arcs of ``lane1_data[12]`` fails with ``lane1_data[12] has no
+constrained setup path``. A copy of the abstract with ``thru_out[5]`` on the
+west edge fails with ``thru_out[5] on the west edge, not east``. The SS
+session given the TT view fails with 1,432 reference differences.
+
+Results
+~~~~~~~
+
+The figures come from ``make check-parent`` on ``build/views``, the views of
+the routed design of the run record Route sized, with the scripts of commit
+7ff42a2. It took 1 min 53 s on 2 threads, of which each functional block
+session took 25 to 27 s, each shift block session 9 to 10 s, and each bad view
+and parent session under a second. A copy of the views
+written by ``make views`` into another folder from the same routed design
+(7 min 5 s on 2 threads) was identical to ``build/views`` and gave the same
+figures.
+
+.. list-table:: Worst slack of each interface, block against parent, functional mode (ps)
+   :header-rows: 1
+
+   * - Interface
+     - Check
+     - SS block
+     - SS parent
+     - TT block
+     - TT parent
+     - FF block
+     - FF parent
+   * - ``thru_in``
+     - setup
+     - 149.1
+     - 155.0
+     - 248.9
+     - 251.1
+     - 295.2
+     - 297.4
+   * - ``thru_in``
+     - hold
+     - 93.9
+     - 108.2
+     - 52.0
+     - 62.2
+     - 28.5
+     - 36.6
+   * - ``thru_out``
+     - setup
+     - 177.8
+     - 198.7
+     - 262.6
+     - 277.2
+     - 310.0
+     - 321.0
+   * - ``thru_out``
+     - hold
+     - 91.9
+     - 100.4
+     - 61.0
+     - 65.3
+     - 41.5
+     - 45.1
+   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+     - setup
+     - 152.0
+     - 158.0
+     - 273.0
+     - 275.4
+     - 334.7
+     - 336.9
+   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+     - hold
+     - 74.1
+     - 87.9
+     - 46.2
+     - 56.1
+     - 28.8
+     - 36.6
+   * - ``s_carrier_tready``
+     - setup
+     - 194.5
+     - 212.2
+     - 285.7
+     - 303.3
+     - 343.9
+     - 354.0
+   * - ``s_carrier_tready``
+     - hold
+     - 142.6
+     - 146.3
+     - 88.1
+     - 93.6
+     - 62.6
+     - 63.4
+   * - ``m_dac_tdata``, ``tvalid``
+     - setup
+     - 109.8
+     - 129.1
+     - 208.3
+     - 227.3
+     - 271.8
+     - 282.7
+   * - ``m_dac_tdata``, ``tvalid``
+     - hold
+     - 110.3
+     - 112.5
+     - 65.4
+     - 69.9
+     - 45.9
+     - 45.6
+   * - ``m_dac_tready``
+     - setup
+     - 67.2
+     - 73.1
+     - 192.1
+     - 194.5
+     - 256.0
+     - 258.1
+   * - ``m_dac_tready``
+     - hold
+     - 89.9
+     - 103.7
+     - 54.2
+     - 64.1
+     - 35.0
+     - 42.8
+   * - ``sysref``
+     - setup
+     - 251.9
+     - 256.7
+     - 327.2
+     - 328.3
+     - 362.1
+     - 363.2
+   * - ``sysref``
+     - hold
+     - 85.3
+     - 101.0
+     - 49.1
+     - 60.8
+     - 29.6
+     - 39.0
+   * - ``laneK_data``, worst lane
+     - setup
+     - 4,901.4
+     - 4,901.8
+     - 4,965.2
+     - 4,965.5
+     - 4,993.1
+     - 4,993.3
+   * - ``laneK_data``, worst lane
+     - hold
+     - 407.4
+     - 407.7
+     - 393.1
+     - 393.1
+     - 380.6
+     - 380.7
+   * - ``ring_*`` inputs
+     - setup
+     - 3,542.4
+     - 3,548.2
+     - 3,919.1
+     - 3,923.3
+     - 4,126.9
+     - 4,130.4
+   * - ``ring_*`` inputs
+     - hold
+     - 44.0
+     - 48.9
+     - 22.0
+     - 24.9
+     - 11.7
+     - 13.6
+   * - ``ring_out_*``
+     - setup
+     - 4,444.0
+     - 4,452.6
+     - 4,531.6
+     - 4,536.8
+     - 4,582.0
+     - 4,585.1
+   * - ``ring_out_*``
+     - hold
+     - 118.3
+     - 123.0
+     - 76.0
+     - 79.4
+     - 51.7
+     - 54.4
+
+.. list-table:: Worst slack in scan shift, block against parent (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Check
+     - SS block
+     - SS parent
+     - TT block
+     - TT parent
+     - FF block
+     - FF parent
+   * - ``scan_in``
+     - setup
+     - 4,421.2
+     - 4,426.6
+     - 4,507.6
+     - 4,511.9
+     - 4,555.9
+     - 4,558.5
+   * - ``scan_in``
+     - hold
+     - 40.8
+     - 51.3
+     - 22.5
+     - 31.2
+     - 11.2
+     - 17.1
+   * - ``scan_out``
+     - setup
+     - 4,345.0
+     - 4,379.6
+     - 4,461.9
+     - 4,487.4
+     - 4,527.5
+     - 4,546.0
+   * - ``scan_out``
+     - hold
+     - 102.7
+     - 110.2
+     - 71.4
+     - 73.6
+     - 48.4
+     - 52.6
+   * - other inputs
+     - setup
+     - 3,539.9
+     - 3,545.3
+     - 3,915.0
+     - 3,919.3
+     - 4,123.0
+     - 4,125.6
+   * - other inputs
+     - hold
+     - 76.4
+     - 86.9
+     - 46.2
+     - 54.9
+     - 29.6
+     - 35.7
+   * - other outputs
+     - setup
+     - 4,402.6
+     - 4,434.4
+     - 4,501.5
+     - 4,525.0
+     - 4,560.0
+     - 4,577.1
+   * - other outputs
+     - hold
+     - 98.2
+     - 98.8
+     - 59.2
+     - 64.6
+     - 41.1
+     - 44.8
+
+Every abstract pin lay on its edge in all six sessions, and every port that
+is constrained in the block was constrained in the parent and the other way
+round (876 of 908 functional ports and 915 of 955 in shift, the others being
+the unused upper half of ``s_carrier_tdata`` and ports held constant by the
+mode). The reference differences stayed within their bounds, the largest
+being 16.7 ps for ``core_clk``, 10.0 ps for ``ring_clk`` and 23.0 ps for
+``test_clk``, all at SS. The next table gives what remained of each slack
+difference with the reference taken out.
+
+.. list-table:: Model difference, parent less block, over all ports (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Inputs and lane data
+     - Outputs
+   * - func
+     - SS
+     - -0.7 to 3.1
+     - 14.0 to 28.0
+   * - func
+     - TT
+     - -1.0 to 3.7
+     - 9.8 to 20.3
+   * - func
+     - FF
+     - -0.9 to 2.4
+     - 7.5 to 16.0
+   * - shift
+     - SS
+     - -0.5 to 3.5
+     - 19.5 to 28.2
+   * - shift
+     - TT
+     - -0.8 to 4.0
+     - 14.1 to 19.7
+   * - shift
+     - FF
+     - -0.7 to 2.6
+     - 11.2 to 14.7
+
+Every input agrees within the 5 ps. Every output port fails, in setup and in
+hold, at every corner of both modes, so ``make check-parent`` fails and this
+stays a listed miss. The views' clock-to-output arcs are optimistic in the
+parent. Their late arcs carry no late derate. For ``thru_out[167]`` at SS the
+view gives 458.0 ps from the clock pin, the block's own timing 480.6 ps with
+its 5% late derate and 457.6 ps with no derate. Their early arcs are 5% below
+that (436.2 ps) where the block's early timing gives 413.8 ps. A probe with a
+5% late and a 4.7% early cell derate on ``u_duc``, in copies of the parent
+constraints, brought every output within -0.5 to 1.9 ps of the block at every
+corner of both modes. Until the views are written with these derates, you
+must add them to the instance of ``batis_duc`` when you time its outputs with
+the views, or take its output slacks as up to 28 ps optimistic.
+
+The check did not cover the following:
+
+* The parent's wires are ideal. No parent was routed to the abstract, and no
+  parasitics of a parent were extracted.
+* Core reset, lane resets and the scan ports in the functional mode were not
+  compared, nor the clock tree arcs' use by a clock tree builder.
+* The SoC register's insertion is the view's midpoint, not the arrival of a
+  built SoC tree.
+* Only the views of one routed design were tried.
