@@ -18,9 +18,9 @@ parent_block = LIB_FILES="$(call parent_libs,$(2))" BLOCK_NETLIST=$(PARENT_VIEWS
   BLOCK_SPEF=$(PARENT_VIEWS)/$(TOP).spef BLOCK_SDC=constraints/$(1).sdc PARENT_MODE=$(1) PARENT_CORNER=$(2) \
   BLOCK_SLACKS=$(PARENT_DIR)/block_$(1)_$(2).txt timeout $(CHECK_TIMEOUT) $(PNR) checks/parent/block_timing.tcl
 
-# Time the parent with one view and compare: mode, corner, Liberty view, abstract, name
+# Time the parent with one view and compare: mode, corner, Liberty view, abstract, name, and other constraints if given
 parent_session = TECH_LEF=$(TECH_LEF) SITE_LEF=$(PARENT_SITE_LEF) VIEW_LEF=$(4) VIEW_LIB=$(3) \
-  DRIVER_LIB=$(call parent_driver_lib,$(2)) PARENT_NETLIST=checks/parent/parent.v PARENT_SDC=checks/parent/$(1).sdc \
+  DRIVER_LIB=$(call parent_driver_lib,$(2)) PARENT_NETLIST=checks/parent/parent.v PARENT_SDC=$(or $(6),checks/parent/$(1).sdc) \
   PARENT_MODE=$(1) PARENT_CORNER=$(2) PARENT_MARGIN=$(PARENT_MARGIN) PARENT_MODEL_TOLERANCE=$(PARENT_MODEL_TOLERANCE) \
   PARENT_SLACKS=$(PARENT_DIR)/$(5).txt BLOCK_SLACKS=$(PARENT_DIR)/block_$(1)_$(2).txt \
   timeout $(CHECK_TIMEOUT) $(PNR) checks/parent/parent.tcl
@@ -42,9 +42,15 @@ check-parent: check-parent-bad
 	echo "Parent: all 6 sessions agree with the block"
 
 # Take the setup and hold of one lane data pin out of a view, move one pin of
-# the abstract to the wrong edge, and time the SS session with the TT view
+# the abstract to the wrong edge, time the SS session with the TT view, and
+# time it without the derate on the block
 PARENT_BAD_DIR = $(PARENT_DIR)/bad
+# Every output check of the functional mode, 710 of them, must miss, and no input.
+PARENT_DERATE_MISS := model differences 710 (first: thru_out
 check-parent-bad: parent-block-figures
+	@mkdir -p $(PARENT_BAD_DIR)
+	grep -v '^set_timing_derate' checks/parent/func.sdc > $(PARENT_BAD_DIR)/func.sdc
+	@! cmp -s checks/parent/func.sdc $(PARENT_BAD_DIR)/func.sdc || { echo "CHECK FAIL parent: checks/parent/func.sdc has no derate to take out"; exit 1; }
 	python3 checks/parent/break_view.py --input $(PARENT_VIEWS)/$(TOP)_func_ss.lib \
 	  --output $(PARENT_BAD_DIR)/$(TOP)_func_ss.lib --drop-checks 'lane1_data[12]'
 	python3 checks/parent/break_view.py --input $(PARENT_VIEWS)/$(TOP).lef --output $(PARENT_BAD_DIR)/$(TOP).lef \
@@ -55,6 +61,8 @@ check-parent-bad: parent-block-figures
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/edge.out
 	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_VIEWS)/$(TOP)_func_tt.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_corner),reference differences)
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/corner.out
+	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_VIEWS)/$(TOP)_func_ss.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_derate,$(PARENT_BAD_DIR)/func.sdc),$(PARENT_DERATE_MISS))
+	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/derate.out
 
 # Time the block in every mode and corner, from the views' own netlist and parasitics
 parent-block-figures:

@@ -10,6 +10,15 @@ set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Block derate
+# The timing views are written without OCV derates, as a block model usually
+# is, so the parent derates the arcs of u_duc like those of any other cell. The
+# figures are the block's own, which derates cell and net delays on clock and
+# data paths alike, and every arc of the view holds both. A cell delay derate
+# leaves the view's setup and hold checks as they are.
+set_timing_derate -early -cell_delay 0.95 [get_cells u_duc]
+set_timing_derate -late -cell_delay 1.05 [get_cells u_duc]
+
 # Tester side
 # The tester's edge is taken at the block's clock pin plus the view's
 # insertion, derated by 5% early and late like the block's own. The parent
