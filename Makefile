@@ -5,8 +5,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# Release builds run at 8 threads, since global placement and routing give
-# other layouts at other counts
+# Release builds run at 8 threads, the count of the recorded runs
 THREADS := 8
 BUILD_DIR := build
 PNR_DIR ?= $(BUILD_DIR)/pnr
