@@ -558,8 +558,21 @@ uncertainties. Lane data counts from its lane clock at the pin, 0.4 to
 2.85 ns. Every other budget counts from an SoC register whose tree is
 balanced to the block's. That register sees the clock at the block's clock
 pin plus the midpoint of the view's clock tree arcs, with the 5% early and
-late derates of the block's own constraints. The view itself gets no derate,
-and the parent's wires are ideal.
+late derates of the block's own constraints. The parent's wires are ideal.
+
+The timing views are written without OCV derates, as is usual for a block
+model. The parent constraints therefore derate the cell delays of ``u_duc``
+like those of any other cell, by 0.95 early and 1.05 late, the figures of the
+block's own constraints. The block derates cell and net delays on clock and
+data paths alike, and every clock-to-output arc of a view holds both, so one
+cell delay derate on the instance stands for them. The block gives its
+memories twice that derate, but the worst setup and hold path to every output
+at SS in both modes passes through no memory. A cell delay derate leaves the
+view's setup and hold arcs unchanged, and these already agree with the block
+(every input slack was the same with and without it). When you time the block
+from the views, you must derate its instance with your own OCV figures in the
+same way. Without a derate its outputs were 7.5 to 28.2 ps optimistic
+(``make check-parent`` with the scripts of commit 7ff42a2).
 
 The block's figures come from its own timing of the same ports at the same
 corner. A session for each mode and corner reads the netlist and parasitics
@@ -622,24 +635,27 @@ out, lies within 5 ps and the reference difference lies within its bound.
 The slack difference alone can therefore reach 5 ps plus the bound, for
 example 34.7 ps for ``core_clk`` at SS and 5.5 ps for lane data.
 
-Before the six sessions, the check runs three bad views and must fail on
+Before the six sessions, the check runs four bad inputs and must fail on
 each for the stated reason. A copy of the SS functional view without the
 setup and hold arcs of ``lane1_data[12]`` fails with ``lane1_data[12] has no
 constrained setup path``. A copy of the abstract with ``thru_out[5]`` on the
 west edge fails with ``thru_out[5] on the west edge, not east``. The SS
-session given the TT view fails with 1,432 reference differences.
+session given the TT view fails with 1,432 reference differences. The SS
+session with functional constraints that lack the derate on ``u_duc`` fails
+with model differences on all 710 output checks and on no input, the first
+being ``thru_out[271]`` in setup, 20.2 ps apart beyond the reference.
 
 Results
 ~~~~~~~
 
 The figures come from ``make check-parent`` on ``build/views``, the views of
 the routed design of the run record Route sized, with the scripts of commit
-7ff42a2. It took 1 min 53 s on 2 threads, of which each functional block
-session took 25 to 27 s, each shift block session 9 to 10 s, and each bad view
-and parent session under a second. A copy of the views
-written by ``make views`` into another folder from the same routed design
-(7 min 5 s on 2 threads) was identical to ``build/views`` and gave the same
-figures.
+0e157a5. It took 2 min 17 s on 2 threads, of which each functional block
+session took 32 to 33 s, each shift block session 10 to 12 s, and each bad
+input and parent session a second or less. A copy of the views written by
+``make views`` into another folder from the same routed design (7 min 5 s on
+2 threads) is identical to ``build/views``, and the same check on that copy
+passed with the same figures (2 min 10 s).
 
 .. list-table:: Worst slack of each interface, block against parent, functional mode (ps)
    :header-rows: 1
@@ -671,19 +687,19 @@ figures.
    * - ``thru_out``
      - setup
      - 177.8
-     - 198.7
+     - 175.8
      - 262.6
-     - 277.2
+     - 261.1
      - 310.0
-     - 321.0
+     - 308.7
    * - ``thru_out``
      - hold
      - 91.9
-     - 100.4
+     - 82.3
      - 61.0
-     - 65.3
+     - 52.1
      - 41.5
-     - 45.1
+     - 34.7
    * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
      - setup
      - 152.0
@@ -703,35 +719,35 @@ figures.
    * - ``s_carrier_tready``
      - setup
      - 194.5
-     - 212.2
+     - 185.4
      - 285.7
-     - 303.3
+     - 283.9
      - 343.9
-     - 354.0
+     - 338.9
    * - ``s_carrier_tready``
      - hold
      - 142.6
-     - 146.3
+     - 125.9
      - 88.1
-     - 93.6
+     - 79.0
      - 62.6
-     - 63.4
+     - 52.0
    * - ``m_dac_tdata``, ``tvalid``
      - setup
      - 109.8
-     - 129.1
+     - 100.7
      - 208.3
-     - 227.3
+     - 206.7
      - 271.8
-     - 282.7
+     - 266.5
    * - ``m_dac_tdata``, ``tvalid``
      - hold
      - 110.3
-     - 112.5
+     - 93.7
      - 65.4
-     - 69.9
+     - 56.5
      - 45.9
-     - 45.6
+     - 35.2
    * - ``m_dac_tready``
      - setup
      - 67.2
@@ -799,19 +815,19 @@ figures.
    * - ``ring_out_*``
      - setup
      - 4,444.0
-     - 4,452.6
+     - 4,433.8
      - 4,531.6
-     - 4,536.8
+     - 4,523.9
      - 4,582.0
-     - 4,585.1
+     - 4,575.6
    * - ``ring_out_*``
      - hold
      - 118.3
-     - 123.0
+     - 109.4
      - 76.0
-     - 79.4
+     - 69.8
      - 51.7
-     - 54.4
+     - 47.1
 
 .. list-table:: Worst slack in scan shift, block against parent (ps)
    :header-rows: 1
@@ -843,19 +859,19 @@ figures.
    * - ``scan_out``
      - setup
      - 4,345.0
-     - 4,379.6
+     - 4,351.2
      - 4,461.9
-     - 4,487.4
+     - 4,467.5
      - 4,527.5
-     - 4,546.0
+     - 4,530.9
    * - ``scan_out``
      - hold
      - 102.7
-     - 110.2
+     - 90.7
      - 71.4
-     - 73.6
+     - 59.4
      - 48.4
-     - 52.6
+     - 41.3
    * - other inputs
      - setup
      - 3,539.9
@@ -875,19 +891,19 @@ figures.
    * - other outputs
      - setup
      - 4,402.6
-     - 4,434.4
+     - 4,408.7
      - 4,501.5
-     - 4,525.0
+     - 4,507.0
      - 4,560.0
-     - 4,577.1
+     - 4,563.5
    * - other outputs
      - hold
      - 98.2
-     - 98.8
+     - 79.8
      - 59.2
-     - 64.6
+     - 50.8
      - 41.1
-     - 44.8
+     - 33.9
 
 Every abstract pin lay on its edge in all six sessions, and every port that
 is constrained in the block was constrained in the parent and the other way
@@ -908,40 +924,36 @@ difference with the reference taken out.
    * - func
      - SS
      - -0.7 to 3.1
-     - 14.0 to 28.0
+     - -0.4 to 0.4
    * - func
      - TT
      - -1.0 to 3.7
-     - 9.8 to 20.3
+     - -0.4 to 0.3
    * - func
      - FF
      - -0.9 to 2.4
-     - 7.5 to 16.0
+     - -0.3 to 0.3
    * - shift
      - SS
      - -0.5 to 3.5
-     - 19.5 to 28.2
+     - -0.5 to 0.6
    * - shift
      - TT
      - -0.8 to 4.0
-     - 14.1 to 19.7
+     - -0.4 to 0.5
    * - shift
      - FF
      - -0.7 to 2.6
-     - 11.2 to 14.7
+     - -0.4 to 0.4
 
-Every input agrees within the 5 ps. Every output port fails, in setup and in
-hold, at every corner of both modes, so ``make check-parent`` fails and this
-stays a listed miss. The views' clock-to-output arcs are optimistic in the
-parent. Their late arcs carry no late derate. For ``thru_out[167]`` at SS the
-view gives 458.0 ps from the clock pin, the block's own timing 480.6 ps with
-its 5% late derate and 457.6 ps with no derate. Their early arcs are 5% below
-that (436.2 ps) where the block's early timing gives 413.8 ps. A probe with a
-5% late and a 4.7% early cell derate on ``u_duc``, in copies of the parent
-constraints, brought every output within -0.5 to 1.9 ps of the block at every
-corner of both modes. Until the views are written with these derates, you
-must add them to the instance of ``batis_duc`` when you time its outputs with
-the views, or take its output slacks as up to 28 ps optimistic.
+Every port agrees within the 5 ps at every corner of both modes, so
+``make check-parent`` passes. The outputs agree within 0.6 ps because the
+block's own 5% derate on ``u_duc`` scales each clock-to-output arc as the block
+scales its paths. For ``thru_out[167]`` at SS the view's late arc of 458.0 ps,
+derated by 5%, gives 480.9 ps against the block's own 480.6 ps, and its
+setup slack lies 0.2 ps from the block's once the reference is taken out. The
+inputs keep their differences of up to 4.0 ps, within what the port driver and
+the view's slew points allow (section Tolerance).
 
 The check did not cover the following:
 
@@ -951,4 +963,7 @@ The check did not cover the following:
   compared, nor the clock tree arcs' use by a clock tree builder.
 * The SoC register's insertion is the view's midpoint, not the arrival of a
   built SoC tree.
+* Only the block's own derates of 5% were applied to ``u_duc``. The memories'
+  10% was not applied, because no worst output path at SS passes through a
+  memory. Paths at TT and FF were not searched for memories.
 * Only the views of one routed design were tried.
