@@ -266,10 +266,21 @@ ci-layout:
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
 
-# Full sign-off: every stage to GDS, the sign-off command and the own checks
+# Full sign-off: every stage to GDS, then the sign-off command beside the own
+# checks, which read the routed design and never rebuild it
+SIGNOFF_OUT ?= full
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff-run release
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/full
-	$(MAKE) own-checks
+	$(MAKE) -j2 signoff-run own-checks
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
+
+# Release: the same with the release bars, under which nothing may be open
+release: gds
+	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
@@ -538,7 +549,8 @@ check-size-bad:
 
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
-OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout
+OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
+  gray-skew-report latency views check-parent
 
 .PHONY: own-checks
 own-checks:
