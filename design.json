@@ -130,9 +130,9 @@
       "+test=loop",
       "+test=dac_stall",
       "+test=lane_errors",
-      "+test=release_window",
       "+test=test_mode",
-      "+test=reset_lanes +seed=3"
+      "+test=setting_changes",
+      "+test=reset_average +seed=3"
     ]
   },
   "spec": "doc/specification.rst",
