@@ -272,14 +272,14 @@ SIGNOFF_OUT ?= full
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-run release
-signoff: gds
+signoff: gds $(PNR_DIR)/$(TOP).placed.def
 	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: gds
+release: gds $(PNR_DIR)/$(TOP).placed.def
 	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
