@@ -1,5 +1,5 @@
-Hold repair cost and setup paths of the routed design
-=====================================================
+Closure report of the routed design
+===================================
 
 The routed design of the run record Route sized carries 3,944 hold buffers,
 5.3% of its 74,966 placed instances. This record reads where they sit and why,
