@@ -23,11 +23,11 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 
 # Repair hold at both corners in both modes, without SLVT
 set_dont_use $::env(REPAIR_LAST_CELLS)
+
 # Free the hold delay cells for this repair only
-# An HB4xp67 gives about twice a BUFx4's delay for the same area, so a hold
+# A delay cell gives about twice a BUFx4's delay for the same area, so a hold
 # fix takes fewer cells. DONT_USE_CELLS bars them again right after.
-unset_dont_use {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
-  HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_use $::env(REPAIR_LAST_CELLS)
 set_dont_use $::env(DONT_USE_CELLS)

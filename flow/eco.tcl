@@ -37,6 +37,11 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 set_dont_use $::env(REPAIR_LAST_CELLS)
+
+# Free the hold delay cells for this repair only
+# A delay cell gives about twice a BUFx4's delay for the same area, so a hold
+# fix takes fewer cells. DONT_USE_CELLS bars them again right after.
+unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_dont_use $::env(REPAIR_LAST_CELLS)
 set_dont_use $::env(DONT_USE_CELLS)
