@@ -113,8 +113,27 @@ eqcheck: $(EQ_NETLIST)
 	  EQ_WALL_S=$(EQ_WALL_S) SYNTH_STAGES=$(SYNTH_STAGES) LIBS_SS="$(LIBS_SS)" \
 	  timeout $$(( $(EQ_WALL_S) + 900 )) tools/eqcheck.sh
 
+# Equivalence of one mutant with the RTL at the ports of a unit
+# tests/cases/mutants/NAME.old holds the text of MUTANT_FILE that the mutant replaces, NAME.new the mutated text.
+MUTANT ?=
+MUTANT_UNIT ?= batis_duc
+MUTANT_FILE ?=
+MUTANT_RESET ?=
+MUTANT_WALL_S ?= 1200
+
+.PHONY: eqcheck-mutant
+eqcheck-mutant:
+	@test -n "$(MUTANT)" -a -n "$(MUTANT_FILE)" || { echo "name the mutant and its file: MUTANT=name MUTANT_FILE=rtl/file.sv"; exit 1; }
+	RTL_FILES="$(RTL_FILES) tests/cases/carrier_unit.sv" LIBS_SS="$(LIBS_SS)" SYNTH_LIBS="$(SYNTH_LIBS)" \
+	  EQ_RESET="$(MUTANT_RESET)" EQ_WALL_S=$(MUTANT_WALL_S) timeout $$(( $(MUTANT_WALL_S) + 900 )) \
+	  tools/eqcheck_mutant.sh $(MUTANT_UNIT) $(MUTANT_FILE) "$$(cat tests/cases/mutants/$(MUTANT).old)" \
+	  "$$(cat tests/cases/mutants/$(MUTANT).new)" $(BUILD_DIR)/mutant/$(MUTANT)
+
 .DEFAULT_GOAL := $(tools_default_goal)
 
 # Tool-neutral name of the equivalence target, for make files outside tools/
 .PHONY: equivalence
 equivalence: eqcheck
+
+.PHONY: mutant-equivalence
+mutant-equivalence: eqcheck-mutant
