@@ -269,15 +269,17 @@ ci-layout:
 
 # Full sign-off: every stage to GDS, then the sign-off command beside the own
 # checks, which read the routed design and never rebuild it
+# Give SIGNOFF_RECORD=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= full
 SIGNOFF_ARGS ?=
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff-run release
 signoff: gds $(PNR_DIR)/$(TOP).placed.def
 	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
 release: gds $(PNR_DIR)/$(TOP).placed.def
