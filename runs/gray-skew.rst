@@ -122,3 +122,28 @@ parasitics. It does not time the TT corner, and it does not measure the
 reset handshake flags or the FIFO words, which the functional constraints
 bound with the same 900 ps maximum delay and the sign-off timing checks
 against it.
+
+Release 1.0 build
+-----------------
+
+``make own-checks`` wrote the same report on the release build (commit
+83761d3, routed design with the hold delay cells, ``final.def`` sha256
+b0657cf9d885, ``final.spef`` sha256 baca3d7d905d). Every bus passes at both
+corners::
+
+    ss     g_lane[0].u_lane_fifo write         5        5.9        137.0  pass
+    ss     g_lane[0].u_lane_fifo read          5       24.8        202.3  pass
+    ss     g_lane[1].u_lane_fifo write         5        5.2        171.6  pass
+    ss     g_lane[1].u_lane_fifo read          5       25.0        194.1  pass
+    ss     g_lane[2].u_lane_fifo write         5       33.8        169.2  pass
+    ss     g_lane[2].u_lane_fifo read          5        6.8        172.1  pass
+    ss     g_lane[3].u_lane_fifo write         5       31.2        166.3  pass
+    ss     g_lane[3].u_lane_fifo read          5       15.7        179.2  pass
+    ss     u_request_fifo write                3        4.4        168.7  pass
+    ss     u_request_fifo read                 3       27.2        198.2  pass
+    ss     u_reply_fifo write                  3       31.4        202.5  pass
+    ss     u_reply_fifo read                   3       29.2        160.8  pass
+
+    worst at ss: spread 33.8 ps (g_lane[2].u_lane_fifo write), datapath 202.5 ps (u_reply_fifo write)
+    worst at ff: spread 14.6 ps (g_lane[2].u_lane_fifo write), datapath 95.0 ps (g_lane[0].u_lane_fifo read)
+    result: pass

@@ -138,3 +138,19 @@ seed covers one draw of the registers without reset. The lane phases and
 skews come from the testbench's default seed in every run, so the ten resets
 are the same ten cases on the RTL and on the netlist, and other testbench
 seeds were not run on the netlist.
+
+Release 1.0 build
+-----------------
+
+``make own-checks`` ran the same target on the release build (commit 83761d3,
+routed design with the hold delay cells, 73,275 placed instances), beside the
+sign-off command on a loaded machine::
+
+    run      commit   start                     seconds  readings  spread  source
+    rtl      83761d3  unknown values                2.1        10       0  38 RTL files
+    netlist  83761d3  random from seed 1         1296.7        10       0  build/pnr/final.v sha256 7549f052ea42, written 2026-12-21 15:19
+    changed from the commit: none
+    result: pass
+
+Every reset again gave 105 core cycles in both runs, with the same multiframes
+and lane skews as above.
