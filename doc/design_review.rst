@@ -197,5 +197,6 @@ Second review
      - moderate
      - A release break abandons the current average, and the estimator refills
        the overlap buffer with a full hop before its next segment.
-     - ``welch_tb`` (release break). The top-level bench does not yet compare
-       the first average after a lane reset with the model.
+     - ``welch_tb`` (release break), ``test=reset_average`` (each lane reset
+       in mid-traffic, first average after the refill against the model in
+       all 512 bins)
