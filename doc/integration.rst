@@ -4,12 +4,11 @@ Integration notes
 ``batis_duc`` is a hard block for one transmit path of the radio unit SoC,
 which places eight of them. It is one flat ASAP7 block with its own clocks,
 resets and scan chains, built with one carrier. These notes give what you need
-to place it, feed it and time it in the SoC. Figures come from the routed
-design of the run record Route with the core sized for 54% when routed (Route
-sized below), and from ``make views`` on that design. The sign-off command
-passes whole on that design (run record Whole sign-off runs, section Second
-run). That design was built in a working build folder, and its figures will
-be replaced by those of a clean rebuild.
+to place it, feed it and time it in the SoC. Figures come from the release
+build (run record Release 1.0): the routed design of commit 83761d3, built
+from a fresh clone, with its ``make views``, ``make clock-report``,
+``make check-parent`` and whole sign-off run. The sign-off command passes
+whole on that design.
 
 Outline and pins
 ----------------
@@ -91,8 +90,7 @@ The clocks are asynchronous to each other. Each clock port has a clock mux at
 its pin that selects ``test_clk`` while ``test_mode`` is 1. The insertion is
 the latest arrival of the rising edge at any register or memory clock pin,
 counted from the port with the late derate, and the skew is the spread of
-those arrivals (``make clock-report`` on the routed design of the run record
-Route sized).
+those arrivals (``make clock-report`` on the release build).
 
 .. list-table::
    :header-rows: 1
@@ -107,55 +105,55 @@ Route sized).
    * - ``core_clk``
      - 904.2 ps
      - func
-     - 277.4
-     - 170.2
-     - 20.8
-     - 17.3
+     - 278.1
+     - 170.7
+     - 21.0
+     - 17.6
    * - ``lane0_clk``
      - 8.138 ns
      - func
-     - 166.2
-     - 97.5
-     - 5.3
+     - 166.4
+     - 97.7
+     - 5.5
      - 3.7
    * - ``lane1_clk``
      - 8.138 ns
      - func
-     - 155.0
-     - 91.7
-     - 5.7
+     - 154.0
+     - 90.9
      - 4.6
+     - 3.7
    * - ``lane2_clk``
      - 8.138 ns
      - func
-     - 148.9
-     - 88.0
-     - 3.3
-     - 3.2
+     - 147.2
+     - 87.2
+     - 3.0
+     - 3.1
    * - ``lane3_clk``
      - 8.138 ns
      - func
-     - 163.2
-     - 95.3
-     - 5.7
-     - 4.0
+     - 164.1
+     - 96.3
+     - 7.3
+     - 4.7
    * - ``ring_clk``
      - 10 ns
      - func
-     - 153.3
-     - 90.2
-     - 3.6
+     - 153.5
+     - 90.3
+     - 3.7
      - 4.6
    * - ``test_clk``
      - 10 ns
      - shift
-     - 299.6
-     - 181.3
-     - 22.4
-     - 17.3
+     - 298.7
+     - 181.7
+     - 21.0
+     - 17.6
 
-The whole sign-off run on this layout gives a mean arrival at the port
-registers of 243.8 ps for ``core_clk`` and 265.7 ps for ``test_clk`` at SS,
+The whole sign-off run of the release build gives a mean arrival at the port
+registers of 243.6 ps for ``core_clk`` and 265.2 ps for ``test_clk`` at SS,
 and 134 to 152 ps for the lane clocks and 140 ps for ``ring_clk``. The timing views carry the
 insertion as clock tree arcs, which count from the pin without a driver.
 Balance the SoC's trees against these arcs.
@@ -171,54 +169,54 @@ Balance the SoC's trees against these arcs.
      - FF earliest
      - FF latest
    * - ``core_clk``
-     - 225.0
-     - 259.5
-     - 169.9
-     - 197.2
-     - 137.9
-     - 161.6
+     - 225.2
+     - 260.2
+     - 169.4
+     - 197.6
+     - 138.0
+     - 162.0
    * - ``lane0_clk``
      - 140.3
-     - 153.1
-     - 104.8
-     - 114.4
-     - 84.0
-     - 92.1
+     - 153.3
+     - 104.9
+     - 114.6
+     - 84.2
+     - 92.3
    * - ``lane1_clk``
      - 128.4
-     - 142.8
-     - 96.3
-     - 107.0
-     - 77.9
-     - 86.8
+     - 141.8
+     - 96.2
+     - 106.1
+     - 77.8
+     - 86.0
    * - ``lane2_clk``
-     - 124.2
-     - 136.6
-     - 93.2
-     - 102.4
-     - 75.4
-     - 83.1
+     - 123.1
+     - 135.2
+     - 92.4
+     - 101.4
+     - 74.8
+     - 82.4
    * - ``lane3_clk``
-     - 137.0
-     - 150.2
-     - 101.9
-     - 111.8
-     - 81.9
-     - 90.0
+     - 136.9
+     - 151.3
+     - 102.2
+     - 113.2
+     - 82.1
+     - 91.0
    * - ``ring_clk``
-     - 128.5
-     - 140.7
-     - 95.3
+     - 128.6
+     - 140.8
+     - 95.4
      - 105.2
-     - 76.5
-     - 85.1
+     - 76.6
+     - 85.2
    * - ``test_clk``
-     - 241.3
-     - 277.3
-     - 181.7
-     - 209.0
-     - 147.3
-     - 170.9
+     - 241.5
+     - 276.5
+     - 181.3
+     - 209.5
+     - 147.5
+     - 171.3
 
 The arcs of ``test_clk`` are in the shift views, the others in the functional
 views (``clock_arcs.txt``).
@@ -358,14 +356,13 @@ the block.
 Power
 -----
 
-At the workload the block draws 63.3 mW at SS in the functional mode. The
+At the workload the block draws 62.9 mW at SS in the functional mode. The
 sign-off command took the activity from the testbench's workload run
 (``test=workload``) on the routed netlist with ``core_clk`` at 904.2 ps, and
 the power from the extracted parasitics. Its report line, from the whole
-sign-off run on the routed design (run record Whole sign-off runs, section
-Second run)::
+sign-off run of the release build::
 
-    63.33 mW on the run test=workload, mode func, corner SS
+    62.85 mW on the run test=workload, mode func, corner SS
 
 .. list-table::
    :header-rows: 1
@@ -375,13 +372,13 @@ Second run)::
    * - registers
      - 15.7
    * - logic
-     - 8.9
+     - 8.5
    * - clock trees and gates
      - 5.0
    * - memories
      - 33.7
    * - total
-     - 63.3
+     - 62.9
 
 The memories have a typical view only. Their share is the power of that view
 plus the 2 mW a memory that the specification takes as an estimate, so the
@@ -440,7 +437,7 @@ keeps it. The floorplan guide, section Outline, shows how it was found.
    * - Core
      - 209.682 x 129.600 um
    * - Utilization
-     - 54% target, 53.70% routed
+     - 54% target, 53.04% routed (release build)
 
 Views
 -----
@@ -484,8 +481,8 @@ bounds (``set_max_delay`` between the domains) are left out of the views.
 Each runs between registers inside the block, so no port arc depends on
 them. Paths through the memories rest on their single typical
 view and are estimates. Inside the block, the sessions that wrote the
-functional views timed a setup slack of +43.1 ps at SS and a hold slack of
-+28.5 ps at SS, +17.5 ps at TT and +8.6 ps at FF.
+functional views of the release build timed a setup slack of +36.1 ps at SS
+and a hold slack of +29.1 ps at SS, +17.9 ps at TT and +9.6 ps at FF.
 
 Netlist, parasitics, layout and chain list are copies of the final ones, and
 the check compares each with its source. The check then reads the abstract
@@ -505,16 +502,11 @@ rests on estimates:
 
 * The memories have a single typical view. Paths through them, their power
   and the static drop are estimates.
-* The DRC deck ran on 62 of the die's 308 windows. 28,859 markers in 14 rules
+* The DRC deck ran on 62 of the die's 308 windows. 28,988 markers in 14 rules
   that stock blocks break too were not judged. The memories were black boxes,
   taken as the pins of their abstracts.
 * ASAP7 has no LVS deck. LVS traced the metal and vias of the GDS to the cell
   pins without extracting devices, and the memories were black boxes.
-* At the time of the whole sign-off run the hand-off views had not been tried
-  in a parent level. They were not checked against flat timing of the block
-  inside a parent, and the abstract was not used to route a parent.
-* No ``make signoff`` from a clean checkout has run yet. Every figure here
-  comes from the working build of Route sized and the sign-off run on it.
 
 Parent-level check
 ------------------
@@ -571,8 +563,8 @@ at SS in both modes passes through no memory. A cell delay derate leaves the
 view's setup and hold arcs unchanged, and these already agree with the block
 (every input slack was the same with and without it). When you time the block
 from the views, you must derate its instance with your own OCV figures in the
-same way. Without a derate its outputs were 7.5 to 28.2 ps optimistic
-(``make check-parent`` with the scripts of commit 7ff42a2).
+same way. Without a derate its outputs at SS were 13.9 to 28.3 ps optimistic
+in the release build (the fourth bad input below).
 
 The block's figures come from its own timing of the same ports at the same
 corner. A session for each mode and corner reads the netlist and parasitics
@@ -605,27 +597,27 @@ another 5% of the midpoint.
      - TT
      - FF
    * - ``core_clk``
-     - 29.7
-     - 22.9
-     - 19.3
+     - 30.0
+     - 23.4
+     - 19.5
    * - ``ring_clk``
      - 13.2
      - 10.0
-     - 8.4
+     - 8.3
    * - ``test_clk``
-     - 31.2
-     - 23.5
-     - 19.8
+     - 30.7
+     - 24.0
+     - 19.9
    * - ``laneK_clk`` (data from the pin)
      - 0.5
      - 0.5
      - 0.5
 
 The second is the boundary model with its driver and load, allowed 5 ps
-(``PARENT_MODEL_TOLERANCE``). In
-the block the port driver feeds the routed port net (6.4 fF on ``sysref``,
-with its resistance), and in the parent it feeds the view's lumped pin
-capacitance. That moves the driver's delay and the slew at the first cell by
+(``PARENT_MODEL_TOLERANCE``). In the block the port driver feeds the routed
+port net (6.2 fF of wire on ``sysref`` in the release build, with its
+resistance), and in the parent it feeds the view's lumped pin capacitance.
+That moves the driver's delay and the slew at the first cell by
 up to about 2 ps. The view keeps one arc for each pin and edge, the worst
 over every path from the pin, at slews of 0, 5, 10, 20 and 40 ps, and the
 parent interpolates between these points, which allows another 3 ps.
@@ -633,7 +625,7 @@ parent interpolates between these points, which allows another 3 ps.
 A port passes when its slack difference, with the reference difference taken
 out, lies within 5 ps and the reference difference lies within its bound.
 The slack difference alone can therefore reach 5 ps plus the bound, for
-example 34.7 ps for ``core_clk`` at SS and 5.5 ps for lane data.
+example 35.0 ps for ``core_clk`` at SS and 5.5 ps for lane data.
 
 Before the six sessions, the check runs four bad inputs and must fail on
 each for the stated reason. A copy of the SS functional view without the
@@ -648,14 +640,13 @@ being ``thru_out[271]`` in setup, 20.2 ps apart beyond the reference.
 Results
 ~~~~~~~
 
-The figures come from ``make check-parent`` on ``build/views``, the views of
-the routed design of the run record Route sized, with the scripts of commit
-0e157a5. It took 2 min 17 s on 2 threads, of which each functional block
-session took 32 to 33 s, each shift block session 10 to 12 s, and each bad
-input and parent session a second or less. A copy of the views written by
-``make views`` into another folder from the same routed design (7 min 5 s on
-2 threads) is identical to ``build/views``, and the same check on that copy
-passed with the same figures (2 min 10 s).
+The figures come from ``make check-parent`` on the views of the release
+build, run by ``make own-checks`` at commit 83761d3. It took 85 s on 8 threads, of which each functional block
+session took 19 to 23 s, each shift block session 6 to 7 s, and the four bad
+inputs and six parent sessions about 4 s together. The check passed before
+on the views of the run record Route with the core sized for 54% when routed
+(Route sized), where a second copy written by ``make views`` into another
+folder was identical to ``build/views`` and passed with the same figures.
 
 .. list-table:: Worst slack of each interface, block against parent, functional mode (ps)
    :header-rows: 1
@@ -670,164 +661,164 @@ passed with the same figures (2 min 10 s).
      - FF parent
    * - ``thru_in``
      - setup
-     - 149.1
-     - 155.0
-     - 248.9
-     - 251.1
-     - 295.2
-     - 297.4
+     - 129.7
+     - 134.0
+     - 235.6
+     - 236.9
+     - 288.3
+     - 290.1
    * - ``thru_in``
      - hold
-     - 93.9
-     - 108.2
-     - 52.0
-     - 62.2
-     - 28.5
-     - 36.6
+     - 69.4
+     - 83.0
+     - 39.1
+     - 48.5
+     - 18.4
+     - 26.8
    * - ``thru_out``
      - setup
-     - 177.8
-     - 175.8
-     - 262.6
-     - 261.1
-     - 310.0
-     - 308.7
+     - 176.5
+     - 173.8
+     - 262.5
+     - 260.1
+     - 309.2
+     - 308.2
    * - ``thru_out``
      - hold
-     - 91.9
+     - 93.5
      - 82.3
-     - 61.0
-     - 52.1
-     - 41.5
+     - 62.3
+     - 52.4
+     - 41.8
+     - 34.8
+   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+     - setup
+     - 128.3
+     - 132.6
+     - 259.8
+     - 261.3
+     - 325.0
+     - 326.9
+   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+     - hold
+     - 71.2
+     - 84.2
+     - 40.7
+     - 49.7
+     - 23.4
+     - 31.5
+   * - ``s_carrier_tready``
+     - setup
+     - 189.6
+     - 186.6
+     - 295.8
+     - 284.7
+     - 344.7
+     - 339.8
+   * - ``s_carrier_tready``
+     - hold
+     - 137.0
+     - 125.5
+     - 97.5
+     - 78.9
+     - 62.5
+     - 51.6
+   * - ``m_dac_tdata``, ``tvalid``
+     - setup
+     - 98.0
+     - 95.0
+     - 213.7
+     - 202.6
+     - 268.7
+     - 263.6
+   * - ``m_dac_tdata``, ``tvalid``
+     - hold
+     - 104.9
+     - 93.5
+     - 71.5
+     - 56.6
+     - 46.1
+     - 35.1
+   * - ``m_dac_tready``
+     - setup
+     - 48.1
+     - 52.4
+     - 179.5
+     - 180.9
+     - 246.4
+     - 248.3
+   * - ``m_dac_tready``
+     - hold
+     - 70.3
+     - 83.4
+     - 43.3
+     - 52.3
+     - 26.7
+     - 34.8
+   * - ``sysref``
+     - setup
+     - 264.2
+     - 267.5
+     - 333.6
+     - 333.8
+     - 366.5
+     - 367.3
+   * - ``sysref``
+     - hold
+     - 75.6
+     - 90.7
+     - 42.7
+     - 53.6
+     - 25.1
      - 34.7
-   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+   * - ``laneK_data``, worst lane
      - setup
-     - 152.0
-     - 158.0
-     - 273.0
-     - 275.4
-     - 334.7
-     - 336.9
-   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+     - 4,931.8
+     - 4,932.2
+     - 4,985.9
+     - 4,986.1
+     - 5,011.1
+     - 5,011.2
+   * - ``laneK_data``, worst lane
      - hold
-     - 74.1
-     - 87.9
+     - 374.7
+     - 374.9
+     - 370.9
+     - 370.9
+     - 364.5
+     - 364.6
+   * - ``ring_*`` inputs
+     - setup
+     - 3,551.6
+     - 3,557.3
+     - 3,928.0
+     - 3,932.2
+     - 4,134.6
+     - 4,138.0
+   * - ``ring_*`` inputs
+     - hold
+     - 56.0
+     - 60.9
+     - 31.3
+     - 34.4
+     - 18.2
+     - 20.2
+   * - ``ring_out_*``
+     - setup
+     - 4,444.6
+     - 4,434.5
+     - 4,531.9
+     - 4,524.3
+     - 4,582.1
+     - 4,575.8
+   * - ``ring_out_*``
+     - hold
+     - 116.8
+     - 107.8
+     - 74.8
+     - 68.7
+     - 50.9
      - 46.2
-     - 56.1
-     - 28.8
-     - 36.6
-   * - ``s_carrier_tready``
-     - setup
-     - 194.5
-     - 185.4
-     - 285.7
-     - 283.9
-     - 343.9
-     - 338.9
-   * - ``s_carrier_tready``
-     - hold
-     - 142.6
-     - 125.9
-     - 88.1
-     - 79.0
-     - 62.6
-     - 52.0
-   * - ``m_dac_tdata``, ``tvalid``
-     - setup
-     - 109.8
-     - 100.7
-     - 208.3
-     - 206.7
-     - 271.8
-     - 266.5
-   * - ``m_dac_tdata``, ``tvalid``
-     - hold
-     - 110.3
-     - 93.7
-     - 65.4
-     - 56.5
-     - 45.9
-     - 35.2
-   * - ``m_dac_tready``
-     - setup
-     - 67.2
-     - 73.1
-     - 192.1
-     - 194.5
-     - 256.0
-     - 258.1
-   * - ``m_dac_tready``
-     - hold
-     - 89.9
-     - 103.7
-     - 54.2
-     - 64.1
-     - 35.0
-     - 42.8
-   * - ``sysref``
-     - setup
-     - 251.9
-     - 256.7
-     - 327.2
-     - 328.3
-     - 362.1
-     - 363.2
-   * - ``sysref``
-     - hold
-     - 85.3
-     - 101.0
-     - 49.1
-     - 60.8
-     - 29.6
-     - 39.0
-   * - ``laneK_data``, worst lane
-     - setup
-     - 4,901.4
-     - 4,901.8
-     - 4,965.2
-     - 4,965.5
-     - 4,993.1
-     - 4,993.3
-   * - ``laneK_data``, worst lane
-     - hold
-     - 407.4
-     - 407.7
-     - 393.1
-     - 393.1
-     - 380.6
-     - 380.7
-   * - ``ring_*`` inputs
-     - setup
-     - 3,542.4
-     - 3,548.2
-     - 3,919.1
-     - 3,923.3
-     - 4,126.9
-     - 4,130.4
-   * - ``ring_*`` inputs
-     - hold
-     - 44.0
-     - 48.9
-     - 22.0
-     - 24.9
-     - 11.7
-     - 13.6
-   * - ``ring_out_*``
-     - setup
-     - 4,444.0
-     - 4,433.8
-     - 4,531.6
-     - 4,523.9
-     - 4,582.0
-     - 4,575.6
-   * - ``ring_out_*``
-     - hold
-     - 118.3
-     - 109.4
-     - 76.0
-     - 69.8
-     - 51.7
-     - 47.1
 
 .. list-table:: Worst slack in scan shift, block against parent (ps)
    :header-rows: 1
@@ -842,76 +833,76 @@ passed with the same figures (2 min 10 s).
      - FF parent
    * - ``scan_in``
      - setup
-     - 4,421.2
-     - 4,426.6
-     - 4,507.6
-     - 4,511.9
-     - 4,555.9
-     - 4,558.5
+     - 4,414.3
+     - 4,420.7
+     - 4,510.3
+     - 4,513.1
+     - 4,562.8
+     - 4,565.6
    * - ``scan_in``
      - hold
-     - 40.8
-     - 51.3
-     - 22.5
-     - 31.2
-     - 11.2
-     - 17.1
+     - 42.3
+     - 53.6
+     - 25.7
+     - 33.4
+     - 11.9
+     - 18.8
    * - ``scan_out``
      - setup
-     - 4,345.0
-     - 4,351.2
-     - 4,461.9
-     - 4,467.5
-     - 4,527.5
-     - 4,530.9
+     - 4,335.4
+     - 4,342.4
+     - 4,456.6
+     - 4,461.2
+     - 4,522.1
+     - 4,526.4
    * - ``scan_out``
      - hold
-     - 102.7
-     - 90.7
-     - 71.4
-     - 59.4
-     - 48.4
-     - 41.3
+     - 105.7
+     - 89.7
+     - 68.2
+     - 58.5
+     - 50.7
+     - 40.4
    * - other inputs
      - setup
-     - 3,539.9
-     - 3,545.3
-     - 3,915.0
-     - 3,919.3
-     - 4,123.0
-     - 4,125.6
+     - 3,547.1
+     - 3,553.5
+     - 3,924.5
+     - 3,927.3
+     - 4,129.5
+     - 4,132.3
    * - other inputs
      - hold
-     - 76.4
-     - 86.9
-     - 46.2
-     - 54.9
-     - 29.6
-     - 35.7
+     - 69.4
+     - 81.3
+     - 39.3
+     - 47.3
+     - 18.8
+     - 25.9
    * - other outputs
      - setup
-     - 4,402.6
-     - 4,408.7
-     - 4,501.5
-     - 4,507.0
-     - 4,560.0
-     - 4,563.5
+     - 4,403.6
+     - 4,410.5
+     - 4,503.9
+     - 4,508.4
+     - 4,560.3
+     - 4,564.7
    * - other outputs
      - hold
-     - 98.2
-     - 79.8
-     - 59.2
-     - 50.8
-     - 41.1
-     - 33.9
+     - 91.7
+     - 80.6
+     - 63.7
+     - 51.2
+     - 39.8
+     - 33.8
 
 Every abstract pin lay on its edge in all six sessions, and every port that
 is constrained in the block was constrained in the parent and the other way
 round (876 of 908 functional ports and 915 of 955 in shift, the others being
 the unused upper half of ``s_carrier_tdata`` and ports held constant by the
 mode). The reference differences stayed within their bounds, the largest
-being 16.7 ps for ``core_clk``, 10.0 ps for ``ring_clk`` and 23.0 ps for
-``test_clk``, all at SS. The next table gives what remained of each slack
+being 18.6 ps for ``core_clk`` (at TT), 9.9 ps for ``ring_clk`` and 22.4 ps
+for ``test_clk`` (both at SS). The next table gives what remained of each slack
 difference with the reference taken out.
 
 .. list-table:: Model difference, parent less block, over all ports (ps)
@@ -923,37 +914,36 @@ difference with the reference taken out.
      - Outputs
    * - func
      - SS
-     - -0.7 to 3.1
+     - -0.7 to 2.2
      - -0.4 to 0.4
    * - func
      - TT
-     - -1.0 to 3.7
+     - -0.9 to 1.9
      - -0.4 to 0.3
    * - func
      - FF
-     - -0.9 to 2.4
+     - -0.9 to 1.6
      - -0.3 to 0.3
    * - shift
      - SS
-     - -0.5 to 3.5
+     - -0.5 to 2.2
      - -0.5 to 0.6
    * - shift
      - TT
-     - -0.8 to 4.0
+     - -0.8 to 1.9
      - -0.4 to 0.5
    * - shift
      - FF
-     - -0.7 to 2.6
+     - -0.7 to 1.6
      - -0.4 to 0.4
 
 Every port agrees within the 5 ps at every corner of both modes, so
 ``make check-parent`` passes. The outputs agree within 0.6 ps because the
 block's own 5% derate on ``u_duc`` scales each clock-to-output arc as the block
-scales its paths. For ``thru_out[167]`` at SS the view's late arc of 458.0 ps,
-derated by 5%, gives 480.9 ps against the block's own 480.6 ps, and its
-setup slack lies 0.2 ps from the block's once the reference is taken out. The
-inputs keep their differences of up to 4.0 ps, within what the port driver and
-the view's slew points allow (section Tolerance).
+scales its paths. For ``thru_out[167]`` at SS, for example, the setup slack
+lies 0.2 ps from the block's once the reference is taken out. The inputs keep
+their differences of up to 2.2 ps, within what the port driver and the view's
+slew points allow (section Tolerance).
 
 The check did not cover the following:
 
@@ -966,4 +956,5 @@ The check did not cover the following:
 * Only the block's own derates of 5% were applied to ``u_duc``. The memories'
   10% was not applied, because no worst output path at SS passes through a
   memory. Paths at TT and FF were not searched for memories.
-* Only the views of one routed design were tried.
+* Only the views of the release build and, earlier, of Route sized were
+  tried.
