@@ -8,8 +8,8 @@ in a domain of its own, asynchronous to the core and to the other lanes. This
 guide gives the pin order of the lanes and the timing that the PHY must meet
 at those pins.
 
-The figures come from ``make views`` on the routed design of the run record
-Route sized, timed on its extracted wires with the functional constraints.
+The figures come from ``make views`` on the release build (run record
+Release 1.0), timed on its extracted wires with the functional constraints.
 
 Capture
 -------
@@ -54,74 +54,75 @@ the constraints (``BUFx4_ASAP7_75t_R``, 1 to 7 ps) as part of the arrival.
      - Window
    * - SS
      - 0
-     - 4,921.4
-     - 408.0
-     - 366.6
-     - -8.0
-     - 358.6
+     - 4,935.0
+     - 374.7
+     - 353.0
+     - 25.3
+     - 378.2
    * - SS
      - 1
-     - 4,913.3
-     - 416.3
-     - 374.7
-     - -16.3
-     - 358.4
+     - 4,931.8
+     - 377.3
+     - 356.2
+     - 22.7
+     - 378.9
    * - SS
      - 2
-     - 4,901.4
-     - 432.7
-     - 386.6
-     - -32.7
-     - 353.9
+     - 4,934.7
+     - 391.1
+     - 353.3
+     - 8.9
+     - 362.3
    * - SS
      - 3
-     - 4,919.1
-     - 407.5
-     - 368.9
-     - -7.5
-     - 361.5
+     - 4,938.9
+     - 377.9
+     - 349.1
+     - 22.1
+     - 371.2
    * - FF
      - 0
-     - 5,004.1
-     - 380.6
-     - 283.9
-     - 19.4
-     - 303.3
+     - 5,012.5
+     - 366.5
+     - 275.5
+     - 33.5
+     - 309.0
    * - FF
      - 1
-     - 4,998.7
-     - 383.2
-     - 289.3
-     - 16.8
-     - 306.1
+     - 5,011.1
+     - 364.5
+     - 276.9
+     - 35.5
+     - 312.4
    * - FF
      - 2
-     - 4,993.0
-     - 390.6
-     - 295.0
-     - 9.4
-     - 304.3
+     - 5,011.3
+     - 373.8
+     - 276.7
+     - 26.2
+     - 303.0
    * - FF
      - 3
-     - 5,002.6
-     - 381.6
-     - 285.4
-     - 18.4
-     - 303.8
+     - 5,013.6
+     - 366.8
+     - 274.4
+     - 33.2
+     - 307.6
 
-Over both corners and all lanes, data must be stable from 386.6 ps before to
-19.4 ps after the rising edge of ``laneK_clk`` at the pin, a window of
-406.0 ps. The specification's limits keep the data stable for 5.688 ns around
+Over both corners and all lanes, data must be stable from 356.2 ps before to
+35.5 ps after the rising edge of ``laneK_clk`` at the pin, a window of
+391.7 ps. The specification's limits keep the data stable for 5.688 ns around
 that edge (from 2.85 ns after the launching edge to 0.4 ns after the capturing
-one), so about 4.9 ns of setup and 0.38 ns of hold remain in every lane.
+one), so about 4.9 ns of setup and 0.36 ns of hold remain in every lane.
 
 Most of the setup at the pin is the setup uncertainty. Hold repair also put
-buffers on some lane data inputs (five in series on ``lane0_data[24]`` and on
-``lane3_data[21]``, none on lanes 1 and 2), because in scan shift these pins
-count from the mean ``test_clk`` arrival with a minimum delay of 0, and the
-lane registers see ``test_clk`` later than that mean. The functional minimum
-of 0.4 ns alone would need none. The buffer counts were read from the routed
-netlist, and their delay was not measured on this design.
+two or three delay cells (``HB1xp67`` to ``HB4xp67``) on every lane data
+input, between the port buffer and the capture register, because in scan
+shift these pins count from the mean ``test_clk`` arrival with a minimum delay
+of 0, and the lane registers see ``test_clk`` later than that mean. The
+functional minimum of 0.4 ns alone would need none. The cell counts were read
+from the routed netlist of the release build, and their delay was not
+measured.
 
 Liberty arcs
 ------------
@@ -159,76 +160,76 @@ clock and the data pin.
      - Reset hold
    * - SS
      - 0
-     - 125.8
-     - -19.6
-     - -17.1
-     - 86.6
+     - 112.0
+     - 10.6
+     - 19.2
+     - 58.1
    * - SS
      - 1
-     - 131.7
-     - -29.6
-     - 6.5
-     - 63.9
+     - 113.0
+     - 8.8
+     - 22.0
+     - 53.4
    * - SS
      - 2
-     - 145.4
-     - -45.1
-     - 10.2
-     - 61.8
-   * - SS
-     - 3
-     - 128.1
-     - -20.7
-     - 2.3
-     - 67.3
-   * - TT
-     - 0
-     - 70.4
-     - -3.9
-     - -16.9
-     - 63.6
-   * - TT
-     - 1
-     - 73.0
-     - -8.3
-     - -2.2
-     - 54.8
-   * - TT
-     - 2
-     - 82.2
-     - -19.9
-     - 2.0
-     - 51.4
-   * - TT
-     - 3
-     - 71.8
-     - -5.8
-     - -6.1
-     - 52.9
-   * - FF
-     - 0
-     - 43.3
-     - 8.5
-     - -16.5
-     - 54.3
-   * - FF
-     - 1
-     - 47.2
-     - 5.0
-     - -9.2
-     - 48.1
-   * - FF
-     - 2
-     - 54.0
-     - -2.3
+     - 112.3
      - -4.8
-     - 43.9
+     - 17.4
+     - 59.0
+   * - SS
+     - 3
+     - 106.9
+     - 7.8
+     - 8.7
+     - 65.6
+   * - TT
+     - 0
+     - 60.2
+     - 16.6
+     - 3.1
+     - 50.3
+   * - TT
+     - 1
+     - 59.9
+     - 16.3
+     - 4.6
+     - 47.1
+   * - TT
+     - 2
+     - 59.8
+     - 5.8
+     - 4.0
+     - 51.8
+   * - TT
+     - 3
+     - 57.9
+     - 15.6
+     - -1.9
+     - 57.3
+   * - FF
+     - 0
+     - 34.9
+     - 21.6
+     - -6.8
+     - 46.7
+   * - FF
+     - 1
+     - 35.4
+     - 23.7
+     - -5.9
+     - 44.5
+   * - FF
+     - 2
+     - 36.1
+     - 14.2
+     - -4.5
+     - 45.2
    * - FF
      - 3
-     - 44.7
-     - 6.2
-     - -11.2
-     - 46.2
+     - 33.2
+     - 21.0
+     - -8.9
+     - 49.7
 
 .. list-table:: Lane clock pins in the timing views (ps)
    :header-rows: 1
@@ -241,43 +242,43 @@ clock and the data pin.
    * - SS
      - ``lane0_clk``
      - 140.3
-     - 153.1
-     - 2,420.2
+     - 153.3
+     - 2,418.1
    * - SS
      - ``lane1_clk``
      - 128.4
-     - 142.8
-     - 2,421.8
+     - 141.8
+     - 2,414.7
    * - SS
      - ``lane2_clk``
-     - 124.2
-     - 136.6
-     - 2,426.8
+     - 123.1
+     - 135.2
+     - 2,418.9
    * - SS
      - ``lane3_clk``
-     - 137.0
-     - 150.2
-     - 2,327.8
+     - 136.9
+     - 151.3
+     - 2,317.5
    * - FF
      - ``lane0_clk``
-     - 84.0
-     - 92.1
-     - 1,288.1
+     - 84.2
+     - 92.3
+     - 1,286.9
    * - FF
      - ``lane1_clk``
-     - 77.9
-     - 86.8
-     - 1,298.5
+     - 77.8
+     - 86.0
+     - 1,294.3
    * - FF
      - ``lane2_clk``
-     - 75.4
-     - 83.1
-     - 1,305.6
+     - 74.8
+     - 82.4
+     - 1,301.2
    * - FF
      - ``lane3_clk``
-     - 81.9
-     - 90.0
-     - 1,256.6
+     - 82.1
+     - 91.0
+     - 1,251.9
 
 Pin order
 ---------
@@ -289,8 +290,8 @@ ordered the pins within each lane to shorten the wires to the lane's capture
 registers, so bit order is not kept. The DAC stream lies to the west
 (x = 26.8 to 30.0 um) and ``sysref`` to the east (x = 93.04 um). The table
 gives each lane's pins from west to east, with the x position of each pin's
-centre, as ``make views`` lists them from the final DEF of the run record
-Route sized (``lane_pins.rst`` in the views folder).
+centre, as ``make views`` lists them from the final DEF of the release build
+(``lane_pins.rst`` in the views folder).
 
 =====  ====================  =======  ====================  =======  ====================  =======  ====================  =======
 Order  Lane 0 pin            x (um)   Lane 1 pin            x (um)   Lane 2 pin            x (um)   Lane 3 pin            x (um)
@@ -350,5 +351,6 @@ at the pins stayed as measured on that layout. This probe was not repeated on
 the current layout. The view check fails when a functional view lacks the setup or hold
 arc of any lane data pin (see the integration notes, section Views).
 
-What was not done: the lane timing was not measured at TT, and no timing
-view was compared with flat timing of the block in a parent.
+What was not done: ``make views`` does not measure the lane timing at TT.
+The integration notes, section Parent-level check, give the worst lane slacks
+at TT from the block's own timing and from the views in a parent.
