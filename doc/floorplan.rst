@@ -2,10 +2,8 @@ Floorplan, clocking and power
 =============================
 
 This guide gives the physical plan of ``batis_duc`` and derives its main
-sizes. Figures marked as measured come from the routed design of the run
-record Route with the core sized for 54% when routed (one carrier, RTL commit
-ff9c0db). That design was built in a working build folder, and its figures
-will be replaced by those of a clean rebuild.
+sizes. Figures marked as measured come from the routed design of the release
+build (run record Release 1.0, one carrier, RTL commit ff9c0db).
 
 Size
 ----
@@ -27,15 +25,16 @@ instances.
      - 81,540
      - Carrier count from the first synthesis
    * - Placed instances, one carrier, routed (measured)
-     - 74,966
-     - Route with the core sized for 54% when routed
+     - 73,275
+     - Release 1.0
 
 Placed instances are the standard cells and macros without tap, fill and decap
-cells. Placement adds port buffers, the clock trees and about 3,900 hold
-buffers to the synthesized cells. The Welch estimator alone synthesizes to
-about 34,700 cells against an estimate of 17,000, mostly in the FFT's
-flip-flop delay lines with their hold multiplexers. Nothing was added or cut
-to approach the estimate, and one carrier is the accepted count nearest it.
+cells. Placement adds port buffers, the clock trees and about 2,300 hold
+buffers (most of them ``HB`` delay cells) to the synthesized cells. The Welch
+estimator alone synthesizes to about 34,700 cells against an estimate of
+17,000, mostly in the FFT's flip-flop delay lines with their hold
+multiplexers. Nothing was added or cut to approach the estimate, and one
+carrier is the accepted count nearest it.
 The specification, section Size, breaks the cells down by unit.
 
 Outline
@@ -99,9 +98,9 @@ the routed design at 56.2%.
    * - Die
      - 214.002 x 133.920 um (ratio 1.598)
    * - Standard-cell area, routed (measured)
-     - 11,784 um\ :sup:`2`
+     - 11,606 um\ :sup:`2`
    * - Utilization, routed (measured)
-     - 53.70%
+     - 53.04%
 
 The floorplan stage still derives the 54% outline from the netlist that it
 reads, in the same way, and reports how far that outline lies from the frozen
