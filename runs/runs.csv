@@ -7,3 +7,11 @@ synthesis-first,synthesis,-496.5,-60992.5,-42.5,,,12495.5
 place-reset-bypass,placement,40.6,0.0,3.2,2,,11175.8
 route-first,routed,39.0,0.0,10.3,0,0,11890.2
 route-sized,routed,43.1,0.0,8.0,17,0,11784.2
+signoff-clean,routed,43.1,0.0,8.0,17,0,11784.2
+closure-baseline,global route,37.7,0.0,10.6,17,,
+closure-margin-5ps,global route,35.8,0.0,9.2,18,,
+closure-hold-delay-cells,global route,35.7,0.0,10.1,16,,
+closure-scan-order-by-leaf,global route,27.9,0.0,10.4,12,,
+closure-memory-clock-up,global route,34.3,0.0,10.1,22,,
+closure-no-padding,global route,35.7,0.0,10.0,16,,
+release-1.0,routed,36.1,0.0,9.3,16,0,11606.1
