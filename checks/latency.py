@@ -77,8 +77,7 @@ def read_run(design, log):
     """Return the run's record and its readings, in reset order."""
     require_files([log, log.with_suffix(".json")])
     record = json.loads(log.with_suffix(".json").read_text())
-    readings = []
-    resets = 0
+    segments = []
     spread = []
     verdicts = []
     for number, line in enumerate(log.read_text().splitlines(), 1):
@@ -98,19 +97,30 @@ def read_run(design, log):
             match = READING.fullmatch(line)
             if not match:
                 fail(f"{design} log line {number}: cannot parse '{line[:80]}'")
+            if not segments:
+                fail(f"{design} log line {number}: a release before the first reset")
             frame, release_time, latency, from_lmfc, *skews = (int(value) for value in match.groups())
             if latency != from_lmfc:
-                fail(f"{design} reset {len(readings) + 1}: latency {latency} cycles, "
+                fail(f"{design} reset {len(segments)}: latency {latency} cycles, "
                      f"{from_lmfc} from the LMFC count")
-            readings.append({"frame": frame, "release_time": release_time, "latency": latency, "skews": skews})
+            segments[-1].append({"frame": frame, "release_time": release_time, "latency": latency, "skews": skews})
         elif RESET.fullmatch(line):
-            resets += 1
+            segments.append([])
     if verdicts != ["BENCH PASS"]:
         fail(f"{design} run ended with {' / '.join(verdicts) or 'no verdict'}")
-    if resets != RESETS:
-        fail(f"{design} run reset every domain {resets} times, expected {RESETS}")
-    if len(readings) != RESETS:
-        fail(f"{design} run has {len(readings)} latency readings, expected {RESETS}")
+
+    # Take the last ten resets before the spread figure
+    # The latency run starts with the two bring-ups of the release window
+    # test, which set other release delays, so only its last ten resets are
+    # the latency test.
+    if len(segments) < RESETS:
+        fail(f"{design} run reset every domain {len(segments)} times, expected at least {RESETS}")
+    readings = []
+    for index, segment in enumerate(segments[-RESETS:], 1):
+        if len(segment) != 1:
+            fail(f"{design} reset {index} gave {len(segment)} latency readings, expected 1")
+        readings.append(segment[0])
+    print(f"Latency: {design} run has {len(segments) - RESETS} bring-ups before the ten resets", flush=True)
     if len(spread) != 1:
         fail(f"{design} run printed the spread figure {len(spread)} times")
     return record, readings, spread[0]

@@ -26,19 +26,21 @@ latency: latency-bad
 latency-rtl:
 	$(call latency_simulate,rtl,$(RTL_FILES),unknown values,$(call sim_rtl,$(BENCH_TOP)))
 
-# Judge the RTL run against copies of itself, one with the fourth latency one
-# cycle longer and one without the seventh reading
+# Judge the RTL run against copies of itself, one with the fourth latency of
+# the last ten one cycle longer and one without the seventh of them
 latency-bad: latency-rtl
 	@rm -rf $(LATENCY_BAD_DIR) && mkdir -p $(LATENCY_BAD_DIR)
-	awk '/first released multiframe/ && ++count == 4 { \
+	awk -v fourth=$$(( $$(grep -c 'first released multiframe' $(LATENCY_RTL_LOG)) - 6 )) \
+	  '/first released multiframe/ && ++count == fourth { \
 	  match($$0, /latency -?[0-9]+ cycles/); cycles = substr($$0, RSTART + 8, RLENGTH - 15) + 1; \
 	  sub(/latency -?[0-9]+ cycles \(-?[0-9]+ from/, "latency " cycles " cycles (" cycles " from") } { print }' \
 	  $(LATENCY_RTL_LOG) > $(LATENCY_BAD_DIR)/changed.log
-	awk '!(/first released multiframe/ && ++count == 7)' $(LATENCY_RTL_LOG) > $(LATENCY_BAD_DIR)/short.log
+	awk -v seventh=$$(( $$(grep -c 'first released multiframe' $(LATENCY_RTL_LOG)) - 3 )) \
+	  '!(/first released multiframe/ && ++count == seventh)' $(LATENCY_RTL_LOG) > $(LATENCY_BAD_DIR)/short.log
 	@for log in changed short; do cp $(LATENCY_RTL_LOG:.log=.json) $(LATENCY_BAD_DIR)/$$log.json; done
 	@! cmp -s $(LATENCY_RTL_LOG) $(LATENCY_BAD_DIR)/changed.log
 	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/changed.log,$(LATENCY_BAD_DIR)/changed.txt),reset 4 latency)
-	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/short.log,$(LATENCY_BAD_DIR)/short.txt),netlist run has 9 latency readings)
+	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/short.log,$(LATENCY_BAD_DIR)/short.txt),netlist reset 7 gave 0 latency readings)
 
 # Gray pointer buses of the routed design at SS and FF, one row a bus
 GRAY_REPORT_FILE = $(DELIVERABLE_DIR)/gray_skew.txt
