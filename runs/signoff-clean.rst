@@ -1,5 +1,5 @@
 Sign-off from a clean checkout
-=============================
+==============================
 
 Cause
 -----
