@@ -416,9 +416,9 @@ Size
 
 The block is built with one carrier. The statement of work estimates the block
 at about 50,000 placed instances. The measured size below replaces that
-estimate as the planned size of the block. The figures come from the working
-builds named in each run record, and will be replaced by those of a clean
-rebuild.
+estimate as the planned size of the block. The placed count is that of the
+release build, whose hold repair uses delay cells. The run record Route with
+the core sized for 54% when routed gives 74,966 before that change.
 
 .. list-table::
    :header-rows: 1
@@ -436,8 +436,8 @@ rebuild.
      - 66,851
      - Whole sign-off runs, section Second run
    * - Placed instances, one carrier, routed
-     - 74,966
-     - Route with the core sized for 54% when routed
+     - 73,275
+     - Release 1.0
 
 Placed instances are the standard cells and macros of the routed design
 without tap, fill and decap cells. One carrier is the accepted count nearest
