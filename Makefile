@@ -573,3 +573,37 @@ own-checks:
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; \
 	test $$failed = 0
+
+# ---------------------------------------------------------------------------
+# Release 1.1: a functional change on the routed design of release 1.0
+# The RTL, testbench, model and layout scripts of release 1.0 stay as they
+# are, so that make rebuilds that release's routed design. The change lives
+# in eco/ as patches, which make applies to a copy of the sources.
+ECO_NAME := release-1.1
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_DIR := $(BUILD_DIR)/eco
+ECO_SOURCE := $(ECO_DIR)/source
+ECO_COPIED := rtl tb model tests
+ECO_DESIGN := $(ECO_SOURCE)/design.json
+
+# Copy and patch the sources when the content of either changes
+$(ECO_DIR)/source.inputs: FORCE
+	@mkdir -p $(ECO_DIR)
+	@{ sha256sum $(ECO_PATCHES) $$(find $(ECO_COPIED) design.json -type f | LC_ALL=C sort); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "ECO sources: inputs changed"; fi
+
+# The copy's design file names the copied sources, and the bench data of the root
+$(ECO_DESIGN): $(ECO_DIR)/source.inputs
+	@test -n "$(ECO_PATCHES)" || { echo "ECO: eco/$(ECO_NAME) holds no patch"; exit 1; }
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "ECO: applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --forward --no-backup-if-mismatch --reject-file=- -s < $$patch || exit 1; \
+	done
+	jq --arg to $(ECO_SOURCE) '.files |= map($$to + "/" + .) | .bench.files |= map($$to + "/" + .) | .model = $$to + "/" + .model' \
+	  design.json > $@.new
+	mv $@.new $@
+
+.PHONY: eco-source
+eco-source: $(ECO_DESIGN)
