@@ -227,6 +227,35 @@ buffer is in reset, or when SYSREF re-phases the LMFC. A break sets the sticky
 ``release_break`` flag, clears the released status, and the core aligns again
 as above.
 
+Lane words dropped
+~~~~~~~~~~~~~~~~~~
+
+A data word that a lane cannot write into its buffer is lost and sets the
+lane's bit of FLAGS 23:20 (lane word dropped). The lane side refuses a word
+in two cases:
+
+* its side of the buffer is idle, as it is after a reset of the lane or the
+  core until the buffer's reset handshake has finished (section Resets);
+* the buffer is full as the lane side sees it. The core's reads reach the lane
+  side through a three-stage pointer synchronizer, so a word can be refused
+  while the core has already taken one.
+
+Each refused word flips the lane's drop toggle, which crosses into the core as
+an event. While a buffer stays full, every further refused word sets the flag
+again, also after a clear. The interface guide, sections Flag timing and Where
+requests meet, gives the first cycle at which a ring read sees the flag and
+the outcome of a clear in the cycle of a new drop.
+
+The core reset holds FLAGS at 0, and the register file takes no toggle edge
+from before the reset as an event. A word refused while the core is in reset
+therefore sets no flag, unless its event reaches the flag register after the
+reset ends (interface guide, section Flag timing). Words that the core
+discards from a buffer head while it aligns (section Release into the core)
+have been written and set no flag.
+
+In release 1.0 only the first case set the flag. A word refused by a full
+buffer was lost without a flag.
+
 SYSREF
 ~~~~~~
 
@@ -399,7 +428,13 @@ every reset.
      - The ring node empties its queues and sends empty slots until its reset
        synchronizer lets go, two ring edges after the port rises. Requests
        that arrive on those two edges are taken and answered. Requests that the core has taken still complete in the
-       core, and their replies are dropped.
+       core, and their replies are dropped. The reset returns the four
+       entries of the node's request list to the waiting state
+       (``ENTRY_WAITING``). In release 1.0 the entry states had no reset.
+       The empty list masked them in the RTL, but a four-state simulation of
+       the routed netlist from unknown values stopped with
+       ``ring_out_valid`` unknown (run record Latency simulation on the
+       routed netlist, section Netlist start state).
 
 A crossing FIFO is emptied on both sides when either of its domains is reset.
 Each side learns of the other's reset only through a synchronizer of its own
