@@ -390,6 +390,51 @@ bits of these writes are ignored. ``carrier_underrun`` is set only while at
 least one carrier is enabled. The window and bank contents are kept through
 a core reset and are undefined after power-up.
 
+Flag timing
+~~~~~~~~~~~
+
+A lane event reaches FLAGS through the lane's event toggle, a two-stage
+synchronizer in the core clock and the sticky flag register. For a word that
+a full lane buffer refuses, the timing is as follows, with the lane clock edge
+that refuses the word as edge 0 and core edges counted from the first one
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - lane edge 0
+     - the word is refused and the lane's drop toggle flips
+   * - core edge 1
+     - the first synchronizer stage takes the toggle
+   * - core edge 2
+     - the second stage presents it to the register file as an event
+   * - core edge 3
+     - the lane's bit of FLAGS 23:20 is set
+   * - core edge 3 and later
+     - a FLAGS read in the cycle that starts here, or later, returns the bit
+
+The bit is therefore set 2 to 3 core cycles (1.81 to 2.71 ns) after the lane
+edge. The first stage can resolve late and take the toggle at core edge 2,
+which adds one cycle, so allow 2 to 4 core cycles. The register file reads
+FLAGS in the cycle after it takes a request from the ring crossing, and a
+read in a cycle that starts at core edge 3 or later returns the bit.
+
+At the ring, the register file reads a request 3 to 4 core cycles after the
+ring edge that follows the one at which the node takes it, one more when a
+synchronizer resolves late, and later when other requests are ahead of it. A
+FLAGS read that the node takes at or after the lane edge 0 therefore always
+returns the bit. One that the node takes 12.7 ns (a ring cycle and three core
+cycles) or more before it, with no request ahead of it, never does. Between
+these points either outcome is correct.
+
+These counts follow from the RTL of release 1.1. A zero-delay simulation of
+its lane receiver, lane buffer, status synchronizer, register file, ring node
+and ring crossings, run outside the testbench at several lane and ring
+phases, gave the same counts. It has no late synchronizer resolution, so the
+extra cycle is not simulated. In release 1.0 a refused word set no flag.
+
 Where requests meet
 -------------------
 
@@ -428,6 +473,10 @@ outcomes where a request meets other activity are fixed as follows.
    * - a core reset with requests taken and not answered
      - each is answered with error code 2 in order, then new requests get
        code 2 until the core is out of reset
+   * - RW1C write to FLAGS in the cycle in which a new event of a bit it
+       clears arrives
+     - the event wins and the bit stays set. The write clears every other
+       bit that it names, and a later event sets its bit again.
 
 Reset of one domain
 -------------------
