@@ -7,8 +7,8 @@ added cases S1 to S6. Each row gives the failing case, its severity, the fix
 and the test or run that covers it. Bench runs are named by their plusargs
 (``test=NAME``) in the testbench guide, unit benches by their file in
 ``tb/unit/``, the project's own checks by their make target and layout runs by
-their record in ``runs/``. Every cover named here passes on the design as
-built.
+their record in ``runs/``. Every cover named in the first and second reviews
+passes on the design of release 1.0.
 
 First review
 ------------
@@ -200,3 +200,41 @@ Second review
      - ``welch_tb`` (release break), ``test=reset_average`` (each lane reset
        in mid-traffic, first average after the refill against the model in
        all 512 bins)
+
+Release 1.1
+-----------
+
+Release 1.1 changes two points of the RTL of release 1.0, as an ECO on its
+routed design. Neither came from a review of the plan. The first closes a gap
+in the flags of release 1.0, and the second a four-state netlist run that
+could not start. They are listed here in the same form. Their covers are runs
+on the release 1.1 design, and this table does not record their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Lane 2 overfilled in mid-traffic. Its buffer refuses the words that
+       arrive while it is full, and FLAGS 23:20 stays clear, so no flag
+       reports the lost words as dropped.
+     - moderate
+     - A word that a full buffer refuses flips the lane's drop toggle, which
+       sets the lane's bit of FLAGS 23:20 (specification, section Lane words
+       dropped).
+     - the overflow case of the testbench (testbench guide, section Release
+       1.1), the reference model's flag check
+   * - E2
+     - A four-state simulation of the routed netlist from unknown values
+       stops 0.147 us in with ``ring_out_valid`` unknown, because the ring
+       node's list entry states have no reset and the cell models carry
+       their unknown values into the list count.
+     - moderate
+     - The ring reset sets the four entry states (``entry_state_q``) to
+       ``ENTRY_WAITING``.
+     - the latency check on the release 1.1 netlist from unknown values
