@@ -439,6 +439,37 @@ keeps it. The floorplan guide, section Outline, shows how it was found.
    * - Utilization
      - 54% target, 53.04% routed (release build)
 
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed design of release 1.0, with no new
+floorplan, placement or clock tree, so the outline, pins and ports are those
+of release 1.0. The RTL in ``rtl/`` stays as frozen, so that make
+rebuilds release 1.0. The changes of release 1.1 are patches in
+``eco/release-1.1/``, which ``make eco-source`` applies to a copy of the
+sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - A lane word that a full lane buffer refuses sets the lane's bit of
+       FLAGS 23:20 (lane word dropped).
+     - In release 1.0 such a word was lost without a flag, so a buffer
+       overflow was never reported as a drop.
+   * - The ring reset returns the ring node's request list entries to the
+       waiting state.
+     - In release 1.0 the entry states had no reset, and a four-state
+       simulation of the routed netlist from unknown values stopped with
+       ``ring_out_valid`` unknown (run record Latency simulation on the
+       routed netlist).
+
+The specification, sections Lane words dropped and Resets, gives the new
+behaviour, and the interface guide, section Flag timing, the timing of the
+flag at the ring. Software that expects FLAGS 23:20 to set only around
+resets must now also expect them when a lane buffer overflows.
+
 Views
 -----
 
