@@ -9,25 +9,33 @@ BENCH_TOP := batis_duc_tb
 BENCH_FILE := tb/batis_duc_tb.sv
 BENCH_DATA := tests/cases
 
-# Run the testbench's latency test: rtl or netlist, sources, start state, simulator
-latency_simulate = timeout $(CHECK_TIMEOUT) python3 checks/latency.py simulate --design $(1) --sources $(2) \
-  --start "$(3)" --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) --testbench $(BENCH_FILE) \
-  --data $(BENCH_DATA) --work $(LATENCY_DIR)/$(1) --simulator "$(4) $(call sim_threads,$(SIM_THREADS))"
+# Run the testbench's latency test: run name, rtl or netlist, sources, start state, simulator
+latency_simulate = timeout $(CHECK_TIMEOUT) python3 checks/latency.py simulate --name $(1) --design $(2) \
+  --sources $(3) --start "$(4)" --kit-models $(KIT_MODELS) --macro-models $(MACRO_MODELS) \
+  --testbench $(BENCH_FILE) --data $(BENCH_DATA) --work $(LATENCY_DIR)/$(1) \
+  --simulator "$(5) $(call sim_threads,$(SIM_THREADS))"
 latency_judge = python3 checks/latency.py judge --rtl-log $(1) --netlist-log $(2) --report $(3)
 LATENCY_RTL_LOG = $(LATENCY_DIR)/rtl/simulation.log
-LATENCY_NETLIST_LOG = $(LATENCY_DIR)/netlist/simulation.log
+LATENCY_UNKNOWN_LOG = $(LATENCY_DIR)/netlist-unknown/simulation.log
+LATENCY_RANDOM_LOG = $(LATENCY_DIR)/netlist-random/simulation.log
 LATENCY_BAD_DIR = $(LATENCY_DIR)/bad
 
+# Run the netlist from unknown values and from a random start, then judge both
+# A failed simulation must not stop the other one, so make goes on past it.
+# The judge then fails on the record that the failed run left.
 .PHONY: latency latency-rtl latency-bad
 latency: latency-bad
-	$(call latency_simulate,netlist,$(CHECK_NETLIST),random from seed $(LATENCY_SEED),$(call sim_gates_random,$(BENCH_TOP),$(LATENCY_SEED)))
-	$(call latency_judge,$(LATENCY_RTL_LOG),$(LATENCY_NETLIST_LOG),$(LATENCY_REPORT))
+	-$(call latency_simulate,netlist-unknown,netlist,$(CHECK_NETLIST),unknown values,$(call sim_gates,$(BENCH_TOP)))
+	-$(call latency_simulate,netlist-random,netlist,$(CHECK_NETLIST),random from seed $(LATENCY_SEED),$(call sim_gates_random,$(BENCH_TOP),$(LATENCY_SEED)))
+	$(call latency_judge,$(LATENCY_RTL_LOG),netlist-unknown=$(LATENCY_UNKNOWN_LOG) netlist-random=$(LATENCY_RANDOM_LOG),$(LATENCY_REPORT))
 
 latency-rtl:
-	$(call latency_simulate,rtl,$(RTL_FILES),unknown values,$(call sim_rtl,$(BENCH_TOP)))
+	$(call latency_simulate,rtl,rtl,$(RTL_FILES),unknown values,$(call sim_rtl,$(BENCH_TOP)))
 
-# Judge the RTL run against copies of itself, one with the fourth latency of
-# the last ten one cycle longer and one without the seventh of them
+# Judge the RTL run against copies of itself: one with the fourth latency of
+# the last ten one cycle longer, one without the seventh of them, and one
+# that stops at the first reset with ring_out_valid unknown, as the release
+# 1.0 netlist does from unknown values
 latency-bad: latency-rtl
 	@rm -rf $(LATENCY_BAD_DIR) && mkdir -p $(LATENCY_BAD_DIR)
 	awk -v fourth=$$(( $$(grep -c 'first released multiframe' $(LATENCY_RTL_LOG)) - 6 )) \
@@ -37,10 +45,13 @@ latency-bad: latency-rtl
 	  $(LATENCY_RTL_LOG) > $(LATENCY_BAD_DIR)/changed.log
 	awk -v seventh=$$(( $$(grep -c 'first released multiframe' $(LATENCY_RTL_LOG)) - 3 )) \
 	  '!(/first released multiframe/ && ++count == seventh)' $(LATENCY_RTL_LOG) > $(LATENCY_BAD_DIR)/short.log
-	@for log in changed short; do cp $(LATENCY_RTL_LOG:.log=.json) $(LATENCY_BAD_DIR)/$$log.json; done
+	awk '{ print } /latency: resetting every domain/ { print "[     0.147 us] BENCH FAIL latency: ring_out_valid is unknown"; exit }' \
+	  $(LATENCY_RTL_LOG) > $(LATENCY_BAD_DIR)/unknown.log
+	@for log in changed short unknown; do cp $(LATENCY_RTL_LOG:.log=.json) $(LATENCY_BAD_DIR)/$$log.json; done
 	@! cmp -s $(LATENCY_RTL_LOG) $(LATENCY_BAD_DIR)/changed.log
-	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/changed.log,$(LATENCY_BAD_DIR)/changed.txt),reset 4 latency)
-	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/short.log,$(LATENCY_BAD_DIR)/short.txt),netlist reset 7 gave 0 latency readings)
+	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),netlist-unknown=$(LATENCY_RTL_LOG) netlist-random=$(LATENCY_BAD_DIR)/changed.log,$(LATENCY_BAD_DIR)/changed.txt),netlist-random reset 4 latency)
+	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),netlist-unknown=$(LATENCY_BAD_DIR)/short.log netlist-random=$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/short.txt),netlist-unknown reset 7 gave 0 latency readings)
+	$(call expect_failure,latency,$(call latency_judge,$(LATENCY_RTL_LOG),netlist-unknown=$(LATENCY_BAD_DIR)/unknown.log netlist-random=$(LATENCY_RTL_LOG),$(LATENCY_BAD_DIR)/unknown.txt),netlist-unknown run ended with [     0.147 us] BENCH FAIL latency: ring_out_valid is unknown)
 
 # Gray pointer buses of the routed design at SS and FF, one row a bus
 GRAY_REPORT_FILE = $(DELIVERABLE_DIR)/gray_skew.txt
