@@ -129,6 +129,11 @@ All three netlist runs were made on commit 89f59c5 with the same netlist, on
 a machine with a load average of about 20. Why the start state drawn from
 seed 1 makes the simulation more than ten times slower is not known.
 
+The list entries turned out not to be the registers at the cause. The
+section Start from unknown values below traces the unknown to the reset
+handshakes of the crossing FIFOs, and the release build's netlist passes from
+unknown values once those registers alone start known.
+
 Not checked
 -----------
 
@@ -154,3 +159,118 @@ sign-off command on a loaded machine::
 
 Every reset again gave 105 core cycles in both runs, with the same multiframes
 and lane skews as above.
+
+Start from unknown values
+-------------------------
+
+``make latency`` now runs the netlist twice, from unknown values
+(``netlist-unknown``) and from a random start drawn from ``LATENCY_SEED``
+(``netlist-random``), and judges both against the RTL. Release 1.1 resets the
+ring node's list entries so that the first of the two could pass.
+
+Both runs were made at commit 30e0467 with 4 simulator threads and a load
+average of about 3. The first took the routed netlist of the release build.
+No routed netlist of release 1.1 exists yet, so the second took a netlist
+synthesized with ``make synth`` from the copied and patched sources of
+release 1.1 (66,695 cells), with that copy's RTL and testbench given as
+``RTL_FILES`` and ``BENCH_FILE``. In both runs the three bad logs failed as
+they must::
+
+    Check latency: the bad input gave CHECK FAIL latency: netlist-random reset 4 latency 106 cycles, 105 in the RTL, and 2 more
+    Check latency: the bad input gave CHECK FAIL latency: netlist-unknown reset 7 gave 0 latency readings, expected 1
+    Check latency: the bad input gave CHECK FAIL latency: netlist-unknown run ended with [     0.147 us] BENCH FAIL latency: ring_out_valid is unknown
+
+The release build's routed netlist, in 23.7 s for the whole target::
+
+    run              commit   start                     seconds  readings  spread  source
+    rtl              30e0467  unknown values                2.4        10       0  38 RTL files in rtl
+    netlist-unknown  30e0467  unknown values                3.5         0       -  /var/cache/release-build/pnr/final.v sha256 7549f052ea42, written 2026-12-21 15:19
+    netlist-random   30e0467  random from seed 1           12.9        10       0  /var/cache/release-build/pnr/final.v sha256 7549f052ea42, written 2026-12-21 15:19
+    changed from the commit: none
+    not in the repository: none
+    result: FAIL, netlist-unknown run ended with [     0.147 us] BENCH FAIL latency: ring_out_valid is unknown
+
+The synthesized netlist of release 1.1, in 20.3 s::
+
+    run              commit   start                     seconds  readings  spread  source
+    rtl              30e0467  unknown values                3.2        10       0  38 RTL files in build/eco/source/rtl
+    netlist-unknown  30e0467  unknown values                2.7         0       -  /var/cache/h_lat/b/synth/batis_duc.synth.v sha256 e1d016c29fa0, written 2026-12-21 18:59
+    netlist-random   30e0467  random from seed 1           10.2        10       0  /var/cache/h_lat/b/synth/batis_duc.synth.v sha256 e1d016c29fa0, written 2026-12-21 18:59
+    changed from the commit: none
+    not in the repository: 38 in build/eco/source/rtl, 1 in build/eco/source/tb
+    result: FAIL, netlist-unknown run ended with [     0.147 us] BENCH FAIL latency: ring_out_valid is unknown
+
+Both runs from a random start gave 105 cycles after every reset, with the
+multiframes and lane skews of the RTL, and the RTL of release 1.1 gave the
+same readings as that of release 1.0. The run from seed 1 on the release
+build's netlist took 12.9 s here, against 1296.7 s in the release build's own
+checks.
+
+Cause
+~~~~~
+
+The failing run of release 1.1 was repeated with a value dump, and the
+unknown was followed back through the synthesized netlist. At 0.146 us the D
+input of ``ring_out_valid`` is unknown through ``count_q``, ``head_q`` and the
+``entry_state_q`` flops. The entries do take their reset value, but
+their D inputs turn unknown at 0.0968 us, when the ring reset ends, through
+``core_down`` (``request_peer_reset`` or ``reply_peer_reset``). These come
+from the ring side's status synchronizers of the two ring crossings, whose
+first stage reads ``flag_q`` of the core side's reset handshake, unknown from
+time 0 onwards. The same trace on the release build's routed netlist shows the
+same handshake registers unknown throughout.
+
+Every ``flag_q`` and ``wait_q`` of the six crossing FIFOs (the ring request
+and reply FIFOs and the four lane buffers, both sides of each) stays unknown
+in the netlist. They have no reset (``fifo_handshake``, the first
+``always_ff`` block, whose ``if (flag_q)`` and ``else if (wait_q)`` decide
+every update). Each side's flag is cleared only by the peer's acknowledge,
+which is the peer's own synchronized flag, so from unknown values the cell
+models never leave the unknown state. In the RTL an ``if`` on an unknown takes
+its ``else`` branch, so the reset sets ``flag_q`` at the first core edge
+(0.452 ns in the RTL's value dump) and the handshake then runs.
+
+To confirm this, copies of the two netlists were simulated with the named
+flops replaced by a flop model that starts at 0, every other flop still
+starting unknown. These copies are diagnostics only and are not part of the
+check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Flops that start at 0
+     - Result from unknown values
+   * - release build, routed
+     - none
+     - stops 0.147 us in, ``ring_out_valid`` unknown
+   * - release build, routed
+     - ``flag_q``, ``wait_q`` and ``pending_q`` of every handshake (36)
+     - ten readings of 105 cycles, ``BENCH PASS``
+   * - release 1.1, synthesized
+     - none
+     - stops 0.147 us in, ``ring_out_valid`` unknown
+   * - release 1.1, synthesized
+     - ``flag_q``, ``wait_q`` and ``pending_q`` of every handshake (36)
+     - ten readings of 105 cycles, ``BENCH PASS``
+   * - release 1.1, synthesized
+     - ``flag_q`` and ``wait_q`` of every handshake (24)
+     - ten readings of 105 cycles, ``BENCH PASS``
+   * - release 1.1, synthesized
+     - the 12 handshake flops of the two ring crossings
+     - stops 12.567 us in: ``STATUS never showed the release``
+
+The release build's routed netlist passes with its list entries still
+without reset, so the list entry reset of release 1.1 is not what the
+unknown-value run needs, and it does not make that run pass on the
+synthesized netlist. The run from unknown values stays a failing case of
+``make latency`` until the handshakes of all six crossings start from a known
+state in four-state simulation.
+
+Not checked
+~~~~~~~~~~~
+
+The routed netlist of release 1.1 has not been run. The synthesized netlist
+has no scan chains, hold buffers or clock trees. The start at 0 of the
+diagnostic copies is one start state of the handshake registers, not all of
+them, and the random start covers one more draw for each seed run.
