@@ -204,11 +204,11 @@ Second review
 Release 1.1
 -----------
 
-Release 1.1 changes two points of the RTL of release 1.0, as an ECO on its
-routed design. Neither came from a review of the plan. The first closes a gap
-in the flags of release 1.0, and the second a four-state netlist run that
-could not start. They are listed here in the same form. Their covers are runs
-on the release 1.1 design, and this table does not record their results.
+Release 1.1 changes one point of the RTL of release 1.0, as an ECO on its
+routed design, and looks into a second failing case that it leaves open.
+Neither came from a review of the plan. They are listed here in the same
+form. Their covers are runs on the release 1.1 design, and this table does
+not record their results.
 
 .. list-table::
    :header-rows: 1
@@ -231,10 +231,20 @@ on the release 1.1 design, and this table does not record their results.
        1.1), the reference model's flag check
    * - E2
      - A four-state simulation of the routed netlist from unknown values
-       stops 0.147 us in with ``ring_out_valid`` unknown, because the ring
-       node's list entry states have no reset and the cell models carry
-       their unknown values into the list count.
-     - moderate
-     - The ring reset sets the four entry states (``entry_state_q``) to
-       ``ENTRY_WAITING``.
-     - the latency check on the release 1.1 netlist from unknown values
+       stops 0.147 us in with ``ring_out_valid`` unknown. The crossing
+       FIFOs' reset handshake registers (``flag_q``, ``wait_q`` and
+       ``pending_q`` of each side) have no reset, and each side's flag is
+       cleared only by the other side's acknowledge, so the unknown values
+       never leave the loop in gate-level simulation. The ring node's list
+       entry states, first taken for the cause, are not: the netlist passes
+       with them unknown once the handshake registers start at 0.
+     - minor
+     - None in release 1.1. The handshake carries a reset of one domain
+       across to the other, so it must outlast a reset of either side, and
+       no reset of its own can give it a known state without changing the
+       reset protocol. Giving the acknowledge a reset made the first ring
+       read after the reset fail with the core-reset code in the latency
+       run of the testbench. Real silicon starts the loop in some legal
+       state, from which every reset converges.
+     - the latency check from unknown values, which fails and is listed
+       open, and the same check from a random start, which passes

@@ -458,17 +458,19 @@ sources.
        FLAGS 23:20 (lane word dropped).
      - In release 1.0 such a word was lost without a flag, so a buffer
        overflow was never reported as a drop.
-   * - The ring reset returns the ring node's request list entries to the
-       waiting state.
-     - In release 1.0 the entry states had no reset, and a four-state
-       simulation of the routed netlist from unknown values stopped with
-       ``ring_out_valid`` unknown (run record Latency simulation on the
-       routed netlist).
 
-The specification, sections Lane words dropped and Resets, gives the new
-behaviour, and the interface guide, section Flag timing, the timing of the
-flag at the ring. Software that expects FLAGS 23:20 to set only around
-resets must now also expect them when a lane buffer overflows.
+The specification, section Lane words dropped, gives the new behaviour, and
+the interface guide, section Flag timing, the timing of the flag at the ring.
+Software that expects FLAGS 23:20 to set only around resets must now also
+expect them when a lane buffer overflows.
+
+A gate-level simulation of the block from unknown values stops at the first
+reset, in release 1.0 and 1.1 alike, because the reset handshake registers of
+the six crossing FIFOs (``flag_q``, ``wait_q`` and ``pending_q`` under each
+``u_read_handshake`` and ``u_write_handshake``) have no reset by design. To
+run the netlist at the parent, start those 36 flops at 0, or every flop at
+random values, as the latency check of this block does (run record Latency
+simulation on the routed netlist).
 
 Views
 -----

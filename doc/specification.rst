@@ -428,18 +428,21 @@ every reset.
      - The ring node empties its queues and sends empty slots until its reset
        synchronizer lets go, two ring edges after the port rises. Requests
        that arrive on those two edges are taken and answered. Requests that the core has taken still complete in the
-       core, and their replies are dropped. The reset returns the four
-       entries of the node's request list to the waiting state
-       (``ENTRY_WAITING``). In release 1.0 the entry states had no reset.
-       The empty list masked them in the RTL, but a four-state simulation of
-       the routed netlist from unknown values stopped with
-       ``ring_out_valid`` unknown (run record Latency simulation on the
-       routed netlist, section Netlist start state).
+       core, and their replies are dropped. The states of the node's request
+       list entries have no reset. The reset empties the list, and an entry
+       is written before it is read.
 
 A crossing FIFO is emptied on both sides when either of its domains is reset.
 Each side learns of the other's reset only through a synchronizer of its own
 clock, and stays idle until the other side has confirmed that it is empty, so
 no running domain sees a reset edge that is not aligned to its clock.
+The handshake registers of each side have no reset, because they must carry
+a reset of one side across a reset of the other. Read from the RTL, every
+state that they can take at power-up leads to the flagged state under a
+reset of that side. A
+four-state simulation from unknown values cannot show this and stops at the
+first reset, so gate-level runs start these registers at known or random
+values (integration notes, section Changes after freeze).
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_carrier_tready`` is low and ring requests get error replies from the node

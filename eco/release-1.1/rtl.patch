@@ -1,7 +1,6 @@
-diff --git a/rtl/batis_duc.sv b/rtl/batis_duc.sv
 --- a/rtl/batis_duc.sv
 +++ b/rtl/batis_duc.sv
-@@ -221,6 +221,7 @@ module batis_duc #(
+@@ -221,6 +221,7 @@
      logic        fifo_write_enable;
      logic [33:0] fifo_write_data;
      logic        fifo_write_ready;
@@ -9,7 +8,7 @@ diff --git a/rtl/batis_duc.sv b/rtl/batis_duc.sv
      logic        fifo_peer_reset;
      logic        in_data;
      logic        code_error_toggle;
-@@ -257,6 +258,7 @@ module batis_duc #(
+@@ -257,6 +258,7 @@
        .fifo_write_enable (fifo_write_enable),
        .fifo_write_data   (fifo_write_data),
        .fifo_ready        (fifo_write_ready),
@@ -17,7 +16,7 @@ diff --git a/rtl/batis_duc.sv b/rtl/batis_duc.sv
        .fifo_peer_reset   (fifo_peer_reset),
        .in_data           (in_data),
        .code_error_toggle (code_error_toggle),
-@@ -270,7 +272,7 @@ module batis_duc #(
+@@ -270,7 +272,7 @@
        .write_reset     (lane_reset),
        .write_enable    (fifo_write_enable),
        .write_data      (fifo_write_data),
@@ -26,10 +25,9 @@ diff --git a/rtl/batis_duc.sv b/rtl/batis_duc.sv
        .write_ready     (fifo_write_ready),
        .write_peer_reset(fifo_peer_reset),
        .read_clk        (core_clk_muxed),
-diff --git a/rtl/lane_rx.sv b/rtl/lane_rx.sv
 --- a/rtl/lane_rx.sv
 +++ b/rtl/lane_rx.sv
-@@ -8,6 +8,7 @@ module lane_rx (
+@@ -8,6 +8,7 @@
    output logic        fifo_write_enable,
    output logic [33:0] fifo_write_data,
    input  logic        fifo_ready,
@@ -37,7 +35,7 @@ diff --git a/rtl/lane_rx.sv b/rtl/lane_rx.sv
    input  logic        fifo_peer_reset,
    output logic        in_data,
    output logic        code_error_toggle,
-@@ -230,7 +231,8 @@ module lane_rx (
+@@ -230,7 +231,8 @@
  
    // Flip an event toggle once per word. The toggles are cleared only while
    // the core side is in reset too, because the core takes any edge of a
@@ -47,7 +45,7 @@ diff --git a/rtl/lane_rx.sv b/rtl/lane_rx.sv
    always_ff @(posedge clk) begin
      if (reset && fifo_peer_reset) begin
        code_error_toggle  <= 1'b0;
-@@ -241,7 +243,7 @@ module lane_rx (
+@@ -241,7 +243,7 @@
        code_error_toggle  <= code_error_toggle ^ (word_code_error && !resync);
        align_error_toggle <= align_error_toggle ^ (align_error && !resync);
        sync_loss_toggle   <= sync_loss_toggle ^ (sync_loss && !resync);
@@ -56,22 +54,9 @@ diff --git a/rtl/lane_rx.sv b/rtl/lane_rx.sv
      end
    end
  
-diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
---- a/rtl/ring_node.sv
-+++ b/rtl/ring_node.sv
-@@ -138,6 +138,8 @@ module ring_node (
-   // Update the list
-   always_ff @(posedge clk) begin
-     if (reset) begin
-+      for (int index = 0; index < 4; index++)
-+        entry_state_q[index] <= ENTRY_WAITING;
-       head_q    <= 2'd0;
-       tail_q    <= 2'd0;
-       count_q   <= 3'd0;
-diff --git a/tb/unit/lane_tb.sv b/tb/unit/lane_tb.sv
 --- a/tb/unit/lane_tb.sv
 +++ b/tb/unit/lane_tb.sv
-@@ -97,6 +97,7 @@ module lane_tb;
+@@ -97,6 +97,7 @@
        .fifo_write_enable  (write_enable[lane]),
        .fifo_write_data    (write_data[lane]),
        .fifo_ready         (write_ready[lane]),
