@@ -246,9 +246,11 @@ doc/layout.png: $(FINAL_DEF) flow/layout_image.tcl
 	convert $(PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
 	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }
 
-# Continuous integration: sign-off groups, the flow through global placement
-# and its checks, equivalence of its netlist and the early sign-off on its DEF
+# Continuous integration: sign-off groups of the current release, the flow
+# through global placement and its checks, equivalence of its netlist and the
+# early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
 
 .PHONY: flow-ci ci ci-function ci-layout signoff
 flow-ci: check-layout-global floorplan-bad
@@ -258,32 +260,59 @@ flow-ci: check-layout-global floorplan-bad
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function:
+ci-function: $(ECO_DESIGN)
 	python3 -m unittest model.test_model
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
 
-# Full sign-off: every stage to GDS, then the sign-off command beside the own
-# checks, which read the routed design and never rebuild it
+# Sign-off of release 1.1: release 1.0 rebuilt to GDS, the ECO, then the
+# sign-off command beside the own checks, which read the patched design and
+# never rebuild it
 # Give SIGNOFF_RECORD=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= full
 SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff-run release
-signoff: gds $(PNR_DIR)/$(TOP).placed.def
-	$(MAKE) -j2 signoff-run own-checks
+# The own checks of release 1.1 run in a make of their own on the patched
+# design and sources. Placement and scan chains are those of release 1.0.
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO_SOURCE)/tb/batis_duc_tb.sv
+ECO_PLACED := $(TOP).placed.def reports/placed_facts.json $(notdir $(detail_place_DB)) $(notdir $(SCAN_CHAIN_FILE))
+
+.PHONY: signoff-run release eco-placed own-checks-eco signoff-1.0 release-1.0 signoff-run-1.0
+eco-placed: $(PNR_DIR)/$(TOP).placed.def
+	@mkdir -p $(ECO_PNR_DIR)/reports
+	@for file in $(ECO_PLACED); do \
+	  ln -sfn $$(realpath --relative-to=$$(dirname $(ECO_PNR_DIR)/$$file) $(PNR_DIR)/$$file) $(ECO_PNR_DIR)/$$file; \
+	  test -e $(ECO_PNR_DIR)/$$file || { echo "ECO: $(PNR_DIR)/$$file is missing"; exit 1; }; \
+	done
+
+own-checks-eco: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+signoff: eco-gds eco-placed
+	$(MAKE) -j2 signoff-run own-checks-eco
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: gds $(PNR_DIR)/$(TOP).placed.def
-	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
+release: eco-gds eco-placed
+	$(MAKE) -j2 signoff-run own-checks-eco SIGNOFF_OUT=release SIGNOFF_ARGS=--release
+
+# Release 1.0 alone, from the same checkout
+signoff-1.0: gds $(PNR_DIR)/$(TOP).placed.def
+	$(MAKE) -j2 signoff-run-1.0 own-checks
+
+signoff-run-1.0:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)-1.0
+
+release-1.0: gds $(PNR_DIR)/$(TOP).placed.def
+	$(MAKE) -j2 signoff-run-1.0 own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
@@ -607,3 +636,62 @@ $(ECO_DESIGN): $(ECO_DIR)/source.inputs
 
 .PHONY: eco-source
 eco-source: $(ECO_DESIGN)
+
+# Synthesize the patched copy
+ECO_SYNTH_NETLIST := $(ECO_DIR)/synth/$(TOP).synth.v
+ECO_RTL_FILES = $(shell jq -r '.files | join(" ")' $(ECO_DESIGN))
+
+# Synthesis reruns only when the content of the copy changes.
+$(ECO_DIR)/synth/synth.inputs: $(ECO_DESIGN) FORCE
+	@$(MAKE) --no-print-directory $@ BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth/synth.inputs
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Functional patch: the changed registers' new logic, built from the routed
+# design's nets where they already give it, else copied from the new netlist
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_PATCH_TCL := $(ECO_PNR_DIR)/patch.tcl
+ECO_PATCH_SUMMARY := $(ECO_PNR_DIR)/patch.json
+ECO_HELD_PORTS := scan_en=0 test_mode=0
+ECO_INSERTED_PORTS := scan_out*
+
+$(ECO_PATCH_TCL): $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) flow/eco_patch.py
+	@mkdir -p $(ECO_PNR_DIR)
+	timeout $(STAGE_TIMEOUT) python3 flow/eco_patch.py --base $(FINAL_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  --liberty $(LIBS_SS) --hold $(ECO_HELD_PORTS) --inserted '$(ECO_INSERTED_PORTS)' \
+	  --tcl $@.new --summary $(ECO_PATCH_SUMMARY) 2>&1 | tee $(ECO_PNR_DIR)/patch.log
+	mv $@.new $@
+
+# ECO stage: the patch on the routed design, then placement of the new cells
+# alone, repair of the touched nets, incremental routing, fill and views
+ECO_STAGE_DB := $(ECO_PNR_DIR)/12_eco_change.odb
+ECO_FINAL_DB := $(ECO_PNR_DIR)/final.odb
+ECO_FINAL_DEF := $(ECO_PNR_DIR)/final.def
+ECO_FINAL_NETLIST := $(ECO_PNR_DIR)/final.v
+ECO_FINAL_SPEF := $(ECO_PNR_DIR)/final.spef
+ECO_FINAL_GDS := $(ECO_PNR_DIR)/final.gds
+
+$(ECO_STAGE_DB): $(ECO_PATCH_TCL) $(FINAL_DB) flow/eco_change.tcl flow/scenes.tcl flow/summary.tcl
+	@echo "Stage eco_change: running"
+	INPUT_DB=$(FINAL_DB) OUTPUT_DB=$@ ECO_PATCH_TCL=$(ECO_PATCH_TCL) REPORT_DIR=$(ECO_PNR_DIR)/reports \
+	  FINAL_DB=$(ECO_FINAL_DB) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
+	  FINAL_SPEF=$(ECO_FINAL_SPEF) timeout $(STAGE_TIMEOUT) $(PNR) flow/eco_change.tcl 2>&1 \
+	  | tee $(ECO_PNR_DIR)/12_eco_change.log
+
+$(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF): $(ECO_STAGE_DB)
+	@test -f $@
+
+$(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
+	@echo "GDS: merging"
+	timeout $(STAGE_TIMEOUT) $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(ECO_FINAL_DEF) --tech $(KLAYOUT_TECH) \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty 'fake(ram|regfile).*' --output $@ \
+	  2>&1 | tee $(ECO_PNR_DIR)/merge_gds.log
+
+.PHONY: eco-patch eco-change eco-gds
+eco-patch: $(ECO_PATCH_TCL)
+eco-change: $(ECO_STAGE_DB)
+eco-gds: $(ECO_FINAL_GDS)
