@@ -253,6 +253,12 @@ reset ends (interface guide, section Flag timing). Words that the core
 discards from a buffer head while it aligns (section Release into the core)
 have been written and set no flag.
 
+Note that a release break sets the flags of the other lanes too. While the
+core waits for the next multiframe start to realign, the buffers of the
+lanes that still run fill up and refuse a word or two, and those words set
+their lanes' flags. The lane that overflowed first sets its flag first, so
+read FLAGS soon after a release break to find it.
+
 In release 1.0 only the first case set the flag. A word refused by a full
 buffer was lost without a flag.
 
