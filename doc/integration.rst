@@ -289,6 +289,20 @@ block releases it through a reset synchronizer of that clock, and the release
 is timed like the other ports of that domain (section Port budgets). What each
 reset does to the function is in the specification, section Resets.
 
+After power-up, hold every reset low together until the reset handshakes of
+the crossing FIFOs have settled. Their registers start in any state, and a
+side's flag can wait for the peer's acknowledge to fall before it rises: two
+synchronizer stages and the acknowledge register of the slower clock, then
+two stages and the flag register of the faster one. The peer then
+acknowledges the flag in another three cycles of the slower clock, seen two
+cycles of the faster one later. That gives six cycles of the slower clock and
+five of the faster one for each crossing, 65 ns for the ring and the core in
+functional mode and 11 test_clk cycles (110 ns) in scan test mode, where
+test_clk clocks every domain. A shorter first reset can leave a flag raised,
+and the first ring request after it is then answered with the core-reset
+error (code 2), as the gate-level run of the test mode test showed from a
+random start (run record Release 1.1).
+
 .. list-table::
    :header-rows: 1
 

@@ -212,3 +212,16 @@
    endtask
  
    // 4. Ring protocol and registers
+@@ -2752,7 +2895,11 @@
+     bit [31:0] data;
+     note("test_mode high, scan_en low, test_clk in every domain");
+     dac_rules_on = 1;
+-    ring_cycles(4);
++
++    // Hold every reset from power-up until the crossing handshakes settle
++    // From a random power-up state a side's flag can take 11 test_clk cycles
++    // to be acknowledged, and the first ring request would meet a core reset.
++    ring_cycles(12);
+     #(2.0);
+     core_rst_n = 1;
+     lane_rst_n = 4'hF;
