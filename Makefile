@@ -691,6 +691,13 @@ $(ECO_FINAL_GDS): $(ECO_FINAL_DEF) flow/merge_gds.py
 	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty 'fake(ram|regfile).*' --output $@ \
 	  2>&1 | tee $(ECO_PNR_DIR)/merge_gds.log
 
+# Clock skew and insertion of the changed design
+.PHONY: eco-clock-report
+eco-clock-report: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF)
+	INPUT_DB=$(ECO_FINAL_DB) CLOCK_SPEF=$(ECO_FINAL_SPEF) CLOCK_SKEW_LIMIT=$(CLOCK_SKEW_LIMIT) \
+	  CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) REPORT_DIR=$(ECO_PNR_DIR)/reports timeout $(STAGE_TIMEOUT) \
+	  $(PNR) flow/clock_report.tcl 2>&1 | tee $(ECO_PNR_DIR)/clock_report.log
+
 .PHONY: eco-patch eco-change eco-gds
 eco-patch: $(ECO_PATCH_TCL)
 eco-change: $(ECO_STAGE_DB)
