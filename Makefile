@@ -294,6 +294,11 @@ eco-placed: $(PNR_DIR)/$(TOP).placed.def
 own-checks-eco: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
+# Hand-off views of the changed design, in build/eco/views
+.PHONY: eco-views
+eco-views: eco-gds eco-placed
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR)
+
 signoff: eco-gds eco-placed
 	$(MAKE) -j2 signoff-run own-checks-eco
 

@@ -490,7 +490,8 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed design as it stands
-into ``build/views`` and never reruns a layout stage. It takes about two and
+into ``build/views`` and never reruns a layout stage. For release 1.1, ``make
+eco-views`` writes them from the changed design into ``build/eco/views``. It takes about two and
 a half minutes on 4 threads. Run it again after ``make eco``, which rewrites
 the final design.
 
