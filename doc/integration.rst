@@ -478,6 +478,13 @@ the interface guide, section Flag timing, the timing of the flag at the ring.
 Software that expects FLAGS 23:20 to set only around resets must now also
 expect them when a lane buffer overflows.
 
+The hand-off views of release 1.1 (``make eco-views``) equal those of release
+1.0 in the abstract, the lane pin list and the lane timing tables. Arcs of the
+Liberty views moved by at most 1.6 ps (the lane reset arcs, whose logic the
+change touches, and the clock figures), and the parent-level check passes with
+them (run record Release 1.1). Figures that this guide gives for the release
+build are those of release 1.0 unless it says otherwise.
+
 A gate-level simulation of the block from unknown values stops at the first
 reset, in release 1.0 and 1.1 alike, because the reset handshake registers of
 the six crossing FIFOs (``flag_q``, ``wait_q`` and ``pending_q`` under each
