@@ -237,15 +237,6 @@ floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
 	@test ! -e $(PNR_DIR)/floorplan_bad.odb
 	@grep -h "FAIL frozen outline" $(PNR_DIR)/floorplan_bad_square.log $(PNR_DIR)/floorplan_bad_low.log
 
-# Layout picture, drawn large enough to show the cells, then reduced in size
-# and to 16 colours to stay small
-IMAGE_WIDTH := 1200
-doc/layout.png: $(FINAL_DEF) flow/layout_image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$(PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
-	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/layout_image.tcl
-	convert $(PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
-	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }
-
 # Continuous integration: sign-off groups of the current release, the flow
 # through global placement and its checks, equivalence of its netlist and the
 # early sign-off on its DEF
@@ -707,3 +698,12 @@ eco-clock-report: $(ECO_FINAL_DB) $(ECO_FINAL_SPEF)
 eco-patch: $(ECO_PATCH_TCL)
 eco-change: $(ECO_STAGE_DB)
 eco-gds: $(ECO_FINAL_GDS)
+
+# Layout picture of the current release, drawn large enough to show the cells,
+# then reduced in size and to 16 colours to stay small
+IMAGE_WIDTH := 1200
+doc/layout.png: $(ECO_FINAL_DEF) flow/layout_image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$(ECO_PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/layout_image.tcl
+	convert $(ECO_PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
+	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }
