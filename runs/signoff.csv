@@ -17,3 +17,21 @@ batis_duc,setup_slack_ns,0.046268
 batis_duc,synth_cells,66851
 batis_duc,timed_endpoints,61385
 batis_duc,wire_length_um,393328
+batis_duc-1.1,bench_carrier_cycles_per_sample,18
+batis_duc-1.1,bench_dac_cycles_per_beat,6
+batis_duc-1.1,bench_loop_latency_cycles,629
+batis_duc-1.1,bench_obs_cycles_per_sample,2.25
+batis_duc-1.1,bench_obs_latency_spread_cycles,0
+batis_duc-1.1,cell_area_um2,11608.1
+batis_duc-1.1,core_area_um2,27174.8
+batis_duc-1.1,die_area_um2,28659.1
+batis_duc-1.1,excepted_endpoints,706
+batis_duc-1.1,exceptions,39
+batis_duc-1.1,hold_slack_ns,0.009732
+batis_duc-1.1,max_delays_ns,0.9
+batis_duc-1.1,period_ns,0.9042
+batis_duc-1.1,power_mw,62.8547
+batis_duc-1.1,setup_slack_ns,0.046268
+batis_duc-1.1,synth_cells,66685
+batis_duc-1.1,timed_endpoints,61385
+batis_duc-1.1,wire_length_um,393439
