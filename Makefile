@@ -251,7 +251,7 @@ flow-ci: check-layout-global floorplan-bad
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: $(ECO_DESIGN)
+ci-function: eco-source
 	python3 -m unittest model.test_model
 	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
 	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
@@ -282,7 +282,7 @@ eco-placed: $(PNR_DIR)/$(TOP).placed.def
 	  test -e $(ECO_PNR_DIR)/$$file || { echo "ECO: $(PNR_DIR)/$$file is missing"; exit 1; }; \
 	done
 
-own-checks-eco: $(ECO_DESIGN)
+own-checks-eco: eco-source
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
 
 # Hand-off views of the changed design, in build/eco/views
