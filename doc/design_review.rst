@@ -228,7 +228,7 @@ not record their results.
        sets the lane's bit of FLAGS 23:20 (specification, section Lane words
        dropped).
      - the overflow case of the testbench (testbench guide, section Release
-       1.1), the reference model's flag check
+       1.1 additions), the reference model's flag check
    * - E2
      - A four-state simulation of the routed netlist from unknown values
        stops 0.147 us in with ``ring_out_valid`` unknown. The crossing
