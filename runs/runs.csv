@@ -15,3 +15,4 @@ closure-scan-order-by-leaf,global route,27.9,0.0,10.4,12,,
 closure-memory-clock-up,global route,34.3,0.0,10.1,22,,
 closure-no-padding,global route,35.7,0.0,10.0,16,,
 release-1.0,routed,36.1,0.0,9.3,16,0,11606.1
+release-1.1,eco routed,36.1,0.0,9.3,,0,11608.1
