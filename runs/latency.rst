@@ -261,16 +261,30 @@ check.
      - stops 12.567 us in: ``STATUS never showed the release``
 
 The release build's routed netlist passes with its list entries still
-without reset, so the list entry reset of release 1.1 is not what the
-unknown-value run needs, and it does not make that run pass on the
-synthesized netlist. The run from unknown values stays a failing case of
+without reset, so a list entry reset is not what the unknown-value run
+needs, and it did not make that run pass on the synthesized netlist. Release
+1.1 therefore leaves the list entries without reset (design review, row E2). The run from unknown values stays a failing case of
 ``make latency`` until the handshakes of all six crossings start from a known
 state in four-state simulation.
+
+Release 1.1 routed netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release 1.1 clone (run record Release 1.1) ran ``make latency`` on the
+changed design through ``make own-checks-eco``, at a4e0dec::
+
+    run              commit   start                     seconds  readings  spread
+    rtl              a4e0dec  unknown values                2.9        10       0
+    netlist-unknown  a4e0dec  unknown values                3.6         0       -
+    netlist-random   a4e0dec  random from seed 1          205.3        10       0
+
+The RTL and the random start gave 105 cycles after every reset, and the run
+from unknown values stopped at 0.147 us with ``ring_out_valid`` unknown, as
+in release 1.0. The check fails and stays listed.
 
 Not checked
 ~~~~~~~~~~~
 
-The routed netlist of release 1.1 has not been run. The synthesized netlist
-has no scan chains, hold buffers or clock trees. The start at 0 of the
+The synthesized netlist has no scan chains, hold buffers or clock trees. The start at 0 of the
 diagnostic copies is one start state of the handshake registers, not all of
 them, and the random start covers one more draw for each seed run.
