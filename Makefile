@@ -86,6 +86,7 @@ export FINAL_SPEF := $(PNR_DIR)/final.spef
 FINAL_GDS := $(PNR_DIR)/final.gds
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= /opt/eda/bin/python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 # Layout settings: scan
@@ -152,6 +153,7 @@ $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(finish_DB)
 # Merge the cells' layouts into the routed design, keeping them as instances
 $(FINAL_GDS): $(FINAL_DEF) flow/merge_gds.py
 	@echo "GDS: merging"
+	@test -x "$(KLAYOUT_PYTHON)" || { echo "GDS: '$(KLAYOUT_PYTHON)' is not an executable; set PYTHON_EXE to a Python that has the klayout module"; exit 1; }
 	timeout $(STAGE_TIMEOUT) $(KLAYOUT_PYTHON) flow/merge_gds.py --def $(FINAL_DEF) --tech $(KLAYOUT_TECH) \
 	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty 'fake(ram|regfile).*' --output $@ \
 	  2>&1 | tee $(PNR_DIR)/merge_gds.log
@@ -241,7 +243,6 @@ floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
 # through global placement and its checks, equivalence of its netlist and the
 # early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_1_1.toml
 
 .PHONY: flow-ci ci ci-function ci-layout signoff
 flow-ci: check-layout-global floorplan-bad
@@ -251,64 +252,58 @@ flow-ci: check-layout-global floorplan-bad
 ci:
 	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: eco-source
+ci-function:
 	python3 -m unittest model.test_model
-	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
 
-# Sign-off of release 1.1: release 1.0 rebuilt to GDS, the ECO, then the
-# sign-off command beside the own checks, which read the patched design and
-# never rebuild it
+# Release that this one starts from, rebuilt from its commit for the frozen
+# comparison and the comparison of views. Its own Makefile builds it in
+# build/ of its copy.
+BASE_RELEASE := 1.1
+BASE_COMMIT := a4e0dec
+BASE_THREADS ?= 6
+BASE_DIR := $(BUILD_DIR)/release-$(BASE_RELEASE)
+BASE_SOURCE := $(BASE_DIR)/source
+BASE_DEF := $(BASE_SOURCE)/build/eco/pnr/final.def
+BASE_VIEWS := $(BASE_SOURCE)/build/eco/views
+
+$(BASE_DIR)/commit.txt: FORCE
+	@mkdir -p $(BASE_DIR)
+	@echo $(BASE_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Release $(BASE_RELEASE): commit changed"; fi
+
+$(BASE_DEF): $(BASE_DIR)/commit.txt
+	@git cat-file -e $(BASE_COMMIT)^{commit} || { echo "Release $(BASE_RELEASE): commit $(BASE_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
+	$(MAKE) -C $(BASE_SOURCE) --no-print-directory eco-views THREADS=$(BASE_THREADS)
+	@test -s $@
+
+.PHONY: base-release
+base-release: $(BASE_DEF)
+
+# Sign-off: the routed design rebuilt to GDS, then the sign-off command beside
+# the own checks, which read the built design and never rebuild it
 # Give SIGNOFF_RECORD=--record to write the run's figures to runs/signoff.csv.
 SIGNOFF_OUT ?= full
 SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 
-# The own checks of release 1.1 run in a make of their own on the patched
-# design and sources. Placement and scan chains are those of release 1.0.
-ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO_SOURCE)/tb/batis_duc_tb.sv
-ECO_PLACED := $(TOP).placed.def reports/placed_facts.json $(notdir $(detail_place_DB)) $(notdir $(SCAN_CHAIN_FILE))
-
-.PHONY: signoff-run release eco-placed own-checks-eco signoff-1.0 release-1.0 signoff-run-1.0
-eco-placed: $(PNR_DIR)/$(TOP).placed.def
-	@mkdir -p $(ECO_PNR_DIR)/reports
-	@for file in $(ECO_PLACED); do \
-	  ln -sfn $$(realpath --relative-to=$$(dirname $(ECO_PNR_DIR)/$$file) $(PNR_DIR)/$$file) $(ECO_PNR_DIR)/$$file; \
-	  test -e $(ECO_PNR_DIR)/$$file || { echo "ECO: $(PNR_DIR)/$$file is missing"; exit 1; }; \
-	done
-
-own-checks-eco: eco-source
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
-
-# Hand-off views of the changed design, in build/eco/views
-.PHONY: eco-views
-eco-views: eco-gds eco-placed
-	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR)
-
-signoff: eco-gds eco-placed
-	$(MAKE) -j2 signoff-run own-checks-eco
+.PHONY: signoff-run release
+signoff: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
+	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run:
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: eco-gds eco-placed
-	$(MAKE) -j2 signoff-run own-checks-eco SIGNOFF_OUT=release SIGNOFF_ARGS=--release
-
-# Release 1.0 alone, from the same checkout
-signoff-1.0: gds $(PNR_DIR)/$(TOP).placed.def
-	$(MAKE) -j2 signoff-run-1.0 own-checks
-
-signoff-run-1.0:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)-1.0
-
-release-1.0: gds $(PNR_DIR)/$(TOP).placed.def
-	$(MAKE) -j2 signoff-run-1.0 own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
+release: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
+	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
@@ -600,12 +595,13 @@ own-checks:
 	test $$failed = 0
 
 # ---------------------------------------------------------------------------
-# Release 1.1: a functional change on the routed design of release 1.0
-# The RTL, testbench, model and layout scripts of release 1.0 stay as they
-# are, so that make rebuilds that release's routed design. The change lives
-# in eco/ as patches, which make applies to a copy of the sources.
-ECO_NAME := release-1.1
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+# Functional ECO on the routed design of this release
+# A later change keeps rtl/, tb/, model/, tests/ and the layout scripts as they
+# are, so that make still rebuilds this release's routed design. The change
+# lives in eco/NAME/ as patches, which make applies to a copy of the sources:
+# make eco-gds ECO_NAME=NAME. Release 1.1 was made this way on release 1.0.
+ECO_NAME ?=
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SOURCE := $(ECO_DIR)/source
 ECO_COPIED := rtl tb model tests
@@ -619,6 +615,7 @@ $(ECO_DIR)/source.inputs: FORCE
 
 # The copy's design file names the copied sources, and the bench data of the root
 $(ECO_DESIGN): $(ECO_DIR)/source.inputs
+	@test -n "$(ECO_NAME)" || { echo "ECO: name the change, make eco-gds ECO_NAME=NAME with patches in eco/NAME"; exit 1; }
 	@test -n "$(ECO_PATCHES)" || { echo "ECO: eco/$(ECO_NAME) holds no patch"; exit 1; }
 	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
 	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
@@ -699,11 +696,30 @@ eco-patch: $(ECO_PATCH_TCL)
 eco-change: $(ECO_STAGE_DB)
 eco-gds: $(ECO_FINAL_GDS)
 
+# Own checks and views of the changed design, which keeps this release's
+# placement and scan chains
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO_SOURCE)/tb/batis_duc_tb.sv
+ECO_PLACED := $(TOP).placed.def reports/placed_facts.json $(notdir $(detail_place_DB)) $(notdir $(SCAN_CHAIN_FILE))
+
+.PHONY: eco-placed own-checks-eco eco-views
+eco-placed: $(PNR_DIR)/$(TOP).placed.def
+	@mkdir -p $(ECO_PNR_DIR)/reports
+	@for file in $(ECO_PLACED); do \
+	  ln -sfn $$(realpath --relative-to=$$(dirname $(ECO_PNR_DIR)/$$file) $(PNR_DIR)/$$file) $(ECO_PNR_DIR)/$$file; \
+	  test -e $(ECO_PNR_DIR)/$$file || { echo "ECO: $(PNR_DIR)/$$file is missing"; exit 1; }; \
+	done
+
+own-checks-eco: eco-source
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+
+eco-views: eco-gds eco-placed
+	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR)
+
 # Layout picture of the current release, drawn large enough to show the cells,
 # then reduced in size and to 16 colours to stay small
 IMAGE_WIDTH := 1200
-doc/layout.png: $(ECO_FINAL_DEF) flow/layout_image.tcl
-	IMAGE_DEF=$< IMAGE_FILE=$(ECO_PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+doc/layout.png: $(FINAL_DEF) flow/layout_image.tcl
+	IMAGE_DEF=$< IMAGE_FILE=$(PNR_DIR)/layout_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen timeout 600 openroad -no_splash -exit flow/layout_image.tcl
-	convert $(ECO_PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
+	convert $(PNR_DIR)/layout_full.png -resize 800x -colors 16 PNG8:$@
 	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }

@@ -492,6 +492,33 @@ def lane_decode(words, running_disparity=-1):
     return decoded
 
 
+# Lane word drops and sticky flags
+
+FLAGS_MASK = 0x00FFFF1F
+FLAG_LANE_DROPPED = 20
+
+
+def lane_flag(first_bit, lane):
+    """FLAGS bit of one lane in a four-bit lane field."""
+    return 1 << (first_bit + lane)
+
+
+def lane_word_dropped(in_data, buffer_running, buffer_full):
+    """True when a data word that the lane decodes is lost and sets its dropped flag.
+
+    buffer_running and buffer_full are the lane buffer as its write side sees it.
+    """
+    return bool(in_data) and (not buffer_running or bool(buffer_full))
+
+
+def flags_after(flags, events, clear=0):
+    """FLAGS after one core cycle with the cycle's events and RW1C clear mask.
+
+    An event in the cycle of a clear sets its bit, so a clear never loses it.
+    """
+    return ((int(flags) & ~int(clear)) | int(events)) & FLAGS_MASK
+
+
 # Welch estimator
 
 def release_cycle(n):
@@ -743,6 +770,32 @@ def check_loop_saturation(function=None):
     return not wrong, f"{len(cases)} cases, wrong: {wrong}"
 
 
+def check_flag_rules(dropped=None, update=None):
+    """Compare the drop rule and the FLAGS update with the specification's cases."""
+    dropped = dropped or lane_word_dropped
+    update = update or flags_after
+    lane2 = lane_flag(FLAG_LANE_DROPPED, 2)
+    drop_cases = [
+        ((True, True, False), False),
+        ((True, True, True), True),
+        ((True, False, False), True),
+        ((True, False, True), True),
+        ((False, True, True), False),
+        ((False, False, False), False),
+    ]
+    update_cases = [
+        ((0, lane2, 0), lane2),
+        ((lane2, 0, 0xFFFFFFFF), 0),
+        ((lane2, lane2, 0xFFFFFFFF), lane2),
+        ((lane2 | 0x08, 0, 0x08), lane2),
+        ((0x08, lane2, lane2), 0x08 | lane2),
+        ((FLAGS_MASK, 0, 0), FLAGS_MASK),
+    ]
+    wrong = [(case, expected) for case, expected in drop_cases if bool(dropped(*case)) != expected]
+    wrong += [(case, expected) for case, expected in update_cases if update(*case) != expected]
+    return not wrong, f"{len(drop_cases) + len(update_cases)} cases, wrong: {wrong}"
+
+
 def check_lanes(samples):
     """Send samples through the lane transmitter and decode them back."""
     samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
@@ -776,6 +829,7 @@ def selftest():
         ("ACLR at 41-bit extremes", check_aclr()),
         ("loop step saturation", check_loop_saturation()),
         ("lane round trip", check_lanes(rng.integers(-32768, 32768, (512, 2)))),
+        ("lane word drops and FLAGS clear", check_flag_rules()),
     ]
     failed = 0
     for name, (passed, detail) in checks:

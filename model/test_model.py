@@ -434,6 +434,37 @@ class Lanes(unittest.TestCase):
         self.assertGreater(errors, 0)
 
 
+class Flags(unittest.TestCase):
+    def test_refused_word_sets_dropped_flag(self):
+        lane2 = model.lane_flag(model.FLAG_LANE_DROPPED, 2)
+        flags = 0
+        for level in range(18):
+            full = level >= 16
+            event = lane2 if model.lane_word_dropped(True, True, full) else 0
+            flags = model.flags_after(flags, event)
+            self.assertEqual(flags, lane2 if full else 0, f"after word {level}")
+        say("lane 2 buffer filled to 16: word 17 refused, FLAGS bit 22 set")
+
+    def test_flag_rules(self):
+        passed, detail = model.check_flag_rules()
+        say(f"drop rule and FLAGS update: {detail}")
+        self.assertTrue(passed, detail)
+
+    def test_flag_check_rejects_the_idle_only_rule(self):
+        def idle_only(in_data, buffer_running, buffer_full):
+            return in_data and not buffer_running
+        passed, detail = model.check_flag_rules(dropped=idle_only)
+        say(f"drops flagged only while the buffer is idle: {detail}")
+        self.assertFalse(passed, "the flag check passed a rule that ignores a full buffer")
+
+    def test_flag_check_rejects_a_clear_that_wins(self):
+        def clear_wins(flags, events, clear=0):
+            return (flags | events) & ~clear & model.FLAGS_MASK
+        passed, detail = model.check_flag_rules(update=clear_wins)
+        say(f"RW1C clear taking priority over a new event: {detail}")
+        self.assertFalse(passed, "the flag check passed a clear that loses an event")
+
+
 class CommandLine(unittest.TestCase):
     def test_selftest(self):
         say("running the command-line selftest")

@@ -221,6 +221,7 @@ module batis_duc #(
     logic        fifo_write_enable;
     logic [33:0] fifo_write_data;
     logic        fifo_write_ready;
+    logic        fifo_write_full;
     logic        fifo_peer_reset;
     logic        in_data;
     logic        code_error_toggle;
@@ -257,6 +258,7 @@ module batis_duc #(
       .fifo_write_enable (fifo_write_enable),
       .fifo_write_data   (fifo_write_data),
       .fifo_ready        (fifo_write_ready),
+      .fifo_full         (fifo_write_full),
       .fifo_peer_reset   (fifo_peer_reset),
       .in_data           (in_data),
       .code_error_toggle (code_error_toggle),
@@ -270,7 +272,7 @@ module batis_duc #(
       .write_reset     (lane_reset),
       .write_enable    (fifo_write_enable),
       .write_data      (fifo_write_data),
-      .write_full      (),
+      .write_full      (fifo_write_full),
       .write_ready     (fifo_write_ready),
       .write_peer_reset(fifo_peer_reset),
       .read_clk        (core_clk_muxed),

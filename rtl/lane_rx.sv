@@ -8,6 +8,7 @@ module lane_rx (
   output logic        fifo_write_enable,
   output logic [33:0] fifo_write_data,
   input  logic        fifo_ready,
+  input  logic        fifo_full,
   input  logic        fifo_peer_reset,
   output logic        in_data,
   output logic        code_error_toggle,
@@ -230,7 +231,8 @@ module lane_rx (
 
   // Flip an event toggle once per word. The toggles are cleared only while
   // the core side is in reset too, because the core takes any edge of a
-  // toggle as an event and a lane reset alone must not make one.
+  // toggle as an event and a lane reset alone must not make one. A word is
+  // dropped when the buffer side is idle or the buffer is full.
   always_ff @(posedge clk) begin
     if (reset && fifo_peer_reset) begin
       code_error_toggle  <= 1'b0;
@@ -241,7 +243,7 @@ module lane_rx (
       code_error_toggle  <= code_error_toggle ^ (word_code_error && !resync);
       align_error_toggle <= align_error_toggle ^ (align_error && !resync);
       sync_loss_toggle   <= sync_loss_toggle ^ (sync_loss && !resync);
-      drop_toggle        <= drop_toggle ^ (word_valid_q && !fifo_ready);
+      drop_toggle        <= drop_toggle ^ (word_valid_q && (!fifo_ready || fifo_full));
     end
   end
 

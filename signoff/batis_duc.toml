@@ -80,3 +80,18 @@ scheme = "reset"
 from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each domain's reset port is asserted asynchronously and released through its own reset synchronizer"
+
+# Release 1.2: a new layout of the release 1.1 function in its outline and pins
+[frozen]
+start = "build/release-1.1/source/build/eco/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 lays the release 1.1 function out anew for power, so that the parent sees a new timing view and a lower power and nothing else; make rebuilds release 1.1 from its release commit (a4e0dec) into build/release-1.1 and compares the new layout with its routed design"
+
+# Targets of the power recovery, about 9% and 4% under release 1.1
+[[goal]]
+figure = "power_mw"
+max = 57.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11150
