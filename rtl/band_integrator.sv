@@ -1,11 +1,10 @@
 // Band power integrator
 
 module band_integrator (
-  input  logic        clk,
+  input  logic        bin_clk,
+  input  logic        total_clk,
   input  logic        reset,
-  input  logic        in_valid,
   input  logic        in_first,
-  input  logic        in_final,
   input  logic [8:0]  in_bin,
   input  logic [31:0] in_value,
   input  logic [8:0]  lo,
@@ -22,18 +21,14 @@ module band_integrator (
   assign contains = in_bin >= lo && in_bin <= hi;
   assign next_sum = (in_first ? 41'd0 : running_q) + (contains ? 41'(in_value) : 41'd0);
 
-  always_ff @(posedge clk) begin
-    if (in_valid)
-      running_q <= next_sum;
-  end
+  // Both clocks are gated outside, bin_clk on each bin and total_clk on the
+  // final bin, with reset.
+  always_ff @(posedge bin_clk)
+    running_q <= next_sum;
 
   // Keep the total of the last segment
-  always_ff @(posedge clk) begin
-    if (reset)
-      sum_q <= '0;
-    else if (in_valid && in_final)
-      sum_q <= next_sum;
-  end
+  always_ff @(posedge total_clk)
+    sum_q <= reset ? '0 : next_sum;
 
   assign sum = sum_q;
 

@@ -5,6 +5,7 @@ module fft512 (
   input  logic               clk_gated,
   input  logic               clock_enable,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [15:0] in_i,
   input  logic signed [15:0] in_q,
@@ -56,6 +57,7 @@ module fft512 (
     .memory_clk           (clk),
     .clock_enable         (clock_enable),
     .reset                (reset),
+    .scan_en              (scan_en),
     .in_valid             (valid[0]),
     .in_i                 (data_i[0]),
     .in_q                 (data_q[0]),
@@ -70,8 +72,19 @@ module fft512 (
     .memory_write_data    (delay1_write_data)
   );
 
+  // Clock each macro on its accesses only
+  logic delay1_clk;
+  logic delay2_clk;
+
+  clock_gate u_delay1_clock_gate (
+    .clk         (clk),
+    .enable      (reset || delay1_read || delay1_write),
+    .test_enable (scan_en),
+    .clk_gated   (delay1_clk)
+  );
+
   sram_128x64 u_fft_delay1_ram (
-    .clk        (clk),
+    .clk        (delay1_clk),
     .enable     (delay1_read || delay1_write),
     .write      (delay1_write),
     .address    (delay1_write ? delay1_write_address : delay1_read_address),
@@ -88,6 +101,7 @@ module fft512 (
     .memory_clk           (clk),
     .clock_enable         (clock_enable),
     .reset                (reset),
+    .scan_en              (scan_en),
     .in_valid             (valid[1]),
     .in_i                 (data_i[1]),
     .in_q                 (data_q[1]),
@@ -102,8 +116,15 @@ module fft512 (
     .memory_write_data    (delay2_write_data)
   );
 
+  clock_gate u_delay2_clock_gate (
+    .clk         (clk),
+    .enable      (reset || delay2_read || delay2_write),
+    .test_enable (scan_en),
+    .clk_gated   (delay2_clk)
+  );
+
   sram_64x64_2p u_fft_delay2_ram (
-    .clk           (clk),
+    .clk           (delay2_clk),
     .read_enable   (delay2_read),
     .read_address  (delay2_read_address),
     .read_data     (delay2_read_data),
@@ -131,28 +152,34 @@ module fft512 (
     .DELAY  (64),
     .ROTATE (1'b0)
   ) u_stage3 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[10]),
-    .in_i      (data_i[10]),
-    .in_q      (data_q[10]),
-    .out_valid (valid[3]),
-    .out_i     (data_i[3]),
-    .out_q     (data_q[3])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[10]),
+    .in_i         (data_i[10]),
+    .in_q         (data_q[10]),
+    .out_valid    (valid[3]),
+    .out_i        (data_i[3]),
+    .out_q        (data_q[3])
   );
 
   fft_delay_stage #(
     .DELAY  (32),
     .ROTATE (1'b1)
   ) u_stage4 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[3]),
-    .in_i      (data_i[3]),
-    .in_q      (data_q[3]),
-    .out_valid (valid[4]),
-    .out_i     (data_i[4]),
-    .out_q     (data_q[4])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[3]),
+    .in_i         (data_i[3]),
+    .in_q         (data_q[3]),
+    .out_valid    (valid[4]),
+    .out_i        (data_i[4]),
+    .out_q        (data_q[4])
   );
 
   fft_twiddle #(
@@ -173,28 +200,34 @@ module fft512 (
     .DELAY  (16),
     .ROTATE (1'b0)
   ) u_stage5 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[11]),
-    .in_i      (data_i[11]),
-    .in_q      (data_q[11]),
-    .out_valid (valid[5]),
-    .out_i     (data_i[5]),
-    .out_q     (data_q[5])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[11]),
+    .in_i         (data_i[11]),
+    .in_q         (data_q[11]),
+    .out_valid    (valid[5]),
+    .out_i        (data_i[5]),
+    .out_q        (data_q[5])
   );
 
   fft_delay_stage #(
     .DELAY  (8),
     .ROTATE (1'b1)
   ) u_stage6 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[5]),
-    .in_i      (data_i[5]),
-    .in_q      (data_q[5]),
-    .out_valid (valid[6]),
-    .out_i     (data_i[6]),
-    .out_q     (data_q[6])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[5]),
+    .in_i         (data_i[5]),
+    .in_q         (data_q[5]),
+    .out_valid    (valid[6]),
+    .out_i        (data_i[6]),
+    .out_q        (data_q[6])
   );
 
   fft_twiddle #(
@@ -215,28 +248,34 @@ module fft512 (
     .DELAY  (4),
     .ROTATE (1'b0)
   ) u_stage7 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[12]),
-    .in_i      (data_i[12]),
-    .in_q      (data_q[12]),
-    .out_valid (valid[7]),
-    .out_i     (data_i[7]),
-    .out_q     (data_q[7])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[12]),
+    .in_i         (data_i[12]),
+    .in_q         (data_q[12]),
+    .out_valid    (valid[7]),
+    .out_i        (data_i[7]),
+    .out_q        (data_q[7])
   );
 
   fft_delay_stage #(
     .DELAY  (2),
     .ROTATE (1'b1)
   ) u_stage8 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[7]),
-    .in_i      (data_i[7]),
-    .in_q      (data_q[7]),
-    .out_valid (valid[8]),
-    .out_i     (data_i[8]),
-    .out_q     (data_q[8])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[7]),
+    .in_i         (data_i[7]),
+    .in_q         (data_q[7]),
+    .out_valid    (valid[8]),
+    .out_i        (data_i[8]),
+    .out_q        (data_q[8])
   );
 
   fft_eighth_twiddle u_twiddle4 (
@@ -255,14 +294,17 @@ module fft512 (
     .DELAY  (1),
     .ROTATE (1'b0)
   ) u_stage9 (
-    .clk       (clk_gated),
-    .reset     (reset),
-    .in_valid  (valid[13]),
-    .in_i      (data_i[13]),
-    .in_q      (data_q[13]),
-    .out_valid (valid[9]),
-    .out_i     (data_i[9]),
-    .out_q     (data_q[9])
+    .clk          (clk_gated),
+    .ungated_clk  (clk),
+    .clock_enable (clock_enable),
+    .scan_en      (scan_en),
+    .reset        (reset),
+    .in_valid     (valid[13]),
+    .in_i         (data_i[13]),
+    .in_q         (data_q[13]),
+    .out_valid    (valid[9]),
+    .out_i        (data_i[9]),
+    .out_q        (data_q[9])
   );
 
   // Number the outputs

@@ -5,6 +5,9 @@ module fft_delay_stage #(
   parameter bit ROTATE = 1'b0
 ) (
   input  logic               clk,
+  input  logic               ungated_clk,
+  input  logic               clock_enable,
+  input  logic               scan_en,
   input  logic               reset,
   input  logic               in_valid,
   input  logic signed [15:0] in_i,
@@ -33,6 +36,7 @@ module fft_delay_stage #(
   logic                  out_valid_q;
   logic signed [15:0]    out_i_q;
   logic signed [15:0]    out_q_q;
+  logic                  line_clk;
 
   // Count positions within the block
   always_ff @(posedge clk) begin
@@ -62,12 +66,21 @@ module fft_delay_stage #(
   );
 
   // Shift the delay line on each sample
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      delay_q[0] <= {push_q, push_i};
-      for (int index = 1; index < DELAY; index++)
-        delay_q[index] <= delay_q[index-1];
-    end
+  // The line has its own gate beside the estimator's, opened by the branch
+  // enable and the sample, so it sees no edge without a shift. It also shifts
+  // during reset, which only moves contents that no output uses before the
+  // line is refilled.
+  clock_gate u_line_clock_gate (
+    .clk         (ungated_clk),
+    .enable      (reset || (clock_enable && in_valid)),
+    .test_enable (scan_en),
+    .clk_gated   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    delay_q[0] <= {push_q, push_i};
+    for (int index = 1; index < DELAY; index++)
+      delay_q[index] <= delay_q[index-1];
   end
 
   // Register the result

@@ -9,6 +9,7 @@ module fft_memory_stage #(
   input  logic                    memory_clk,
   input  logic                    clock_enable,
   input  logic                    reset,
+  input  logic                    scan_en,
   input  logic                    in_valid,
   input  logic signed [15:0]      in_i,
   input  logic signed [15:0]      in_q,
@@ -47,6 +48,9 @@ module fft_memory_stage #(
   logic                    out_valid_q;
   logic signed [15:0]      out_i_q;
   logic signed [15:0]      out_q_q;
+  logic                    read_clk;
+  logic                    even_clk;
+  logic                    odd_clk;
 
   // Count positions within the block
   always_ff @(posedge clk) begin
@@ -77,16 +81,36 @@ module fft_memory_stage #(
       read_pending_q <= memory_read;
   end
 
-  always_ff @(posedge memory_clk) begin
-    if (read_pending_q)
-      read_word_q <= memory_read_data;
-  end
+  clock_gate u_read_clock_gate (
+    .clk         (memory_clk),
+    .enable      (reset || read_pending_q),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    read_word_q <= memory_read_data;
+
+  // Gate the even and odd sample banks
+  // Both gates sit beside the estimator's and take its enable, so each bank
+  // sees exactly the edges on which it loaded before.
+  clock_gate u_even_clock_gate (
+    .clk         (memory_clk),
+    .enable      (reset || (clock_enable && in_valid && !odd)),
+    .test_enable (scan_en),
+    .clk_gated   (even_clk)
+  );
+
+  clock_gate u_odd_clock_gate (
+    .clk         (memory_clk),
+    .enable      (reset || (clock_enable && in_valid && odd)),
+    .test_enable (scan_en),
+    .clk_gated   (odd_clk)
+  );
 
   // Keep the odd sample of the pair while the next word is fetched
-  always_ff @(posedge clk) begin
-    if (in_valid && !odd)
-      head_high_q <= read_word_q[63:32];
-  end
+  always_ff @(posedge even_clk)
+    head_high_q <= read_word_q[63:32];
 
   assign head = odd ? head_high_q : read_word_q[31:0];
 
@@ -106,13 +130,12 @@ module fft_memory_stage #(
   // Assemble pushed pairs and write each on the next odd sample
   // Reads fall on even samples and writes on odd ones, so the single port
   // never sees both in one cycle.
-  always_ff @(posedge clk) begin
-    if (in_valid && !odd)
-      push_low_q <= {push_q, push_i};
-    if (in_valid && odd) begin
-      write_word_q <= {push_q, push_i, push_low_q};
-      write_address_q <= word;
-    end
+  always_ff @(posedge even_clk)
+    push_low_q <= {push_q, push_i};
+
+  always_ff @(posedge odd_clk) begin
+    write_word_q <= {push_q, push_i, push_low_q};
+    write_address_q <= word;
   end
 
   always_ff @(posedge clk) begin

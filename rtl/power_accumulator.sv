@@ -5,6 +5,7 @@ module power_accumulator (
   input  logic               memory_clk,
   input  logic               clock_enable,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               clear,
   input  logic               in_valid,
   input  logic               in_first,
@@ -64,6 +65,9 @@ module power_accumulator (
   logic [7:0]         write_word_q;
   logic [31:0]        write_low_q;
   logic [31:0]        write_high_q;
+  logic               low_clk;
+  logic               pending_clk;
+  logic               memory_word_clk;
 
   // Square both parts
   always_ff @(posedge clk) begin
@@ -99,10 +103,16 @@ module power_accumulator (
   // Pair outputs 2m and 2m + 1 into one bank word
   assign word_complete = power_valid_q && power_index_q[0];
 
-  always_ff @(posedge clk) begin
-    if (power_valid_q && !power_index_q[0])
-      low_power_q <= power_q;
-  end
+  // Gate the banks beside the estimator's gate
+  clock_gate u_low_clock_gate (
+    .clk         (memory_clk),
+    .enable      (reset || (clock_enable && power_valid_q && !power_index_q[0])),
+    .test_enable (scan_en),
+    .clk_gated   (low_clk)
+  );
+
+  always_ff @(posedge low_clk)
+    low_power_q <= power_q;
 
   // Hold the word for the next read slot
   // Reads fall on even slots and writes three edges later on odd ones, and
@@ -125,13 +135,18 @@ module power_accumulator (
       pending_q <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (word_complete) begin
-      pending_first_q <= power_first_q;
-      pending_last_q <= power_last_q;
-      pending_word_q <= power_index_q[8:1];
-      pending_power_q <= {power_q, low_power_q};
-    end
+  clock_gate u_pending_clock_gate (
+    .clk         (memory_clk),
+    .enable      (reset || (clock_enable && word_complete)),
+    .test_enable (scan_en),
+    .clk_gated   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_first_q <= power_first_q;
+    pending_last_q <= power_last_q;
+    pending_word_q <= power_index_q[8:1];
+    pending_power_q <= {power_q, low_power_q};
   end
 
   // Read the old sum, unless this is the first segment
@@ -156,10 +171,15 @@ module power_accumulator (
       memory_pending_q <= bank_enable && !bank_write;
   end
 
-  always_ff @(posedge memory_clk) begin
-    if (memory_pending_q)
-      memory_word_q <= bank_read_data;
-  end
+  clock_gate u_memory_word_clock_gate (
+    .clk         (memory_clk),
+    .enable      (reset || memory_pending_q),
+    .test_enable (scan_en),
+    .clk_gated   (memory_word_clk)
+  );
+
+  always_ff @(posedge memory_word_clk)
+    memory_word_q <= bank_read_data;
 
   always_ff @(posedge clk) begin
     if (reset || clear)

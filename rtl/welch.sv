@@ -6,6 +6,7 @@ module welch #(
   input  logic               clk,
   input  logic               clk_gated,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               enable,
   input  logic               hold,
   input  logic [8:0]         avg_segments,
@@ -131,10 +132,18 @@ module welch #(
     end
   end
 
-  always_ff @(posedge clk_gated) begin
-    if (take && !arrival_count_q[0])
-      pair_low_q <= {obs_q, obs_i};
-  end
+  // Gate the low sample of each pair beside the estimator's gate
+  logic pair_clk;
+
+  clock_gate u_pair_clock_gate (
+    .clk         (clk),
+    .enable      (reset || (enable && take && !arrival_count_q[0])),
+    .test_enable (scan_en),
+    .clk_gated   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk)
+    pair_low_q <= {obs_q, obs_i};
 
   // Queue of whole words waiting for a write slot
   logic [63:0] queue_word_q [2];
@@ -306,9 +315,23 @@ module welch #(
   logic        overlap_pending_q;
   logic [63:0] overlap_word_q;
 
+  logic overlap_access;
+  logic overlap_clk;
+
+  assign overlap_access = enable && (overlap_read || overlap_write);
+
+  // Clock the macro on its accesses only
+  // The macro charges its clock pin on every edge, enabled or not.
+  clock_gate u_overlap_clock_gate (
+    .clk         (clk),
+    .enable      (reset || overlap_access),
+    .test_enable (scan_en),
+    .clk_gated   (overlap_clk)
+  );
+
   sram_128x64 u_overlap_ram (
-    .clk        (clk),
-    .enable     (enable && (overlap_read || overlap_write)),
+    .clk        (overlap_clk),
+    .enable     (overlap_access),
     .write      (overlap_write),
     .address    (overlap_write ? written_q : fetch_address),
     .write_data (queue_word_q[0]),
@@ -323,10 +346,17 @@ module welch #(
       overlap_pending_q <= enable && overlap_read;
   end
 
-  always_ff @(posedge clk) begin
-    if (overlap_pending_q)
-      overlap_word_q <= overlap_read_data;
-  end
+  logic overlap_word_clk;
+
+  clock_gate u_overlap_word_clock_gate (
+    .clk         (clk),
+    .enable      (reset || overlap_pending_q),
+    .test_enable (scan_en),
+    .clk_gated   (overlap_word_clk)
+  );
+
+  always_ff @(posedge overlap_word_clk)
+    overlap_word_q <= overlap_read_data;
 
   // Word buffer in front of the FFT
   // A read lands in the buffer two gated edges after it was sent, by when the
@@ -445,10 +475,17 @@ module welch #(
       window_pending_q <= enable && feed_window_read;
   end
 
-  always_ff @(posedge clk) begin
-    if (window_pending_q)
-      window_word_q <= window_ram_data;
-  end
+  logic window_word_clk;
+
+  clock_gate u_window_word_clock_gate (
+    .clk         (clk),
+    .enable      (reset || window_pending_q),
+    .test_enable (scan_en),
+    .clk_gated   (window_word_clk)
+  );
+
+  always_ff @(posedge window_word_clk)
+    window_word_q <= window_ram_data;
 
   always_ff @(posedge clk_gated) begin
     if (reset)
@@ -481,9 +518,21 @@ module welch #(
   logic [31:0] window_read_data_q;
   logic window_done_q;
 
+  logic window_access;
+  logic window_clk;
+
+  assign window_access = enable ? feed_window_read : window_request;
+
+  clock_gate u_window_clock_gate (
+    .clk         (clk),
+    .enable      (reset || window_access),
+    .test_enable (scan_en),
+    .clk_gated   (window_clk)
+  );
+
   sram_256x32 u_window_ram (
-    .clk        (clk),
-    .enable     (enable ? feed_window_read : window_request),
+    .clk        (window_clk),
+    .enable     (window_access),
     .write      (!enable && window_request && window_write),
     .address    (enable ? feed_position_q[8:1] : window_address),
     .write_data (window_write_data),
@@ -504,9 +553,19 @@ module welch #(
   always_ff @(posedge clk) begin
     if (window_request)
       ring_window_blocked_q <= enable;
-    if (ring_window_pending_q)
-      window_read_data_q <= ring_window_blocked_q ? 32'd0 : window_ram_data;
   end
+
+  logic window_reply_clk;
+
+  clock_gate u_window_reply_clock_gate (
+    .clk         (clk),
+    .enable      (reset || ring_window_pending_q),
+    .test_enable (scan_en),
+    .clk_gated   (window_reply_clk)
+  );
+
+  always_ff @(posedge window_reply_clk)
+    window_read_data_q <= ring_window_blocked_q ? 32'd0 : window_ram_data;
 
   assign window_read_data = window_read_data_q;
   assign window_done = window_done_q;
@@ -522,6 +581,7 @@ module welch #(
     .clk_gated    (clk_gated),
     .clock_enable (enable),
     .reset        (reset),
+    .scan_en      (scan_en),
     .in_valid     (window_valid),
     .in_i         (window_i),
     .in_q         (window_q),
@@ -568,6 +628,7 @@ module welch #(
     .memory_clk      (clk),
     .clock_enable    (enable),
     .reset           (reset),
+    .scan_en         (scan_en),
     .clear           (restart),
     .in_valid        (fft_valid && output_tag.valid && !settle_start && !restart),
     .in_first        (output_tag.first),
@@ -595,9 +656,31 @@ module welch #(
   logic [31:0] spectrum_read_data_q;
   logic spectrum_done_q;
 
+  logic bank0_access;
+  logic bank1_access;
+  logic bank0_clk;
+  logic bank1_clk;
+
+  assign bank0_access = active_bank_q ? spectrum_request : bank_enable;
+  assign bank1_access = active_bank_q ? bank_enable : spectrum_request;
+
+  clock_gate u_bank0_clock_gate (
+    .clk         (clk),
+    .enable      (reset || bank0_access),
+    .test_enable (scan_en),
+    .clk_gated   (bank0_clk)
+  );
+
+  clock_gate u_bank1_clock_gate (
+    .clk         (clk),
+    .enable      (reset || bank1_access),
+    .test_enable (scan_en),
+    .clk_gated   (bank1_clk)
+  );
+
   sram_256x64 u_acc_bank0 (
-    .clk        (clk),
-    .enable     (active_bank_q ? spectrum_request : bank_enable),
+    .clk        (bank0_clk),
+    .enable     (bank0_access),
     .write      (!active_bank_q && bank_write),
     .address    (active_bank_q ? spectrum_address[7:0] : bank_address),
     .write_data (bank_write_data),
@@ -605,8 +688,8 @@ module welch #(
   );
 
   sram_256x64 u_acc_bank1 (
-    .clk        (clk),
-    .enable     (active_bank_q ? bank_enable : spectrum_request),
+    .clk        (bank1_clk),
+    .enable     (bank1_access),
     .write      (active_bank_q && bank_write),
     .address    (active_bank_q ? bank_address : spectrum_address[7:0]),
     .write_data (bank_write_data),
@@ -634,12 +717,22 @@ module welch #(
       spectrum_bank_q <= !active_bank_q;
       spectrum_high_q <= spectrum_address[8];
     end
-    if (spectrum_pending_q) begin
-      if (spectrum_high_q)
-        spectrum_read_data_q <= bank_read_data[spectrum_bank_q][63:32];
-      else
-        spectrum_read_data_q <= bank_read_data[spectrum_bank_q][31:0];
-    end
+  end
+
+  logic spectrum_reply_clk;
+
+  clock_gate u_spectrum_reply_clock_gate (
+    .clk         (clk),
+    .enable      (reset || spectrum_pending_q),
+    .test_enable (scan_en),
+    .clk_gated   (spectrum_reply_clk)
+  );
+
+  always_ff @(posedge spectrum_reply_clk) begin
+    if (spectrum_high_q)
+      spectrum_read_data_q <= bank_read_data[spectrum_bank_q][63:32];
+    else
+      spectrum_read_data_q <= bank_read_data[spectrum_bank_q][31:0];
   end
 
   assign spectrum_read_data = spectrum_read_data_q;
@@ -710,44 +803,59 @@ module welch #(
   // Signal the average once the band sums hold it
   assign avg_done = bins_done_q;
 
+  // Gate the band sums on bins and on the final bin
+  logic bin_clk;
+  logic total_clk;
+
+  clock_gate u_bin_clock_gate (
+    .clk         (clk),
+    .enable      (reset || (enable && bin_valid_q)),
+    .test_enable (scan_en),
+    .clk_gated   (bin_clk)
+  );
+
+  clock_gate u_total_clock_gate (
+    .clk         (clk),
+    .enable      (reset || (enable && bin_valid_q && bin_final_q)),
+    .test_enable (scan_en),
+    .clk_gated   (total_clk)
+  );
+
   for (genvar carrier = 0; carrier < NUM_CARRIERS; carrier++) begin : g_band
     band_integrator u_chan (
-      .clk      (clk_gated),
-      .reset    (reset),
-      .in_valid (bin_valid_q),
-      .in_first (bin_first_q),
-      .in_final (bin_final_q),
-      .in_bin   (bin_number_q),
-      .in_value (bin_value_q),
-      .lo       (chan_lo[carrier]),
-      .hi       (chan_hi[carrier]),
-      .sum      (chan_sum[carrier])
+      .bin_clk   (bin_clk),
+      .total_clk (total_clk),
+      .reset     (reset),
+      .in_first  (bin_first_q),
+      .in_bin    (bin_number_q),
+      .in_value  (bin_value_q),
+      .lo        (chan_lo[carrier]),
+      .hi        (chan_hi[carrier]),
+      .sum       (chan_sum[carrier])
     );
 
     band_integrator u_lower (
-      .clk      (clk_gated),
-      .reset    (reset),
-      .in_valid (bin_valid_q),
-      .in_first (bin_first_q),
-      .in_final (bin_final_q),
-      .in_bin   (bin_number_q),
-      .in_value (bin_value_q),
-      .lo       (lower_lo[carrier]),
-      .hi       (lower_hi[carrier]),
-      .sum      (lower_sum[carrier])
+      .bin_clk   (bin_clk),
+      .total_clk (total_clk),
+      .reset     (reset),
+      .in_first  (bin_first_q),
+      .in_bin    (bin_number_q),
+      .in_value  (bin_value_q),
+      .lo        (lower_lo[carrier]),
+      .hi        (lower_hi[carrier]),
+      .sum       (lower_sum[carrier])
     );
 
     band_integrator u_upper (
-      .clk      (clk_gated),
-      .reset    (reset),
-      .in_valid (bin_valid_q),
-      .in_first (bin_first_q),
-      .in_final (bin_final_q),
-      .in_bin   (bin_number_q),
-      .in_value (bin_value_q),
-      .lo       (upper_lo[carrier]),
-      .hi       (upper_hi[carrier]),
-      .sum      (upper_sum[carrier])
+      .bin_clk   (bin_clk),
+      .total_clk (total_clk),
+      .reset     (reset),
+      .in_first  (bin_first_q),
+      .in_bin    (bin_number_q),
+      .in_value  (bin_value_q),
+      .lo        (upper_lo[carrier]),
+      .hi        (upper_hi[carrier]),
+      .sum       (upper_sum[carrier])
     );
   end
 
