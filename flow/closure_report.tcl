@@ -197,6 +197,24 @@ foreach {label estimate} [list placement $placement_slacks global $global_slacks
   }
 }
 
+# List the largest gaps of the global route estimate
+# The hold margin at global route must cover these where the estimate sits
+# near the margin.
+say ""
+say "Largest hold slack gaps on global route estimates, endpoints under $window ps (ps)"
+say [format "  %8s %8s %9s  %-6s %s" Gap Global Extracted Kind Endpoint]
+set gap_rows {}
+dict for {name slack} $global_slacks {
+  if {$slack < $window && [dict exists $extracted_slacks $name]} {
+    set extracted [dict get $extracted_slacks $name]
+    lappend gap_rows [list [expr {$slack - $extracted}] $slack $extracted $name]
+  }
+}
+foreach row [lrange [lsort -real -decreasing -index 0 $gap_rows] 0 9] {
+  lassign $row gap slack extracted name
+  say [format "  %8.1f %8.1f %9.1f  %-6s %s" $gap $slack $extracted [dict get $kinds $name] $name]
+}
+
 # Return the worst hold path through a pin over both modes
 proc worst_hold_path {pin} {
   set worst ""

@@ -1,6 +1,20 @@
 # Global route and repair
 
 source [file join [file dirname [info script]] scenes.tcl]
+
+# Find the hold repair hook
+# GLOBAL_ROUTE_HOLD_TCL may name a script that gives the hold repair the layout
+# tool's own options. A file that cannot be read stops the stage at once.
+set hold_hook ""
+if {[info exists ::env(GLOBAL_ROUTE_HOLD_TCL)] && $::env(GLOBAL_ROUTE_HOLD_TCL) != ""} {
+  set hold_hook $::env(GLOBAL_ROUTE_HOLD_TCL)
+  if {![file isfile $hold_hook] || ![file readable $hold_hook]} {
+    puts "Global route: FAIL GLOBAL_ROUTE_HOLD_TCL names $hold_hook, which is missing or unreadable"
+    exit 1
+  }
+  puts "Global route: hold repair from $hold_hook"
+}
+
 read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_modes
@@ -28,7 +42,11 @@ set_dont_use $::env(REPAIR_LAST_CELLS)
 # A delay cell gives about twice a BUFx4's delay for the same area, so a hold
 # fix takes fewer cells. DONT_USE_CELLS bars them again right after.
 unset_dont_use $::env(HOLD_DELAY_CELLS)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$hold_hook == ""} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  source $hold_hook
+}
 unset_dont_use $::env(REPAIR_LAST_CELLS)
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
