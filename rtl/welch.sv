@@ -317,14 +317,25 @@ module welch #(
 
   logic overlap_access;
   logic overlap_clk;
+  logic overlap_may_write;
+  logic overlap_may_read;
 
   assign overlap_access = enable && (overlap_read || overlap_write);
 
   // Clock the macro on its accesses only
-  // The macro charges its clock pin on every edge, enabled or not.
+  // The macro charges its clock pin on every edge, enabled or not. The gate's
+  // enable must settle before the clock reaches the gate near the root, so it
+  // leaves out the address comparisons and the restart of the access terms
+  // and opens on a few idle edges as well. The macro's own enable still
+  // qualifies every access.
+  assign overlap_may_write = slot_q && queue_count_q != 2'd0;
+  assign overlap_may_read = !slot_q && fetching_q
+                            && {1'b0, buffer_count_q} + {2'b0, read_sent_q} + {2'b0, read_landed_q}
+                               <= {2'b0, buffer_count_q != 2'd0 && buffer_half_q} + 3'd1;
+
   clock_gate u_overlap_clock_gate (
     .clk         (clk),
-    .enable      (reset || overlap_access),
+    .enable      (reset || (enable && (overlap_may_write || overlap_may_read))),
     .test_enable (scan_en),
     .clk_gated   (overlap_clk)
   );
@@ -520,12 +531,17 @@ module welch #(
 
   logic window_access;
   logic window_clk;
+  logic window_may_feed;
 
   assign window_access = enable ? feed_window_read : window_request;
 
+  // Leave the restart out of the gate's enable, for the same reason as at the
+  // overlap buffer
+  assign window_may_feed = !feed_position_q[0] && (buffer_count_q != 2'd0 || flush_q);
+
   clock_gate u_window_clock_gate (
     .clk         (clk),
-    .enable      (reset || window_access),
+    .enable      (reset || (enable ? window_may_feed : window_request)),
     .test_enable (scan_en),
     .clk_gated   (window_clk)
   );

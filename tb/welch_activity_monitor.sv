@@ -2,7 +2,7 @@
 
 module welch_activity_monitor;
 
-  localparam int COUNTS = 22;
+  localparam int COUNTS = 24;
 
   string   names [COUNTS];
   longint  counts [COUNTS];
@@ -39,6 +39,8 @@ module welch_activity_monitor;
     events[20] = batis_duc_tb.dut.u_welch.spectrum_pending_q;
     events[21] = batis_duc_tb.dut.estimator_enable && batis_duc_tb.dut.u_welch.take
                  && !batis_duc_tb.dut.u_welch.arrival_count_q[0];
+    events[22] = batis_duc_tb.dut.u_welch.u_overlap_clock_gate.enable;
+    events[23] = batis_duc_tb.dut.u_welch.u_window_clock_gate.enable;
   end
 
   initial begin
@@ -64,6 +66,8 @@ module welch_activity_monitor;
     names[19] = "accumulator memory word load";
     names[20] = "spectrum readback load";
     names[21] = "sample pair low load";
+    names[22] = "u_overlap_ram gate open";
+    names[23] = "u_window_ram gate open";
     foreach (counts[index])
       counts[index] = 0;
   end
