@@ -187,6 +187,9 @@ if {[llength [array names domain]] > 0} {
 if {$chain != [llength [get_ports scan_in*]]} {
   error "Scan: $chain chains stitched for [llength [get_ports scan_in*]] scan inputs"
 }
+
+# Place the spare cells off the chains
+source [file join [file dirname [info script]] spare_cells.tcl]
 global_connect
 
 write_db $::env(OUTPUT_DB)
