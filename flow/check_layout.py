@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Floorplan and scan check"""
 
+import itertools
 import json
+import math
 import re
 import sys
 
@@ -23,6 +25,7 @@ COLUMNS = [
 CHAINS = {"core_clk": 15, "lane0_clk": 1, "lane1_clk": 1, "lane2_clk": 1, "lane3_clk": 1,
           "ring_clk": 1}
 EDGE_UM = 0.01
+SPARE_REACH_UM = 30.0
 
 
 class Check:
@@ -238,6 +241,80 @@ def check_scan(check, facts):
                  f"{facts['chained_flops']} of {facts['scan_flops']} scan flops")
 
 
+def free_spans(row, macros, halo):
+    x0, x1, y = row
+    spans = [(x0, x1)]
+    for macro in macros:
+        box = macro["box"]
+        if not box[1] - halo < y < box[3] + halo:
+            continue
+        cut_x0, cut_x1 = box[0] - halo, box[2] + halo
+        spans = [piece for a, b in spans
+                 for piece in ((a, min(b, cut_x0)), (max(a, cut_x1), b)) if piece[1] > piece[0]]
+    return spans
+
+
+def worst_reach(rows, points):
+    """Largest distance from a row point to its nearest group.
+
+    Along a row the distance to the nearest group is largest at a span's ends
+    or where two groups are equally near, so only those points are measured.
+    """
+    worst = (0.0, None)
+    for x0, x1, y in rows:
+        candidates = [x0, x1]
+        for (ax, ay), (bx, by) in itertools.combinations(points, 2):
+            if ax != bx:
+                x = (bx * bx + by * by - ax * ax - ay * ay - 2 * y * (by - ay)) / (2 * (bx - ax))
+                if x0 < x < x1:
+                    candidates.append(x)
+        for x in candidates:
+            distance = min((math.hypot(x - px, y - py) for px, py in points), default=math.inf)
+            if distance > worst[0]:
+                worst = (distance, (x, y))
+    return worst
+
+
+def check_spares(check, facts):
+    settings = facts["settings"]
+    spares = facts["spares"]
+    prefix = settings["SPARE_PREFIX"]
+    planned = settings["SPARE_CELLS"].split()
+    mix = {cell: int(count) for cell, count in zip(planned[0::2], planned[1::2])}
+    for cell in settings["SPARE_TIE_CELLS"].split():
+        mix[cell] = mix.get(cell, 0) + 1
+    columns, rows = (int(n) for n in settings["SPARE_GRID"].split())
+    groups = spares["groups"]
+    size = sum(mix.values())
+
+    wrong = [g["name"] for g in groups if g["cells"] != size or not g["name"].startswith(prefix)]
+    check.expect("spare groups", len(groups) == columns * rows and not wrong,
+                 f"{len(groups)} groups of {columns * rows} on a {columns} x {rows} grid, "
+                 f"{len(wrong)} without {size} cells" + (f" such as {wrong[0]}" if wrong else ""))
+
+    counts = spares["cells"]
+    expected = {cell: count * columns * rows for cell, count in mix.items()}
+    check.expect("spare cells", counts == expected and sum(counts.values()) > 0,
+                 f"{sum(counts.values())} cells: "
+                 + ", ".join(f"{counts.get(cell, 0)} {cell}" for cell in sorted(set(expected) | set(counts)))
+                 + f", {size} a group")
+
+    faults = spares["faults"]
+    check.expect("spare ties", not faults,
+                 f"{len(faults)} spare pins untied, loaded, clocked or unfixed"
+                 + (f" such as {faults[0]}" if faults else ""))
+
+    # Rows under the memories and their halos hold no cells to change
+    halo = float(settings["MACRO_HALO"])
+    spans = [(a, b, row[2]) for row in facts["rows"] for a, b in free_spans(row, facts["macros"], halo)]
+    points = [(g["x"], g["y"]) for g in groups]
+    distance, where = worst_reach(spans, points)
+    place = f" at ({where[0]:.2f}, {where[1]:.2f})" if where else ""
+    check.expect("spare spread", spans and distance <= SPARE_REACH_UM,
+                 f"farthest row point{place} {distance:.2f} um from a group, "
+                 f"at most {SPARE_REACH_UM} um, over {len(spans)} row spans")
+
+
 def check_layers(check, facts):
     settings = facts["settings"]
     lowest = settings["MIN_ROUTING_LAYER"]
@@ -269,7 +346,8 @@ def main():
         check_pins(check, facts)
         check_scan(check, facts)
         check_layers(check, facts)
-    except (OSError, ValueError, KeyError, TypeError, IndexError) as error:
+        check_spares(check, facts)
+    except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError) as error:
         print(f"FAIL facts: cannot check {sys.argv[1]}: {error!r}")
         print("0 passed, 1 failed")
         return 1

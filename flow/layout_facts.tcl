@@ -26,11 +26,25 @@ proc box_json {box} {
   }]]
 }
 
+# Default the spare settings until the Makefile passes them
+foreach {key value} {
+  SPARE_PREFIX spare_
+  SPARE_CELLS {INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1
+               BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2}
+  SPARE_TIE_CELLS {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+  SPARE_GRID {6 3}
+} {
+  if {![info exists ::env($key)]} {
+    set ::env($key) $value
+  }
+}
+
 # Record the flow's settings
 set settings {}
 foreach key {CORE_UTILIZATION DIE_ASPECT_RATIO MACRO_HALO MACRO_CHANNEL
-             MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS} {
-  lappend settings $key [text $::env($key)]
+             MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS
+             SPARE_PREFIX SPARE_CELLS SPARE_TIE_CELLS SPARE_GRID} {
+  lappend settings $key [text [join $::env($key)]]
 }
 
 # Record the macros and the side their signal pins face
@@ -185,12 +199,91 @@ foreach bterm [$block getBTerms] {
     length $length inverted [expr {$inversions % 2 ? "true" : "false"}] \
     tail_first_stage [expr {$tail_first_stage ? "true" : "false"}] fault [text $fault]]
 }
+set spare_prefix $::env(SPARE_PREFIX)
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match ${spare_prefix}* [$inst getName]]} {
     incr scan_flops
   }
 }
+
+# Record the rows
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [array_of [list [format %.3f [expr {double([$box xMin]) / $dbu}]] \
+    [format %.3f [expr {double([$box xMax]) / $dbu}]] \
+    [format %.3f [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]]]
+}
+
+# Record the spare cells, their groups and what ties them
+# A spare must be fixed, every input on a spare tie, every output open and
+# no pin on a clock.
+set spare_cells {}
+set spare_faults {}
+foreach inst [$block getInsts] {
+  set inst_name [$inst getName]
+  if {![string match ${spare_prefix}* $inst_name]} {
+    continue
+  }
+  set master [$inst getMaster]
+  dict incr spare_cells [$master getName]
+  if {![regexp "^${spare_prefix}(\\d+_\\d+)_" $inst_name -> group]} {
+    lappend spare_faults "$inst_name is in no group"
+    continue
+  }
+  set box [$inst getBBox]
+  if {![info exists group_box($group)]} {
+    set group_box($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+  }
+  lassign $group_box($group) x0 y0 x1 y1 count
+  set group_box($group) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] [incr count]]
+  if {[$inst getPlacementStatus] != "FIRM"} {
+    lappend spare_faults "$inst_name is [$inst getPlacementStatus], not fixed"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin_name $inst_name/[[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {[llength [get_property [get_pins $pin_name] clocks]] > 0} {
+      lappend spare_faults "$pin_name is on a clock"
+    }
+    if {[$iterm isInputSignal]} {
+      set driver "NULL"
+      if {$net != "NULL"} {
+        set driver [$net getFirstOutput]
+      }
+      if {$driver == "NULL" || ![string match ${spare_prefix}* [[$driver getInst] getName]]
+          || ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+        lappend spare_faults "$pin_name is not tied by a spare tie"
+      }
+    } elseif {[$iterm isOutputSignal] && $net != "NULL"} {
+      set loads [$net getBTermCount]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && !([regexp {^TIE} [$master getName]]
+            && [string match ${spare_prefix}* [[$load getInst] getName]])} {
+          incr loads
+        }
+      }
+      if {$loads > 0} {
+        lappend spare_faults "$pin_name drives $loads loads"
+      }
+    }
+  }
+}
+set spare_groups {}
+foreach group [lsort -dictionary [array names group_box]] {
+  lassign $group_box($group) x0 y0 x1 y1 count
+  lappend spare_groups [object_of name [text ${spare_prefix}$group] cells $count \
+    x [format %.3f [expr {($x0 + $x1) / 2.0 / $dbu}]] y [format %.3f [expr {($y0 + $y1) / 2.0 / $dbu}]]]
+}
+set spares [object_of \
+  cells [object_of {*}$spare_cells] \
+  groups [array_of $spare_groups] \
+  faults [array_of [lmap fault $spare_faults {text $fault}]]]
 
 # Record the layers that carry signal wires
 set wire_layers {}
@@ -220,8 +313,11 @@ set facts [object_of \
   supply_pins [array_of $supply_pins] \
   chains [array_of $chains] \
   scan_flops $scan_flops chained_flops $chained \
+  rows [array_of $rows] \
+  spares $spares \
   signal_wire_layers [array_of [lmap layer [dict keys $wire_layers] {text $layer}]]]
 set file [open $::env(FACTS_FILE) w]
 puts $file $facts
 close $file
 puts "Facts: [llength $macros] macros, [llength $pins] pins, [llength $chains] chains, $chained of $scan_flops scan flops chained"
+puts "Facts: [llength $rows] rows, [llength $spare_groups] spare groups, [llength $spare_faults] spare faults"
