@@ -35,12 +35,16 @@ module async_fifo #(
 
   logic                  write_flag_q;
   logic                  write_acknowledge_q;
+  logic                  write_reset_q;
   logic                  write_running;
   logic                  read_flag_q;
   logic                  read_acknowledge_q;
+  logic                  read_reset_q;
   logic                  read_running;
   logic [1:0]            write_status_synced;
   logic [1:0]            read_status_synced;
+  logic                  write_reset_synced;
+  logic                  read_reset_synced;
 
   // Reset handshake, write side
   fifo_handshake u_write_handshake (
@@ -48,8 +52,10 @@ module async_fifo #(
     .reset                   (write_reset),
     .peer_flag_synced        (read_status_synced[0]),
     .peer_acknowledge_synced (read_status_synced[1]),
+    .peer_reset_synced       (read_reset_synced),
     .flag_q                  (write_flag_q),
     .acknowledge_q           (write_acknowledge_q),
+    .reset_q                 (write_reset_q),
     .running                 (write_running)
   );
 
@@ -66,8 +72,10 @@ module async_fifo #(
     .reset                   (read_reset),
     .peer_flag_synced        (write_status_synced[0]),
     .peer_acknowledge_synced (write_status_synced[1]),
+    .peer_reset_synced       (write_reset_synced),
     .flag_q                  (read_flag_q),
     .acknowledge_q           (read_acknowledge_q),
+    .reset_q                 (read_reset_q),
     .running                 (read_running)
   );
 
@@ -76,6 +84,21 @@ module async_fifo #(
     .reset    (1'b0),
     .in_async ({write_acknowledge_q, write_flag_q}),
     .out_sync (write_status_synced)
+  );
+
+  // Each side's reset, registered, into the other side's clock
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_read_reset_state_sync (
+    .clk      (write_clk),
+    .reset    (1'b0),
+    .in_async (read_reset_q),
+    .out_sync (read_reset_synced)
+  );
+
+  sync_2ff #(.WIDTH(1), .STAGES(2)) u_write_reset_state_sync (
+    .clk      (read_clk),
+    .reset    (1'b0),
+    .in_async (write_reset_q),
+    .out_sync (write_reset_synced)
   );
 
   // Pointers cross in three stages, one more than the handshake, so that a
