@@ -3,5 +3,8 @@
 PNR_EXE ?= laypnr
 PNR = $(PNR_EXE) -threads $(THREADS) -no_splash -no_init -exit
 
+# Hold repair of the global route stage, in the layout tool's own options
+export GLOBAL_ROUTE_HOLD_TCL := tools/global_route_hold.tcl
+
 # Clock tree bounds, in the layout tool's own options
 export CTS_ARGS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
