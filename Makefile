@@ -60,6 +60,13 @@ export SETUP_MARGIN := 0
 export REPAIR_LAST_CELLS := *_ASAP7_75t_SL
 export ROUTING_LAYER_ADJUSTMENT := 0.25
 
+# Layout settings: spare cells, placed by the stitch stage
+export SPARE_PREFIX := spare_
+export SPARE_CELLS := INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 \
+  BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
+export SPARE_TIE_CELLS := TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
+export SPARE_GRID := 6 3
+
 # Layout settings: clock trees and repair
 export SLOW_LIB_FILES := $(LIBS_SS)
 export FAST_LIB_FILES := $(LIBS_FF)
@@ -105,8 +112,8 @@ pdn_SETTINGS := MACRO_HALO
 global_place_SETTINGS := PORT_BUFFER_CELL PLACE_DENSITY CELL_PAD_IN_SITES MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER REPAIR_LAST_CELLS
 global_place_INPUTS := $(PNR_SDC)
-scan_stitch_SETTINGS := SCAN_CHAINS SCAN_STRIP PORT_BUFFER_CELL
-scan_stitch_INPUTS := $(PNR_SDC) flow/scan_trace.tcl
+scan_stitch_SETTINGS := SCAN_CHAINS SCAN_STRIP PORT_BUFFER_CELL SPARE_PREFIX SPARE_CELLS SPARE_TIE_CELLS SPARE_GRID
+scan_stitch_INPUTS := $(PNR_SDC) flow/scan_trace.tcl flow/spare_cells.tcl
 detail_place_SETTINGS := CELL_PAD_IN_SITES SETUP_MARGIN REPAIR_LAST_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 detail_place_INPUTS := $(PNR_SDC)
 timing_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -118,8 +125,8 @@ clock_repair_SETTINGS := $(timing_SETTINGS) CTS_WIRE_LAYER CELL_PAD_IN_SITES SET
   HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_LAST_CELLS
 clock_repair_INPUTS := $(timing_INPUTS)
 global_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
-  CELL_PAD_IN_SITES SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_LAST_CELLS
-global_route_INPUTS := $(timing_INPUTS)
+  CELL_PAD_IN_SITES SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_LAST_CELLS GLOBAL_ROUTE_HOLD_TCL
+global_route_INPUTS := $(timing_INPUTS) $(GLOBAL_ROUTE_HOLD_TCL)
 detail_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER RCX_RULES
 detail_route_INPUTS := $(timing_INPUTS) flow/summary.tcl
 finish_SETTINGS := FILL_CELLS TAP_CELL_NAME RCX_RULES
@@ -573,7 +580,7 @@ check-size-bad:
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
-  gray-skew-report latency views check-parent
+  gray-skew-report latency views check-parent check-views-against
 
 .PHONY: own-checks
 own-checks:
