@@ -2,7 +2,10 @@
 
 MUTANT_PROOF_DIR ?= $(BUILD_DIR)/mutant_proof
 MUTANT_PROOF_TIMEOUT ?= 600
-MUTANT_PROOF_REVISION ?=
+# Mutant 30 was drawn from release 1.1, so the proof reads that release's NCO
+# and carrier path (commit 78f5d9c, the last to change nco.sv before the
+# clock gating of release 1.2).
+MUTANT_PROOF_REVISION ?= 78f5d9c
 mutant_proof_source = --rtl rtl $(if $(MUTANT_PROOF_REVISION),--revision $(MUTANT_PROOF_REVISION))
 
 # Build the miter for a mutant text and run proof tasks: mutant, tasks
