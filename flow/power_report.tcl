@@ -563,7 +563,7 @@ puts $report [format "%-31s %6s %9s %9s %9s %9s %6s" total {} {} {} {} [mw $gran
 puts $report $unit_rule
 puts $report ""
 set logic_count [tcl::mathop::+ {*}[dict values $rule_counts]]
-puts $report "Combinational cells by rule: [dict get $rule_counts name] by name,\
+puts $report "Cells by rule: [dict get $rule_counts name] by name,\
   [dict get $rule_counts output] by output cone, [dict get $rule_counts input] by input cone,\
   [dict get $rule_counts unattributed] unattributed"
 if {[info exists by_unit(unattributed)]} {
