@@ -27,12 +27,23 @@ source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Check that every endpoint is constrained
+# The spare flops have their clock pins tied, so they may be listed as
+# unclocked, and nothing else may.
 utl::teeStringBegin
 check_setup -verbose
 set log [utl::teeStringEnd]
-foreach line [split $log \n] {
-  if {[regexp {^Warning: (.*)$} $line -> message]} {
-    lappend failures "check_setup: $message"
+set spare_pattern "[expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : {spare_}}]*"
+set message ""
+foreach line [concat [split $log \n] [list "Warning: end"]] {
+  if {[regexp {^Warning: (.*)$} $line -> next]} {
+    if {$message != "" && !([regexp {unclocked register} $message] && [llength $pins] > 0
+        && [llength [lsearch -all -inline -not -glob $pins $spare_pattern]] == 0)} {
+      lappend failures "check_setup: $message"
+    }
+    set message $next
+    set pins {}
+  } elseif {$message != "" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    lappend pins $pin
   }
 }
 
