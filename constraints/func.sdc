@@ -135,6 +135,15 @@ proc fifo_crossing {fifo write_clock read_clock} {
     # The handshake flags are asynchronous to the write clock, so they have no hold check.
     set_false_path -hold -from $read_flags -to [get_cells $fifo.u_read_status_sync.stage_q*]
 
+    # Bound each side's registered reset into the other side's clock
+    set write_reset [get_cells $fifo.u_write_handshake.reset_q*]
+    set read_reset [get_cells $fifo.u_read_handshake.reset_q*]
+    set_max_delay 900 -ignore_clock_latency -from $write_reset -to [get_cells $fifo.u_write_reset_state_sync.stage_q*]
+    set_max_delay 900 -ignore_clock_latency -from $read_reset -to [get_cells $fifo.u_read_reset_state_sync.stage_q*]
+    # Each registered reset is asynchronous to the other side's clock, so it has no hold check.
+    set_false_path -hold -from $write_reset -to [get_cells $fifo.u_write_reset_state_sync.stage_q*]
+    set_false_path -hold -from $read_reset -to [get_cells $fifo.u_read_reset_state_sync.stage_q*]
+
     # Bound the stored words into the read clock
     set_max_delay 900 -ignore_clock_latency -from [get_cells $fifo.storage_q*] -to [get_clocks $read_clock]
     # A word is read only after the write pointer has crossed, so its hold check toward the read clock is void.

@@ -49,8 +49,8 @@ reason = "bits 63:32 of a carrier beat carry the second carrier's slot, which a 
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_fifo.read_gray_q", "g_lane[*].u_lane_fifo.write_gray_q", "g_lane[*].u_lane_fifo.u_read_handshake.acknowledge_q", "g_lane[*].u_lane_fifo.u_read_handshake.flag_q", "g_lane[*].u_lane_fifo.u_write_handshake.acknowledge_q", "g_lane[*].u_lane_fifo.u_write_handshake.flag_q", "u_request_fifo.read_gray_q", "u_request_fifo.write_gray_q", "u_request_fifo.u_read_handshake.acknowledge_q", "u_request_fifo.u_read_handshake.flag_q", "u_request_fifo.u_write_handshake.acknowledge_q", "u_request_fifo.u_write_handshake.flag_q", "u_reply_fifo.read_gray_q", "u_reply_fifo.write_gray_q", "u_reply_fifo.u_read_handshake.acknowledge_q", "u_reply_fifo.u_read_handshake.flag_q", "u_reply_fifo.u_write_handshake.acknowledge_q", "u_reply_fifo.u_write_handshake.flag_q"]
-reason = "Gray pointers and the reset handshake flags of the six crossing FIFOs, each into a synchronizer of the other side's clock; pointers change one bit at a time"
+from = ["g_lane[*].u_lane_fifo.read_gray_q", "g_lane[*].u_lane_fifo.write_gray_q", "g_lane[*].u_lane_fifo.u_read_handshake.acknowledge_q", "g_lane[*].u_lane_fifo.u_read_handshake.flag_q", "g_lane[*].u_lane_fifo.u_read_handshake.reset_q", "g_lane[*].u_lane_fifo.u_write_handshake.acknowledge_q", "g_lane[*].u_lane_fifo.u_write_handshake.flag_q", "g_lane[*].u_lane_fifo.u_write_handshake.reset_q", "u_request_fifo.read_gray_q", "u_request_fifo.write_gray_q", "u_request_fifo.u_read_handshake.acknowledge_q", "u_request_fifo.u_read_handshake.flag_q", "u_request_fifo.u_read_handshake.reset_q", "u_request_fifo.u_write_handshake.acknowledge_q", "u_request_fifo.u_write_handshake.flag_q", "u_request_fifo.u_write_handshake.reset_q", "u_reply_fifo.read_gray_q", "u_reply_fifo.write_gray_q", "u_reply_fifo.u_read_handshake.acknowledge_q", "u_reply_fifo.u_read_handshake.flag_q", "u_reply_fifo.u_read_handshake.reset_q", "u_reply_fifo.u_write_handshake.acknowledge_q", "u_reply_fifo.u_write_handshake.flag_q", "u_reply_fifo.u_write_handshake.reset_q"]
+reason = "Gray pointers, the reset handshake flags and the registered resets of the six crossing FIFOs, each into a synchronizer of the other side's clock; pointers change one bit at a time"
 
 [[crossing]]
 scheme = "synchroniser"
