@@ -41,7 +41,11 @@ module handshake_tb;
     .clk (read_clk), .rst_n_async (read_rst_n), .test_mode (1'b0), .reset (read_reset)
   );
 
+`ifdef GATE_LEVEL
+  async_fifo dut (.*);
+`else
   async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(4)) dut (.*);
+`endif
 
   int errors;
 
