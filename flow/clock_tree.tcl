@@ -44,8 +44,11 @@ puts "Clock tree: [llength $test_buffers] buffers taken off $::env(TEST_CLOCK_PO
 
 # Unhook the macro clock pins
 # The tree builder would give the macros a tree of their own, clocked apart
-# from the registers. They are hung on the register tree once it is built.
+# from the registers. They are hung on the register tree once it is built. A
+# macro behind a clock gate of its own stays on the gate's output, since
+# hanging it on the register tree would bypass the gate.
 set macro_pins {}
+set gated_macro_pins 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -53,6 +56,11 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
     if {$pin == "" || ![get_property $pin is_clock]} {
+      continue
+    }
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver != "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+      incr gated_macro_pins
       continue
     }
     set registers {}
@@ -65,7 +73,7 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-puts "Clock tree: [llength $macro_pins] macro clock pins unhooked"
+puts "Clock tree: [llength $macro_pins] macro clock pins unhooked, $gated_macro_pins left on their clock gates"
 
 # Build the trees
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_ARGS)
