@@ -314,6 +314,14 @@ module handshake_tb;
 
     // Power-up with both resets asserted together
     #(powerup_cycles * slow_period);
+`ifndef GATE_LEVEL
+    if (dut.u_write_handshake.flag_q !== 1'b1 || dut.u_write_handshake.wait_q !== 1'b0
+        || dut.u_write_handshake.pending_q !== 1'b0 || dut.u_write_handshake.acknowledge_q !== 1'b1
+        || dut.u_read_handshake.flag_q !== 1'b1 || dut.u_read_handshake.wait_q !== 1'b0
+        || dut.u_read_handshake.pending_q !== 1'b0 || dut.u_read_handshake.acknowledge_q !== 1'b1) begin
+      fail("handshake registers short of flag 1, wait 0, pending 0 and acknowledge 1 with both resets asserted");
+    end
+`endif
     if ($urandom_range(1)) begin
       write_rst_n = 1'b1;
       #($urandom_range(slow_period));
