@@ -248,3 +248,133 @@ not record their results.
        state, from which every reset converges.
      - the latency check from unknown values, which fails and is listed
        open, and the same check from a random start, which passes
+
+Release 1.2
+-----------
+
+Release 1.2 lays the release 1.1 function out anew to recover power. The
+first six rows are findings on release 1.1 that led to it. Cases P1 to P5
+come from a review of the release 1.2 plan before design work, by a reviewer
+who looked for failures across the whole design. The covers are runs on the
+release 1.2 design, and the run record Release 1.2 gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Enable registers hold through a feedback gate on a clock that ticks
+       every cycle: the channel filter and interpolator load once a sample,
+       the FFT delay lines on 512 of 576 cycles, the register file and loop
+       controller rarely. About 7,500 AO32 and 4,500 OAI22 cells of release
+       1.1 are largely those gates, and every flop's clock pin is charged on
+       every edge.
+     - moderate
+     - Each such bank has its own clock gate on the ungated core clock,
+       enabled by its load condition (and the branch enable inside a gated
+       branch), ORed with the synchronized reset, with ``scan_en`` on the
+       test enable. The bank loads on every edge that its gate passes, so the
+       hold gates go (specification, section Clock gating).
+     - every testbench run, the gated unit benches, the power breakdown of
+       the run record
+   * - F2
+     - The memory view charges a macro's clock pin on every edge whatever
+       its enable, and all six macros sat on the ungated branch: 20.8 mW of
+       release 1.1's 62.9 mW, the idle accumulator bank included.
+     - moderate
+     - Each macro has its own clock gate at the level of the branch gates,
+       opened by its access of that cycle, ring accesses included.
+     - the power breakdown, ``welch_gated_tb`` (no macro clock edge without
+       an access)
+   * - F3
+     - Hold repair at global route padded about 1,200 endpoints that already
+       met its margin, with 487 buffers that routed timing did not need.
+     - minor
+     - The global route stage repairs only endpoints under the margin (flow
+       guide, section Repair and routing). The margin stays at 10 ps.
+     - run record Hold repair trimmed, hold buffers by class in the run
+       record Release 1.2
+   * - F4
+     - The layout had no spare cells, so any later fix needed new base
+       layers.
+     - minor
+     - Eighteen fixed groups of spare cells, one within 30 um of every row
+       point (floorplan guide, section Spare cells).
+     - ``make check-layout`` (spare groups, cells, ties and spread), which
+       fails on the bad layout of ``tests/cases``
+   * - F5
+     - E2 of release 1.1: the routed netlist simulated from unknown values
+       stops at the first reset, because the crossing FIFOs' reset handshake
+       registers have no defined state.
+     - minor
+     - Each side passes its registered reset to the other side through a
+       synchronizer, and a side in reset that sees the other side in reset
+       raises its flag at once with its wait and pending registers cleared
+       (specification, section Resets).
+     - ``handshake_tb``, the latency check from unknown values on the
+       routed netlist
+   * - F6
+     - Mutant 30 of release 1.1 (the NCO's frequency select inverted)
+       survived on reasoning only.
+     - minor
+     - A sequential equivalence proof shows that it changes no output of
+       the carrier path's NCO (run record Mutant 30 proof).
+     - ``make mutant-proof``, which also fails on a mutant that changes the
+       outputs
+   * - P1
+     - New bank gates opened by ``test_mode``: in the ``test_mode`` run
+       (``test_mode`` 1, ``scan_en`` 0) the register file would load on
+       every ``test_clk`` edge and lose the value written before a core
+       reset.
+     - serious
+     - Every new gate takes ``scan_en`` on its test enable, as the existing
+       gates do, and its enable is ORed with the domain's synchronized reset
+       (R3).
+     - ``test=test_mode``, shift-mode timing with every gate open
+   * - P2
+     - A plain reset of the crossing handshake registers: a second reset
+       during the wait meets the old acknowledge still high, the flag clears
+       within about 5 ns, under one lane cycle, and the other side never
+       sees it.
+     - serious
+     - The wait rule stays for a reset of one side alone. Only a side that
+       is in reset and sees the other side in reset raises its flag at once,
+       because both sides are then idle at the same edge. The unknown-value
+       run is judged with the power-up resets asserted together.
+     - ``handshake_tb`` (a second reset of each side during its wait, a
+       reset of the other side during it, both during it and both at one
+       edge, at lane, ring and core clock ratios), which fails 8 of 10 runs
+       on a plain reset, and the latency check from unknown values
+   * - P3
+     - Holding memory enables low saves nothing in the memory view, which
+       charges the clock pin on every edge, so a 10% goal needed 22% of the
+       rest, while the FFT delay lines load on 512 of 576 cycles.
+     - moderate
+     - Each macro has its own clock gate opened by its access (F2). The goal
+       is 57.0 mW, and the channel filter and interpolator sample registers,
+       which load once a sample, are gated too.
+     - the power breakdown by unit and kind, before and after
+   * - P4
+     - A goal of 1,100 hold buffers by lifting the shift-mode input minimum:
+       the locked shift budgets start at 0 ns, since the neighbouring blocks
+       shift on ``test_clk`` too, so about 1,200 port buffers are real.
+     - moderate
+     - No constraint change. Only the padding at global route that routing
+       shows unneeded is dropped (F3), and hold buffers are counted by class
+       with no count goal.
+     - hold buffers by class in the run record Release 1.2
+   * - P5
+     - A bank gate behind the estimator's gate puts two gates in series.
+       With an ICGx1 and a buffer level after it, ``test_clk`` (298.7 ps in
+       release 1.1) passes 350 ps of insertion.
+     - serious
+     - No gate sits behind another. A bank gets its own gate at the branch
+       gate's level, enabled by the branch and bank enables together, and
+       insertion is budgeted per domain before synthesis (floorplan guide,
+       section Clocking).
+     - ``make clock-report``: insertion and skew in every domain and mode
