@@ -442,13 +442,27 @@ A crossing FIFO is emptied on both sides when either of its domains is reset.
 Each side learns of the other's reset only through a synchronizer of its own
 clock, and stays idle until the other side has confirmed that it is empty, so
 no running domain sees a reset edge that is not aligned to its clock.
-The handshake registers of each side have no reset, because they must carry
-a reset of one side across a reset of the other. Read from the RTL, every
-state that they can take at power-up leads to the flagged state under a
-reset of that side. A
-four-state simulation from unknown values cannot show this and stops at the
-first reset, so gate-level runs start these registers at known or random
-values (integration notes, section Changes after freeze).
+Each side of a crossing FIFO has a flag, a wait and a pending register, and
+an acknowledge register that follows the other side's synchronized flag. A
+reset raises the flag, which holds until the other side acknowledges it after
+the reset has ended. The side then waits until the acknowledge falls, so the
+next flag can only be answered by a fresh acknowledge. A reset during the wait
+is kept and flagged after it. Each side also passes its own reset, registered,
+to the other side through a two-stage synchronizer. A side that is in reset
+and sees the other side in reset raises its flag at once and clears its wait
+and pending registers.
+
+This is safe because the other side left its reset at most one cycle of its
+own clock and three of this side's clock earlier. After a reset, a side stays
+idle until its flag has been acknowledged and that acknowledge has fallen
+again, which takes at least three cycles of each clock. Both sides are
+therefore idle at that edge with both pointers cleared, and the other side
+cannot run again while it sees this side's flag, which holds through this
+side's reset. A reset of one side alone keeps the wait rule. When both resets
+are asserted together, every handshake register takes a known value after
+about four cycles of the slower clock and four of the faster one, so a
+four-state simulation from unknown values passes the first reset (integration
+notes, section Resets).
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_carrier_tready`` is low and ring requests get error replies from the node
