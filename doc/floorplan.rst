@@ -200,29 +200,72 @@ Clocking
 
 Every clock port has a ``clock_mux`` at its pin, which selects ``test_clk``
 while ``test_mode`` is 1. The core tree starts at the north centre, where
-``core_clk`` and ``test_clk`` enter side by side. Clock gates for the carrier
-path and the estimator sit near the root. All six macros are clocked from the
-ungated branch. The lane clocks enter on the south edge beside their data, so
-each lane's capture flops and its short tree sit above its pins.
+``core_clk`` and ``test_clk`` enter side by side. The lane clocks enter on the
+south edge beside their data, so each lane's capture flops and its short tree
+sit above their pins.
+
+Clock gates sit one level below the root of the core tree and never behind
+one another. Each carrier path and the estimator have a branch gate, each of
+the six macros has a gate opened by its access in that cycle, and each
+register bank that loads on a minority of cycles has a gate of its own
+(specification, section Clock gating). A bank inside a gated branch takes its
+gate at the branch gate's level, enabled by the branch enable and its own load
+together, so every register and macro of the core sees exactly one gate
+between the root and its clock pin.
+
+The insertion budget is set per domain before synthesis, at SS, from each
+clock pin. Every core path is budgeted with the gate's share, since the tree
+builder balances ungated leaves against gated ones.
+``test_clk`` enters every domain through the same muxes, so in shift mode the
+core budget applies to every domain, and its branches into the lane and ring
+muxes are delayed to match.
 
 .. list-table::
    :header-rows: 1
 
-   * - Insertion budget from the ``core_clk`` pin (SS)
-     - ps
+   * - Part of the path (SS)
+     - ``core_clk``
+     - ``test_clk``
+     - ``laneK_clk``, ``ring_clk``
    * - port buffer and clock mux
+     - 75
+     - 75
      - 75
    * - trunk
      - 125
-   * - clock gate
+     - 125
+     - 60
+   * - clock gate or buffer level
      - 25
+     - 25
+     - none
    * - branch and leaf
+     - 90
+     - 90
      - 90
    * - total, against the 350 ps limit
      - 315
+     - 315
+     - 225
 
-Clock buffers, muxes and gates are LVT. Skew is bounded at 80 ps in every
-domain.
+Release 1.1 measured 278.1 ps on ``core_clk`` and 298.7 ps on ``test_clk``,
+whose branches into the lane and ring trees carry the added delay. Clock
+buffers, muxes and gates are LVT. Skew is bounded at 80 ps in every domain.
+
+Spare cells
+-----------
+
+Eighteen groups of spare cells serve later metal-only changes. Each group
+holds two INVx2, two NAND2x1, two NOR2x1, one AO22x1 (a 2:1 multiplexer with a
+spare inverter on the select, since the design has no MUX2 cell), one BUFx4
+for a long net and two SDFHx1, the design's flop, with a TIELO that ties every
+input and a TIEHI left free as a spare constant. That is 216 cells and
+27.3 um2, all RVT, named ``spare_`` followed by the group and cell. The groups
+lie on a 6 x 3 grid over the core (pitches 34.95 and 43.20 um), moved to the
+nearest row with room where a point falls on a memory, a halo or the through
+bus corridor, so that every row point lies within 30 um of a group. The stitch
+stage places them fixed after the chains, so they join no chain, no clock tree
+and no repair, and the layout check counts them and measures the spread.
 
 Power grid
 ----------
