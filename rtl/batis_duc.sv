@@ -164,6 +164,8 @@ module batis_duc #(
 
     carrier_path u_carrier_path (
       .clk          (path_clk),
+      .core_clk     (core_clk_muxed),
+      .scan_en      (scan_en),
       .reset        (core_reset),
       .sample_phase (sample_phase),
       .enable       (carrier_enable[carrier]),
@@ -185,6 +187,7 @@ module batis_duc #(
   combiner #(.NUM_CARRIERS(NUM_CARRIERS)) u_combiner (
     .clk           (core_clk_muxed),
     .reset         (core_reset),
+    .scan_en       (scan_en),
     .path_i        (path_i),
     .path_q        (path_q),
     .path_valid    (path_valid[0]),
@@ -310,6 +313,7 @@ module batis_duc #(
   lane_align u_lane_align (
     .clk                 (core_clk_muxed),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .fifo_read_enable    (lane_fifo_read_enable),
     .fifo_read_data      (lane_fifo_read_data),
     .fifo_empty          (lane_fifo_empty),
@@ -388,6 +392,7 @@ module batis_duc #(
     .clk                 (core_clk_muxed),
     .clk_gated           (welch_clk),
     .reset               (core_reset),
+    .scan_en             (scan_en),
     .enable              (estimator_enable),
     .hold                (hold),
     .avg_segments        (avg_segments),
@@ -434,6 +439,7 @@ module batis_duc #(
   loop_ctrl #(.NUM_CARRIERS(NUM_CARRIERS)) u_loop_ctrl (
     .clk            (core_clk_muxed),
     .reset          (core_reset),
+    .scan_en        (scan_en),
     .loop_enable    (loop_enable),
     .carrier_enable (carrier_enable),
     .avg_done       (avg_done),
@@ -533,6 +539,7 @@ module batis_duc #(
   regfile #(.NUM_CARRIERS(NUM_CARRIERS)) u_regfile (
     .clk                    (core_clk_muxed),
     .reset                  (core_reset),
+    .scan_en                (scan_en),
     .request_read_enable    (request_read_enable),
     .request_read_data      (request_read_data),
     .request_empty          (request_empty),

@@ -4,9 +4,10 @@ module channel_filter
   import duc_tables_pkg::*;
 (
   input  logic        clk,
+  input  logic        history_clk,
+  input  logic        instant_clk,
   input  logic        reset,
   input  logic [4:0]  sample_phase,
-  input  logic        take,
   input  logic [15:0] sample_i,
   input  logic [15:0] sample_q,
   input  logic [1:0]  filter_select,
@@ -23,10 +24,8 @@ module channel_filter
   assign sample[1] = sample_q;
 
   // Take the coefficient set at the sample instant
-  always_ff @(posedge clk) begin
-    if (sample_phase == 5'd0)
-      set_q <= filter_select;
-  end
+  always_ff @(posedge instant_clk)
+    set_q <= filter_select;
 
   // Tap k of the folded sum is read at phase k + 1.
   assign tap = 4'(sample_phase - 5'd1);
@@ -47,11 +46,12 @@ module channel_filter
     logic signed [15:0] rounded;
 
     // Shift in the sample of a taken instant
-    always_ff @(posedge clk) begin
+    // The history clock ticks only at a taken instant and in reset.
+    always_ff @(posedge history_clk) begin
       if (reset) begin
         for (int k = 0; k < FILTER_TAPS; k++)
           history_q[k] <= '0;
-      end else if (take && sample_phase == 5'd0) begin
+      end else begin
         history_q[0] <= sample[lane];
         for (int k = 1; k < FILTER_TAPS; k++)
           history_q[k] <= history_q[k - 1];

@@ -5,6 +5,7 @@ module combiner #(
 ) (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic [NUM_CARRIERS-1:0][15:0] path_i,
   input  logic [NUM_CARRIERS-1:0][15:0] path_q,
   input  logic                          path_valid,
@@ -74,10 +75,18 @@ module combiner #(
       composite_q = sum_q[15:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (path_valid)
-      composite_word_q <= {composite_q, composite_i};
-  end
+  // Register the composite of each output slot
+  logic word_clk;
+
+  clock_gate u_word_clock_gate (
+    .clk        (clk),
+    .enable     (reset || path_valid),
+    .test_enable(scan_en),
+    .clk_gated  (word_clk)
+  );
+
+  always_ff @(posedge word_clk)
+    composite_word_q <= {composite_q, composite_i};
 
   // Push at phases 0, 6 and 12, three cycles after the paths' outputs
   always_ff @(posedge clk) begin
@@ -119,7 +128,19 @@ module combiner #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the queue only while a word arrives or one waits at the head
+  // Without a push or a word at the head there is no pop, so every entry keeps
+  // its value. The gate takes no term from m_dac_tready, which arrives late.
+  logic queue_clk;
+
+  clock_gate u_queue_clock_gate (
+    .clk        (clk),
+    .enable     (reset || push || entry_valid_q[0]),
+    .test_enable(scan_en),
+    .clk_gated  (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (reset) begin
       entry_valid_q <= '0;
       for (int entry = 0; entry < DEPTH; entry++)

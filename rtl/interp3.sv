@@ -4,9 +4,10 @@ module interp3
   import duc_tables_pkg::*;
 (
   input  logic        clk,
+  input  logic        history_clk,
+  input  logic        result_clk,
   input  logic        reset,
   input  logic [4:0]  sample_phase,
-  input  logic        take,
   input  logic [15:0] filter_i,
   input  logic [15:0] filter_q,
   output logic [15:0] interp_i,
@@ -17,7 +18,6 @@ module interp3
   logic [4:0]         tap;
   logic signed [15:0] coefficient;
   logic               restart;
-  logic               output_slot;
   logic [15:0]        filtered [2];
 
   assign filtered[0] = filter_i;
@@ -52,7 +52,6 @@ module interp3
 
   assign coefficient = tap < 5'(INTERP_TAPS) ? INTERP_PROTOTYPE[tap] : 16'sd0;
   assign restart = (sample_phase == 5'd16) || (sample_phase == 5'd4) || (sample_phase == 5'd10);
-  assign output_slot = (sample_phase == 5'd7) || (sample_phase == 5'd13) || (sample_phase == 5'd1);
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic signed [15:0] history_q [6];
@@ -60,11 +59,12 @@ module interp3
     logic signed [15:0] result_q;
 
     // Shift in the filter output of a taken instant
-    always_ff @(posedge clk) begin
+    // The history clock ticks only at phase 2 of a taken instant and in reset.
+    always_ff @(posedge history_clk) begin
       if (reset) begin
         for (int j = 0; j < 6; j++)
           history_q[j] <= '0;
-      end else if (take && sample_phase == 5'd2) begin
+      end else begin
         history_q[0] <= filtered[lane];
         for (int j = 1; j < 6; j++)
           history_q[j] <= history_q[j - 1];
@@ -79,11 +79,9 @@ module interp3
       .rounded     (rounded)
     );
 
-    // Register each output sample
-    always_ff @(posedge clk) begin
-      if (output_slot)
-        result_q <= rounded;
-    end
+    // Register each output sample at phases 1, 7 and 13
+    always_ff @(posedge result_clk)
+      result_q <= rounded;
   end
 
   assign interp_i = g_lane[0].result_q;

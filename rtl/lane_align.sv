@@ -3,6 +3,7 @@
 module lane_align (
   input  logic             clk,
   input  logic             reset,
+  input  logic             scan_en,
   output logic [3:0]       fifo_read_enable,
   input  logic [3:0][33:0] fifo_read_data,
   input  logic [3:0]       fifo_empty,
@@ -140,23 +141,60 @@ module lane_align (
 
   // Take one word from each lane and send the four samples on in lane order
   logic                   slot_take;
-  logic [LANES-1:0][31:0] slot_q;
+  logic [LANES-2:0][31:0] slot_q;
+  logic [31:0]            last_slot_q;
+  logic [LANES-1:0][31:0] slots;
   logic [LANES-1:0]       slot_valid_q;
   logic                   slot_start_q;
 
   assign slot_take = start_release || (take && !break_now);
 
+  // Gate the slots, which change only at a take and in the three shifts after it
+  // Once the last slot's sample has shifted down, every slot holds it, so
+  // further shifts would change nothing. slot_take passes the break decision,
+  // too long a path for a gate whose clock comes early, so the gates open on
+  // every cycle that may take and the last slot keeps its own hold.
+  logic       may_take;
+  logic [2:0] shifts_left_q;
+  logic       shift_clk;
+  logic       last_slot_clk;
+
+  assign may_take = take || (!released_q && match_q);
+
   always_ff @(posedge clk) begin
-    if (slot_take) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        slot_q[lane] <= fifo_read_data[lane][31:0];
-      end
-    end else begin
-      for (int lane = 0; lane < LANES - 1; lane++) begin
-        slot_q[lane] <= slot_q[lane+1];
-      end
+    if (reset)
+      shifts_left_q <= '0;
+    else if (slot_take)
+      shifts_left_q <= 3'b111;
+    else
+      shifts_left_q <= {1'b0, shifts_left_q[2:1]};
+  end
+
+  clock_gate u_shift_clock_gate (
+    .clk        (clk),
+    .enable     (reset || may_take || shifts_left_q[0]),
+    .test_enable(scan_en),
+    .clk_gated  (shift_clk)
+  );
+
+  clock_gate u_last_slot_clock_gate (
+    .clk        (clk),
+    .enable     (reset || may_take),
+    .test_enable(scan_en),
+    .clk_gated  (last_slot_clk)
+  );
+
+  assign slots = {last_slot_q, slot_q};
+
+  always_ff @(posedge shift_clk) begin
+    for (int lane = 0; lane < LANES - 1; lane++) begin
+      slot_q[lane] <= slot_take ? fifo_read_data[lane][31:0] : slots[lane+1];
     end
   end
+
+  always_ff @(posedge last_slot_clk)
+    if (slot_take)
+      last_slot_q <= fifo_read_data[LANES-1][31:0];
 
   always_ff @(posedge clk) begin
     if (reset || break_now) begin
@@ -194,11 +232,21 @@ module lane_align (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Take the count and the first sample at the release
+  logic release_clk;
+
+  clock_gate u_release_clock_gate (
+    .clk        (clk),
+    .enable     (reset || start_release),
+    .test_enable(scan_en),
+    .clk_gated  (release_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
     if (reset) begin
       release_time_q   <= '0;
       release_sample_q <= '0;
-    end else if (start_release) begin
+    end else begin
       release_time_q   <= sysref_cycles_q;
       release_sample_q <= fifo_read_data[0][31:0];
     end

@@ -5,6 +5,7 @@ module loop_ctrl #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        loop_enable,
   input  logic [NUM_CARRIERS-1:0] carrier_enable,
   input  logic        avg_done,
@@ -94,27 +95,58 @@ module loop_ctrl #(
 
   assign partial_sum = {2'd0, high_q} + multiple;
 
-  always_ff @(posedge clk) begin
+  // Gate the multiplier, which runs only for a load and the steps after it
+  logic operand_clk;
+  logic multiply_clk;
+  logic prepare_clk;
+
+  clock_gate u_operand_clock_gate (
+    .clk        (clk),
+    .enable     (reset || load),
+    .test_enable(scan_en),
+    .clk_gated  (operand_clk)
+  );
+
+  clock_gate u_multiply_clock_gate (
+    .clk        (clk),
+    .enable     (reset || load || state_q == STATE_MULTIPLY),
+    .test_enable(scan_en),
+    .clk_gated  (multiply_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    single_q <= chan_selected;
+    triple_q <= {2'd0, chan_selected} + {1'b0, chan_selected, 1'b0};
+  end
+
+  always_ff @(posedge multiply_clk) begin
     if (load) begin
-      single_q  <= chan_selected;
-      triple_q  <= {2'd0, chan_selected} + {1'b0, chan_selected, 1'b0};
-      limit_q   <= aclr_limit;
-      high_q    <= 41'd0;
-    end else if (state_q == STATE_MULTIPLY) begin
-      limit_q   <= {2'd0, limit_q[15:2]};
-      high_q    <= partial_sum[42:2];
+      limit_q <= aclr_limit;
+      high_q  <= 41'd0;
+    end else begin
+      limit_q <= {2'd0, limit_q[15:2]};
+      high_q  <= partial_sum[42:2];
     end
   end
 
   // Prepare both outcomes of the carrier being multiplied
-  always_ff @(posedge clk) begin
+  // These stages are read only in the judge cycle, which always follows eight
+  // multiply cycles of the same carrier, so they run only while it multiplies.
+  clock_gate u_prepare_clock_gate (
+    .clk        (clk),
+    .enable     (reset || state_q == STATE_MULTIPLY),
+    .test_enable(scan_en),
+    .clk_gated  (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
     selected_filter_q <= filter[carrier_q];
     selected_gain_q   <= gain[carrier_q];
     lowered_q <= {1'b0, gain[carrier_q]} - {1'b0, gain_step};
     raised_q  <= {1'b0, gain[carrier_q]} + {1'b0, gain_step};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge prepare_clk) begin
     if (selected_filter_q != 2'd3)
       down_filter_q <= selected_filter_q + 2'd1;
     else
@@ -182,18 +214,25 @@ module loop_ctrl #(
 
   // Hold the new settings, unchanged for a carrier that takes no step
   for (genvar carrier = 0; carrier < NUM_CARRIERS; carrier++) begin : g_carrier
-    always_ff @(posedge clk)
-      if (state_q == STATE_JUDGE && carrier_q == INDEX_BITS'(carrier)) begin
-        if (!carrier_enable[carrier]) begin
-          new_filter[carrier] <= selected_filter_q;
-          new_gain[carrier]   <= selected_gain_q;
-        end else if (fails) begin
-          new_filter[carrier] <= down_filter_q;
-          new_gain[carrier]   <= down_gain_q;
-        end else begin
-          new_filter[carrier] <= selected_filter_q;
-          new_gain[carrier]   <= up_gain_q;
-        end
+    logic judge_clk;
+
+    clock_gate u_judge_clock_gate (
+      .clk        (clk),
+      .enable     (reset || (state_q == STATE_JUDGE && carrier_q == INDEX_BITS'(carrier))),
+      .test_enable(scan_en),
+      .clk_gated  (judge_clk)
+    );
+
+    always_ff @(posedge judge_clk)
+      if (!carrier_enable[carrier]) begin
+        new_filter[carrier] <= selected_filter_q;
+        new_gain[carrier]   <= selected_gain_q;
+      end else if (fails) begin
+        new_filter[carrier] <= down_filter_q;
+        new_gain[carrier]   <= down_gain_q;
+      end else begin
+        new_filter[carrier] <= selected_filter_q;
+        new_gain[carrier]   <= up_gain_q;
       end
   end
 
@@ -210,26 +249,55 @@ module loop_ctrl #(
   assign settle_start = pending_q && sample_phase == 5'd0;
 
   // Time the step from the last sample of its average
+  // The stamps of the last samples stay on the core clock, because a gate
+  // enable would pass the estimator's last-sample decision, which itself waits
+  // for settle_start from here.
   always_ff @(posedge clk) begin
     if (reset) begin
       now_q            <= 16'd0;
       latest_stamp_q   <= 16'd0;
       previous_stamp_q <= 16'd0;
-      base_stamp_q     <= 16'd0;
-      loop_latency     <= 16'd0;
     end else begin
       now_q <= now_q + 16'd1;
       if (avg_last_sample) begin
         latest_stamp_q   <= now_q;
         previous_stamp_q <= latest_stamp_q;
       end
-      // With one segment an average, the next average's last sample can arrive
-      // before this average completes, and is then too young to be its own.
-      if (state_q == STATE_IDLE && load)
-        base_stamp_q <= now_q - latest_stamp_q < MIN_AGE ? previous_stamp_q : latest_stamp_q;
-      if (settle_start)
-        loop_latency <= now_q - base_stamp_q;
     end
+  end
+
+  // Gate the base stamp and the latency on their own events
+  logic base_clk;
+  logic latency_clk;
+
+  clock_gate u_base_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (state_q == STATE_IDLE && load)),
+    .test_enable(scan_en),
+    .clk_gated  (base_clk)
+  );
+
+  clock_gate u_latency_clock_gate (
+    .clk        (clk),
+    .enable     (reset || settle_start),
+    .test_enable(scan_en),
+    .clk_gated  (latency_clk)
+  );
+
+  // With one segment an average, the next average's last sample can arrive
+  // before this average completes, and is then too young to be its own.
+  always_ff @(posedge base_clk) begin
+    if (reset)
+      base_stamp_q <= 16'd0;
+    else
+      base_stamp_q <= now_q - latest_stamp_q < MIN_AGE ? previous_stamp_q : latest_stamp_q;
+  end
+
+  always_ff @(posedge latency_clk) begin
+    if (reset)
+      loop_latency <= 16'd0;
+    else
+      loop_latency <= now_q - base_stamp_q;
   end
 
   assign loop_status = {judged_count_q, 5'd0, 3'(results_q)};

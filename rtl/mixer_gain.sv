@@ -2,6 +2,12 @@
 
 module mixer_gain (
   input  logic        clk,
+  input  logic        instant_clk,
+  input  logic        last_phase_clk,
+  input  logic        slot1_clk,
+  input  logic        slot2_clk,
+  input  logic        slot3_clk,
+  input  logic        slot5_clk,
   input  logic        reset,
   input  logic [4:0]  sample_phase,
   input  logic        take,
@@ -33,14 +39,13 @@ module mixer_gain (
   // Take the gain at the sample instant
   // An instant's three gain products fall at phases 0, 6 and 12 of the frame
   // after next, so the value passes two more registers.
-  always_ff @(posedge clk) begin
-    if (sample_phase == 5'd0) begin
-      gain_q <= gain;
-      gain_delay_q <= gain_q;
-    end
-    if (sample_phase == 5'd17)
-      gain_use_q <= gain_delay_q;
+  always_ff @(posedge instant_clk) begin
+    gain_q <= gain;
+    gain_delay_q <= gain_q;
   end
+
+  always_ff @(posedge last_phase_clk)
+    gain_use_q <= gain_delay_q;
 
   // Number the six cycles of an output slot from phase 8
   always_comb begin
@@ -100,24 +105,25 @@ module mixer_gain (
   );
 
   // Register the mixed sample, I in slot 5 and Q in slot 1 of the next
-  always_ff @(posedge clk) begin
-    if (slot == 3'd5)
-      mixed_i_q <= rounded;
-    if (slot == 3'd1)
-      mixed_q_q <= rounded;
-  end
+  always_ff @(posedge slot5_clk)
+    mixed_i_q <= rounded;
+
+  always_ff @(posedge slot1_clk)
+    mixed_q_q <= rounded;
 
   // Register the output, zero for an instant that was not taken
-  always_ff @(posedge clk) begin
-    if (reset) begin
+  always_ff @(posedge slot2_clk) begin
+    if (reset)
       result_i_q <= '0;
+    else
+      result_i_q <= take ? rounded : '0;
+  end
+
+  always_ff @(posedge slot3_clk) begin
+    if (reset)
       result_q_q <= '0;
-    end else begin
-      if (slot == 3'd2)
-        result_i_q <= take ? rounded : '0;
-      if (slot == 3'd3)
-        result_q_q <= take ? rounded : '0;
-    end
+    else
+      result_q_q <= take ? rounded : '0;
   end
 
   assign out_i = result_i_q;

@@ -5,6 +5,7 @@ module regfile #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
 
   // Requests and replies
   output logic        request_read_enable,
@@ -294,39 +295,72 @@ module regfile #(
             state_q <= STATE_DECODE;
         STATE_DECODE: begin
           state_q <= STATE_REPLY;
-          if (error_code != 32'd0)
-            reply_q <= {KIND_ERROR, 3'd0, address, error_code};
-          else if (is_window || is_spectrum) begin
+          if (error_code == 32'd0 && (is_window || is_spectrum)) begin
             window_request   <= is_window;
             spectrum_request <= is_spectrum;
             state_q <= STATE_WAIT;
-          end else
-            reply_q <= {KIND_REPLY, 3'd0, address, is_write ? write_data : read_data};
+          end
         end
         STATE_WAIT:
-          if (window_done || spectrum_done) begin
+          if (window_done || spectrum_done)
             state_q <= STATE_REPLY;
-            if (is_write)
-              reply_q <= {KIND_REPLY, 3'd0, address, write_data};
-            else
-              reply_q <= {KIND_REPLY, 3'd0, address, is_window ? window_read_data : spectrum_read_data};
-          end
         default:
           state_q <= STATE_IDLE;
       endcase
     end
   end
 
-  always_ff @(posedge clk)
-    if (request_read_enable)
-      request_q <= request_read_data;
+  // Load a reply when the decode answers at once or the memory access completes
+  // A window or spectrum address is always mapped, and fails only as a spectrum
+  // write or a window access with the estimator enabled, so the decode answers
+  // at once unless the address is a memory that accepts the access.
+  logic decode_reply;
+  logic reply_load;
+  logic reply_clk;
+
+  assign decode_reply = !(is_window || is_spectrum)
+                     || (is_write && is_spectrum)
+                     || (is_window && estimator_enable);
+  assign reply_load   = (state_q == STATE_DECODE && decode_reply)
+                     || (state_q == STATE_WAIT && (window_done || spectrum_done));
+
+  clock_gate u_reply_clock_gate (
+    .clk        (clk),
+    .enable     (reset || reply_load),
+    .test_enable(scan_en),
+    .clk_gated  (reply_clk)
+  );
+
+  always_ff @(posedge reply_clk) begin
+    if (state_q == STATE_WAIT && is_write)
+      reply_q <= {KIND_REPLY, 3'd0, address, write_data};
+    else if (state_q == STATE_WAIT)
+      reply_q <= {KIND_REPLY, 3'd0, address, is_window ? window_read_data : spectrum_read_data};
+    else if (error_code != 32'd0)
+      reply_q <= {KIND_ERROR, 3'd0, address, error_code};
+    else
+      reply_q <= {KIND_REPLY, 3'd0, address, is_write ? write_data : read_data};
+  end
+
+  // Load the request as it is read from the crossing
+  logic request_clk;
+
+  clock_gate u_request_clock_gate (
+    .clk        (clk),
+    .enable     (reset || request_read_enable),
+    .test_enable(scan_en),
+    .clk_gated  (request_clk)
+  );
+
+  always_ff @(posedge request_clk)
+    request_q <= request_read_data;
 
   assign window_write      = is_write;
   assign window_address    = address[7:0];
   assign window_write_data = write_data;
   assign spectrum_address  = address[8:0];
 
-  // Control registers
+  // Control bits
   always_ff @(posedge clk) begin
     if (reset) begin
       estimator_enable <= 1'b0;
@@ -334,78 +368,189 @@ module regfile #(
       hold             <= 1'b0;
       lane_resync      <= 1'b0;
       carrier_enable   <= '0;
-      avg_segments     <= 9'd4;
-      settle_cycles    <= 16'd1024;
-      release_delay    <= 9'd32;
-      aclr_limit       <= 16'd530;
-      gain_step        <= 16'd1024;
-      gain_min         <= 16'd8192;
-      gain_max         <= 16'd32768;
-    end else if (write_strobe) begin
-      case (address)
-        ADDRESS_CONTROL: begin
-          estimator_enable <= write_data[0];
-          loop_enable      <= write_data[1];
-          hold             <= write_data[2];
-          lane_resync      <= write_data[3];
-          carrier_enable   <= write_data[4 +: NUM_CARRIERS];
-        end
-        ADDRESS_AVG_SEGMENTS:  avg_segments  <= write_data[8:0];
-        ADDRESS_SETTLE_CYCLES: settle_cycles <= write_data[15:0];
-        ADDRESS_RELEASE_DELAY: release_delay <= write_data[8:0];
-        ADDRESS_ACLR_LIMIT:    aclr_limit    <= write_data[15:0];
-        ADDRESS_GAIN_STEP:     gain_step     <= write_data[15:0];
-        ADDRESS_GAIN_MIN:      gain_min      <= write_data[15:0];
-        ADDRESS_GAIN_MAX:      gain_max      <= write_data[15:0];
-        default: ;
-      endcase
+    end else if (write_strobe && address == ADDRESS_CONTROL) begin
+      estimator_enable <= write_data[0];
+      loop_enable      <= write_data[1];
+      hold             <= write_data[2];
+      lane_resync      <= write_data[3];
+      carrier_enable   <= write_data[4 +: NUM_CARRIERS];
     end
   end
 
+  // Gate each setting register on its own write
+  // These addresses are always mapped and writable and never refused, so a
+  // write to one fails only on a bad value.
+  logic decode_write;
+  logic avg_segments_clk;
+  logic settle_cycles_clk;
+  logic release_delay_clk;
+  logic aclr_limit_clk;
+  logic gain_step_clk;
+  logic gain_min_clk;
+  logic gain_max_clk;
+
+  assign decode_write = state_q == STATE_DECODE && is_write;
+
+  clock_gate u_avg_segments_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_AVG_SEGMENTS && !bad_value)),
+    .test_enable(scan_en),
+    .clk_gated  (avg_segments_clk)
+  );
+
+  clock_gate u_settle_cycles_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_SETTLE_CYCLES)),
+    .test_enable(scan_en),
+    .clk_gated  (settle_cycles_clk)
+  );
+
+  clock_gate u_release_delay_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_RELEASE_DELAY && !bad_value)),
+    .test_enable(scan_en),
+    .clk_gated  (release_delay_clk)
+  );
+
+  clock_gate u_aclr_limit_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_ACLR_LIMIT)),
+    .test_enable(scan_en),
+    .clk_gated  (aclr_limit_clk)
+  );
+
+  clock_gate u_gain_step_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_GAIN_STEP)),
+    .test_enable(scan_en),
+    .clk_gated  (gain_step_clk)
+  );
+
+  clock_gate u_gain_min_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_GAIN_MIN)),
+    .test_enable(scan_en),
+    .clk_gated  (gain_min_clk)
+  );
+
+  clock_gate u_gain_max_clock_gate (
+    .clk        (clk),
+    .enable     (reset || (decode_write && address == ADDRESS_GAIN_MAX)),
+    .test_enable(scan_en),
+    .clk_gated  (gain_max_clk)
+  );
+
+  always_ff @(posedge avg_segments_clk)
+    avg_segments <= reset ? 9'd4 : write_data[8:0];
+
+  always_ff @(posedge settle_cycles_clk)
+    settle_cycles <= reset ? 16'd1024 : write_data[15:0];
+
+  always_ff @(posedge release_delay_clk)
+    release_delay <= reset ? 9'd32 : write_data[8:0];
+
+  always_ff @(posedge aclr_limit_clk)
+    aclr_limit <= reset ? 16'd530 : write_data[15:0];
+
+  always_ff @(posedge gain_step_clk)
+    gain_step <= reset ? 16'd1024 : write_data[15:0];
+
+  always_ff @(posedge gain_min_clk)
+    gain_min <= reset ? 16'd8192 : write_data[15:0];
+
+  always_ff @(posedge gain_max_clk)
+    gain_max <= reset ? 16'd32768 : write_data[15:0];
+
   // Carrier registers
   for (genvar carrier = 0; carrier < NUM_CARRIERS; carrier++) begin : g_carrier
-    logic carrier_write;
+    logic       carrier_write;
+    logic       carrier_decode;
+    logic       loop_step;
+    logic       gain_write;
+    logic       gain_clk;
+    logic       frequency_clk;
+    logic       chan_clk;
+    logic       lower_clk;
+    logic       upper_clk;
 
-    assign carrier_write = write_strobe && address[10:4] == 7'(carrier + 1);
+    assign carrier_write  = write_strobe && address[10:4] == 7'(carrier + 1);
+    assign carrier_decode = decode_write && address[10:4] == 7'(carrier + 1);
+    assign loop_step      = loop_update && loop_enable;
+
+    // Ring writes to FILTER and GAIN are refused while the loop is enabled, so
+    // they never meet a loop step.
+    assign gain_write = carrier_decode && address[3:0] == OFFSET_GAIN && !loop_enable;
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        filter[carrier]    <= 2'd0;
-        gain[carrier]      <= 16'd32768;
-        frequency[carrier] <= 32'd0;
-        chan_lo[carrier]   <= 9'd1;
-        chan_hi[carrier]   <= 9'd0;
-        lower_lo[carrier]  <= 9'd1;
-        lower_hi[carrier]  <= 9'd0;
-        upper_lo[carrier]  <= 9'd1;
-        upper_hi[carrier]  <= 9'd0;
-      end else begin
-        // Ring writes to FILTER and GAIN are refused while the loop is enabled, so
-        // they never meet a loop step.
-        if (loop_update && loop_enable) begin
-          filter[carrier] <= loop_filter[carrier];
-          gain[carrier]   <= loop_gain[carrier];
-        end
-        if (carrier_write)
-          case (address[3:0])
-            OFFSET_FILTER: filter[carrier] <= write_data[1:0];
-            OFFSET_GAIN:   gain[carrier]   <= write_data[15:0];
-            OFFSET_FREQ:   frequency[carrier] <= write_data;
-            OFFSET_CHAN_BAND: begin
-              chan_lo[carrier] <= write_data[8:0];
-              chan_hi[carrier] <= write_data[24:16];
-            end
-            OFFSET_LOWER_BAND: begin
-              lower_lo[carrier] <= write_data[8:0];
-              lower_hi[carrier] <= write_data[24:16];
-            end
-            OFFSET_UPPER_BAND: begin
-              upper_lo[carrier] <= write_data[8:0];
-              upper_hi[carrier] <= write_data[24:16];
-            end
-            default: ;
-          endcase
-      end
+      if (reset)
+        filter[carrier] <= 2'd0;
+      else if (carrier_write && address[3:0] == OFFSET_FILTER)
+        filter[carrier] <= write_data[1:0];
+      else if (loop_step)
+        filter[carrier] <= loop_filter[carrier];
+    end
+
+    // Gate the wider registers on their own writes
+    clock_gate u_gain_clock_gate (
+      .clk        (clk),
+      .enable     (reset || gain_write || loop_step),
+      .test_enable(scan_en),
+      .clk_gated  (gain_clk)
+    );
+
+    clock_gate u_frequency_clock_gate (
+      .clk        (clk),
+      .enable     (reset || (carrier_decode && address[3:0] == OFFSET_FREQ)),
+      .test_enable(scan_en),
+      .clk_gated  (frequency_clk)
+    );
+
+    clock_gate u_chan_clock_gate (
+      .clk        (clk),
+      .enable     (reset || (carrier_decode && address[3:0] == OFFSET_CHAN_BAND)),
+      .test_enable(scan_en),
+      .clk_gated  (chan_clk)
+    );
+
+    clock_gate u_lower_clock_gate (
+      .clk        (clk),
+      .enable     (reset || (carrier_decode && address[3:0] == OFFSET_LOWER_BAND)),
+      .test_enable(scan_en),
+      .clk_gated  (lower_clk)
+    );
+
+    clock_gate u_upper_clock_gate (
+      .clk        (clk),
+      .enable     (reset || (carrier_decode && address[3:0] == OFFSET_UPPER_BAND)),
+      .test_enable(scan_en),
+      .clk_gated  (upper_clk)
+    );
+
+    always_ff @(posedge gain_clk) begin
+      if (reset)
+        gain[carrier] <= 16'd32768;
+      else if (gain_write)
+        gain[carrier] <= write_data[15:0];
+      else
+        gain[carrier] <= loop_gain[carrier];
+    end
+
+    always_ff @(posedge frequency_clk)
+      frequency[carrier] <= reset ? 32'd0 : write_data;
+
+    always_ff @(posedge chan_clk) begin
+      chan_lo[carrier] <= reset ? 9'd1 : write_data[8:0];
+      chan_hi[carrier] <= reset ? 9'd0 : write_data[24:16];
+    end
+
+    always_ff @(posedge lower_clk) begin
+      lower_lo[carrier] <= reset ? 9'd1 : write_data[8:0];
+      lower_hi[carrier] <= reset ? 9'd0 : write_data[24:16];
+    end
+
+    always_ff @(posedge upper_clk) begin
+      upper_lo[carrier] <= reset ? 9'd1 : write_data[8:0];
+      upper_hi[carrier] <= reset ? 9'd0 : write_data[24:16];
     end
   end
 
