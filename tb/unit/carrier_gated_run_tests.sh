@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Carrier path, combiner and chain unit tests with gated banks
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${BUILD_DIR:-$root/build/rtl_carrier/unit_gated}
+jobs=${JOBS:-4}
+rtl=${RTL_DIR:-rtl}
+only=${ONLY:-.}
+mkdir -p "$build"
+cd "$root"
+
+path_sources=(tb/unit/ring_cell_models.sv "$rtl/clock_gate.sv" "$rtl/duc_tables_pkg.sv" "$rtl/multiply_accumulate.sv"
+              "$rtl/channel_filter.sv" "$rtl/interp3.sv" "$rtl/nco.sv" "$rtl/mixer_gain.sv" "$rtl/carrier_path.sv")
+failed=0
+passed=0
+
+# Build and run one test: name, top, carrier count or -, run argument or -, sources
+run_test() {
+  local name=$1 top=$2 carriers=$3 argument=$4
+  shift 4
+  [[ $name =~ $only ]] || return 0
+  local dir=$build/$name
+  local parameters=()
+  local arguments=()
+  [ "$carriers" != "-" ] && parameters=(-GNUM_CARRIERS="$carriers")
+  [ "$argument" != "-" ] && arguments=("$argument")
+  echo "unit: building $name"
+  mkdir -p "$dir"
+  if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style "${parameters[@]}" \
+       --top-module "$top" -Mdir "$dir" "$@" > "$dir/build.log" 2>&1; then
+    echo "unit: $name FAILED to build, see $dir/build.log"
+    failed=$((failed + 1))
+    return
+  fi
+  echo "unit: running $name"
+  if "$dir/V$top" "${arguments[@]}" > "$dir/run.log" 2>&1 && grep -q "PASS$" "$dir/run.log"; then
+    grep -v "^-" "$dir/run.log" | tail -n 3
+    passed=$((passed + 1))
+  else
+    grep -v "^-" "$dir/run.log" | tail -n 12
+    echo "unit: $name FAILED"
+    failed=$((failed + 1))
+  fi
+}
+
+run_test path carrier_path_gated_tb - - "${path_sources[@]}" tb/unit/carrier_path_gated_tb.sv
+
+for carriers in 1 2 3; do
+  run_test combiner_$carriers combiner_gated_tb "$carriers" - tb/unit/ring_cell_models.sv "$rtl/clock_gate.sv" \
+    "$rtl/combiner.sv" tb/unit/combiner_gated_tb.sv
+done
+
+# Check the whole chain against the reference model
+if [[ chain =~ $only ]]; then
+  echo "unit: writing reference model vectors"
+  if python3 tb/unit/carrier_model_vectors.py --seed "${SEED:-1}" --out "$build/vectors"; then
+    run_test chain carrier_chain_gated_tb - +vectors="$build/vectors" "${path_sources[@]}" \
+      "$rtl/carrier_ingress.sv" "$rtl/combiner.sv" tb/unit/carrier_chain_gated_tb.sv
+  else
+    echo "unit: reference model vectors FAILED"
+    failed=$((failed + 1))
+  fi
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
