@@ -60,7 +60,7 @@ module core_activity_monitor;
               "GAIN_MIN", "GAIN_MAX", "carrier 0 GAIN", "carrier 0 FREQ", "carrier 0 CHAN_BAND",
               "carrier 0 LOWER_BAND", "carrier 0 UPPER_BAND", "loop operands", "loop multiplier",
               "loop prepared outcomes", "loop new settings", "loop base stamp", "loop latency"};
-    flops = '{856, 992, 192, 32, 98, 16, 16, 16, 32, 16, 48, 132, 32, 96, 32, 64, 48, 48, 9, 16, 9, 16, 16, 16,
+    flops = '{854, 992, 192, 32, 98, 16, 16, 16, 32, 16, 48, 132, 32, 96, 32, 64, 48, 48, 9, 16, 9, 16, 16, 16,
               16, 16, 32, 18, 18, 18, 84, 57, 86, 18, 16, 16};
     foreach (counts[index])
       counts[index] = 0;
