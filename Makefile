@@ -261,6 +261,7 @@ ci:
 
 ci-function:
 	python3 -m unittest model.test_model
+	$(MAKE) --no-print-directory lint
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 ci-layout:
@@ -576,6 +577,31 @@ check-size: check-size-bad
 
 check-size-bad:
 	$(call expect_failure,size,$(call size,tests/cases/checks_bad/size_unreadable.def),cannot parse component)
+
+# Every instance pin of the RTL connected, with a copy that must fail
+# A pin left open reads 0 in the two-state bench and unknown in four-state
+# runs, so only this check sees it at once.
+LINT_DIR := $(CHECK_DIR)/lint
+lint = timeout $(CHECK_TIMEOUT) verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING \
+  -Werror-PINMISSING --top-module $(TOP) $(1) $(MACRO_MODELS) tb/unit/ring_cell_models.sv
+
+.PHONY: lint lint-bad
+lint: lint-bad
+	$(call lint,$(RTL_FILES)) > $(LINT_DIR)/lint.out 2>&1 || { grep '^%' $(LINT_DIR)/lint.out | head; \
+	  echo "CHECK FAIL lint: an instance pin of $(TOP) is open"; exit 1; }
+	@echo "Lint: every instance pin of $(TOP) is connected"
+
+# Copy the RTL with the estimator's scan_en left open
+lint-bad:
+	@rm -rf $(LINT_DIR) && mkdir -p $(LINT_DIR)/bad
+	@cp $(RTL_FILES) $(LINT_DIR)/bad/
+	sed -i '/u_welch (/,/);/{/\.scan_en /d}' $(LINT_DIR)/bad/$(TOP).sv
+	@! cmp -s rtl/$(TOP).sv $(LINT_DIR)/bad/$(TOP).sv
+	@if $(call lint,$(addprefix $(LINT_DIR)/bad/,$(notdir $(RTL_FILES)))) > $(LINT_DIR)/bad.out 2>&1; then \
+	  echo "FAIL: lint passed an open scan_en pin"; exit 1; fi
+	@grep -q "Instance has missing pin: 'scan_en'" $(LINT_DIR)/bad.out || { \
+	  echo "FAIL: lint failed for another reason"; grep '^%' $(LINT_DIR)/bad.out | head -3; exit 1; }
+	@echo "Check lint: the open scan_en pin gave $$(grep -m1 'missing pin' $(LINT_DIR)/bad.out)"
 
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
