@@ -51,6 +51,8 @@ export LANE_PIN_WIDTH := 11.5
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export THRU_STAGE_REACH := 15
+# Pins stay where release 1.1 put them, which make pins-file writes again
+export FROZEN_PINS := flow/pins.txt
 
 # Layout settings: placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
@@ -102,11 +104,11 @@ export SCAN_STRIP := 5.4
 export SCAN_CHAIN_FILE := $(PNR_DIR)/scan_chains.txt
 
 # Stages, each rerun only when the content of its inputs changes
-floorplan_INPUTS := flow/platform.tcl $(PNR_NETLIST) $(PNR_SDC)
+floorplan_INPUTS := flow/platform.tcl $(PNR_NETLIST) $(PNR_SDC) $(FROZEN_PINS)
 floorplan_SETTINGS := DESIGN_NAME LIB_FILES SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   DIE_AREA CORE_AREA CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH MACRO_CHANNEL MACRO_HALO \
   MACRO_STACK_GAP PIN_CORNER_SPACE LANE_PIN_START LANE_PIN_WIDTH \
-  TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH
+  TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH FROZEN_PINS
 
 pdn_SETTINGS := MACRO_HALO
 global_place_SETTINGS := PORT_BUFFER_CELL PLACE_DENSITY CELL_PAD_IN_SITES MIN_ROUTING_LAYER \
@@ -292,8 +294,13 @@ $(BASE_DEF): $(BASE_DIR)/commit.txt
 	$(MAKE) -C $(BASE_SOURCE) --no-print-directory eco-views THREADS=$(BASE_THREADS)
 	@test -s $@
 
-.PHONY: base-release
+.PHONY: base-release pins-file
 base-release: $(BASE_DEF)
+
+# Write the pin list of the base release, which the floorplan stage follows
+pins-file: $(BASE_DEF)
+	python3 flow/pin_positions.py --def $(BASE_DEF) --output $(FROZEN_PINS) \
+	  --source "the routed DEF of release $(BASE_RELEASE) (commit $(BASE_COMMIT))"
 
 # Sign-off: the routed design rebuilt to GDS, then the sign-off command beside
 # the own checks, which read the built design and never rebuild it

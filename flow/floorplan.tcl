@@ -272,6 +272,40 @@ set_io_pin_constraint -pin_names $test_ports \
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance $::env(PIN_CORNER_SPACE) \
   -min_distance 2 -min_distance_in_tracks
 
+# Put every pin back where the released views have it
+# The placer above follows the netlist, so a new netlist would move the pins
+# that the parent has already placed against. FROZEN_PINS lists each signal
+# pin of the released layout, and every port must be on it.
+if {$::env(FROZEN_PINS) != ""} {
+  set listed {}
+  set pin_file [open $::env(FROZEN_PINS)]
+  foreach line [split [read $pin_file] \n] {
+    if {[regexp {^\s*(#|$)} $line]} {
+      continue
+    }
+    lassign $line name layer x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm == "NULL"} {
+      error "Floorplan: $::env(FROZEN_PINS) lists $name, which is no port"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$box
+    $bpin setPlacementStatus PLACED
+    lappend listed $name
+  }
+  close $pin_file
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] == "SIGNAL" && [lsearch -exact $listed [$bterm getName]] < 0} {
+      error "Floorplan: [$bterm getName] has no place in $::env(FROZEN_PINS)"
+    }
+  }
+  puts "Floorplan: [llength $listed] pins placed as $::env(FROZEN_PINS) lists them"
+}
+
 # Find the registers behind each port, through buffers and inverters
 proc port_registers {port_name} {
   set bterm [$::block findBTerm $port_name]

@@ -60,7 +60,7 @@ reason = "lane status levels and event toggles into the core, and the lane resyn
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane_fifo.storage_q"]
-to = ["u_lane_align.head_start_q", "u_lane_align.release_sample_q", "u_lane_align.slot_q"]
+to = ["u_lane_align.head_start_q", "u_lane_align.release_sample_q", "u_lane_align.slot_q", "u_lane_align.last_slot_q"]
 reason = "lane FIFO words are written before the write pointer crosses, and the core takes a word only when its synchronized write pointer shows it"
 
 [[crossing]]
