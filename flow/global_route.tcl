@@ -47,6 +47,17 @@ if {$hold_hook == ""} {
 } else {
   source $hold_hook
 }
+
+# Repair the slew of the new hold cells, then their hold again
+# A weak delay cell that drives the write data of both accumulator banks
+# broke the slew limit by up to 104 ps at sign-off, since the slew repair
+# above ran before it was inserted.
+repair_design -slew_margin 10
+if {$hold_hook == ""} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+} else {
+  source $hold_hook
+}
 unset_dont_use $::env(REPAIR_LAST_CELLS)
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
