@@ -469,6 +469,54 @@ No port accepts a transfer while the logic behind it is in reset:
 while the core is in reset, and lane words are dropped while a lane or the core
 is in reset.
 
+Clock gating
+------------
+
+Each carrier path and the estimator have a branch gate on the core clock,
+open while the unit is enabled or still holds data in flight. Inside and
+beside them, every register bank that loads on a minority of cycles and each
+SRAM macro has a gate of its own, so a bank is clocked only on the cycles on
+which it loads. Every gate sits on the ungated core clock, one level below the
+root, and never behind another gate. A bank inside a gated branch is enabled
+by the branch enable and its own load together. Every gate's enable is ORed
+with the core's synchronized reset, so gated logic sees clock edges during
+reset, and its test enable is ``scan_en``, so the chains shift through every
+gate while ``test_mode`` alone opens none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated banks
+     - Gate opens when
+   * - carrier path, each
+     - filter and interpolator histories, NCO phase, sample-instant
+       settings, output slots
+     - the bank loads, with the path enabled
+   * - estimator
+     - FFT delay lines of stages 3 to 9, even, odd and read words of both
+       memory stages, accumulator words, feed words, ring replies, band sums
+     - the bank loads, with the estimator enabled
+   * - estimator macros (six)
+     - overlap buffer, window, both FFT delays, both accumulator banks
+     - the macro is read or written in that cycle, ring accesses included
+   * - register file
+     - request, reply and setting registers
+     - a request is taken, a reply written or a setting changed
+   * - loop controller
+     - operands, multiplier, prepared outcomes, new settings, time stamps
+     - a judgement runs
+   * - lane alignment
+     - sample slots and release registers
+     - a word may be taken or the release moves
+   * - combiner
+     - DAC queue and composite word
+     - a composite sample is formed or leaves
+
+Gating changes no output of the block in any cycle. A bank that is not
+clocked keeps its value exactly as the hold multiplexer of release 1.1 kept
+it. The gates add 64 clock gates to the two branch gates of release 1.1.
+
 Size
 ----
 
