@@ -50,6 +50,8 @@ module carrier_unit (
 
   carrier_path u_carrier_path (
     .clk          (path_clk),
+    .core_clk     (clk),
+    .scan_en      (scan_en),
     .reset        (reset),
     .sample_phase (sample_phase),
     .enable       (enable),
