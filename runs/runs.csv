@@ -16,3 +16,8 @@ closure-memory-clock-up,global route,34.3,0.0,10.1,22,,
 closure-no-padding,global route,35.7,0.0,10.0,16,,
 release-1.0,routed,36.1,0.0,9.3,16,0,11606.1
 release-1.1,eco routed,36.1,0.0,9.3,,0,11608.1
+hold-trim-padding,routed,36.1,0.0,9.6,21,0,11606.1
+hold-trim-no-padding,routed,37.1,0.0,7.2,22,0,11577.8
+hold-trim-no-padding-margin-12,routed,36.9,0.0,7.6,20,0,11589.4
+release-1.2-first,routed,34.5,0.0,5.0,,0,11016.0
+release-1.2-pins-slew,routed,39.3,0.0,2.9,,0,10984.4
