@@ -273,7 +273,8 @@ ci-layout:
 
 # Release that this one starts from, rebuilt from its commit for the frozen
 # comparison and the comparison of views. Its own Makefile builds it in
-# build/ of its copy.
+# build/ of its copy. That Makefile has no default for PYTHON_EXE, so it is
+# passed down.
 BASE_RELEASE := 1.1
 BASE_COMMIT := a4e0dec
 BASE_THREADS ?= 6
@@ -291,7 +292,7 @@ $(BASE_DEF): $(BASE_DIR)/commit.txt
 	@git cat-file -e $(BASE_COMMIT)^{commit} || { echo "Release $(BASE_RELEASE): commit $(BASE_COMMIT) is not in this clone"; exit 1; }
 	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	$(MAKE) -C $(BASE_SOURCE) --no-print-directory eco-views THREADS=$(BASE_THREADS)
+	$(MAKE) -C $(BASE_SOURCE) --no-print-directory eco-views THREADS=$(BASE_THREADS) PYTHON_EXE=$(PYTHON_EXE)
 	@test -s $@
 
 .PHONY: base-release pins-file
