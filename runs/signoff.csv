@@ -4,19 +4,19 @@ batis_duc,bench_dac_cycles_per_beat,6
 batis_duc,bench_loop_latency_cycles,629
 batis_duc,bench_obs_cycles_per_sample,2.25
 batis_duc,bench_obs_latency_spread_cycles,0
-batis_duc,cell_area_um2,11606.1
+batis_duc,cell_area_um2,10984.4
 batis_duc,core_area_um2,27174.8
 batis_duc,die_area_um2,28659.1
-batis_duc,excepted_endpoints,706
-batis_duc,exceptions,39
-batis_duc,hold_slack_ns,0.009732
+batis_duc,excepted_endpoints,730
+batis_duc,exceptions,51
+batis_duc,hold_slack_ns,0.005716
 batis_duc,max_delays_ns,0.9
 batis_duc,period_ns,0.9042
-batis_duc,power_mw,62.8545
-batis_duc,setup_slack_ns,0.046268
-batis_duc,synth_cells,66851
-batis_duc,timed_endpoints,61385
-batis_duc,wire_length_um,393328
+batis_duc,power_mw,47.2546
+batis_duc,setup_slack_ns,0.046745
+batis_duc,synth_cells,63114
+batis_duc,timed_endpoints,61687
+batis_duc,wire_length_um,374616
 batis_duc-1.1,bench_carrier_cycles_per_sample,18
 batis_duc-1.1,bench_dac_cycles_per_beat,6
 batis_duc-1.1,bench_loop_latency_cycles,629
