@@ -301,7 +301,11 @@ functional mode and 11 test_clk cycles (110 ns) in scan test mode, where
 test_clk clocks every domain. A shorter first reset can leave a flag raised,
 and the first ring request after it is then answered with the core-reset
 error (code 2), as the gate-level run of the test mode test showed from a
-random start (run record Release 1.1).
+random start (run record Release 1.1). From release 1.2 the handshake
+registers also take known values while the resets are asserted together, so a
+four-state simulation from unknown values passes the first reset when you
+hold every reset for that time. If the resets are asserted together for less,
+such a simulation can stay unknown.
 
 .. list-table::
    :header-rows: 1
@@ -370,34 +374,39 @@ the block.
 Power
 -----
 
-At the workload the block draws 62.9 mW at SS in the functional mode. The
-sign-off command took the activity from the testbench's workload run
-(``test=workload``) on the routed netlist with ``core_clk`` at 904.2 ps, and
-the power from the extracted parasitics. Its report line, from the whole
-sign-off run of the release build::
-
-    62.85 mW on the run test=workload, mode func, corner SS
+At the workload the block draws 47.3 mW at SS in the functional mode, against
+62.9 mW in release 1.1. The sign-off command took the activity from the
+testbench's workload run (``test=workload``) on the routed netlist with
+``core_clk`` at 904.2 ps, and the power from the extracted parasitics. Its
+figure, from the whole sign-off run of the release 1.2 build, is 47.25 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
-     - Power (mW)
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
    * - registers
      - 15.7
+     - 12.1
    * - logic
      - 8.5
+     - 8.0
    * - clock trees and gates
      - 5.0
+     - 4.2
    * - memories
      - 33.7
+     - 22.9
    * - total
      - 62.9
+     - 47.3
 
 The memories have a typical view only. Their share is the power of that view
 plus the 2 mW a memory that the specification takes as an estimate, so the
 total is an estimate too. The activity comes from a simulation without cell
-delays, so glitch power is left out.
+delays, so glitch power is left out. The run record Release 1.2 splits the
+power by unit and kind.
 
 Static IR drop
 --------------
@@ -458,10 +467,9 @@ Changes after freeze
 
 Release 1.1 is an ECO on the routed design of release 1.0, with no new
 floorplan, placement or clock tree, so the outline, pins and ports are those
-of release 1.0. The RTL in ``rtl/`` stays as frozen, so that make
-rebuilds release 1.0. The changes of release 1.1 are patches in
-``eco/release-1.1/``, which ``make eco-source`` applies to a copy of the
-sources.
+of release 1.0. Its changes were patches to a copy of the release 1.0
+sources, and its commit (a4e0dec) still rebuilds it. From release 1.2 the
+sources in ``rtl/``, ``tb/`` and ``model/`` hold the function of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -485,13 +493,49 @@ change touches, and the clock figures), and the parent-level check passes with
 them (run record Release 1.1). Figures that this guide gives for the release
 build are those of release 1.0 unless it says otherwise.
 
-A gate-level simulation of the block from unknown values stops at the first
-reset, in release 1.0 and 1.1 alike, because the reset handshake registers of
-the six crossing FIFOs (``flag_q``, ``wait_q`` and ``pending_q`` under each
-``u_read_handshake`` and ``u_write_handshake``) have no reset by design. To
-run the netlist at the parent, start those 36 flops at 0, or every flop at
-random values, as the latency check of this block does (run record Latency
-simulation on the routed netlist).
+A gate-level simulation of release 1.0 or 1.1 from unknown values stops at
+the first reset, because the reset handshake registers of the six crossing
+FIFOs (``flag_q``, ``wait_q`` and ``pending_q`` under each
+``u_read_handshake`` and ``u_write_handshake``) have no defined state there.
+To run those netlists at the parent, start the 36 flops at 0, or every flop
+at random values. From release 1.2 the netlist runs from unknown values once
+every reset is held low together for the time in section Resets.
+
+Release 1.2 keeps the function of release 1.1 cycle for cycle and is laid out
+anew for power, in the same outline, with every port, pin shape and pin order
+of release 1.1 (the sign-off command's frozen comparison with release 1.1's
+routed design finds no change). What the parent sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change against release 1.1
+   * - abstract (LEF)
+     - equal in outline, class, site and every pin's shape; the obstructions
+       follow the new layout
+   * - timing views (Liberty)
+     - the same pins and arcs in all six views (1,866 arcs in the functional
+       mode, 1,834 in shift). Values move with the new layout by up to
+       84.6 ps in delay, 55.4 ps in transition and 146.9 ps in a constraint
+       (``ring_in_data[10]`` setup at SS, inside its 5 ns budget), and pin
+       capacitance by up to 4.6 fF
+   * - power
+     - 47.3 mW at the workload and SS, 15.6 mW less
+   * - clocks
+     - ``core_clk`` insertion 289.4 ps and ``test_clk`` 307.4 ps at SS (278.1
+       and 298.7 before), skew at most 20.0 ps
+   * - netlist
+     - 64 more clock gates, 216 spare cells (``spare_*``), new cell and net
+       names throughout
+
+``make check-views-against`` compares the views with release 1.1's, which
+``make base-release`` rebuilds from that release's commit, and prints every
+change. The parent-level check of section Parent-level check passes in five
+of its six sessions with the release 1.2 views. In the functional mode at FF
+the ring outputs' arcs differ from the block's own timing by 10.8 ps, over
+the check's 7.6 ps tolerance, with more than 4 ns of slack in their budget
+(run record Release 1.2).
 
 Views
 -----
