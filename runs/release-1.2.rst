@@ -23,8 +23,8 @@ anew in the same outline, ports, pin shapes and pin order:
 * 64 clock gates beside the two branch gates of release 1.1, one level below
   the core root, never in series, each with ``scan_en`` on its test enable and
   its enable ORed with the core reset (specification, section Clock gating):
-  six memory gates, 29 estimator bank gates (FFT delay lines of stages 3 to 9
-  among them) and 29 core bank gates (carrier path, register file, loop
+  six memory gates, 23 estimator bank gates (the FFT delay lines of stages 3
+  to 9 among them) and 35 core bank gates (carrier path, register file, loop
   controller, lane alignment, combiner). The banks load on every edge that
   their gate passes, so their hold gates go.
 * The crossing FIFOs pass each side's registered reset to the other side, and
@@ -94,6 +94,10 @@ cleared but for ``PATH``, on 8 threads (release 1.1 on 6 beside it):
    * - ``make release`` at 2d02474, which adds the record
      - see the README
      - see the README
+
+A whole ``make signoff`` from an empty build therefore takes about 49
+minutes: 10 to the GDS, with release 1.1 built beside it, then 39 of
+sign-off, with the own checks beside it.
 
 A first try of the clone stopped at the GDS merge of release 1.1, whose own
 Makefile has no default for ``PYTHON_EXE`` in a cleared environment. The
