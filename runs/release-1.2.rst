@@ -92,8 +92,9 @@ cleared but for ``PATH``, on 8 threads (release 1.1 on 6 beside it):
      - 38 min 36 s
      - ``SIGNOFF PASS``, 29 checks; own checks 10 of 11
    * - ``make release`` at 2d02474, which adds the record
-     - see the README
-     - see the README
+     - 43 min 35 s
+     - ``SIGNOFF PASS`` under the release bars, 30 checks, lock compared,
+       record 20 of 20; own checks 10 of 11, as above
 
 A whole ``make signoff`` from an empty build therefore takes about 49
 minutes: 10 to the GDS, with release 1.1 built beside it, then 39 of
@@ -119,7 +120,16 @@ The recording run::
     frozen: ports 0 changes, pins 0 changes, pin_order 0 changes, outline 0 changes
     goals: power_mw 47.255 (at most 57), cell_area_um2 10984 (at most 11150)
 
-The own checks beside it::
+The release run::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 669 s
+    PASS  slack        42 of 42 items passed, 731 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks beside the recording run::
 
     check-scan-shift    pass      5  CHECK PASS scan-shift
     check-reset-x       pass      2  CHECK PASS reset-x
