@@ -91,7 +91,7 @@ cleared but for ``PATH``, on 8 threads (release 1.1 on 6 beside it):
    * - whole sign-off with ``--record``, beside the own checks
      - 38 min 36 s
      - ``SIGNOFF PASS``, 29 checks; own checks 10 of 11
-   * - ``make release`` at 2d02474, which adds the record
+   * - ``make release`` at 2d02474, which adds the record and the layout picture
      - 43 min 35 s
      - ``SIGNOFF PASS`` under the release bars, 30 checks, lock compared,
        record 20 of 20; own checks 10 of 11, as above
