@@ -42,11 +42,17 @@ check-parent: check-parent-bad
 	echo "Parent: all 6 sessions agree with the block"
 
 # Take the setup and hold of one lane data pin out of a view, move one pin of
-# the abstract to the wrong edge, time the SS session with the TT view, and
-# time it without the derate on the block
+# the abstract to the wrong edge, time the SS session with the TT view, time
+# it without the derate on the block, and delay the ring clock's tree in the
+# FF view
 PARENT_BAD_DIR = $(PARENT_DIR)/bad
 # Every output check of the functional mode, 710 of them, must miss, and no input.
 PARENT_DERATE_MISS := model differences 710 (first: thru_out
+# The ring ports share leaf buffers with the block's reference register at FF,
+# so this shows that the reference bound still holds there once the block's
+# reconvergence credit is taken out.
+PARENT_INSERTION_DELAY := 10
+PARENT_INSERTION_MISS := func ff, reference differences 102 (first: ring_
 check-parent-bad: parent-block-figures
 	@mkdir -p $(PARENT_BAD_DIR)
 	grep -v '^set_timing_derate' checks/parent/func.sdc > $(PARENT_BAD_DIR)/func.sdc
@@ -63,6 +69,10 @@ check-parent-bad: parent-block-figures
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/corner.out
 	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_VIEWS)/$(TOP)_func_ss.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_derate,$(PARENT_BAD_DIR)/func.sdc),$(PARENT_DERATE_MISS))
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/derate.out
+	python3 checks/parent/break_view.py --input $(PARENT_VIEWS)/$(TOP)_func_ff.lib \
+	  --output $(PARENT_BAD_DIR)/$(TOP)_func_ff.lib --shift-insertion ring_clk --by $(PARENT_INSERTION_DELAY)
+	$(call expect_failure,parent,$(call parent_session,func,ff,$(PARENT_BAD_DIR)/$(TOP)_func_ff.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_insertion),$(PARENT_INSERTION_MISS))
+	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/insertion.out
 
 # Time the block in every mode and corner, from the views' own netlist and parasitics
 parent-block-figures:

@@ -51,6 +51,31 @@ def move_pin(text, pin, edge):
     return text[:start] + body + text[end:]
 
 
+def shift_insertion(text, clock, delay):
+    # Add a delay to every table of the clock pin's clock tree paths
+    start = text.find('pin("%s") {' % clock)
+    if start < 0:
+        sys.exit(f"break_view: no pin {clock} in the view")
+    end = text.index("\n    }", start)
+    body = text[start:end]
+
+    def shifted(match):
+        values = ",".join(f"{float(value) + delay:g}" for value in match.group(1).split(","))
+        return f'values("{values}")'
+
+    groups = re.findall(r"\n      timing\(\) \{.*?\n      \}", body, re.S)
+    trees = [group for group in groups if re.search(r"timing_type : (min|max)_clock_tree_path;", group)]
+    if not trees:
+        sys.exit(f"break_view: pin {clock} has no clock tree path")
+    tables = 0
+    for group in trees:
+        new_group, count = re.subn(r'values\("([^"]*)"\)', shifted, group)
+        body = body.replace(group, new_group, 1)
+        tables += count
+    print(f"break_view: shifted {tables} clock tree tables of {clock} by {delay:g} ps")
+    return text[:start] + body + text[end:]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -58,6 +83,8 @@ def main():
     parser.add_argument("--drop-checks", metavar="PIN", help="Liberty view: remove the pin's setup and hold")
     parser.add_argument("--move-pin", metavar="PIN", help="abstract: move the pin to --edge")
     parser.add_argument("--edge", choices=["west", "east", "south", "north"])
+    parser.add_argument("--shift-insertion", metavar="CLOCK", help="Liberty view: delay the clock's tree paths by --by")
+    parser.add_argument("--by", type=float, metavar="PS")
     args = parser.parse_args()
 
     text = Path(args.input).read_text()
@@ -65,8 +92,10 @@ def main():
         text = drop_checks(text, args.drop_checks)
     elif args.move_pin and args.edge:
         text = move_pin(text, args.move_pin, args.edge)
+    elif args.shift_insertion and args.by is not None:
+        text = shift_insertion(text, args.shift_insertion, args.by)
     else:
-        sys.exit("break_view: give --drop-checks PIN, or --move-pin PIN with --edge")
+        sys.exit("break_view: give --drop-checks PIN, --move-pin PIN with --edge, or --shift-insertion CLOCK with --by")
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(text)
 

@@ -53,7 +53,9 @@ proc port_path {port direction side} {
 # at the register on the other side of the port
 # An output's other register is its capture reference, taken from its own path.
 # An input's is the launch reference of its clock, which equals the capture
-# reference of that clock's outputs: late for setup, early for hold.
+# reference of that clock's outputs: late for setup, early for hold. An
+# output's reference includes its path's clock reconvergence credit, which is
+# also written on its own at the end of the line.
 proc write_slacks {file mode corner} {
   set rows {}
   set references {}
@@ -66,10 +68,12 @@ proc write_slacks {file mode corner} {
     }
     foreach port $ports {
       set row [list $mode $corner $name [get_full_name $port] $direction]
+      set credits {}
       foreach side {max min} {
         set path [port_path $port $direction $side]
         if {$path == ""} {
           lappend row - - -
+          lappend credits -
           continue
         }
         lassign $path slack clock delay crpr
@@ -82,11 +86,13 @@ proc write_slacks {file mode corner} {
           }
           dict set references $key $arrival
           lappend row [format %.2f $slack] $clock [format %.2f [expr {$arrival + $crpr}]]
+          lappend credits [format %.2f $crpr]
         } else {
           lappend row [format %.2f $slack] $clock {}
+          lappend credits 0.00
         }
       }
-      lappend rows $row
+      lappend rows [concat $row $credits]
       incr count
       if {[lindex $row 5] != "-" && [lindex $row 8] != "-"} {
         incr constrained
@@ -118,8 +124,8 @@ proc write_slacks {file mode corner} {
   return [list $count $constrained]
 }
 
-# Read a file of port slacks: port, then interface, direction, and setup and
-# hold each as slack, clock and reference
+# Read a file of port slacks: port, then interface, direction, setup and hold
+# each as slack, clock and reference, and the setup and hold credits
 proc read_slacks {file} {
   set slacks {}
   set channel [open $file]
@@ -127,7 +133,7 @@ proc read_slacks {file} {
     if {$line == ""} {
       continue
     }
-    if {[llength $line] != 11} {
+    if {[llength $line] != 13} {
       close $channel
       error "$file: cannot parse line: $line"
     }

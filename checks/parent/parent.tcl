@@ -153,6 +153,9 @@ set parent [read_slacks $::env(PARENT_SLACKS)]
 # range, so within half the range of its midpoint. Its early and late arrivals
 # spread further than the 5% derate that the SoC side is given, by the smaller
 # and larger slews of the early and late analysis, taken here as up to another 5%.
+# The bound holds for the arrivals alone: each side's clock reconvergence
+# credit is taken out first, because the block's reference register can share
+# a leaf buffer with the launching register, as no SoC register does.
 proc reference_tolerance {clock} {
   if {$clock in $::pin_clocks} {
     return 0.5
@@ -168,9 +171,11 @@ dict for {port entry} $block {
     continue
   }
   set direction [lindex $entry 3]
-  foreach check {setup hold} index {4 7} {
+  foreach check {setup hold} index {4 7} credit_index {10 11} {
     lassign [lrange $entry $index [expr {$index + 2}]] block_slack clock block_reference
     lassign [lrange [dict get $parent $port] $index [expr {$index + 2}]] parent_slack parent_clock parent_reference
+    set block_credit [lindex $entry $credit_index]
+    set parent_credit [lindex [dict get $parent $port] $credit_index]
     if {$block_slack == "-" && $parent_slack == "-"} {
       continue
     }
@@ -191,42 +196,47 @@ dict for {port entry} $block {
     set sign [expr {($direction == "input") == ($check == "setup") ? 1 : -1}]
     set reference [expr {$parent_reference - $block_reference}]
     set model [expr {$parent_slack - $block_slack + $sign * $reference}]
-    set limit [reference_tolerance $clock]
     if {abs($model) > $model_tolerance} {
       fault "model differences" [format "%s %s slack %.1f ps against the block's %.1f ps, %.1f ps apart beyond the reference, limit %s ps" \
         $port $check $parent_slack $block_slack $model $model_tolerance]
     }
-    if {abs($reference) > $limit} {
-      fault "reference differences" [format "%s %s reference %.1f ps against the block's %.1f ps, limit %.1f ps" $port $check \
-        $parent_reference $block_reference $limit]
+
+    # Bound the reference arrivals without their reconvergence credits
+    set credit [expr {$block_credit - $parent_credit}]
+    set arrival [expr {$reference + $credit}]
+    set limit [reference_tolerance $clock]
+    if {abs($arrival) > $limit} {
+      fault "reference differences" [format "%s %s reference %.1f ps against the block's %.1f ps, credits %.1f and %.1f ps, arrivals %.1f ps apart, limit %.1f ps" \
+        $port $check $parent_reference $block_reference $parent_credit $block_credit $arrival $limit]
     }
     if {$parent_slack < 0} {
       fault "negative slacks" [format "%s %s slack %.1f ps" $port $check $parent_slack]
     }
     incr compared
 
-    # Keep each interface's worst slack on both sides, with the largest model difference
+    # Keep each interface's worst slack on both sides, with the largest differences
     set name [lindex $entry 2]
     set key "$name $check"
     if {![dict exists $worst $key]} {
-      dict set worst $key [list $block_slack $parent_slack $reference $model]
+      dict set worst $key [list $block_slack $parent_slack $arrival $credit $model]
     } else {
-      lassign [dict get $worst $key] old_block old_parent old_reference old_model
+      lassign [dict get $worst $key] old_block old_parent old_arrival old_credit old_model
       dict set worst $key [list [expr {min($old_block, $block_slack)}] [expr {min($old_parent, $parent_slack)}] \
-        [expr {abs($reference) > abs($old_reference) ? $reference : $old_reference}] \
+        [expr {abs($arrival) > abs($old_arrival) ? $arrival : $old_arrival}] \
+        [expr {abs($credit) > abs($old_credit) ? $credit : $old_credit}] \
         [expr {abs($model) > abs($old_model) ? $model : $old_model}]]
     }
   }
 }
 puts "Parent: $compared port slacks compared with the block's, model tolerance $model_tolerance ps"
 
-# Print each interface: worst slacks, and the largest reference and model differences over its ports
-puts [format "Parent: %-5s %-6s %-14s %-6s %9s %9s %7s %9s %7s" Mode Corner Interface Check Block Parent Diff \
-  Reference Model]
+# Print each interface: worst slacks, and the largest arrival, credit and model differences over its ports
+puts [format "Parent: %-5s %-6s %-14s %-6s %9s %9s %7s %9s %7s %7s" Mode Corner Interface Check Block Parent Diff \
+  Reference Credit Model]
 dict for {key values} $worst {
   lassign $key name check
-  lassign $values block_slack parent_slack reference model
-  puts [format "Parent: %-5s %-6s %-14s %-6s %9.1f %9.1f %7.1f %9.1f %7.1f" $mode $corner $name $check \
-    $block_slack $parent_slack [expr {$parent_slack - $block_slack}] $reference $model]
+  lassign $values block_slack parent_slack arrival credit model
+  puts [format "Parent: %-5s %-6s %-14s %-6s %9.1f %9.1f %7.1f %9.1f %7.1f %7.1f" $mode $corner $name $check \
+    $block_slack $parent_slack [expr {$parent_slack - $block_slack}] $arrival $credit $model]
 }
 finish
