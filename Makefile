@@ -248,9 +248,9 @@ floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
 	@test ! -e $(PNR_DIR)/floorplan_bad.odb
 	@grep -h "FAIL frozen outline" $(PNR_DIR)/floorplan_bad_square.log $(PNR_DIR)/floorplan_bad_low.log
 
-# Continuous integration: sign-off groups of the current release, the flow
-# through global placement and its checks, equivalence of its netlist and the
-# early sign-off on its DEF
+# Continuous integration: sign-off groups of the current release on its
+# patched sources, the flow through global placement and its checks,
+# equivalence of its netlist and the early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: flow-ci ci ci-function ci-layout signoff
@@ -264,7 +264,9 @@ ci:
 ci-function:
 	python3 -m unittest model.test_model
 	$(MAKE) --no-print-directory lint
-	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+	$(MAKE) --no-print-directory eco-source
+	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 ci-layout:
 	$(MAKE) flow-ci
@@ -310,16 +312,30 @@ SIGNOFF_OUT ?= full
 SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 
-.PHONY: signoff-run release
-signoff: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
-	$(MAKE) -j2 signoff-run own-checks
+# Release 1.3 is the metal-only change of release 1.2, whose own views the
+# change's views are compared with.
+ECO_SIGNOFF_CONFIG := signoff/$(TOP)_1_3.toml
+
+.PHONY: signoff-run release signoff-1.2 signoff-run-1.2 release-1.2
+signoff: gds views eco-gds eco-synth eco-placed
+	$(MAKE) -j2 signoff-run own-checks-eco
 
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
-	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
+release: gds views eco-gds eco-synth eco-placed
+	$(MAKE) -j2 signoff-run own-checks-eco SIGNOFF_OUT=release SIGNOFF_ARGS=--release
+
+# Release 1.2 alone, against release 1.1 rebuilt from its commit
+signoff-1.2: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
+	$(MAKE) -j2 signoff-run-1.2 own-checks
+
+signoff-run-1.2:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)-1.2
+
+release-1.2: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
+	$(MAKE) -j2 signoff-run-1.2 own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
@@ -636,12 +652,16 @@ own-checks:
 	test $$failed = 0
 
 # ---------------------------------------------------------------------------
-# Functional ECO on the routed design of this release
+# Functional ECO on the routed design of release 1.2
 # A later change keeps rtl/, tb/, model/, tests/ and the layout scripts as they
-# are, so that make still rebuilds this release's routed design. The change
-# lives in eco/NAME/ as patches, which make applies to a copy of the sources:
-# make eco-gds ECO_NAME=NAME. Release 1.1 was made this way on release 1.0.
-ECO_NAME ?=
+# are, so that make still rebuilds release 1.2's routed design. The change
+# lives in eco/NAME/ as patches, which make applies to a copy of the sources,
+# and eco/NAME/eco.mk may hold its settings: make eco-gds ECO_NAME=NAME.
+# Release 1.1 was made this way on release 1.0, and release 1.3 is made so on
+# release 1.2 from its spare cells alone.
+ECO_NAME ?= release-1.3
+-include eco/$(ECO_NAME)/eco.mk
+ECO_STAGE ?= change
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_DIR := $(BUILD_DIR)/eco
 ECO_SOURCE := $(ECO_DIR)/source
@@ -701,20 +721,53 @@ $(ECO_PATCH_TCL): $(ECO_SYNTH_NETLIST) $(FINAL_NETLIST) flow/eco_patch.py
 	mv $@.new $@
 
 # ECO stage: the patch on the routed design, then placement of the new cells
-# alone, repair of the touched nets, incremental routing, fill and views
-ECO_STAGE_DB := $(ECO_PNR_DIR)/12_eco_change.odb
+# alone, repair of the touched nets, incremental routing, fill and views; or,
+# for a metal-only change, the spare mapping stage
+ECO_STAGE_DB := $(ECO_PNR_DIR)/12_eco_$(ECO_STAGE).odb
 ECO_FINAL_DB := $(ECO_PNR_DIR)/final.odb
 ECO_FINAL_DEF := $(ECO_PNR_DIR)/final.def
 ECO_FINAL_NETLIST := $(ECO_PNR_DIR)/final.v
 ECO_FINAL_SPEF := $(ECO_PNR_DIR)/final.spef
 ECO_FINAL_GDS := $(ECO_PNR_DIR)/final.gds
 
+ifeq ($(ECO_STAGE),spares)
+# Spare mapping: the change wired from spare cells that are already placed, so
+# that no cell is added, removed, moved or resized, and only the touched nets
+# are routed again. The stage first runs with a reach of 5 um, which it must
+# refuse for want of a spare.
+eco_spares_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER RCX_RULES TAP_CELL_NAME FILL_CELLS \
+  SPARE_PREFIX SPARE_EVENTS SPARE_ENABLE SPARE_ENABLE_BRANCH SPARE_EVENT_INNER_NET SPARE_EVENT_NET \
+  SPARE_NAND_KIND SPARE_INV_KIND SPARE_BUFFER_KIND SPARE_REACH_UM
+eco_spares = INPUT_DB=$(FINAL_DB) OUTPUT_DB=$(1) REPORT_DIR=$(2) FINAL_DB=$(ECO_FINAL_DB) \
+  FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) FINAL_SPEF=$(ECO_FINAL_SPEF) \
+  timeout $(STAGE_TIMEOUT) $(PNR) flow/eco_spares.tcl
+
+$(ECO_PNR_DIR)/eco_spares.inputs: FORCE
+	@mkdir -p $(ECO_PNR_DIR)
+	@{ sha256sum flow/eco_spares.tcl $(timing_INPUTS) flow/summary.tcl $(FINAL_DB); \
+	  echo '$(foreach name,$(eco_spares_SETTINGS),$(name)=$($(name)))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Stage eco_spares: inputs changed"; fi
+
+$(ECO_STAGE_DB): $(ECO_PNR_DIR)/eco_spares.inputs
+	@echo "Stage eco_spares: must refuse a reach of 5 um"
+	@if SPARE_REACH_UM=5 $(call eco_spares,$(ECO_PNR_DIR)/spares_bad.odb,$(ECO_PNR_DIR)/spares_bad) \
+	    > $(ECO_PNR_DIR)/spares_bad.log 2>&1; then echo "FAIL: the spare mapping took a reach of 5 um"; exit 1; fi
+	@grep -q "Spare mapping: no free .* within 5 um of" $(ECO_PNR_DIR)/spares_bad.log || { \
+	  echo "FAIL: the spare mapping failed for another reason"; tail -n 3 $(ECO_PNR_DIR)/spares_bad.log; exit 1; }
+	@test ! -e $(ECO_PNR_DIR)/spares_bad.odb
+	@grep -m1 "Spare mapping: no free" $(ECO_PNR_DIR)/spares_bad.log | sed 's/^.*Spare mapping/Stage eco_spares: the bad reach gave: Spare mapping/'
+	@echo "Stage eco_spares: running"
+	$(call eco_spares,$@,$(ECO_PNR_DIR)/reports) 2>&1 | tee $(ECO_PNR_DIR)/12_eco_spares.log
+	python3 flow/eco_layers.py --base $(FINAL_DEF) --new $(ECO_FINAL_DEF) --report $(ECO_PNR_DIR)/reports/eco_layers.txt \
+	  --nets-out $(ECO_PNR_DIR)/reports/eco_rerouted_nets.txt
+else
 $(ECO_STAGE_DB): $(ECO_PATCH_TCL) $(FINAL_DB) flow/eco_change.tcl flow/scenes.tcl flow/summary.tcl
 	@echo "Stage eco_change: running"
 	INPUT_DB=$(FINAL_DB) OUTPUT_DB=$@ ECO_PATCH_TCL=$(ECO_PATCH_TCL) REPORT_DIR=$(ECO_PNR_DIR)/reports \
 	  FINAL_DB=$(ECO_FINAL_DB) FINAL_DEF=$(ECO_FINAL_DEF) FINAL_NETLIST=$(ECO_FINAL_NETLIST) \
 	  FINAL_SPEF=$(ECO_FINAL_SPEF) timeout $(STAGE_TIMEOUT) $(PNR) flow/eco_change.tcl 2>&1 \
 	  | tee $(ECO_PNR_DIR)/12_eco_change.log
+endif
 
 $(ECO_FINAL_DB) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_FINAL_SPEF): $(ECO_STAGE_DB)
 	@test -f $@
@@ -739,7 +792,8 @@ eco-gds: $(ECO_FINAL_GDS)
 
 # Own checks and views of the changed design, which keeps this release's
 # placement and scan chains
-ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO_SOURCE)/tb/batis_duc_tb.sv
+ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO_SOURCE)/tb/batis_duc_tb.sv \
+  BASE_VIEWS=$(VIEWS_DIR)
 ECO_PLACED := $(TOP).placed.def reports/placed_facts.json $(notdir $(detail_place_DB)) $(notdir $(SCAN_CHAIN_FILE))
 
 .PHONY: eco-placed own-checks-eco eco-views
@@ -751,7 +805,8 @@ eco-placed: $(PNR_DIR)/$(TOP).placed.def
 	done
 
 own-checks-eco: eco-source
-	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS)
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) \
+	  OWN_CHECKS="$(OWN_CHECKS) $(if $(filter spares,$(ECO_STAGE)),check-touched)"
 
 eco-views: eco-gds eco-placed
 	$(MAKE) --no-print-directory views BUILD_DIR=$(ECO_DIR)
