@@ -213,8 +213,13 @@ clock-report-bad: $(FINAL_DB) $(FINAL_SPEF)
 CHECK_LAYOUT = python3 flow/check_layout.py
 
 .PHONY: check-layout check-layout-global check-layout-bad
+# A change on spare cells gives the facts of its routed design, whose spares
+# are counted, and the number that it wires in.
+SPARE_FACTS ?=
+SPARES_USED ?= 0
 check-layout: $(PNR_DIR)/$(TOP).placed.def check-layout-bad
-	$(CHECK_LAYOUT) $(PNR_DIR)/reports/placed_facts.json
+	$(CHECK_LAYOUT) $(PNR_DIR)/reports/placed_facts.json --spares-used $(SPARES_USED) \
+	  $(if $(SPARE_FACTS),--spares-from $(SPARE_FACTS))
 
 check-layout-global: $(PNR_DIR)/$(TOP).global.def check-layout-bad
 	$(CHECK_LAYOUT) $(PNR_DIR)/reports/global_facts.json
@@ -792,17 +797,26 @@ eco-gds: $(ECO_FINAL_GDS)
 
 # Own checks and views of the changed design, which keeps this release's
 # placement and scan chains
+ECO_FACTS := $(ECO_PNR_DIR)/reports/final_facts.json
 ECO_CHECK_VARS = BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" BENCH_FILE=$(ECO_SOURCE)/tb/batis_duc_tb.sv \
-  BASE_VIEWS=$(VIEWS_DIR)
+  BASE_VIEWS=$(VIEWS_DIR) $(if $(filter spares,$(ECO_STAGE)),SPARE_FACTS=$(ECO_FACTS) SPARES_USED=$(ECO_SPARES_USED))
 ECO_PLACED := $(TOP).placed.def reports/placed_facts.json $(notdir $(detail_place_DB)) $(notdir $(SCAN_CHAIN_FILE))
 
 .PHONY: eco-placed own-checks-eco eco-views
-eco-placed: $(PNR_DIR)/$(TOP).placed.def
+eco-placed: $(PNR_DIR)/$(TOP).placed.def $(if $(filter spares,$(ECO_STAGE)),$(ECO_FACTS))
 	@mkdir -p $(ECO_PNR_DIR)/reports
 	@for file in $(ECO_PLACED); do \
 	  ln -sfn $$(realpath --relative-to=$$(dirname $(ECO_PNR_DIR)/$$file) $(PNR_DIR)/$$file) $(ECO_PNR_DIR)/$$file; \
 	  test -e $(ECO_PNR_DIR)/$$file || { echo "ECO: $(PNR_DIR)/$$file is missing"; exit 1; }; \
 	done
+
+# Facts of the changed routed design, which the layout check reads with the
+# count of spares that the change wires in
+$(ECO_FACTS): $(ECO_FINAL_DB) flow/report.tcl flow/layout_facts.tcl flow/scan_trace.tcl flow/platform.tcl $(PNR_SDC)
+	@echo "Report final: running on the changed design"
+	INPUT_DB=$(ECO_FINAL_DB) REPORT_NAME=final REPORT_DIR=$(ECO_PNR_DIR)/reports FACTS_FILE=$@ \
+	  OUTPUT_DEF=$(ECO_PNR_DIR)/$(TOP).final_report.def OUTPUT_NETLIST=$(ECO_PNR_DIR)/$(TOP).final_report.v \
+	  timeout $(STAGE_TIMEOUT) $(PNR) flow/report.tcl 2>&1 | tee $(ECO_PNR_DIR)/report_final.log
 
 own-checks-eco: eco-source
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) \

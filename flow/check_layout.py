@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check"""
 
+import argparse
 import itertools
 import json
 import math
@@ -29,9 +30,10 @@ SPARE_REACH_UM = 30.0
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, spares_used=0):
         self.passed = 0
         self.failed = 0
+        self.spares_used = spares_used
 
     def expect(self, name, condition, detail):
         if condition:
@@ -299,6 +301,13 @@ def check_spares(check, facts):
                  + ", ".join(f"{counts.get(cell, 0)} {cell}" for cell in sorted(set(expected) | set(counts)))
                  + f", {size} a group")
 
+    # Count the spares that a change has wired in
+    used = spares.get("used")
+    free = sum(count for cell, count in counts.items() if not cell.startswith("TIE")) - len(used or [])
+    check.expect("spare use", used is not None and len(used) == check.spares_used,
+                 f"{len(used or [])} spares used, {free} free, {check.spares_used} expected"
+                 + (f", such as {used[0]}" if used else "") if used is not None else "no list of used spares")
+
     faults = spares["faults"]
     check.expect("spare ties", not faults,
                  f"{len(faults)} spare pins untied, loaded, clocked or unfixed"
@@ -333,22 +342,28 @@ def check_layers(check, facts):
 
 
 def main():
-    if len(sys.argv) != 2:
-        print("usage: check_layout.py FACTS.json")
-        return 2
+    parser = argparse.ArgumentParser()
+    parser.add_argument("facts", help="facts of the placed design")
+    parser.add_argument("--spares-used", type=int, default=0, help="spares that a change wires in")
+    parser.add_argument("--spares-from", help="facts of the changed routed design, for the spare checks")
+    args = parser.parse_args()
     try:
-        with open(sys.argv[1]) as file:
+        with open(args.facts) as file:
             facts = json.load(file)
-        check = Check()
-        print(f"Checking {sys.argv[1]}")
+        spare_facts = facts
+        if args.spares_from:
+            with open(args.spares_from) as file:
+                spare_facts = json.load(file)
+        check = Check(args.spares_used)
+        print(f"Checking {args.facts}" + (f", spares in {args.spares_from}" if args.spares_from else ""))
         check_outline(check, facts)
         check_macros(check, facts)
         check_pins(check, facts)
         check_scan(check, facts)
         check_layers(check, facts)
-        check_spares(check, facts)
+        check_spares(check, spare_facts)
     except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError) as error:
-        print(f"FAIL facts: cannot check {sys.argv[1]}: {error!r}")
+        print(f"FAIL facts: cannot check {args.facts}: {error!r}")
         print("0 passed, 1 failed")
         return 1
     print(f"{check.passed} passed, {check.failed} failed")

@@ -217,10 +217,33 @@ foreach row [$block getRows] {
 }
 
 # Record the spare cells, their groups and what ties them
-# A spare must be fixed, every input on a spare tie, every output open and
-# no pin on a clock.
+# A free spare must be fixed, every input on a spare tie, every output open and
+# no pin on a clock. A spare that a change has wired in drives loads, and each
+# of its inputs is driven, by a tie where the change leaves it unused.
 set spare_cells {}
 set spare_faults {}
+set spare_used {}
+proc spare_is_used {inst} {
+  if {[regexp {^TIE} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+      return 1
+    }
+    if {[$iterm isInputSignal]} {
+      set driver [$net getFirstOutput]
+      if {$driver != "NULL" && ![regexp {^TIE} [[[$driver getInst] getMaster] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   set inst_name [$inst getName]
   if {![string match ${spare_prefix}* $inst_name]} {
@@ -241,6 +264,21 @@ foreach inst [$block getInsts] {
     [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}] [incr count]]
   if {[$inst getPlacementStatus] != "FIRM"} {
     lappend spare_faults "$inst_name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[spare_is_used $inst]} {
+    lappend spare_used $inst_name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin_name $inst_name/[[$iterm getMTerm] getName]
+      if {[$iterm getNet] == "NULL"} {
+        lappend spare_faults "$pin_name of a used spare is open"
+      } elseif {[$iterm isOutputSignal] && [llength [[$iterm getNet] getITerms]] < 2} {
+        lappend spare_faults "$pin_name of a used spare drives nothing"
+      }
+    }
+    continue
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
@@ -282,6 +320,7 @@ foreach group [lsort -dictionary [array names group_box]] {
 }
 set spares [object_of \
   cells [object_of {*}$spare_cells] \
+  used [array_of [lmap name [lsort $spare_used] {text $name}]] \
   groups [array_of $spare_groups] \
   faults [array_of [lmap fault $spare_faults {text $fault}]]]
 
@@ -320,4 +359,5 @@ set file [open $::env(FACTS_FILE) w]
 puts $file $facts
 close $file
 puts "Facts: [llength $macros] macros, [llength $pins] pins, [llength $chains] chains, $chained of $scan_flops scan flops chained"
-puts "Facts: [llength $rows] rows, [llength $spare_groups] spare groups, [llength $spare_faults] spare faults"
+puts "Facts: [llength $rows] rows, [llength $spare_groups] spare groups, [llength $spare_used] spares used,\
+  [llength $spare_faults] spare faults"

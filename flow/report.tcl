@@ -71,9 +71,13 @@ foreach inst $macros {
 # Legalize a global placement
 # The views of a global placement are legalized here, in this session only,
 # so that the sign-off's early run and the checks below see cells on rows. A
-# detailed placement is left as it is.
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
-detailed_placement
+# detailed placement is left as it is, and a routed design with its fill is
+# not legalized at all.
+set routed [expr {[llength [lsearch -all -inline -not -exact [lmap net [$block getNets] {$net getWire}] NULL]] > 0}]
+if {!$routed} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
+  detailed_placement
+}
 
 # Check the supplies
 foreach inst [$block getInsts] {
