@@ -265,6 +265,7 @@ on writes. RW1C bits are cleared by writing 1.
      - 0 carrier_underrun, 1 carrier_framing, 2 dac_overflow, 3
        release_break, 4 sysref_phase, 11:8 lane code error, 15:12
        lane_align_error, 19:16 lane sync lost, 23:20 lane word dropped
+       while released (STATUS bit 0)
    * - 0x005
      - AVG_COUNT
      - RO
@@ -411,7 +412,8 @@ after it:
    * - core edge 2
      - the second stage presents it to the register file as an event
    * - core edge 3
-     - the lane's bit of FLAGS 23:20 is set
+     - the lane's bit of FLAGS 23:20 is set if STATUS bit 0 (``released``)
+       is 1 in the cycle between core edges 2 and 3
    * - core edge 3 and later
      - a FLAGS read in the cycle that starts here, or later, returns the bit
 
@@ -421,19 +423,52 @@ which adds one cycle, so allow 2 to 4 core cycles. The register file reads
 FLAGS in the cycle after it takes a request from the ring crossing, and a
 read in a cycle that starts at core edge 3 or later returns the bit.
 
+The register file samples ``released`` at the same edge as the event, and an
+event in a cycle with ``released`` at 0 is discarded, not held. ``released``
+rises at the edge that ends the cycle of the first take of a release, and
+falls at the edge that ends the cycle in which the core decides a break. The
+``release_break`` flag is set one edge later. For an event presented in
+the cycle between core edges 2 and 3 of the table, the outcome is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of the event
+     - Bit of FLAGS 23:20
+   * - the cycle in which the core starts a release with its first take, or
+       earlier
+     - not set
+   * - the first cycle of a release, and every later one up to the cycle of
+       the break decision
+     - set
+   * - the cycle after the break decision, and later
+     - not set
+   * - a cycle in which a RW1C write to FLAGS clears the bit, with
+       ``released`` at 1
+     - set, the event wins (section Where requests meet)
+   * - a cycle in which a RW1C write to FLAGS clears the bit, with
+       ``released`` at 0
+     - cleared, and the event is discarded
+
+The specification, section Lane words dropped, gives the outcome of each
+release break cause, of lane and core resets and of a SYSREF re-phase.
+
 At the ring, the register file reads a request 3 to 4 core cycles after the
 ring edge that follows the one at which the node takes it, one more when a
 synchronizer resolves late, and later when other requests are ahead of it. A
-FLAGS read that the node takes at or after the lane edge 0 therefore always
-returns the bit. One that the node takes 12.7 ns (a ring cycle and three core
-cycles) or more before it, with no request ahead of it, never does. Between
-these points either outcome is correct.
+FLAGS read that the node takes at or after the lane edge 0 of a word refused
+during a release therefore always returns the bit. One that the node takes
+12.7 ns (a ring cycle and three core cycles) or more before it, with no
+request ahead of it, never does. Between these points either outcome is
+correct.
 
 These counts follow from the RTL of release 1.1. A zero-delay simulation of
 its lane receiver, lane buffer, status synchronizer, register file, ring node
 and ring crossings, run outside the testbench at several lane and ring
 phases, gave the same counts. It has no late synchronizer resolution, so the
-extra cycle is not simulated. In release 1.0 a refused word set no flag.
+extra cycle is not simulated. Release 1.3 adds only the sampling of
+``released`` at core edge 3. In release 1.2 an event set its bit whether or
+not a release ran, and in release 1.0 a refused word set no flag.
 
 Where requests meet
 -------------------
@@ -476,7 +511,9 @@ outcomes where a request meets other activity are fixed as follows.
    * - RW1C write to FLAGS in the cycle in which a new event of a bit it
        clears arrives
      - the event wins and the bit stays set. The write clears every other
-       bit that it names, and a later event sets its bit again.
+       bit that it names, and a later event sets its bit again. A lane word
+       dropped event counts only while ``released`` is 1 (section Flag
+       timing).
 
 Reset of one domain
 -------------------

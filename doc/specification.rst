@@ -230,9 +230,8 @@ as above.
 Lane words dropped
 ~~~~~~~~~~~~~~~~~~
 
-A data word that a lane cannot write into its buffer is lost and sets the
-lane's bit of FLAGS 23:20 (lane word dropped). The lane side refuses a word
-in two cases:
+A data word that a lane cannot write into its buffer is lost. The lane side
+refuses a word in two cases:
 
 * its side of the buffer is idle, as it is after a reset of the lane or the
   core until the buffer's reset handshake has finished (section Resets);
@@ -241,26 +240,71 @@ in two cases:
   while the core has already taken one.
 
 Each refused word flips the lane's drop toggle, which crosses into the core as
-an event. While a buffer stays full, every further refused word sets the flag
-again, also after a clear. The interface guide, sections Flag timing and Where
-requests meet, gives the first cycle at which a ring read sees the flag and
-the outcome of a clear in the cycle of a new drop.
+an event. The event sets the lane's bit of FLAGS 23:20 (lane word dropped) only
+if it reaches the register file while STATUS bit 0 (``released``) is 1, so the
+flag reports words lost from a running release. An event that arrives while no
+release runs is discarded and is not held for a later release. While a buffer
+stays full during a release, every further refused word sets the flag again,
+also after a clear. The interface guide, sections Flag timing and Where
+requests meet, gives the cycle in which ``released`` is sampled, the first
+cycle at which a ring read sees the flag and the outcome of a clear in the
+cycle of a new drop.
 
-The core reset holds FLAGS at 0, and the register file takes no toggle edge
-from before the reset as an event. A word refused while the core is in reset
-therefore sets no flag, unless its event reaches the flag register after the
-reset ends (interface guide, section Flag timing). Words that the core
-discards from a buffer head while it aligns (section Release into the core)
-have been written and set no flag.
+Words refused while no release runs set no flag. A lane refuses them while its
+buffer side is idle after a reset, and the lanes that keep running refuse them
+once their buffers fill while the core realigns after a release break. The
+``release_break`` flag and the lane status bits (STATUS 4:1) report those
+periods. Words that the core discards from a buffer head while it aligns
+(section Release into the core) have been written and set no flag either.
 
-Note that a release break sets the flags of the other lanes too. While the
-core waits for the next multiframe start to realign, the buffers of the
-lanes that still run fill up and refuse a word or two, and those words set
-their lanes' flags. The lane that overflowed first sets its flag first, so
-read FLAGS soon after a release break to find it.
+.. list-table::
+   :header-rows: 1
 
-In release 1.0 only the first case set the flag. A word refused by a full
-buffer was lost without a flag.
+   * - Case
+     - Bits of FLAGS 23:20 that are set
+   * - A lane's buffer is full during a release, for example because the lane
+       runs faster than the takes
+     - That lane's bit. The lost word shifts the lane's later words by one
+       place, so the release breaks at the first take at LMFC count
+       ``release_delay`` after the lost word's place has reached the buffer
+       head. That place is 13 to 16 words deep when the word is refused, so
+       the break comes at least 13 takes (117 cycles) after the event, which
+       reaches the register file within 4 cycles. The other lanes' words
+       refused during the realignment set no flag.
+   * - A buffer is empty at a take (a lane clock stopped or slow)
+     - None
+   * - The word taken at LMFC count ``release_delay`` is not a multiframe
+       start on every lane, and no lane lost a word during the release
+     - None
+   * - A lane leaves data state (sync lost, lane resync set)
+     - None
+   * - Reset of lane K
+     - None, neither for lane K's words while its buffer side is idle nor for
+       the other lanes' words during the realignment
+   * - Core reset
+     - None. FLAGS are held at 0 through the reset, and ``released`` stays 0
+       until the release starts again, so no word refused around the reset
+       sets a flag.
+   * - SYSREF re-phase whose new LMFC count ``release_delay`` finds the
+       multiframe starts of the old phase less than 13 words deep, not yet at
+       the buffer heads, or dropped from full buffers
+     - None
+   * - SYSREF re-phase whose new LMFC count ``release_delay`` finds the
+       multiframe starts of the old phase 13 to 15 words deep
+     - Every lane's bit, with ``sysref_phase``
+
+One case sets the flags of lanes with healthy links. After a SYSREF re-phase
+the transmitter keeps sending its multiframe starts in the old phase until it
+follows the new one. If the first LMFC count ``release_delay`` of the new phase
+finds those starts at the buffer heads 13 to 15 words deep, the release starts
+again on nearly full buffers. Every lane then refuses words while ``released``
+is 1, and the release breaks and starts again at later multiframes for as long
+as the transmitter keeps the old phase. These words are lost from a running
+release, so their flags are set, and ``sysref_phase`` gives the cause.
+
+In release 1.2 every refused word set the flag, also while no release ran, so
+a release break set the flags of the lanes that kept running as well. In
+release 1.0 a word refused by a full buffer was lost without a flag.
 
 SYSREF
 ~~~~~~
@@ -270,9 +314,12 @@ core reset sets the LMFC to 0 on the following cycle. A later pulse that
 arrives when the LMFC would be 0 anyway changes nothing. A later pulse at any
 other count re-phases the LMFC, sets the sticky ``sysref_phase`` flag and, if
 a release is running, causes a release break. Note that after a re-phase the
-release can start again only once the transmitter sends its multiframe starts
-in the new phase, so that they reach the buffer heads inside the release
-window. RELEASE_TIME counts from the cycle in which the LMFC is set to 0.
+release normally starts again only once the transmitter sends its multiframe
+starts in the new phase, so that they reach the buffer heads inside the release
+window. It also starts again on the old-phase starts if the new LMFC count
+``release_delay`` finds them at the buffer heads before the buffers are full,
+and section Lane words dropped gives the outcome when the buffers are nearly
+full. RELEASE_TIME counts from the cycle in which the LMFC is set to 0.
 
 Welch estimator
 ---------------
@@ -428,7 +475,7 @@ every reset.
    * - ``laneK_rst_n``
      - Lane K returns to code-group hunt and its buffer is emptied. Data
        words that the lane decodes while its side of the buffer is idle are
-       dropped and set its ``lane word dropped`` flag. The core
+       dropped, and they set no flag because no release runs then. The core
        takes a release break and aligns again once lane K is in data.
    * - ``ring_rst_n``
      - The ring node empties its queues and sends empty slots until its reset
