@@ -291,16 +291,18 @@ periods. Words that the core discards from a buffer head while it aligns
      - None
    * - SYSREF re-phase whose new LMFC count ``release_delay`` finds the
        multiframe starts of the old phase 13 to 15 words deep
-     - Every lane's bit, with ``sysref_phase``
+     - The bit of every lane whose buffer is 13 words deep or more, with
+       ``sysref_phase``
 
 One case sets the flags of lanes with healthy links. After a SYSREF re-phase
 the transmitter keeps sending its multiframe starts in the old phase until it
 follows the new one. If the first LMFC count ``release_delay`` of the new phase
 finds those starts at the buffer heads 13 to 15 words deep, the release starts
-again on nearly full buffers. Every lane then refuses words while ``released``
-is 1, and the release breaks and starts again at later multiframes for as long
-as the transmitter keeps the old phase. These words are lost from a running
-release, so their flags are set, and ``sysref_phase`` gives the cause.
+again on nearly full buffers, and every lane whose buffer is that deep refuses
+words while ``released`` is 1. These words are lost from a running release, so
+their flags are set, and ``sysref_phase`` gives the cause. A release starts
+only while every buffer holds fewer than 15 words, so with lane skew the
+buffers of the lanes that arrive last can stay shallower and lose nothing.
 
 In release 1.2 every refused word set the flag, also while no release ran, so
 a release break set the flags of the lanes that kept running as well. In
