@@ -21,3 +21,6 @@ export SPARE_NAND_KIND := nand2x1
 export SPARE_INV_KIND := invx2
 export SPARE_BUFFER_KIND := bufx4
 export SPARE_REACH_UM := 60
+
+# Spares that the change wires in: four NAND2 and INVx2 pairs and the buffer
+ECO_SPARES_USED := 9
