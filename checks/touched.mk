@@ -11,13 +11,14 @@ touched_timing = LIB_FILES="$(LIBS_$(call parent_upper,$(1)))" TOUCHED_CORNER=$(
 
 .PHONY: check-touched check-touched-bad
 check-touched: check-touched-bad
-	@failed=0; for corner in $(TOUCHED_CORNERS); do \
-	  $(call touched_timing,$$corner,0,touched_$$corner) > $(TOUCHED_DIR)/touched_$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	  tail -n 1 $(TOUCHED_DIR)/touched_$$corner.log; done; \
+	@failed=0; \
+	$(foreach corner,$(TOUCHED_CORNERS),$(call touched_timing,$(corner),0,touched_$(corner)) \
+	  > $(TOUCHED_DIR)/touched_$(corner).log 2>&1 || failed=$$((failed + 1)); \
+	  tail -n 1 $(TOUCHED_DIR)/touched_$(corner).log;) \
 	test $$failed = 0 || { echo "CHECK FAIL touched: $$failed of 3 corners missed"; exit 1; }; \
 	echo "Touched: every path through $$(wc -l < $(TOUCHED_NETS)) rerouted nets met at SS, TT and FF in both modes"
 
 # Ask the SS corner for 5 ns of slack, which every path misses
 check-touched-bad:
 	@mkdir -p $(TOUCHED_DIR)
-	$(call expect_failure,touched,$(call touched_timing,ss,5000,touched_bad),misses (first:)
+	$(call expect_failure,touched,$(call touched_timing,ss,5000,touched_bad),under 5000)
