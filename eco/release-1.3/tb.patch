@@ -1,4 +1,4 @@
-diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
+diff -ruN a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
 --- a/tb/batis_duc_tb.sv
 +++ b/tb/batis_duc_tb.sv
 @@ -63,6 +63,17 @@
@@ -9,10 +9,10 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
 +  // reaches the register file while a release runs
 +  localparam int FLAGS_DROPPED = 32'h00F0_0000;
 +
-+  // SYSREF re-phase offsets in cycles after the transmitter's phase. With
-+  // this run's lane skews, 40 to 52 cycles restart the release on buffers
-+  // deep enough to refuse words, and 53 or more find the old-phase starts
-+  // dropped from full buffers, as the lane error run's 100 does.
++  // SYSREF re-phase offsets in cycles after the transmitter's phase. When the
++  // least lane skew is 0, 40 to 52 cycles restart the release on buffers deep
++  // enough to refuse words, and 53 or more find the old-phase starts dropped
++  // from full buffers, as the lane error run's 100 does.
 +  localparam int REPHASE_DEEP = 51;
 +  localparam int REPHASE_PAST = 100;
 +
@@ -67,7 +67,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
        end
      end
      expect_flags(0, FLAG_UNDERRUN | FLAG_OVERFLOW | FLAG_FRAMING | FLAG_SYSREF, "carrier and SYSREF flags after the overflows");
-@@ -2315,6 +2335,56 @@
+@@ -2315,6 +2335,59 @@
      note($sformatf("%0d DAC words checked, %0d of them with carrier 0 parked", dac_words, dac_m - dac_me - park_k));
    endtask
  
@@ -90,7 +90,10 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
 +      deepest[lane] = lane_skew[lane] == least_skew;
 +    for (int r = 0; r < 2; r++) begin
 +      int offset;
-+      if (!$value$plusargs(r == 0 ? "rephase_past=%d" : "rephase_deep=%d", offset)) offset = offsets[r];
++      // The band moves one lane word (9 cycles) later with each cycle of
++      // skew that every lane has, so the offset inside it follows the least.
++      if (!$value$plusargs(r == 0 ? "rephase_past=%d" : "rephase_deep=%d", offset))
++        offset = offsets[r] + (r == 1 ? 9 * least_skew : 0);
 +      clear_flags();
 +      pulse_sysref(sysref_in_phase(cyc + 10) + offset);
 +      note($sformatf("SYSREF %0d cycles out of phase in cycle %0d", offset, sysref_cyc));
@@ -124,7 +127,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
    // 4. Ring protocol and registers
    task automatic run_ring();
      int tags [5];
-@@ -2811,7 +2881,7 @@
+@@ -2811,7 +2884,7 @@
      read_sums(2);
      read_spectrum();
      check_spectrum(2, "spectrum of data with multiframe markers");
@@ -133,7 +136,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
  
      // One code error of each kind, one lane each
      for (int lane = 0; lane < 4; lane++) begin
-@@ -2822,7 +2892,7 @@
+@@ -2822,7 +2895,7 @@
        inject_word[lane] = last_word[lane] + 8 + 3 * lane;
      end
      core_cycles(400);
@@ -142,7 +145,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
      reg_expect(ADDR_STATUS, 32'h1F, 32'h1F, "release after single code errors");
      clear_flags();
  
-@@ -2834,7 +2904,8 @@
+@@ -2834,7 +2907,8 @@
        inject_word[lane] = last_word[lane] + 8 + 2 * lane;
      end
      core_cycles(400);
@@ -152,7 +155,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
      reg_expect(ADDR_STATUS, 0, 32'h1F, "lanes out of data and no release");
      start_lanes(4'hF, 2);
      wait_release(6000);
-@@ -2847,7 +2918,7 @@
+@@ -2847,7 +2921,7 @@
      start_lanes(4'hF, 5);
      core_cycles(300);
      reg_expect(ADDR_STATUS, 0, 32'h1F, "release and lane states with resync set");
@@ -161,7 +164,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
      reg_write(ADDR_CONTROL, CONTROL_ESTIMATOR);
      wait_release(6000);
      reg_expect(ADDR_STATUS, 32'h1F, 32'h1F, "lanes in data after resync is cleared");
-@@ -2865,7 +2936,7 @@
+@@ -2865,7 +2939,7 @@
      inject_symbols[1] = 4'b0010;
      inject_word[1] = 32 * longint'(frame) + 5;
      while (tx_frame_now() < frame + 2) core_cycles(100);
@@ -170,7 +173,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
      start_lanes(4'b0010, 2);
      wait_release(6000);
  
-@@ -2874,19 +2945,19 @@
+@@ -2874,19 +2948,19 @@
      clear_flags();
      pulse_sysref(sysref_in_phase(cyc + 10));
      core_cycles(600);
@@ -194,7 +197,7 @@ diff -ru a/tb/batis_duc_tb.sv b/tb/batis_duc_tb.sv
    endtask
  
    // 9. Release at both ends of the RELEASE_DELAY window, lane 1 sent first
-diff -ru a/tb/unit/regfile_tb.sv b/tb/unit/regfile_tb.sv
+diff -ruN a/tb/unit/regfile_tb.sv b/tb/unit/regfile_tb.sv
 --- a/tb/unit/regfile_tb.sv
 +++ b/tb/unit/regfile_tb.sv
 @@ -264,6 +264,60 @@
