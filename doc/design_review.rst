@@ -289,7 +289,7 @@ release 1.2 design, and the run record Release 1.2 gives their results.
      - moderate
      - Each macro has its own clock gate at the level of the branch gates,
        opened by its access of that cycle, ring accesses included.
-     - the power breakdown, ``welch_gated_tb`` (no macro clock edge without
+     - the power breakdown, ``welch_tb`` (no macro clock edge without
        an access)
    * - F3
      - Hold repair at global route padded about 1,200 endpoints that already
@@ -378,3 +378,117 @@ release 1.2 design, and the run record Release 1.2 gives their results.
        insertion is budgeted per domain before synthesis (floorplan guide,
        section Clocking).
      - ``make clock-report``: insertion and skew in every domain and mode
+
+Release 1.3
+-----------
+
+Release 1.3 changes the rule of the lane word-dropped flags as a metal-only
+change of the release 1.2 layout. Cases M1 to M4 come from a review of the
+release 1.3 plan by a reviewer who looked for failures in operation, at
+limits and mode changes, and against the budgets. The rule itself held in
+ordinary operation: an overflowing lane's lost word sits 13 to 16 words deep,
+so its flag is set at least 117 cycles before the break that it causes. Rows
+F7 to F9 are findings on release 1.2 that this release settles. The covers
+are runs on the release 1.3 design, and the run record Release 1.3 gives
+their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - A new bench run for the case: the design file already lists the
+       twelve runs that the sign-off command allows, and the change's patched
+       copy takes its run list from the base.
+     - moderate
+     - The case goes inside the lane reset run, as release 1.1's overflow
+       case did.
+     - ``test=reset_lanes`` on the patched sources, which fails eight checks
+       on release 1.2's RTL (the testbench guide lists them)
+   * - M2
+     - Two lanes' gates sit in a second spare group 35 to 45 um away, and
+       ``released`` gains new branches while it also feeds the release break
+       logic, the buffer read enables and three clock gate enables. No cell
+       may be added or resized, so a slew or setup loss there could not be
+       repaired.
+     - moderate
+     - The new branch is driven by a spare BUFx4, so ``released`` gains one
+       pin. Groups are chosen by route length, and every path through a
+       rerouted net is judged for slew, load, setup and hold at SS, TT and
+       FF in both modes.
+     - ``make check-touched`` (18 nets, worst setup 164.6 ps at SS, worst
+       hold 29.1 ps at FF), the sign-off command's electrical and slack
+       checks on the change
+   * - M3
+     - A SYSREF re-phase whose new match finds the old-phase starts 13 to 15
+       words deep restarts the release on nearly full buffers, so lanes
+       refuse words while ``released`` is 1 and their flags are set again.
+       The existing re-phase check (+100 cycles) misses this band, and two
+       checks masked bits 23:20.
+     - moderate
+     - The specification names the case (real losses during a release, with
+       ``sysref_phase`` giving the cause). The lane reset run adds a re-phase
+       inside the band (51 cycles) and keeps the one outside it, and the
+       masked checks require the new rule's values.
+     - ``test=reset_lanes`` and ``test=lane_errors`` on the patched sources
+   * - M4
+     - Synthesis may fold the event's XOR into the flag's next-state gate, so
+       that no event net exists to cut. The spares hold no XOR, and the
+       existing ECO stage adds cells and removes gates, which breaks the
+       no-cell goals and the equal base layers.
+     - serious
+     - A spare mapping stage that never adds, moves or removes a cell finds
+       the event net of each lane in the routed netlist (an inverted XOR2
+       output in release 1.2) and gates it with a spare NAND2 and INVx2 pair
+       (flow guide, section Metal-only ECO on spare cells). It fails when no
+       spare lies within reach, which a 5 um reach shows.
+     - the sign-off command's frozen comparison (base layers, ports, pins,
+       pin order, outline and clock tree unchanged; 0 cells added, removed,
+       moved or resized; 18 nets rerouted) and its equivalence of the routed
+       netlist with the resynthesized release 1.3 RTL
+   * - F7
+     - The parent-level check failed with release 1.2's views in the
+       functional mode at FF: the ring outputs' reference arrivals lay
+       10.8 ps from the view's against a bound of 7.6 ps.
+     - minor
+     - The view was right. The block's reference took a clock reconvergence
+       credit (13.8 ps) where a ring output register shares a leaf buffer
+       with the reference register, which the parent cannot take. The check
+       now bounds the arrivals without that credit, with its derivation in
+       the own checks guide.
+     - ``make check-parent`` (six sessions pass on releases 1.2 and 1.3,
+       and a view with the ring tree 10 ps late fails), run record Parent
+       check of the ring outputs at FF
+   * - F8
+     - Four mutants of release 1.2 survived the sign-off bench: the ring's
+       spectrum request stuck at 1 in the read bank choice (98), the Q
+       filter history not cleared by a core reset (99), a memory stage's
+       even-word gate test enable stuck at 1 (25) and the FFT two-port gate
+       enable stuck at 1 (30).
+     - minor
+     - No output differs under the inputs that the specification allows.
+       98 reaches the readback register only in reset, and the next request
+       overwrites it. 99 shows only under a core reset of one edge, shorter
+       than the four cycles specified. 25 and 30 change only clock edges,
+       which the bench cannot name inside the design. The ``reset_core`` run
+       adds a four-cycle core reset with both carrier paths running, which
+       catches a filter reset that shifts zeros in. The mutants stay listed
+       with these reasons.
+     - ``test=reset_core``; the sign-off command's mutant check on the
+       release 1.3 sources (27 of 30, 18 of 20, the same survivors)
+   * - F9
+     - Seven locked unit benches no longer built against the gated units,
+       and the Welch copy's ``settle_late`` failed.
+     - minor
+     - With the lock lifted each unit has one bench, which builds against
+       the gated unit with its old checks and the gate checks. The Welch
+       failure was a race in the bench, which wrote its inputs at the clock
+       edge. Every input now reaches the design 1 ps after the edge, and
+       ``settle_late`` still fails alone on an estimator whose settling ends
+       a cycle early.
+     - the unit bench runners (testbench guide, section on the unit benches)

@@ -531,11 +531,58 @@ routed design finds no change). What the parent sees:
 
 ``make check-views-against`` compares the views with release 1.1's, which
 ``make base-release`` rebuilds from that release's commit, and prints every
-change. The parent-level check of section Parent-level check passes in five
-of its six sessions with the release 1.2 views. In the functional mode at FF
-the ring outputs' arcs differ from the block's own timing by 10.8 ps, over
-the check's 7.6 ps tolerance, with more than 4 ns of slack in their budget
-(run record Release 1.2).
+change. With release 1.2's views the parent-level check of section
+Parent-level check first failed in the functional mode at FF, where the ring
+outputs' reference arrivals lay 10.8 ps from the view's against a 7.6 ps
+bound. The block's reference took a clock reconvergence credit where a ring
+output register shares a leaf buffer with the register that launches it,
+which a parent cannot take, so the check now bounds the arrivals without that
+credit and passes in all six sessions (run record Parent check of the ring
+outputs at FF).
+
+Release 1.3 changes one rule of the lane word-dropped flags, after the base
+layers of release 1.2 are committed. A lane's bit of FLAGS 23:20 is set only
+by a word lost while STATUS bit 0 (``released``) is 1, so a release break no
+longer flags the lanes that keep running (specification, section Lane words
+dropped, and the interface guide, section Flag timing). Firmware that resets a
+lane's PHY on its dropped flag now resets only the lane that lost words during
+a running release. After a SYSREF re-phase whose new phase finds the old
+multiframe starts deep in the buffers, lanes still lose words during the
+restarted release and their flags are set, with ``sysref_phase`` giving the
+cause.
+
+The change is built from nine spare cells that release 1.2 already holds, so
+no cell is added, removed, moved or resized and the base layers are equal
+(the sign-off command's frozen comparison with release 1.2's routed design
+finds no change in base layers, ports, pins, pin order, outline or clock
+tree). What the parent sees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Change against release 1.2
+   * - function
+     - FLAGS 23:20 as above; every other register, port and cycle is that of
+       release 1.2
+   * - masks
+     - metal M2 to M7 and vias V1 to V6 change on 18 nets; M1 and every base
+       layer are equal
+   * - abstract (LEF)
+     - equal
+   * - timing views (Liberty)
+     - the same pins and arcs in all six views, values within 0.24 ps
+   * - power
+     - 47.255 mW at the workload and SS, as release 1.2 to the last figure
+   * - netlist
+     - nine ``spare_*`` cells wired in, nine new nets
+       (``released_spare_branch``, ``laneN_drop_event_inner`` and
+       ``laneN_drop_event_gated``)
+
+``make check-views-against`` with ``BASE_VIEWS`` on release 1.2's views
+(``make signoff`` passes ``build/views``) prints every change, and the
+parent-level check passes in all six sessions with the release 1.3 views (run
+record Release 1.3).
 
 Views
 -----
