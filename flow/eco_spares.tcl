@@ -369,7 +369,7 @@ if {$best == ""} {
 lassign $best cost buffer_group lane_groups
 puts "Spare mapping: groups chosen by route length, [um $cost] um of half-perimeter on the touched nets"
 
-# Record every net's pins and wires before the change
+# Record every net's pins before the change
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
