@@ -727,13 +727,18 @@ each budget of a clock from one of its own registers near the mean arrival,
 at that register's late arrival for setup and its early arrival for hold, and
 it credits an output path with the clock path that this register shares with
 the launching register. The parent counts from the SoC register described
-above. Both sessions report this reference arrival for every port, and the
-check takes the difference out of the slack difference. The reference
-difference is bounded on its own. The block's register arrives within the
-view's insertion range, so within half the range of its midpoint. Its early
-and late arrivals spread beyond the 5% derate because the early and late
-analysis also take smaller and larger slews, which is allowed for with up to
-another 5% of the midpoint.
+above. Both sessions report this reference arrival for every port, with the reconvergence credit
+of each output path, and the check takes the difference out of the slack
+difference. The reference difference is bounded on its own, after each side's
+credit is taken out, because the block's credit is nearly the whole
+early-to-late spread of its register where the reference register and the
+launching register hang on one leaf buffer, and the SoC register shares no
+tree with the block. The block's register arrives within the view's insertion
+range, so within half the range of its midpoint. Its early and late arrivals
+spread beyond the 5% derate because the early and late analysis also take
+smaller and larger slews, which is allowed for with up to another 5% of the
+midpoint. The own checks guide (section Parent-level check) gives the
+derivation and the bounds of the release 1.2 views.
 
 .. list-table:: Bound on the reference difference (ps)
    :header-rows: 1
@@ -773,7 +778,7 @@ out, lies within 5 ps and the reference difference lies within its bound.
 The slack difference alone can therefore reach 5 ps plus the bound, for
 example 35.0 ps for ``core_clk`` at SS and 5.5 ps for lane data.
 
-Before the six sessions, the check runs four bad inputs and must fail on
+Before the six sessions, the check runs five bad inputs and must fail on
 each for the stated reason. A copy of the SS functional view without the
 setup and hold arcs of ``lane1_data[12]`` fails with ``lane1_data[12] has no
 constrained setup path``. A copy of the abstract with ``thru_out[5]`` on the
@@ -781,7 +786,9 @@ west edge fails with ``thru_out[5] on the west edge, not east``. The SS
 session given the TT view fails with 1,432 reference differences. The SS
 session with functional constraints that lack the derate on ``u_duc`` fails
 with model differences on all 710 output checks and on no input, the first
-being ``thru_out[271]`` in setup, 20.2 ps apart beyond the reference.
+being ``thru_out[271]`` in setup, 20.2 ps apart beyond the reference. A copy
+of the FF functional view with the ring clock tree 10 ps late fails with 102
+reference differences.
 
 Results
 ~~~~~~~
