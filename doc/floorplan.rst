@@ -267,6 +267,10 @@ bus corridor, so that every row point lies within 30 um of a group. The stitch
 stage places them fixed after the chains, so they join no chain, no clock tree
 and no repair, and the layout check counts them and measures the spread.
 
+Release 1.3 wires in nine of them (the BUFx4 and two INVx2 and NAND2 pairs of
+group 2_1, beside the register file's flags, and two pairs of group 3_1), so
+171 spares and every tie cell stay free for later changes.
+
 Power grid
 ----------
 
