@@ -35,3 +35,21 @@ batis_duc-1.1,setup_slack_ns,0.046268
 batis_duc-1.1,synth_cells,66685
 batis_duc-1.1,timed_endpoints,61385
 batis_duc-1.1,wire_length_um,393439
+batis_duc-1.3,bench_carrier_cycles_per_sample,18
+batis_duc-1.3,bench_dac_cycles_per_beat,6
+batis_duc-1.3,bench_loop_latency_cycles,629
+batis_duc-1.3,bench_obs_cycles_per_sample,2.25
+batis_duc-1.3,bench_obs_latency_spread_cycles,0
+batis_duc-1.3,cell_area_um2,10984.4
+batis_duc-1.3,core_area_um2,27174.8
+batis_duc-1.3,die_area_um2,28659.1
+batis_duc-1.3,excepted_endpoints,730
+batis_duc-1.3,exceptions,51
+batis_duc-1.3,hold_slack_ns,0.005889
+batis_duc-1.3,max_delays_ns,0.9
+batis_duc-1.3,period_ns,0.9042
+batis_duc-1.3,power_mw,47.2547
+batis_duc-1.3,setup_slack_ns,0.046745
+batis_duc-1.3,synth_cells,63132
+batis_duc-1.3,timed_endpoints,61687
+batis_duc-1.3,wire_length_um,374858
