@@ -21,3 +21,4 @@ hold-trim-no-padding,routed,37.1,0.0,7.2,22,0,11577.8
 hold-trim-no-padding-margin-12,routed,36.9,0.0,7.6,20,0,11589.4
 release-1.2-first,routed,34.5,0.0,5.0,,0,11016.0
 release-1.2,routed,39.3,0.0,2.9,,0,10984.4
+release-1.3,routed,39.3,0.0,2.9,,0,10984.4
