@@ -13,7 +13,9 @@ mkdir -p "$dir/in" "$dir/out"
 echo "eqcheck: reference of $TOP from the RTL"
 lib_args=()
 for lib in $LIBS_SS; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$TOP" -G "NUM_CARRIERS=$NUM_CARRIERS" "${lib_args[@]}" \
+parameter_args=()
+if [ -n "${NUM_CARRIERS:-}" ]; then parameter_args=(-G "NUM_CARRIERS=$NUM_CARRIERS"); fi
+gatesyn ref --top "$TOP" "${parameter_args[@]}" "${lib_args[@]}" \
   --remove-port scan_out -o "$dir/in/ref.v" --findings "$dir/in/findings.txt" $RTL_FILES
 
 # Copy the netlist without the scan outputs, which the chains drive

@@ -12,7 +12,12 @@ read_liberty {*}$::env(SYNTH_LIBS)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Read the design
-read_slang -top $top -G NUM_CARRIERS=$::env(NUM_CARRIERS) {*}$::env(RTL_FILES)
+# A top with its carrier count fixed inside, such as the two-carrier block, takes no parameter.
+set parameters {}
+if {$::env(NUM_CARRIERS) ne ""} {
+    lappend parameters -G NUM_CARRIERS=$::env(NUM_CARRIERS)
+}
+read_slang -top $top {*}$parameters {*}$::env(RTL_FILES)
 
 # Keep unit borders for a count by unit
 if {$::env(SYNTH_KEEP) ne ""} {

@@ -5,6 +5,7 @@ tools_default_goal := $(.DEFAULT_GOAL)
 TOP ?= batis_duc
 NUM_CARRIERS ?= 1
 BUILD_DIR ?= build
+DESIGN_FILE ?= design.json
 
 # Libraries and views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -33,8 +34,8 @@ MACRO_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 LEF_FILES := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # Sources
-ifneq ($(wildcard design.json),)
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
 else
 RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
