@@ -496,6 +496,7 @@ def lane_decode(words, running_disparity=-1):
 
 FLAGS_MASK = 0x00FFFF1F
 FLAG_LANE_DROPPED = 20
+LANE_DROPPED_MASK = 0xF << FLAG_LANE_DROPPED
 
 
 def lane_flag(first_bit, lane):
@@ -504,19 +505,33 @@ def lane_flag(first_bit, lane):
 
 
 def lane_word_dropped(in_data, buffer_running, buffer_full):
-    """True when a data word that the lane decodes is lost and sets its dropped flag.
+    """True when a data word that the lane decodes is lost and flips its drop toggle.
 
     buffer_running and buffer_full are the lane buffer as its write side sees it.
+    The event sets the lane's dropped flag only while a release runs (flags_after).
     """
     return bool(in_data) and (not buffer_running or bool(buffer_full))
 
 
-def flags_after(flags, events, clear=0):
+def flags_after(flags, events, clear=0, released=True):
     """FLAGS after one core cycle with the cycle's events and RW1C clear mask.
 
-    An event in the cycle of a clear sets its bit, so a clear never loses it.
+    released is STATUS bit 0 in the cycle in which the events reach the register
+    file. A lane word dropped event counts only while it is 1 and is discarded,
+    not held, otherwise. An event that counts sets its bit in the cycle of a
+    clear, so a clear never loses it.
     """
-    return ((int(flags) & ~int(clear)) | int(events)) & FLAGS_MASK
+    events = int(events)
+    if not released:
+        events &= ~LANE_DROPPED_MASK
+    return ((int(flags) & ~int(clear)) | events) & FLAGS_MASK
+
+
+def flags_over(flags, cycles):
+    """FLAGS after a run of core cycles, each given as (events, clear, released)."""
+    for events, clear, released in cycles:
+        flags = flags_after(flags, events, clear, released)
+    return flags
 
 
 # Welch estimator
@@ -790,6 +805,13 @@ def check_flag_rules(dropped=None, update=None):
         ((lane2 | 0x08, 0, 0x08), lane2),
         ((0x08, lane2, lane2), 0x08 | lane2),
         ((FLAGS_MASK, 0, 0), FLAGS_MASK),
+        ((0, lane2, 0, True), lane2),
+        ((0, lane2, 0, False), 0),
+        ((0, LANE_DROPPED_MASK | 0x08, 0, False), 0x08),
+        ((0, 0x000FFF10, 0, False), 0x000FFF10),
+        ((lane2, lane2, lane2, True), lane2),
+        ((lane2, lane2, lane2, False), 0),
+        ((lane2, 0, 0, False), lane2),
     ]
     wrong = [(case, expected) for case, expected in drop_cases if bool(dropped(*case)) != expected]
     wrong += [(case, expected) for case, expected in update_cases if update(*case) != expected]
@@ -829,7 +851,7 @@ def selftest():
         ("ACLR at 41-bit extremes", check_aclr()),
         ("loop step saturation", check_loop_saturation()),
         ("lane round trip", check_lanes(rng.integers(-32768, 32768, (512, 2)))),
-        ("lane word drops and FLAGS clear", check_flag_rules()),
+        ("lane word drops, the release gate and FLAGS clear", check_flag_rules()),
     ]
     failed = 0
     for name, (passed, detail) in checks:

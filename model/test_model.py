@@ -194,6 +194,20 @@ class CarrierPath(unittest.TestCase):
         self.assertTrue(np.array_equal(out[np.repeat(enable == 1, 3)], model.sat16(alone)))
         say("disabled instants give zeros and the path resumes from its state")
 
+    def test_second_carrier_disabled_alone(self):
+        rng = np.random.default_rng(6)
+        x = rng.integers(-12000, 12000, (40, 2, 2))
+        enable = np.array([1] * 12 + [0] * 9 + [1] * 19)
+        settings = [{"freq": 123456789, "gain": 30000}, {"freq": -98765432, "filter": 2, "enable": enable}]
+        out = model.dac_stream([row for row in x], settings, num_carriers=2)
+        first = model.carrier_path(x[:, 0], {"freq": 123456789, "gain": 30000})
+        second = model.carrier_path(x[enable == 1, 1], {"freq": -98765432, "filter": 2})
+        span = np.repeat(enable == 0, 3)
+        self.assertTrue(np.array_equal(out[span], model.sat16(first[span])))
+        both = model.combine([first[~span], second])
+        self.assertTrue(np.array_equal(out[~span], both))
+        say("two carriers: carrier 1 disabled adds zero, carrier 0 runs on, carrier 1 resumes from its state")
+
     def test_starved_instants_take_zero(self):
         inputs = [None, [[1000, 0], [0, 0]], None, [[1000, 0], [0, 0]]]
         out = model.dac_stream(inputs, [{}, {}])
@@ -458,11 +472,70 @@ class Flags(unittest.TestCase):
         self.assertFalse(passed, "the flag check passed a rule that ignores a full buffer")
 
     def test_flag_check_rejects_a_clear_that_wins(self):
-        def clear_wins(flags, events, clear=0):
+        def clear_wins(flags, events, clear=0, released=True):
+            if not released:
+                events &= ~model.LANE_DROPPED_MASK
             return (flags | events) & ~clear & model.FLAGS_MASK
         passed, detail = model.check_flag_rules(update=clear_wins)
         say(f"RW1C clear taking priority over a new event: {detail}")
         self.assertFalse(passed, "the flag check passed a clear that loses an event")
+
+    def test_flag_check_rejects_drops_flagged_without_a_release(self):
+        def any_time(flags, events, clear=0, released=True):
+            return ((flags & ~clear) | events) & model.FLAGS_MASK
+        passed, detail = model.check_flag_rules(update=any_time)
+        say(f"drop events flagged whether or not a release runs: {detail}")
+        self.assertFalse(passed, "the flag check passed drop flags set while no release runs")
+
+
+class ReleaseGate(unittest.TestCase):
+    lane2 = model.lane_flag(model.FLAG_LANE_DROPPED, 2)
+    break_flag = 0x08
+    sysref_phase = 0x10
+
+    def test_event_at_each_edge_of_released(self):
+        released = [0, 0, 1, 1, 1, 1, 0, 0, 0]
+        names = ["before the rise", "before the rise", "of the rise", "after the rise", "in the release",
+                 "before the fall", "of the fall", "after the fall", "after the fall"]
+        for at, name in enumerate(names):
+            cycles = [(self.lane2 if n == at else 0, 0, released[n]) for n in range(len(released))]
+            flags = model.flags_over(0, cycles)
+            self.assertEqual(flags, self.lane2 if released[at] else 0, f"drop event in the cycle {name}")
+        say("drop event set its flag exactly in the cycles with released at 1")
+
+    def test_clear_in_the_cycle_of_an_event(self):
+        self.assertEqual(model.flags_after(self.lane2, self.lane2, self.lane2, released=True), self.lane2)
+        self.assertEqual(model.flags_after(self.lane2, self.lane2, self.lane2, released=False), 0)
+        say("clear with an event: the event wins during a release, the clear wins without one")
+
+    def test_release_break_flags_only_the_lane_that_lost_a_word(self):
+        lanes = [model.lane_flag(model.FLAG_LANE_DROPPED, lane) for lane in range(4)]
+        cycles = [(0, 0, 1)] * 20 + [(self.lane2, 0, 1)] + [(0, 0, 1)] * 130
+        cycles += [(0, 0, 0), (self.break_flag, 0, 0)]
+        for n in range(400):
+            cycles.append((lanes[n % 4] if n % 9 == 0 else 0, 0, 0))
+        cycles += [(0, 0, 1)] * 50
+        flags = model.flags_over(0, cycles)
+        say(f"lane 2 overflow, break 131 cycles later, realignment with refused words: FLAGS {flags:08x}")
+        self.assertEqual(flags, self.lane2 | self.break_flag)
+
+    def test_lane_reset_sets_no_flag(self):
+        lane1 = model.lane_flag(model.FLAG_LANE_DROPPED, 1)
+        cycles = [(0, 0, 1)] * 4 + [(0, 0, 0), (self.break_flag, 0, 0)]
+        cycles += [(lane1 | (self.lane2 if n % 2 else 0), 0, 0) for n in range(200)]
+        cycles += [(0, 0, 1)] * 20
+        flags = model.flags_over(0, cycles)
+        self.assertEqual(flags, self.break_flag)
+        say(f"lane 1 reset with words refused on lanes 1 and 2 until the release: FLAGS {flags:08x}")
+
+    def test_rephase_inside_and_outside_the_band(self):
+        every_lane = model.LANE_DROPPED_MASK
+        outside = [(0, 0, 1), (self.sysref_phase, 0, 0), (self.break_flag, 0, 0)]
+        outside += [(every_lane, 0, 0)] * 300
+        inside = outside[:3] + [(0, 0, 0)] * 80 + [(0, 0, 1)] * 5 + [(every_lane, 0, 1)] + [(0, 0, 1)] * 10
+        self.assertEqual(model.flags_over(0, outside), self.sysref_phase | self.break_flag)
+        self.assertEqual(model.flags_over(0, inside), self.sysref_phase | self.break_flag | every_lane)
+        say("SYSREF re-phase: no drop flag while no release runs, every lane's once the release restarts deep")
 
 
 class CommandLine(unittest.TestCase):
