@@ -7,7 +7,14 @@ SHELL := /bin/bash
 
 # Release builds run at 8 threads, the count of the recorded runs
 THREADS := 8
-BUILD_DIR := build
+
+# The block that this tree lays out: Batis-DUC at two carriers, whose top fixes
+# the carrier count inside, in a build folder of its own
+TOP := batis_duc_2c
+NUM_CARRIERS :=
+DESIGN_FILE := design_2c.json
+BUILD_ROOT := build
+BUILD_DIR := $(BUILD_ROOT)/2c
 PNR_DIR ?= $(BUILD_DIR)/pnr
 STAGE_TIMEOUT ?= 3600
 
@@ -36,12 +43,12 @@ export MAX_ROUTING_LAYER := M7
 # utilization, ratio and growth figures give. The floorplan stage still
 # derives that outline from the netlist and reports how far it lies from the
 # frozen one.
-export DIE_AREA := 0 0 214.002 133.920
-export CORE_AREA := 2.16 2.16 211.842 131.760
+export DIE_AREA := 0 0 223.236 139.320
+export CORE_AREA := 2.16 2.16 221.076 137.160
 export CORE_UTILIZATION := 54
 export DIE_ASPECT_RATIO := 0.625
 export CORE_MARGIN := 2.16
-export PLACE_GROWTH := 9
+export PLACE_GROWTH := 7.8
 export MACRO_CHANNEL := 20
 export MACRO_HALO := 2.16
 export MACRO_STACK_GAP := 2
@@ -51,8 +58,9 @@ export LANE_PIN_WIDTH := 11.5
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export THRU_STAGE_REACH := 15
-# Pins stay where release 1.1 put them, which make pins-file writes again
-export FROZEN_PINS := flow/pins.txt
+# Pins keep the sides and order of the one-carrier block, whose list make
+# pins-file moves to this outline
+export FROZEN_PINS := flow/pins_2c.txt
 
 # Layout settings: placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
@@ -67,7 +75,7 @@ export SPARE_PREFIX := spare_
 export SPARE_CELLS := INVx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 AO22x1_ASAP7_75t_R 1 \
   BUFx4_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 2
 export SPARE_TIE_CELLS := TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
-export SPARE_GRID := 6 3
+export SPARE_GRID := 6 4
 
 # Layout settings: clock trees and repair
 export SLOW_LIB_FILES := $(LIBS_SS)
@@ -253,10 +261,11 @@ floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
 	@test ! -e $(PNR_DIR)/floorplan_bad.odb
 	@grep -h "FAIL frozen outline" $(PNR_DIR)/floorplan_bad_square.log $(PNR_DIR)/floorplan_bad_low.log
 
-# Continuous integration: sign-off groups of the current release on its
-# patched sources, the flow through global placement and its checks,
-# equivalence of its netlist and the early sign-off on its DEF
+# Continuous integration: the function checks of both blocks, the flow of
+# the two-carrier block through global placement and its checks, equivalence
+# of its netlist and the early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+ONE_CARRIER_CONFIG := signoff/batis_duc.toml
 
 .PHONY: flow-ci ci ci-function ci-layout signoff
 flow-ci: check-layout-global floorplan-bad
@@ -268,47 +277,83 @@ ci:
 
 ci-function:
 	python3 -m unittest model.test_model
+	$(MAKE) --no-print-directory lint LINT_TOP=batis_duc LINT_DESIGN=design.json
 	$(MAKE) --no-print-directory lint
-	$(MAKE) --no-print-directory eco-source
-	cd $(ECO_SOURCE) && python3 -m unittest model.test_model
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
+	signoff run $(ONE_CARRIER_CONFIG) -j 4 --only lock,design,bench --out $(BUILD_ROOT)/signoff/ci-function-1c
+	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 ci-layout:
 	$(MAKE) flow-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PNR_DIR)/$(TOP).global.v
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
 
-# Release that this one starts from, rebuilt from its commit for the frozen
-# comparison and the comparison of views. Its own Makefile builds it in
-# build/ of its copy. That Makefile has no default for PYTHON_EXE, so it is
-# passed down.
-BASE_RELEASE := 1.1
-BASE_COMMIT := a4e0dec
-BASE_THREADS ?= 6
-BASE_DIR := $(BUILD_DIR)/release-$(BASE_RELEASE)
-BASE_SOURCE := $(BASE_DIR)/source
-BASE_DEF := $(BASE_SOURCE)/build/eco/pnr/final.def
-BASE_VIEWS := $(BASE_SOURCE)/build/eco/views
+# Release 1.3, the one-carrier block, rebuilt from its release commit in a
+# folder of its own with that commit's Makefile, ECO stage and configuration:
+# release 1.2's routed design first, then the metal-only change. Its own
+# Makefile builds it in build/ of its copy and runs its sign-off there. That
+# Makefile has no default for PYTHON_EXE, so it is passed down.
+R13_COMMIT := 64fe918
+R13_THREADS ?= $(THREADS)
+R13_DIR := $(BUILD_ROOT)/release-1.3
+R13_SOURCE := $(R13_DIR)/source
+R13_BUILD := $(R13_SOURCE)/build
+R13_DEF := $(R13_BUILD)/eco/pnr/final.def
+R13_VIEWS := $(R13_BUILD)/eco/views
+# Digest of the routed DEF of release 1.3, from its release build
+R13_DEF_SHA256 := f05660293bfa547010e646b8b655dd6c649bb9985082a59823fed31028bfbc1c
 
-$(BASE_DIR)/commit.txt: FORCE
-	@mkdir -p $(BASE_DIR)
-	@echo $(BASE_COMMIT) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Release $(BASE_RELEASE): commit changed"; fi
+$(R13_DIR)/commit.txt: FORCE
+	@mkdir -p $(R13_DIR)
+	@echo $(R13_COMMIT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Release 1.3: commit changed"; fi
 
-$(BASE_DEF): $(BASE_DIR)/commit.txt
-	@git cat-file -e $(BASE_COMMIT)^{commit} || { echo "Release $(BASE_RELEASE): commit $(BASE_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(BASE_SOURCE) && mkdir -p $(BASE_SOURCE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_SOURCE)
-	$(MAKE) -C $(BASE_SOURCE) --no-print-directory eco-views THREADS=$(BASE_THREADS) PYTHON_EXE=$(PYTHON_EXE)
+$(R13_SOURCE)/Makefile: $(R13_DIR)/commit.txt
+	@git cat-file -e $(R13_COMMIT)^{commit} || { echo "Release 1.3: commit $(R13_COMMIT) is not in this clone"; exit 1; }
+	rm -rf $(R13_SOURCE) && mkdir -p $(R13_SOURCE)
+	git archive $(R13_COMMIT) | tar -x -C $(R13_SOURCE)
 	@test -s $@
 
-.PHONY: base-release pins-file
-base-release: $(BASE_DEF)
+# Run targets of release 1.3's Makefile in its copy: targets, arguments
+# Its make starts from a cleared environment, since this Makefile exports
+# settings of the two-carrier block that its own defaults would take up.
+release_13 = env -i PATH="$$PATH" HOME="$$HOME" TERM="$${TERM:-dumb}" $(MAKE) -C $(R13_SOURCE) --no-print-directory \
+  $(1) THREADS=$(R13_THREADS) PYTHON_EXE=$(PYTHON_EXE) $(2)
 
-# Write the pin list of the base release, which the floorplan stage follows
-pins-file: $(BASE_DEF)
-	python3 flow/pin_positions.py --def $(BASE_DEF) --output $(FROZEN_PINS) \
-	  --source "the routed DEF of release $(BASE_RELEASE) (commit $(BASE_COMMIT))"
+.PHONY: release-1.3-source release-1.3-gds release-1.3-def signoff-1.3 release-1.3
+release-1.3-source: $(R13_SOURCE)/Makefile
+
+release-1.3-gds: release-1.3-source
+	$(call release_13,gds views eco-gds eco-views)
+
+# The rebuilt DEF must equal the released one byte for byte.
+release-1.3-def: release-1.3-gds
+	@echo "$(R13_DEF_SHA256)  $(R13_DEF)" | sha256sum --check --status || { \
+	  echo "Release 1.3: $(R13_DEF) has digest $$(sha256sum < $(R13_DEF) | cut -c 1-64), not $(R13_DEF_SHA256)"; exit 1; }
+	@echo "Release 1.3: the rebuilt DEF equals the released one (sha256 $(R13_DEF_SHA256))"
+
+signoff-1.3: release-1.3-def
+	$(call release_13,signoff,SIGNOFF_ARGS="$(SIGNOFF_ARGS)" SIGNOFF_RECORD=)
+
+release-1.3: release-1.3-def
+	$(call release_13,release)
+
+# Move the one-carrier block's pin list, which release 1.1 placed, to this
+# outline, so that each pin keeps its side and its order within its interface
+ONE_CARRIER_PINS := flow/pins.txt
+ONE_CARRIER_DIE := 214.002 133.920
+
+.PHONY: pins-file
+pins-file:
+	python3 flow/pin_move.py --pins $(ONE_CARRIER_PINS) --from-die $(ONE_CARRIER_DIE) \
+	  --to-die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --corner-space $(PIN_CORNER_SPACE) --output $(FROZEN_PINS)
+
+# Write the supply feed points of this outline, where the parent's M8 straps
+# at the SoC's 21.6 um pitch cross the block's M7 supply pins
+POWER_FEEDS := signoff/power_feeds_2c.toml
+
+.PHONY: feeds-file
+feeds-file: $(FINAL_DEF)
+	python3 flow/power_feeds.py $(FINAL_DEF) $(POWER_FEEDS)
 
 # Sign-off: the routed design rebuilt to GDS, then the sign-off command beside
 # the own checks, which read the built design and never rebuild it
@@ -317,30 +362,16 @@ SIGNOFF_OUT ?= full
 SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 
-# Release 1.3 is the metal-only change of release 1.2, whose own views the
-# change's views are compared with.
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_1_3.toml
-
-.PHONY: signoff-run release signoff-1.2 signoff-run-1.2 release-1.2
-signoff: gds views eco-gds eco-synth eco-placed
-	$(MAKE) -j2 signoff-run own-checks-eco
+.PHONY: signoff-run release
+signoff: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds
+	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run:
-	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: gds views eco-gds eco-synth eco-placed
-	$(MAKE) -j2 signoff-run own-checks-eco SIGNOFF_OUT=release SIGNOFF_ARGS=--release
-
-# Release 1.2 alone, against release 1.1 rebuilt from its commit
-signoff-1.2: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
-	$(MAKE) -j2 signoff-run-1.2 own-checks
-
-signoff-run-1.2:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)-1.2
-
-release-1.2: gds $(PNR_DIR)/$(TOP).placed.def $(BASE_DEF)
-	$(MAKE) -j2 signoff-run-1.2 own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
+release: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds
+	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
   detail-route route gds eco layout-picture clean-pnr FORCE
@@ -582,10 +613,10 @@ check-gray-skew: check-gray-skew-bad
 check-gray-skew-bad:
 	@mkdir -p $(dir $(GRAY_BAD_DB))
 	INPUT_DB=$(detail_place_DB) OUTPUT_DB=$(GRAY_BAD_DB) MOVE_X=200 MOVE_Y=120 \
-	  MOVE_INSTANCE='g_lane[0].u_lane_fifo.write_gray_q[2]$$_DFFE_PP_' \
+	  MOVE_INSTANCE='u_duc.g_lane[0].u_lane_fifo.write_gray_q[2]$$_DFFE_PP_' \
 	  timeout $(CHECK_TIMEOUT) $(PNR) checks/move_instance.tcl > $(CHECK_DIR)/gray_skew_move.out 2>&1
 	@grep '^Move:' $(CHECK_DIR)/gray_skew_move.out
-	$(call expect_failure,gray-skew,$(call gray_skew,$(GRAY_BAD_DB),,ideal),g_lane[0].u_lane_fifo write pointer spread)
+	$(call expect_failure,gray-skew,$(call gray_skew,$(GRAY_BAD_DB),,ideal),u_duc.g_lane[0].u_lane_fifo write pointer spread)
 
 # SLVT share of the placed instances
 slvt = python3 checks/slvt_share.py --def $(1) --limit-pct $(SLVT_LIMIT_PCT)
@@ -609,24 +640,28 @@ check-size-bad:
 
 # Every instance pin of the RTL connected, with a copy that must fail
 # A pin left open reads 0 in the two-state bench and unknown in four-state
-# runs, so only this check sees it at once.
-LINT_DIR := $(CHECK_DIR)/lint
+# runs, so only this check sees it at once. LINT_TOP and LINT_DESIGN choose
+# the block: the two-carrier one by default, or batis_duc with design.json.
+LINT_TOP ?= $(TOP)
+LINT_DESIGN ?= $(DESIGN_FILE)
+LINT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LINT_DESIGN)"))["files"]))')
+LINT_DIR := $(CHECK_DIR)/lint/$(LINT_TOP)
 lint = timeout $(CHECK_TIMEOUT) verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING \
-  -Werror-PINMISSING --top-module $(TOP) $(1) $(MACRO_MODELS) tb/unit/ring_cell_models.sv
+  -Werror-PINMISSING --top-module $(LINT_TOP) $(1) $(MACRO_MODELS) tb/unit/ring_cell_models.sv
 
 .PHONY: lint lint-bad
 lint: lint-bad
-	$(call lint,$(RTL_FILES)) > $(LINT_DIR)/lint.out 2>&1 || { grep '^%' $(LINT_DIR)/lint.out | head; \
-	  echo "CHECK FAIL lint: an instance pin of $(TOP) is open"; exit 1; }
-	@echo "Lint: every instance pin of $(TOP) is connected"
+	$(call lint,$(LINT_FILES)) > $(LINT_DIR)/lint.out 2>&1 || { grep '^%' $(LINT_DIR)/lint.out | head; \
+	  echo "CHECK FAIL lint: an instance pin of $(LINT_TOP) is open"; exit 1; }
+	@echo "Lint: every instance pin of $(LINT_TOP) is connected"
 
 # Copy the RTL with the estimator's scan_en left open
 lint-bad:
 	@rm -rf $(LINT_DIR) && mkdir -p $(LINT_DIR)/bad
-	@cp $(RTL_FILES) $(LINT_DIR)/bad/
-	sed -i '/u_welch (/,/);/{/\.scan_en /d}' $(LINT_DIR)/bad/$(TOP).sv
-	@! cmp -s rtl/$(TOP).sv $(LINT_DIR)/bad/$(TOP).sv
-	@if $(call lint,$(addprefix $(LINT_DIR)/bad/,$(notdir $(RTL_FILES)))) > $(LINT_DIR)/bad.out 2>&1; then \
+	@cp $(LINT_FILES) $(LINT_DIR)/bad/
+	sed -i '/u_welch (/,/);/{/\.scan_en /d}' $(LINT_DIR)/bad/batis_duc.sv
+	@! cmp -s rtl/batis_duc.sv $(LINT_DIR)/bad/batis_duc.sv
+	@if $(call lint,$(addprefix $(LINT_DIR)/bad/,$(notdir $(LINT_FILES)))) > $(LINT_DIR)/bad.out 2>&1; then \
 	  echo "FAIL: lint passed an open scan_en pin"; exit 1; fi
 	@grep -q "Instance has missing pin: 'scan_en'" $(LINT_DIR)/bad.out || { \
 	  echo "FAIL: lint failed for another reason"; grep '^%' $(LINT_DIR)/bad.out | head -3; exit 1; }
@@ -635,7 +670,7 @@ lint-bad:
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
-  gray-skew-report latency views check-parent check-views-against
+  gray-skew-report latency views check-parent
 
 .PHONY: own-checks
 own-checks:
@@ -664,7 +699,7 @@ own-checks:
 # and eco/NAME/eco.mk may hold its settings: make eco-gds ECO_NAME=NAME.
 # Release 1.1 was made this way on release 1.0, and release 1.3 is made so on
 # release 1.2 from its spare cells alone.
-ECO_NAME ?= release-1.3
+ECO_NAME ?=
 -include eco/$(ECO_NAME)/eco.mk
 ECO_STAGE ?= change
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))

@@ -1,7 +1,7 @@
 # Gray pointer bus skew
 
-set fifos {g_lane[0].u_lane_fifo g_lane[1].u_lane_fifo g_lane[2].u_lane_fifo g_lane[3].u_lane_fifo
-           u_request_fifo u_reply_fifo}
+set fifos {u_duc.g_lane[0].u_lane_fifo u_duc.g_lane[1].u_lane_fifo u_duc.g_lane[2].u_lane_fifo
+           u_duc.g_lane[3].u_lane_fifo u_duc.u_request_fifo u_duc.u_reply_fifo}
 set corners {ss ff}
 
 proc ps {seconds} {

@@ -66,5 +66,5 @@ gray-skew-report: gray-skew-report-bad
 
 # The moved flop of the check's own bad case must show as a failing row
 gray-skew-report-bad: check-gray-skew-bad
-	$(call expect_failure,gray-skew,GRAY_REPORT=$(GRAY_BAD_REPORT) $(call gray_skew,$(GRAY_BAD_DB),,ideal),g_lane[0].u_lane_fifo write pointer spread)
-	@grep -E '^ss +g_lane\[0\]\.u_lane_fifo write .* FAIL$$' $(GRAY_BAD_REPORT)
+	$(call expect_failure,gray-skew,GRAY_REPORT=$(GRAY_BAD_REPORT) $(call gray_skew,$(GRAY_BAD_DB),,ideal),u_duc.g_lane[0].u_lane_fifo write pointer spread)
+	@grep -E '^ss +u_duc\.g_lane\[0\]\.u_lane_fifo write .* FAIL$$' $(GRAY_BAD_REPORT)

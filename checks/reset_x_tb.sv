@@ -1,5 +1,10 @@
 // Reset unknown-value testbench
 
+// Block under test
+`ifndef DUT_MODULE
+`define DUT_MODULE batis_duc
+`endif
+
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -26,7 +31,7 @@ module reset_x_tb;
   logic [19:0]  scan_out;
 
   // Hold every other input at a known idle value
-  batis_duc dut (
+  `DUT_MODULE dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
     .thru_in         ('0),

@@ -1,5 +1,10 @@
 // Scan shift testbench
 
+// Block under test
+`ifndef DUT_MODULE
+`define DUT_MODULE batis_duc
+`endif
+
 `timescale 1ns/10ps
 
 module scan_shift_tb;
@@ -13,7 +18,7 @@ module scan_shift_tb;
   logic [19:0] scan_out;
 
   // Hold test mode and scan enable high, and every reset inactive
-  batis_duc dut (
+  `DUT_MODULE dut (
     .core_clk        (1'b0),
     .core_rst_n      (1'b1),
     .thru_in         ('0),

@@ -159,12 +159,13 @@ proc level_crossing {sync from_clock} {
 }
 
 # Lane FIFOs, status into the core and resynchronization requests out of it
+# The two-carrier top holds the block as its one instance, u_duc.
 foreach lane {0 1 2 3} {
-    fifo_crossing g_lane\[$lane\].u_lane_fifo lane${lane}_clk core_clk
-    level_crossing g_lane\[$lane\].u_status_sync lane${lane}_clk
-    level_crossing g_lane\[$lane\].u_resync_sync core_clk
+    fifo_crossing u_duc.g_lane\[$lane\].u_lane_fifo lane${lane}_clk core_clk
+    level_crossing u_duc.g_lane\[$lane\].u_status_sync lane${lane}_clk
+    level_crossing u_duc.g_lane\[$lane\].u_resync_sync core_clk
 }
 
 # Ring request and reply FIFOs
-fifo_crossing u_request_fifo ring_clk core_clk
-fifo_crossing u_reply_fifo core_clk ring_clk
+fifo_crossing u_duc.u_request_fifo ring_clk core_clk
+fifo_crossing u_duc.u_reply_fifo core_clk ring_clk

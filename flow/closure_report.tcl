@@ -531,10 +531,10 @@ proc pins_matching {pattern} {
 # Worst setup paths of each group
 set groups [list \
   carrier_mac [list -to [pins_matching {u_carrier_path\.u_channel_filter\..*u_multiply_accumulate\.}]] {} \
-  window_multiplier [list -to [pins_matching {^u_welch\.u_window_multiplier\.}]] {} \
-  fft_twiddle [list -to [pins_matching {^u_welch\.u_fft\.u_twiddle[0-9]}]] {} \
+  window_multiplier [list -to [pins_matching {^(?:u_duc\.)?u_welch\.u_window_multiplier\.}]] {} \
+  fft_twiddle [list -to [pins_matching {^(?:u_duc\.)?u_welch\.u_fft\.u_twiddle[0-9]}]] {} \
   accumulator [list -to [pins_matching \
-    {^u_welch\.(u_acc_bank[01]\.|u_power_accumulator\.(memory_word_q|write_low_q|write_high_q))}]] {} \
+    {^(?:u_duc\.)?u_welch\.(u_acc_bank[01]\.|u_power_accumulator\.(memory_word_q|write_low_q|write_high_q))}]] {} \
   input_ports [list -from [all_inputs -no_clocks]] {} \
   output_ports [list -to [all_outputs]] {} \
   crossings [list -to [pins_matching {_sync\.stage_q}]] path_delay \

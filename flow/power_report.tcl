@@ -2,32 +2,32 @@
 
 # Units by instance name, first match wins
 set unit_patterns {
-  {^g_carrier\[(\d+)\]\.u_carrier_path\.u_channel_filter\.} {carrier \1 channel filter}
-  {^g_carrier\[(\d+)\]\.u_carrier_path\.u_interp3\.} {carrier \1 interpolator}
-  {^g_carrier\[(\d+)\]\.u_carrier_path\.u_nco\.} {carrier \1 NCO}
-  {^g_carrier\[(\d+)\]\.u_carrier_path\.u_mixer_gain\.} {carrier \1 mixer and gain}
-  {^g_carrier\[(\d+)\]\.u_carrier_path\.} {carrier \1 path control}
-  {^u_carrier_ingress\.} {carrier ingress}
-  {^u_combiner\.} {combiner}
-  {^u_thru_pipe\.} {through bus}
-  {^g_lane\[(\d+)\]\.u_lane_rx\.} {lane \1 receiver}
-  {^g_lane\[(\d+)\]\.u_lane_fifo\.} {lane \1 FIFO}
-  {^g_lane\[(\d+)\]\.u_lane_clock_mux\.} {clock tree}
-  {^g_lane\[(\d+)\]\.} {lane \1 synchronizers}
-  {^u_lane_align\.} {lane alignment}
-  {^u_welch\.u_fft\.u_stage(\d)\.} {FFT stage \1}
-  {^u_welch\.u_fft\.u_fft_delay(\d)_ram\.} {FFT stage \1}
-  {^u_welch\.u_fft\.u_twiddle\d\.} {FFT twiddle multipliers}
-  {^u_welch\.u_fft\.} {FFT input and output}
-  {^u_welch\.(u_window_multiplier\.|u_window_ram\.|window_|ring_window_)} {window}
-  {^u_welch\.(u_overlap_ram\.|arrival_|queue_|written_q|buffer_|fetch_word|fetching_q|overlap_|read_landed|read_sent|replay_|feed_|write_filling)} {overlap and feed}
-  {^u_welch\.(u_power_accumulator\.|u_acc_bank\d\.|bin_|bins_done|bank_read_select|spectrum_|high_|pair_low)} {power accumulator}
-  {^u_welch\.g_band\[} {band integration}
-  {^u_welch\.} {welch control}
-  {^u_loop_ctrl\.} {loop controller}
-  {^u_regfile\.} {register file}
-  {^u_ring_node\.} {ring node}
-  {^u_(request|reply)_fifo\.} {ring FIFOs}
+  {^(?:u_duc\.)?g_carrier\[(\d+)\]\.u_carrier_path\.u_channel_filter\.} {carrier \1 channel filter}
+  {^(?:u_duc\.)?g_carrier\[(\d+)\]\.u_carrier_path\.u_interp3\.} {carrier \1 interpolator}
+  {^(?:u_duc\.)?g_carrier\[(\d+)\]\.u_carrier_path\.u_nco\.} {carrier \1 NCO}
+  {^(?:u_duc\.)?g_carrier\[(\d+)\]\.u_carrier_path\.u_mixer_gain\.} {carrier \1 mixer and gain}
+  {^(?:u_duc\.)?g_carrier\[(\d+)\]\.u_carrier_path\.} {carrier \1 path control}
+  {^(?:u_duc\.)?u_carrier_ingress\.} {carrier ingress}
+  {^(?:u_duc\.)?u_combiner\.} {combiner}
+  {^(?:u_duc\.)?u_thru_pipe\.} {through bus}
+  {^(?:u_duc\.)?g_lane\[(\d+)\]\.u_lane_rx\.} {lane \1 receiver}
+  {^(?:u_duc\.)?g_lane\[(\d+)\]\.u_lane_fifo\.} {lane \1 FIFO}
+  {^(?:u_duc\.)?g_lane\[(\d+)\]\.u_lane_clock_mux\.} {clock tree}
+  {^(?:u_duc\.)?g_lane\[(\d+)\]\.} {lane \1 synchronizers}
+  {^(?:u_duc\.)?u_lane_align\.} {lane alignment}
+  {^(?:u_duc\.)?u_welch\.u_fft\.u_stage(\d)\.} {FFT stage \1}
+  {^(?:u_duc\.)?u_welch\.u_fft\.u_fft_delay(\d)_ram\.} {FFT stage \1}
+  {^(?:u_duc\.)?u_welch\.u_fft\.u_twiddle\d\.} {FFT twiddle multipliers}
+  {^(?:u_duc\.)?u_welch\.u_fft\.} {FFT input and output}
+  {^(?:u_duc\.)?u_welch\.(u_window_multiplier\.|u_window_ram\.|window_|ring_window_)} {window}
+  {^(?:u_duc\.)?u_welch\.(u_overlap_ram\.|arrival_|queue_|written_q|buffer_|fetch_word|fetching_q|overlap_|read_landed|read_sent|replay_|feed_|write_filling)} {overlap and feed}
+  {^(?:u_duc\.)?u_welch\.(u_power_accumulator\.|u_acc_bank\d\.|bin_|bins_done|bank_read_select|spectrum_|high_|pair_low)} {power accumulator}
+  {^(?:u_duc\.)?u_welch\.g_band\[} {band integration}
+  {^(?:u_duc\.)?u_welch\.} {welch control}
+  {^(?:u_duc\.)?u_loop_ctrl\.} {loop controller}
+  {^(?:u_duc\.)?u_regfile\.} {register file}
+  {^(?:u_duc\.)?u_ring_node\.} {ring node}
+  {^(?:u_duc\.)?u_(request|reply)_fifo\.} {ring FIFOs}
   {_clock_(mux|gate)\.} {clock tree}
   {_reset_sync\.} {reset synchronizers}
 }
