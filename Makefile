@@ -129,8 +129,8 @@ detail_place_INPUTS := $(PNR_SDC)
 timing_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 timing_INPUTS := flow/scenes.tcl $(PNR_SDC) $(SHIFT_SDC)
 clock_tree_SETTINGS := $(timing_SETTINGS) TEST_CLOCK_PORT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_ARGS CELL_PAD_IN_SITES MACRO_HALO
-clock_tree_INPUTS := $(timing_INPUTS)
+  CTS_ARGS CELL_PAD_IN_SITES MACRO_HALO SCAN_CHAINS SCAN_CHAIN_FILE
+clock_tree_INPUTS := $(timing_INPUTS) flow/scan_order.tcl
 clock_repair_SETTINGS := $(timing_SETTINGS) CTS_WIRE_LAYER CELL_PAD_IN_SITES SETUP_MARGIN \
   HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_LAST_CELLS
 clock_repair_INPUTS := $(timing_INPUTS)
@@ -310,7 +310,7 @@ $(R13_DIR)/commit.txt: FORCE
 $(R13_SOURCE)/Makefile: $(R13_DIR)/commit.txt
 	@git cat-file -e $(R13_COMMIT)^{commit} || { echo "Release 1.3: commit $(R13_COMMIT) is not in this clone"; exit 1; }
 	rm -rf $(R13_SOURCE) && mkdir -p $(R13_SOURCE)
-	git archive $(R13_COMMIT) | tar -x -C $(R13_SOURCE)
+	git archive $(R13_COMMIT) | tar -x -m -C $(R13_SOURCE)
 	@test -s $@
 
 # Run targets of release 1.3's Makefile in its copy: targets, arguments

@@ -110,6 +110,9 @@ foreach item $macro_pins {
   incr count
 }
 
+# Order the scan chains by clock leaf
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Legalize the tree cells
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES) -right $::env(CELL_PAD_IN_SITES)
 detailed_placement
