@@ -324,6 +324,24 @@ def check_spares(check, facts):
                  f"at most {SPARE_REACH_UM} um, over {len(spans)} row spans")
 
 
+def check_clock_gates(check, facts):
+    gates = facts["clock_gates"]
+    series = [g for g in gates if g["source_gate"]]
+    check.expect("clock gates in series", gates and not series,
+                 f"{len(gates)} gates, {len(series)} driven by another gate"
+                 + (f" (first: {series[0]['name']} from {series[0]['source_gate']})" if series else ""))
+    paths = sorted({int(m.group(1)) for g in gates
+                    for m in [re.search(r"g_carrier\\?\[(\d+)\\?\]\.u_carrier_", g["name"])] if m})
+    check.expect("carrier path gates", paths == list(range(len(paths))) and len(paths) > 0,
+                 f"carrier paths {', '.join(map(str, paths)) or 'none'} have gates")
+    for path in paths:
+        mark = re.compile(r"g_carrier\\?\[%d\\?\]\." % path)
+        branch = [g for g in gates if mark.search(g["name"]) and "u_carrier_clock_gate" in g["name"]]
+        banks = [g for g in gates if mark.search(g["name"]) and ".u_carrier_path." in g["name"]]
+        check.expect(f"carrier path {path} gates", len(branch) == 1 and len(banks) > 0,
+                     f"{len(branch)} branch gate, {len(banks)} bank gates")
+
+
 def check_layers(check, facts):
     settings = facts["settings"]
     lowest = settings["MIN_ROUTING_LAYER"]
@@ -361,6 +379,7 @@ def main():
         check_pins(check, facts)
         check_scan(check, facts)
         check_layers(check, facts)
+        check_clock_gates(check, facts)
         check_spares(check, spare_facts)
     except (OSError, ValueError, KeyError, TypeError, IndexError, AttributeError) as error:
         print(f"FAIL facts: cannot check {args.facts}: {error!r}")

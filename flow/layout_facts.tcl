@@ -340,6 +340,35 @@ foreach net [$block getNets] {
   }
 }
 
+# Trace each clock gate's clock input to the cell that drives it
+# Clock buffers and inverters are passed, so a gate that another gate drives
+# shows that gate as its source.
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set source ""
+  while {$net != "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set upstream [$driver getInst]
+    set master [[$upstream getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set source [$upstream getName]
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV)} $master]} {
+      break
+    }
+    set net [[$upstream getFirstInput] getNet]
+  }
+  lappend clock_gates [object_of name [text [$inst getName]] source_gate [text $source]]
+}
+
 # Write the facts
 set utilization [expr {$::utilization}]
 set facts [object_of \
@@ -354,6 +383,7 @@ set facts [object_of \
   scan_flops $scan_flops chained_flops $chained \
   rows [array_of $rows] \
   spares $spares \
+  clock_gates [array_of $clock_gates] \
   signal_wire_layers [array_of [lmap layer [dict keys $wire_layers] {text $layer}]]]
 set file [open $::env(FACTS_FILE) w]
 puts $file $facts
