@@ -288,7 +288,7 @@ ci-layout:
 	signoff run $(SIGNOFF_CONFIG) -j 4 --early $(PNR_DIR)/$(TOP).global.def --out $(BUILD_DIR)/signoff/ci-early
 
 # Release 1.3, the one-carrier block, rebuilt from its release commit in a
-# folder of its own with that commit's Makefile, ECO stage and configuration:
+# clone of its own with that commit's Makefile, ECO stage and configuration:
 # release 1.2's routed design first, then the metal-only change. Its own
 # Makefile builds it in build/ of its copy and runs its sign-off there. That
 # Makefile has no default for PYTHON_EXE, so it is passed down.
@@ -309,8 +309,9 @@ $(R13_DIR)/commit.txt: FORCE
 
 $(R13_SOURCE)/Makefile: $(R13_DIR)/commit.txt
 	@git cat-file -e $(R13_COMMIT)^{commit} || { echo "Release 1.3: commit $(R13_COMMIT) is not in this clone"; exit 1; }
-	rm -rf $(R13_SOURCE) && mkdir -p $(R13_SOURCE)
-	git archive $(R13_COMMIT) | tar -x -m -C $(R13_SOURCE)
+	rm -rf $(R13_SOURCE)
+	git clone --quiet --no-checkout . $(R13_SOURCE)
+	git -C $(R13_SOURCE) checkout --quiet --detach $(R13_COMMIT)
 	@test -s $@
 
 # Run targets of release 1.3's Makefile in its copy: targets, arguments
