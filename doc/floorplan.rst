@@ -1,48 +1,48 @@
 Floorplan, clocking and power
 =============================
 
-This guide gives the physical plan of ``batis_duc`` and derives its main
-sizes. Figures marked as measured come from the routed design of the release
-build (run record Release 1.0, one carrier, RTL commit ff9c0db).
+This guide gives the physical plan of ``batis_duc_2c``, Batis-DUC at two
+carriers, which this tree lays out, and derives its main sizes. The
+one-carrier block ``batis_duc`` (release 1.3) follows the same plan in its own
+outline, and its figures stand beside the derivative's where they differ.
+Figures marked as measured come from the routed design of the release 1.4
+build (run record Release 1.4).
 
 Size
 ----
-
-The block is built with one carrier, and its measured size is the planned
-size, in place of the statement of work's estimate of about 50,000 placed
-instances.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - One carrier
+     - Two carriers
      - Run record
-   * - Cells synthesized, one carrier
+   * - Cells synthesized, first synthesis
      - 65,582
-     - Carrier count from the first synthesis
-   * - Cells synthesized, two carriers
      - 81,540
      - Carrier count from the first synthesis
-   * - Placed instances, one carrier, routed (measured)
-     - 73,275
-     - Release 1.0
+   * - Cells synthesized, release RTL
+     - 63,132 (release 1.3)
+     - 74,805 (release 1.4)
+     - Release 1.3, Release 1.4
+   * - Placed instances, routed (measured)
+     - 69,698
+     - 81,542
+     - Release 1.2, Release 1.4
 
 Placed instances are the standard cells and macros without tap, fill and decap
-cells. Placement adds port buffers, the clock trees and about 2,300 hold
-buffers (most of them ``HB`` delay cells) to the synthesized cells. The Welch
-estimator alone synthesizes to about 34,700 cells against an estimate of
-17,000, mostly in the FFT's flip-flop delay lines with their hold
-multiplexers. Nothing was added or cut to approach the estimate, and one
-carrier is the accepted count nearest it.
-The specification, section Size, breaks the cells down by unit.
+cells. Placement adds port buffers, the clock trees and hold buffers to the
+synthesized cells. The second carrier path adds about 10,200 cells, and the
+bank gates of release 1.2 take back most of the rest of the first synthesis's
+difference. The specification, section Size, breaks the cells down by unit.
 
 Outline
 -------
 
-The die and core were frozen with the RTL at commit ff9c0db. The flow
-settings of the floorplan stage hold them as figures, so every rebuild keeps
-this outline.
+The die and core were frozen before placement, from the two-carrier netlist
+of the release RTL. The flow settings of the floorplan stage hold them as
+figures, so every rebuild keeps this outline.
 
 .. list-table::
    :header-rows: 1
@@ -51,11 +51,11 @@ this outline.
      - Value
      - Meaning
    * - ``DIE_AREA``
-     - 0 0 214.002 133.920
-     - die, 214.002 x 133.920 um
+     - 0 0 223.236 139.320
+     - die, 223.236 x 139.320 um
    * - ``CORE_AREA``
-     - 2.16 2.16 211.842 131.760
-     - core, 209.682 x 129.600 um, 480 rows of 3,883 sites
+     - 2.16 2.16 221.076 137.160
+     - core, 218.916 x 135.000 um, 500 rows of 4,054 sites
    * - ``CORE_UTILIZATION``
      - 54
      - utilization from which the outline is derived (%)
@@ -66,22 +66,23 @@ this outline.
      - 2.16
      - margin from die to core (um)
    * - ``PLACE_GROWTH``
-     - 9
+     - 7.8
      - growth from the synthesized cells to the routed design (%)
 
-The die is 28,659.1 um\ :sup:`2`, within the specification's goal of at most
-28,660 um\ :sup:`2`, with a ratio of 1.598 and the long side east to west.
+The die is 31,101.2 um\ :sup:`2` with a ratio of 1.602 and the long side
+east to west. The sign-off configuration holds it as a goal
+(``die_area_um2`` at most 31,102). The one-carrier block's die is
+214.002 x 133.920 um.
 
-The frozen figures were found as follows. The core is sized so that standard
-cells, taps and macros fill 54% of it once the design is routed, with its
-clock trees and hold buffers. The synthesized cells are measured at the area
-of their scan twins, 9% is added for placement repair, port buffers, clock
-trees and hold repair, the 2,712 um\ :sup:`2` of the six macros are added and
-the sum is divided by 0.54. The die is then the core with a 2.16 um margin, in
-the ratio 1.6 to 1 with the long side east to west, rounded to whole rows and
-sites. The growth of 9% is the one measured from the synthesized netlist to
-the routed design in the run record First route, where a growth of 4% left
-the routed design at 56.2%.
+The core is sized so that standard cells, taps and macros fill 54% of it once
+the design is routed, with its clock trees and hold buffers. The synthesized
+cells are measured at the area of their scan twins, the growth measured from
+synthesis to the routed design of release 1.2 is added, then the
+2,712 um\ :sup:`2` of the six macros, and the sum is divided by 0.54. The die
+is the core with a 2.16 um margin, in the ratio 1.6 to 1 with the long side
+east to west, rounded to whole rows and sites. Release 1.2 synthesized to
+10,278.8 um\ :sup:`2` at scan twins' area and routed to 10,984.4 um\ :sup:`2`
+of cells and 96.4 um\ :sup:`2` of taps, a growth of 7.8%.
 
 .. list-table::
    :header-rows: 1
@@ -89,25 +90,27 @@ the routed design at 56.2%.
    * - Figure
      - Value
    * - Synthesized cells at their scan twins' area
-     - 10,976 um\ :sup:`2`
+     - 12,287.4 um\ :sup:`2`
+   * - Growth, release 1.2 synthesized to routed
+     - 7.8%
    * - Macro area
      - 2,712 um\ :sup:`2`
    * - Core for 54%
-     - 27,178 um\ :sup:`2`, rounded to 209.682 x 129.600 um
-       (27,174.8 um\ :sup:`2`)
+     - 29,551.5 um\ :sup:`2`, rounded to 218.916 x 135.000 um
+       (29,553.7 um\ :sup:`2`)
    * - Die
-     - 214.002 x 133.920 um (ratio 1.598)
-   * - Standard-cell area, routed (measured)
-     - 11,606 um\ :sup:`2`
+     - 223.236 x 139.320 um (ratio 1.602)
+   * - Utilization, placed (measured)
+     - 52.53%
    * - Utilization, routed (measured)
-     - 53.04%
+     - 53.44%
 
 The floorplan stage still derives the 54% outline from the netlist that it
 reads, in the same way, and reports how far that outline lies from the frozen
-die in width, height and area. A netlist that grows therefore shows in that
-report and in the utilization, while the outline stays. The stage stops
-before it places anything when the frozen outline can no longer hold the
-design:
+die in width, height and area (0.00% on the release netlist). A netlist that
+grows therefore shows in that report and in the utilization, while the
+outline stays. The stage stops before it places anything when the frozen
+outline can no longer hold the design:
 
 * its ratio lies more than 1% from 1.6 to 1, or its long side runs north to
   south,
@@ -137,18 +140,18 @@ west to east.
    * - 1
      - ``u_overlap_ram`` (fakeram7_128x64)
      - ``u_window_ram`` (fakeram7_256x32)
-     - x = 121.66 um
+     - x = 130.90 um
    * - 2
      - ``u_fft_delay1_ram`` (fakeram7_128x64)
      - ``u_fft_delay2_ram`` (fakeregfile_64x64)
-     - x = 158.38 um
+     - x = 167.62 um
    * - 3
      - ``u_acc_bank0`` (fakeram_256x64)
      - ``u_acc_bank1`` (fakeram_256x64)
-     - x = 195.12 um
+     - x = 204.36 um
 
 The tallest column (two 42 um banks and a 2 um gap) ends at y = 89.52 um,
-which leaves a corridor of 42.2 um along the north edge with no macro in it.
+which leaves a corridor of 47.6 um along the north edge with no macro in it.
 Each channel in front of a pin edge is 20 um wide, above the 18 um that keeps
 its rows long enough for taps (rows under 14 um get none), and holds the logic
 that drives that column. Macro stacks keep a 2 um gap on a 2.16 um step, so
@@ -193,7 +196,84 @@ Pins and regions
 
 The through bus has exactly two register stages. The first is kept within
 15 um of the west pins and the second within 15 um of the east pins, so the
-traverse of about 200 um is one full cycle on M4 and M6 in the corridor.
+traverse of about 210 um is one full cycle on M4 and M6 in the corridor.
+
+Every pin keeps its side and its order within its interface from the
+one-carrier block's list, which release 1.1 placed. ``make pins-file`` moves
+that list to this outline (``flow/pin_move.py``): west and east pins move up
+with the through-bus pins by 5.376 um, 28 pairs of M4 and M6 tracks, the
+clock, reset and test pins of the north centre move with the middle by
+4.608 um, and the ring pins in the north-west and every south pin stay where
+they were. The floorplan stage places the 962 pins as the moved list gives
+them.
+
+Placement by unit
+-----------------
+
+Placement follows the data flow from the pins. The table gives where each
+unit's registers lie in the placed design (mean and the middle 80%, um),
+measured on the register names, since synthesis leaves the logic unnamed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - x
+     - y
+   * - carrier path 0
+     - 2,326
+     - 25 (6 to 44)
+     - 67 (34 to 97)
+   * - carrier path 1
+     - 2,326
+     - 51 (28 to 70)
+     - 101 (65 to 131)
+   * - carrier ingress
+     - 137
+     - 13 (3 to 21)
+     - 101 (85 to 116)
+   * - combiner
+     - 172
+     - 22 (17 to 25)
+     - 15 (6 to 23)
+   * - lanes and their FIFOs
+     - 2,845
+     - 75 (37 to 108)
+     - 26 (7 to 48)
+   * - lane alignment
+     - 274
+     - 97 (52 to 110)
+     - 38 (18 to 58)
+   * - estimator
+     - 7,613
+     - 163 (121 to 199)
+     - 84 (24 to 128)
+   * - loop controller
+     - 369
+     - 99 (83 to 119)
+     - 70 (56 to 89)
+   * - register file
+     - 461
+     - 99 (91 to 107)
+     - 74 (61 to 95)
+   * - ring node
+     - 334
+     - 82 (70 to 93)
+     - 129 (123 to 135)
+
+Both carrier paths fill the west half, each beside its slot of the carrier
+stream pins, and the combiner lies at the south-west by the DAC pins. The
+one-carrier pin order puts most of slot 1 (``s_carrier_tdata[58:32]``) north
+of slot 0, so path 1 lies north of path 0 and its top reaches into the
+corridor's west end. The plan asked for path 0 north of path 1 as well as
+each path beside its slot, which this pin order does not allow together. The
+register file sits between the carrier paths, the lanes and the estimator,
+whose settings it holds, rather than in the north-west. Fencing the units
+into the plan's places was tried and dropped: the placer keeps every other
+cell out of a unit's region, so the regions took the units' own logic and the
+spare groups out of them and detailed placement failed on 36 overlapping
+spare cells (run record Release 1.4, section Floorplan).
 
 Clocking
 --------
@@ -255,21 +335,19 @@ buffers, muxes and gates are LVT. Skew is bounded at 80 ps in every domain.
 Spare cells
 -----------
 
-Eighteen groups of spare cells serve later metal-only changes. Each group
+Twenty-four groups of spare cells serve later metal-only changes. Each group
 holds two INVx2, two NAND2x1, two NOR2x1, one AO22x1 (a 2:1 multiplexer with a
 spare inverter on the select, since the design has no MUX2 cell), one BUFx4
 for a long net and two SDFHx1, the design's flop, with a TIELO that ties every
-input and a TIEHI left free as a spare constant. That is 216 cells and
-27.3 um2, all RVT, named ``spare_`` followed by the group and cell. The groups
-lie on a 6 x 3 grid over the core (pitches 34.95 and 43.20 um), moved to the
-nearest row with room where a point falls on a memory, a halo or the through
-bus corridor, so that every row point lies within 30 um of a group. The stitch
-stage places them fixed after the chains, so they join no chain, no clock tree
-and no repair, and the layout check counts them and measures the spread.
-
-Release 1.3 wires in nine of them (the BUFx4 and two INVx2 and NAND2 pairs of
-group 2_1, beside the register file's flags, and two pairs of group 3_1), so
-171 spares and every tie cell stay free for later changes.
+input and a TIEHI left free as a spare constant. That is 288 cells, all RVT,
+named ``spare_`` followed by the group and cell. The groups lie on a 6 x 4
+grid over the core (pitches 36.5 and 33.8 um), moved to the nearest row with
+room where a point falls on a memory, a halo or a through-bus stage region,
+so that every row point lies within 30 um of a group. The one-carrier block's
+6 x 3 grid would leave points 29 to 30 um from a group in this core; the
+6 x 4 grid leaves at most 26.7 um (measured). The stitch stage places them
+fixed after the chains, so they join no chain, no clock tree and no repair,
+and the layout check counts them and measures the spread. None is used.
 
 Power grid
 ----------
@@ -291,5 +369,33 @@ Scan
 Every flip-flop except those of the reset synchronizers is swapped for a scan
 flop after the floorplan. The chains are stitched by location after global
 placement, each within one clock domain: 15 chains on ``core_clk``, one for
-each lane clock and one on ``ring_clk``. In the measured run the core chains
-hold 784 or 785 flops, each lane chain 656 and the ring chain 556.
+each lane clock and one on ``ring_clk``. The core chains hold 970 flops each,
+each lane chain 659 and the ring chain 562.
+
+Once the clock trees are built, each chain is ordered again by clock leaf
+(``flow/scan_order.tcl``): it keeps its flops and its tail, which is never a
+synchronizer's first stage, its flops are grouped by the leaf buffer that
+clocks them, the groups are taken in the order in which the placed chain
+first reaches them, and the flops of a group in their placed order. A hop
+then crosses from one leaf to another only at a group's end, where the skew
+between two leaves needs a hold buffer in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.4, placed order
+     - Release 1.4, by leaf
+   * - scan hops
+     - 14,979
+     - 17,728
+     - 17,728
+   * - hops across clock leaves
+     - 5,725
+     - 7,034
+     - 1,093
+   * - hold buffers on scan hops
+     - 837
+     - 1,152
+     - 147

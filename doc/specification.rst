@@ -675,5 +675,58 @@ and in RTL, so the smaller units differ between them by up to about 500 cells.
      - 165
      - not given
 
+The next table compares the release RTL at one and at two carriers, from
+builds that keep the units' borders (``make synth-by-unit``): release 1.3's
+RTL at one carrier (63,360 cells, 63,132 flat) and ``batis_duc_2c`` of
+release 1.4 (75,312 cells, 74,805 flat). Release 1.2's clock gates took the
+hold multiplexers out of the FFT's delay lines, so the estimator is about
+2,900 cells smaller than in the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.3, one carrier
+     - Release 1.4, two carriers
+   * - ``welch`` with ``fft512``
+     - 30,618
+     - 31,893
+   * - ``carrier_path``, each
+     - 10,536
+     - 10,160 and 10,207
+   * - ``async_fifo`` of a lane, each of four
+     - 2,236 to 2,259
+     - 2,240 to 2,248
+   * - ``loop_ctrl``
+     - 1,736
+     - 1,970
+   * - ``regfile``
+     - 1,318
+     - 1,690
+   * - ``ring_node``
+     - 1,398
+     - 1,428
+   * - ``thru_pipe``
+     - 1,088
+     - 1,088
+   * - ``lane_rx``, each of four
+     - 977 to 1,003
+     - 961 to 979
+   * - ``lane_align``
+     - 961
+     - 948
+   * - ``async_fifo`` of the ring, each of two
+     - 905 and 906
+     - 885 and 892
+   * - ``combiner``
+     - 484
+     - 604
+   * - ``carrier_ingress``
+     - 282
+     - 506
+   * - top-level glue
+     - 177
+     - 170
+
 Placement adds port buffers, clock trees and hold buffers to the synthesized
 cells. The floorplan guide derives the outline from these sizes.

@@ -1,0 +1,179 @@
+Release 1.4
+===========
+
+Cause
+-----
+
+The SoC's transmit paths that carry two carriers need Batis-DUC built at
+``NUM_CARRIERS`` 2, which had never been laid out. Release 1.4 is that
+derivative, ``batis_duc_2c``: a top that holds ``batis_duc`` at two carriers
+as ``u_duc``, with every port passed through, so that its LEF macro, Liberty
+cell, GDS structure and netlist module never collide with the one-carrier
+block's in an SoC that places both. Its function is release 1.3's: the RTL of
+record now carries release 1.3's rule for FLAGS 23:20, whose patches were
+folded into ``rtl/``, ``model/`` and ``tb/``. Release 1.3 itself is rebuilt
+from its release commit (``make signoff-1.3``).
+
+Outline
+-------
+
+The outline was derived and frozen from the first two-carrier synthesis of
+the release RTL, before placement (floorplan guide, section Outline). The
+growth is the one measured on release 1.2, from its synthesized netlist at
+scan twins' area to its routed cells and taps::
+
+    Floorplan: cells 10278.8 um2, macros 2712.0 um2, 54% outline 467 rows of 3785 sites     (release 1.2)
+    release 1.2 routed: cells 10984.4 um2, taps 96.4 um2, macros 2712.0 um2 -> growth 7.8%
+    Floorplan: cells 12287.4 um2, macros 2712.0 um2, 54% outline 500 rows of 4054 sites     (release 1.4)
+    Floorplan: derived die 223.236 x 139.320 um (31101.2 um2), frozen die 223.236 x 139.320 um (31101.2 um2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Die
+     - 214.002 x 133.920 um, 28,659.1 um2
+     - 223.236 x 139.320 um, 31,101.2 um2
+   * - Core rows and sites
+     - 480 x 3,883
+     - 500 x 4,054
+   * - Utilization, placed and routed
+     - 50.76% routed
+     - 52.53% placed, 53.44% routed
+   * - Spare grid, farthest row point
+     - 6 x 3, 29.9 um
+     - 6 x 4, 26.7 um
+
+Cells by unit
+-------------
+
+Synthesis of ``batis_duc_2c`` gives 74,805 cells (13,630.8 um2), against
+81,540 in the first two-carrier synthesis and 63,132 in release 1.3's
+resynthesized RTL. The specification, section Size, gives the cells by unit
+of each. The second carrier path adds 10,160 cells, the estimator grows by
+1,275 (its band integration reads both carriers' bands) and the register
+file, loop controller and ingress by about 1,000 together. The first
+two-carrier synthesis had 2,900 more cells in the estimator, which release
+1.2's clock gates took out of its delay lines.
+
+Floorplan
+---------
+
+The floorplan stage places the memories and pins as in the one-carrier block,
+in the new outline: the memory columns at x = 130.90, 167.62 and 204.36 um,
+the memories up to y = 89.52 um, a corridor of 47.6 um, the 962 pins of the
+one-carrier list moved by ``make pins-file`` (west and east +5.376 um, north
+centre +4.608 um) and every pin on its side and in its interface's order. The
+layout check passes 115 of 115 on the placed design, with the clock gate
+checks added in this release.
+
+Placement put carrier path 1 north of path 0, each beside its slot of the
+carrier stream pins, and path 1 partly into the corridor's west end. The plan
+asked for path 0 north of path 1 as well, which the one-carrier pin order
+does not allow together with each path beside its slot, since most of slot 1
+is north of slot 0. A trial held each unit's registers in a region of the
+plan: carrier path 0 in x 2.2 to 81.6 um and y 67.6 to 109.0 um, path 1 below
+it to y 26.2 um, the combiner in the south-west corner and the ring node and
+register file in the corridor's west half::
+
+    Floorplan: 2332 registers of carrier_path0 held in x 2.2 to 81.6 um, y 67.6 to 109.0 um
+    Floorplan: 2332 registers of carrier_path1 held in x 2.2 to 81.6 um, y 26.2 to 67.6 um
+    [WARNING DPL-0005] Overlap check failed (36).
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+The placer keeps every cell that is not a member out of a region, so the
+regions kept out the units' own logic, which synthesis leaves unnamed, and
+the spare groups, whose grid points then fell on other cells. With the
+combiner and control regions alone, before the carrier regions matched, the
+placed slack fell from +45.3 to +33.5 ps. The regions were dropped, and the
+floorplan guide states where each unit lies.
+
+.. image:: ../doc/layout.png
+   :width: 480
+
+Scan order and hold buffers
+---------------------------
+
+The chains are stitched by location after global placement. Release 1.2's
+order took 837 hold buffers on scan hops, 5,725 of its 14,979 hops crossing
+from one clock leaf to another. On the derivative the placed order crossed
+leaves on 7,034 of 17,728 hops, and 1,152 hold buffers went on scan hops. The
+clock tree stage now orders each chain by clock leaf (floorplan guide,
+section Scan)::
+
+    Scan order: chain  0 on core_clk     970 flops on   55 leaves,   55 hops across leaves,  406 before
+    Scan order: chain 15 on lane0_clk    659 flops on   20 leaves,   19 hops across leaves,  186 before
+    Scan order: 17728 hops, 1093 across leaves, 7034 before
+
+Hold buffers by class, from ``make closure-report`` at FF on the routed
+designs (release 1.2 from its run record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2
+     - Release 1.4, placed order
+     - Release 1.4, by leaf
+   * - scan hop
+     - 837
+     - 1,152
+     - 147
+   * - scan port
+     - 13
+     - 12
+     - 6
+   * - through bus in
+     - 281
+     - 309
+     - 322
+   * - other input ports
+     - 512
+     - 602
+     - 609
+   * - memory inputs
+     - 586
+     - 585
+     - 619
+   * - register pairs
+     - 125
+     - 56
+     - 62
+   * - total
+     - 2,354
+     - 2,716
+     - 1,765
+
+Of the 1,078 hops across leaves that remain between registers, 143 carry a
+hold buffer. The order by leaf took 769 cells out of the placed instances
+(82,311 to 81,542). Setup at SS moved from +40.4 to +16.8 ps, both limited by
+logic depth in the FFT's twiddle multipliers, whose placement is the same in
+both runs.
+
+Masks of a metal-only change
+----------------------------
+
+Release 1.3's change recut twelve masks (M2 to M7, V1 to V6), where a metal
+change is usually confined to the fewest layers. Two trials repeated the
+change on release 1.2's routed design (rebuilt from its commit) with the
+touched nets held to M2 to M4:
+
+* With the detailed router's top layer at M4, it treated the wires above M4
+  as violations and ripped up their nets, with 2,046 violations still open at
+  its seventh pass, so the trial was stopped.
+* With only the global route of the touched nets held to M2 to M4, the
+  detailed router still took them up to M6 and M7, and the masks were the
+  same twelve::
+
+      Layers: Nets with changed wiring: 16
+      Layers: Routing layers changed: M2, M3, M4, M5, M6, M7
+      Layers: Via layers changed: V1, V2, V3, V4, V5, V6
+
+The router reroutes a touched net whole, and ``released`` (``_015824_``),
+which gains one pin, already spans M2 to M7. Confining a change to the lower
+masks needs a router that adds a branch to a routed net without rerouting it,
+or a change that touches no net above its layers. Release 1.4 is a new layout
+with every mask new, so the finding stays open for the next metal-only
+change, and the flow guide says so.
