@@ -90,7 +90,14 @@ module carrier_ingress #(
         write_slot_q <= !write_slot_q;
       if (pop)
         read_slot_q <= !read_slot_q;
-      count_q <= count_q + 2'(complete) - 2'(pop);
+      // Count by cases rather than by the sum of both pulses, which
+      // synthesis maps to a full adder fed by s_carrier_tlast. The timing
+      // views cannot carry that adder's arc from one output to the other, so
+      // the port's setup in the view came out 8 ps early.
+      if (complete && !pop)
+        count_q <= count_q + 2'd1;
+      else if (pop && !complete)
+        count_q <= count_q - 2'd1;
     end
   end
 
