@@ -1,6 +1,9 @@
 # Scan order by clock leaf
 
 # Return the flops of one chain in order, from its scan_in port buffer
+# Buffers and inverter pairs that repair put between stages are passed and
+# remembered, so that those the new order leaves without loads can go.
+set link_cells [dict create]
 proc chain_flops {index} {
   set buffer [$::block findInst "scan_in_${index}_port_buffer"]
   if {$buffer == "NULL"} {
@@ -22,8 +25,9 @@ proc chain_flops {index} {
         set master [[$inst getMaster] getName]
         if {[regexp {^SDF} $master] && [[$iterm getMTerm] getName] == "SI"} {
           lappend next $inst
-        } elseif {[regexp {^(BUF|HB)} $master] && [$inst getName] ne "scan_out_${index}_port_buffer"} {
+        } elseif {[regexp {^(BUF|HB|INV)} $master] && [$inst getName] ne "scan_out_${index}_port_buffer"} {
           lappend pending [[$inst findITerm Y] getNet]
+          dict set ::link_cells [$inst getName] 1
         }
       }
     }
@@ -129,6 +133,35 @@ if {[$::block findBTerm "scan_in\[$index\]"] != "NULL"} {
   error "Scan order: scan_in\[$index\] is not in SCAN_CHAINS"
 }
 puts "Scan order: $hops hops, $crossings_after across leaves, $crossings_before before"
+
+# Remove the link cells that now drive nothing, with their nets
+set removed 0
+set pending [dict keys $link_cells]
+while {[llength $pending] > 0} {
+  set inst [$::block findInst [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$inst == "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output != "NULL" && ([$output getBTermCount] > 0 || [llength [lmap iterm [$output getITerms] \
+      {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0)} {
+    continue
+  }
+  set input [[$inst getFirstInput] getNet]
+  if {$output != "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  odb::dbInst_destroy $inst
+  incr removed
+  if {$input != "NULL"} {
+    set driver [$input getFirstOutput]
+    if {$driver != "NULL" && [dict exists $link_cells [[$driver getInst] getName]]} {
+      lappend pending [[$driver getInst] getName]
+    }
+  }
+}
+puts "Scan order: $removed link buffers and inverters left without loads removed"
 
 # Write the chains as ordered
 set chain_file [open $::env(SCAN_CHAIN_FILE) w]
