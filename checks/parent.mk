@@ -1,8 +1,13 @@
 # Parent-level check of the hand-off views
 
-# The views are read as they stand and never rebuilt, so no view file is a
-# prerequisite here: make views would otherwise copy the routed design again.
+# The parent holds one block of each kind: the one-carrier block of release
+# 1.3 as u_c1 and this tree's two-carrier block as u_c2, each with its own
+# parent ports, prefixed c1_ and c2_. The views are read as they stand and
+# never rebuilt, so no view file is a prerequisite here: make views would
+# otherwise copy the routed design again.
 PARENT_VIEWS ?= $(VIEWS_DIR)
+PARENT_ONE_CARRIER_VIEWS ?= $(R13_VIEWS)
+PARENT_ONE_CARRIER_CONSTRAINTS ?= $(R13_SOURCE)/constraints
 PARENT_DIR ?= $(BUILD_DIR)/parent
 PARENT_MODES := func shift
 PARENT_CORNERS := ss tt ff
@@ -13,16 +18,38 @@ parent_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 parent_libs = $(LIBS_$(call parent_upper,$(1)))
 parent_driver_lib = $(strip $(foreach lib,$(call parent_libs,$(1)),$(if $(findstring INVBUF_RVT,$(lib)),$(lib))))
 
-# Time the routed block at its ports: mode, corner
-parent_block = LIB_FILES="$(call parent_libs,$(2))" BLOCK_NETLIST=$(PARENT_VIEWS)/$(TOP).v \
-  BLOCK_SPEF=$(PARENT_VIEWS)/$(TOP).spef BLOCK_SDC=constraints/$(1).sdc PARENT_MODE=$(1) PARENT_CORNER=$(2) \
-  BLOCK_SLACKS=$(PARENT_DIR)/block_$(1)_$(2).txt timeout $(CHECK_TIMEOUT) $(PNR) checks/parent/block_timing.tcl
+# Blocks: master, views and block constraints by prefix
+PARENT_BLOCKS := c1 c2
+parent_name_c1 := batis_duc
+parent_name_c2 := batis_duc_2c
+parent_views_c1 = $(PARENT_ONE_CARRIER_VIEWS)
+parent_views_c2 = $(PARENT_VIEWS)
+parent_constraints_c1 = $(PARENT_ONE_CARRIER_CONSTRAINTS)
+parent_constraints_c2 = constraints
+parent_view = $(parent_views_$(1))/$(parent_name_$(1))$(2)
+parent_lib = $(call parent_view,$(1),_$(2)_$(3).lib)
 
-# Time the parent with one view and compare: mode, corner, Liberty view, abstract, name, and other constraints if given
-parent_session = TECH_LEF=$(TECH_LEF) SITE_LEF=$(PARENT_SITE_LEF) VIEW_LEF=$(4) VIEW_LIB=$(3) \
-  DRIVER_LIB=$(call parent_driver_lib,$(2)) PARENT_NETLIST=checks/parent/parent.v PARENT_SDC=$(or $(6),checks/parent/$(1).sdc) \
+# Time one routed block at its ports: prefix, mode, corner
+parent_block = LIB_FILES="$(call parent_libs,$(3))" DESIGN_NAME=$(parent_name_$(1)) \
+  BLOCK_NETLIST=$(call parent_view,$(1),.v) BLOCK_SPEF=$(call parent_view,$(1),.spef) \
+  BLOCK_SDC=$(parent_constraints_$(1))/$(2).sdc PARENT_MODE=$(2) PARENT_CORNER=$(3) \
+  BLOCK_SLACKS=$(PARENT_DIR)/block_$(1)_$(2)_$(3).txt timeout $(CHECK_TIMEOUT) $(PNR) checks/parent/block_timing.tcl
+
+# Files of one block in a parent session: prefix, mode, corner, session, Liberty view, abstract
+parent_files = $(parent_env_$(1))_LIB=$(5) $(parent_env_$(1))_LEF=$(6) $(parent_env_$(1))_NETLIST=$(call parent_view,$(1),.v) \
+  $(parent_env_$(1))_BLOCK_SLACKS=$(PARENT_DIR)/block_$(1)_$(2)_$(3).txt \
+  $(parent_env_$(1))_PARENT_SLACKS=$(PARENT_DIR)/$(4)_$(1).txt
+parent_env_c1 := C1
+parent_env_c2 := C2
+
+# Time the parent with both blocks and compare: mode, corner, session, then
+# if given the two-carrier block's Liberty view and abstract, the parent
+# constraints and the one-carrier block's Liberty view and abstract
+parent_session = TECH_LEF=$(TECH_LEF) SITE_LEF=$(PARENT_SITE_LEF) DRIVER_LIB=$(call parent_driver_lib,$(2)) \
+  PARENT_NETLIST=checks/parent/parent.v PARENT_SDC=$(or $(6),checks/parent/$(1).sdc) \
   PARENT_MODE=$(1) PARENT_CORNER=$(2) PARENT_MARGIN=$(PARENT_MARGIN) PARENT_MODEL_TOLERANCE=$(PARENT_MODEL_TOLERANCE) \
-  PARENT_SLACKS=$(PARENT_DIR)/$(5).txt BLOCK_SLACKS=$(PARENT_DIR)/block_$(1)_$(2).txt \
+  $(call parent_files,c1,$(1),$(2),$(3),$(or $(7),$(call parent_lib,c1,$(1),$(2))),$(or $(8),$(call parent_view,c1,.lef))) \
+  $(call parent_files,c2,$(1),$(2),$(3),$(or $(4),$(call parent_lib,c2,$(1),$(2))),$(or $(5),$(call parent_view,c2,.lef))) \
   timeout $(CHECK_TIMEOUT) $(PNR) checks/parent/parent.tcl
 
 # Run one step, print its time and last line, and count a failure: name, log, command
@@ -35,51 +62,67 @@ endef
 .PHONY: check-parent check-parent-bad parent-block-figures
 check-parent: check-parent-bad
 	@failed=0; \
-	$(foreach mode,$(PARENT_MODES),$(foreach corner,$(PARENT_CORNERS),$(call parent_step,parent $(mode) $(corner),$(PARENT_DIR)/parent_$(mode)_$(corner).log,$(call parent_session,$(mode),$(corner),$(PARENT_VIEWS)/$(TOP)_$(mode)_$(corner).lib,$(PARENT_VIEWS)/$(TOP).lef,parent_$(mode)_$(corner))))) \
+	$(foreach mode,$(PARENT_MODES),$(foreach corner,$(PARENT_CORNERS),$(call parent_step,parent $(mode) $(corner),$(PARENT_DIR)/parent_$(mode)_$(corner).log,$(call parent_session,$(mode),$(corner),parent_$(mode)_$(corner))))) \
 	grep -hE '^Parent: (func |shift) (ss|tt|ff) ' $(foreach mode,$(PARENT_MODES),$(foreach corner,$(PARENT_CORNERS),$(PARENT_DIR)/parent_$(mode)_$(corner).log)) \
 	  | tee $(PARENT_DIR)/parent_table.txt; \
 	test $$failed = 0 || { echo "CHECK FAIL parent: $$failed of 6 parent sessions failed"; exit 1; }; \
-	echo "Parent: all 6 sessions agree with the block"
+	echo "Parent: all 6 sessions agree with both blocks"
 
-# Take the setup and hold of one lane data pin out of a view, move one pin of
-# the abstract to the wrong edge, time the SS session with the TT view, time
-# it without the derate on the block, and delay the ring clock's tree in the
-# FF view
+# Bad inputs, each on the two-carrier block alone: one lane data pin's setup
+# and hold taken out of a view, one pin of the abstract on the wrong edge, the
+# SS session with the TT view, the block without its derate, the ring clock's
+# tree delayed in the FF view, the one-carrier views given for the two-carrier
+# block, and the two-carrier views renamed to the one-carrier block's name
 PARENT_BAD_DIR = $(PARENT_DIR)/bad
-# Every output check of the functional mode, 710 of them, must miss, and no input.
-PARENT_DERATE_MISS := model differences 710 (first: thru_out
-# The ring ports share leaf buffers with the block's reference register at FF,
-# so this shows that the reference bound still holds there once the block's
-# reconvergence credit is taken out.
+PARENT_EDGE_MISS := u_c2/thru_out[5] on the west edge, not east
+# Every check of the two-carrier block that counts from an SoC register
+# differs, 1,816 less the 320 of lane data, which counts from its pin.
+PARENT_CORNER_MISS := reference differences 1496 (first: c2_thru_in
+# All 710 output checks of the two-carrier block miss, and no input.
+PARENT_DERATE_MISS := model differences 710 (first: c2_thru_out
+# The early side of the SoC ring register moves 9.5 ps, past the FF bound, so
+# the hold of each of the 53 ring inputs and the setup of each of the 49 ring
+# outputs miss.
 PARENT_INSERTION_DELAY := 10
-PARENT_INSERTION_MISS := func ff, reference differences 102 (first: ring_
+PARENT_INSERTION_MISS := func ff, reference differences 102 (first: c2_ring_
+PARENT_SWAP_MISS := wrong views 2 (first: u_c2 is a batis_duc_2c, but its abstract batis_duc.lef defines batis_duc)
+PARENT_COLLISION_MISS := name collisions 2 (first: batis_duc is defined by more than one abstract
 check-parent-bad: parent-block-figures
 	@mkdir -p $(PARENT_BAD_DIR)
-	grep -v '^set_timing_derate' checks/parent/func.sdc > $(PARENT_BAD_DIR)/func.sdc
-	@! cmp -s checks/parent/func.sdc $(PARENT_BAD_DIR)/func.sdc || { echo "CHECK FAIL parent: checks/parent/func.sdc has no derate to take out"; exit 1; }
-	python3 checks/parent/break_view.py --input $(PARENT_VIEWS)/$(TOP)_func_ss.lib \
-	  --output $(PARENT_BAD_DIR)/$(TOP)_func_ss.lib --drop-checks 'lane1_data[12]'
-	python3 checks/parent/break_view.py --input $(PARENT_VIEWS)/$(TOP).lef --output $(PARENT_BAD_DIR)/$(TOP).lef \
-	  --move-pin 'thru_out[5]' --edge west
-	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_BAD_DIR)/$(TOP)_func_ss.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_arc),lane1_data[12] has no constrained setup path)
+	sed '/^set_timing_derate/s/{u_c1 u_c2}/u_c1/' checks/parent/func.sdc > $(PARENT_BAD_DIR)/func.sdc
+	@! cmp -s checks/parent/func.sdc $(PARENT_BAD_DIR)/func.sdc || { echo "CHECK FAIL parent: checks/parent/func.sdc has no derate on u_c2 to take out"; exit 1; }
+	python3 checks/parent/break_view.py --input $(call parent_lib,c2,func,ss) \
+	  --output $(PARENT_BAD_DIR)/arc/$(parent_name_c2)_func_ss.lib --drop-checks 'lane1_data[12]'
+	python3 checks/parent/break_view.py --input $(call parent_view,c2,.lef) \
+	  --output $(PARENT_BAD_DIR)/edge/$(parent_name_c2).lef --move-pin 'thru_out[5]' --edge west
+	python3 checks/parent/break_view.py --input $(call parent_lib,c2,func,ff) \
+	  --output $(PARENT_BAD_DIR)/insertion/$(parent_name_c2)_func_ff.lib --shift-insertion ring_clk --by $(PARENT_INSERTION_DELAY)
+	python3 checks/parent/break_view.py --input $(call parent_view,c2,.lef) \
+	  --output $(PARENT_BAD_DIR)/collision/$(parent_name_c2).lef --rename $(parent_name_c1)
+	python3 checks/parent/break_view.py --input $(call parent_lib,c2,func,ss) \
+	  --output $(PARENT_BAD_DIR)/collision/$(parent_name_c2)_func_ss.lib --rename $(parent_name_c1)
+	$(call expect_failure,parent,$(call parent_session,func,ss,bad_arc,$(PARENT_BAD_DIR)/arc/$(parent_name_c2)_func_ss.lib),c2_lane1_data[12] has no constrained setup path)
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/arc.out
-	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_VIEWS)/$(TOP)_func_ss.lib,$(PARENT_BAD_DIR)/$(TOP).lef,bad_edge),thru_out[5] on the west edge)
+	$(call expect_failure,parent,$(call parent_session,func,ss,bad_edge,,$(PARENT_BAD_DIR)/edge/$(parent_name_c2).lef),$(PARENT_EDGE_MISS))
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/edge.out
-	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_VIEWS)/$(TOP)_func_tt.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_corner),reference differences)
+	$(call expect_failure,parent,$(call parent_session,func,ss,bad_corner,$(call parent_lib,c2,func,tt)),$(PARENT_CORNER_MISS))
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/corner.out
-	$(call expect_failure,parent,$(call parent_session,func,ss,$(PARENT_VIEWS)/$(TOP)_func_ss.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_derate,$(PARENT_BAD_DIR)/func.sdc),$(PARENT_DERATE_MISS))
+	$(call expect_failure,parent,$(call parent_session,func,ss,bad_derate,,,$(PARENT_BAD_DIR)/func.sdc),$(PARENT_DERATE_MISS))
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/derate.out
-	python3 checks/parent/break_view.py --input $(PARENT_VIEWS)/$(TOP)_func_ff.lib \
-	  --output $(PARENT_BAD_DIR)/$(TOP)_func_ff.lib --shift-insertion ring_clk --by $(PARENT_INSERTION_DELAY)
-	$(call expect_failure,parent,$(call parent_session,func,ff,$(PARENT_BAD_DIR)/$(TOP)_func_ff.lib,$(PARENT_VIEWS)/$(TOP).lef,bad_insertion),$(PARENT_INSERTION_MISS))
+	$(call expect_failure,parent,$(call parent_session,func,ff,bad_insertion,$(PARENT_BAD_DIR)/insertion/$(parent_name_c2)_func_ff.lib),$(PARENT_INSERTION_MISS))
 	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/insertion.out
+	$(call expect_failure,parent,$(call parent_session,func,ss,bad_swap,$(call parent_lib,c1,func,ss),$(call parent_view,c1,.lef)),$(PARENT_SWAP_MISS))
+	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/swap.out
+	$(call expect_failure,parent,$(call parent_session,func,ss,bad_collision,$(PARENT_BAD_DIR)/collision/$(parent_name_c2)_func_ss.lib,$(PARENT_BAD_DIR)/collision/$(parent_name_c2).lef),$(PARENT_COLLISION_MISS))
+	@cp $(CHECK_DIR)/parent-bad.out $(PARENT_BAD_DIR)/collision.out
 
-# Time the block in every mode and corner, from the views' own netlist and parasitics
+# Time each block in every mode and corner, from its views' own netlist and parasitics
 parent-block-figures:
 	@mkdir -p $(PARENT_DIR)
-	@for file in $(PARENT_VIEWS)/$(TOP).v $(PARENT_VIEWS)/$(TOP).spef $(PARENT_VIEWS)/$(TOP).lef \
-	    $(foreach mode,$(PARENT_MODES),$(foreach corner,$(PARENT_CORNERS),$(PARENT_VIEWS)/$(TOP)_$(mode)_$(corner).lib)); do \
+	@for file in $(foreach block,$(PARENT_BLOCKS),$(foreach kind,.v .spef .lef,$(call parent_view,$(block),$(kind))) \
+	    $(foreach mode,$(PARENT_MODES),$(parent_constraints_$(block))/$(mode).sdc \
+	      $(foreach corner,$(PARENT_CORNERS),$(call parent_lib,$(block),$(mode),$(corner))))); do \
 	  test -f $$file || { echo "CHECK FAIL parent: $$file is missing"; exit 1; }; done
 	@failed=0; \
-	$(foreach mode,$(PARENT_MODES),$(foreach corner,$(PARENT_CORNERS),$(call parent_step,block $(mode) $(corner),$(PARENT_DIR)/block_$(mode)_$(corner).log,$(call parent_block,$(mode),$(corner))))) \
-	test $$failed = 0 || { echo "CHECK FAIL parent: $$failed of 6 block sessions failed"; exit 1; }
+	$(foreach block,$(PARENT_BLOCKS),$(foreach mode,$(PARENT_MODES),$(foreach corner,$(PARENT_CORNERS),$(call parent_step,block $(parent_name_$(block)) $(mode) $(corner),$(PARENT_DIR)/block_$(block)_$(mode)_$(corner).log,$(call parent_block,$(block),$(mode),$(corner)))))) \
+	test $$failed = 0 || { echo "CHECK FAIL parent: $$failed of 12 block sessions failed"; exit 1; }

@@ -657,15 +657,17 @@ rests on estimates:
 Parent-level check
 ------------------
 
-``make check-parent`` places the block in a small parent level, times its
-ports from the parent's side with the hand-off views, as the SoC will, and
-compares every figure with the block's own timing. The parent
-(``checks/parent/parent.v``) contains ``batis_duc`` as ``u_duc``, with each
-pin wired to a parent port of the same name. Each of six sessions reads the
-abstract and one timing view (one mode at one corner, because with several
-corners loaded a view can take another corner's delays). It floorplans a die
-20 um larger than the block on every side, places ``u_duc`` in the middle as
-a macro and checks that every pin lies on the edge from which the parent
+``make check-parent`` places one block of each kind in a small parent level,
+times their ports from the parent's side with the hand-off views, as the SoC
+will, and compares every figure with each block's own timing. The parent
+(``checks/parent/parent.v``) contains ``batis_duc`` of release 1.3 as
+``u_c1`` and ``batis_duc_2c`` as ``u_c2``, side by side. Each block has its own
+parent ports and clocks, named like its pins with the prefix ``c1_`` or
+``c2_`` (``c2_core_clk``, ``c2_thru_in[271:0]``). Each of six sessions reads
+both abstracts and the timing view of both blocks for one mode at one corner,
+because with several corners loaded a view can take another corner's delays.
+It floorplans a die with 20 um around each block, places the blocks as macros
+and checks that every pin of each lies on the edge from which the parent
 routes it.
 
 .. list-table::
@@ -673,7 +675,7 @@ routes it.
 
    * - Edge
      - Pins
-     - Count
+     - Count in each block
    * - west
      - ``thru_in``, ``s_carrier_*``
      - 339
@@ -688,34 +690,42 @@ routes it.
        ``scan_en``, ``scan_in``, ``scan_out``
      - 148
 
+Before it reads any view, the session checks the names that each block's
+abstract, timing view and netlist define. Every file must define exactly the
+master of its instance, and no name may be defined by files of both blocks.
+The router's timing engine reads a second master of one name with no more
+than a warning, keeping the first abstract and mixing the pins of the first
+timing view with the delays of the last, so the SoC would time one block
+from the other's view. If you integrate both blocks, make the same check on
+the files that your own flow reads.
+
 The session then reads the parent constraints of its mode
-(``checks/parent/func.sdc`` or ``shift.sdc``) and writes the setup and hold
-slack of every port. These constraints carry the specification's budgets
-(section Port budgets) with the block's port driver, 5 fF loads and clock
-uncertainties. Lane data counts from its lane clock at the pin, 0.4 to
-2.85 ns. Every other budget counts from an SoC register whose tree is
-balanced to the block's. That register sees the clock at the block's clock
-pin plus the midpoint of the view's clock tree arcs, with the 5% early and
-late derates of the block's own constraints. The parent's wires are ideal.
+(``checks/parent/func.sdc`` or ``shift.sdc``), which set the same constraints
+on each block's ports, and writes the setup and hold slack of every port.
+These constraints carry the specification's budgets (section Port budgets)
+with the block's port driver, 5 fF loads and clock uncertainties. Lane data
+counts from its lane clock at the pin, 0.4 to 2.85 ns. Every other budget
+counts from an SoC register whose tree is balanced to the block's. That
+register sees the clock at the block's clock pin plus the midpoint of that
+block's view's clock tree arcs, with the 5% early and late derates of the
+block's own constraints. The parent's wires are ideal.
 
 The timing views are written without OCV derates, as is usual for a block
-model. The parent constraints therefore derate the cell delays of ``u_duc``
-like those of any other cell, by 0.95 early and 1.05 late, the figures of the
-block's own constraints. The block derates cell and net delays on clock and
-data paths alike, and every clock-to-output arc of a view holds both, so one
-cell delay derate on the instance stands for them. The block gives its
-memories twice that derate, but the worst setup and hold path to every output
-at SS in both modes passes through no memory. A cell delay derate leaves the
-view's setup and hold arcs unchanged, and these already agree with the block
-(every input slack was the same with and without it). When you time the block
-from the views, you must derate its instance with your own OCV figures in the
-same way. Without a derate its outputs at SS were 13.9 to 28.3 ps optimistic
-in the release build (the fourth bad input below).
+model. The parent constraints therefore derate the cell delays of both
+instances like those of any other cell, by 0.95 early and 1.05 late, the
+figures of the blocks' own constraints. A block derates cell and net delays
+on clock and data paths alike, and every clock-to-output arc of a view holds
+both, so one cell delay derate on the instance stands for them. A cell delay
+derate leaves the view's setup and hold arcs unchanged. When you time the
+blocks from the views, you must derate each instance with your own OCV
+figures in the same way. Without a derate the outputs of the two-carrier
+block at SS were 13.8 to 32.5 ps optimistic (the fourth bad input of the own
+checks guide, section Parent-level check).
 
-The block's figures come from its own timing of the same ports at the same
-corner. A session for each mode and corner reads the netlist and parasitics
-of the views folder with the mode's constraints. Its lane figures equal those
-of the lane interface timing guide.
+Each block's figures come from its own timing of the same ports at the same
+corner. A session for each block, mode and corner reads the netlist and
+parasitics of that block's views folder with the mode's constraints of its
+own release (``constraints/`` of the release 1.3 copy for ``batis_duc``).
 
 Tolerance
 ~~~~~~~~~
@@ -727,387 +737,160 @@ each budget of a clock from one of its own registers near the mean arrival,
 at that register's late arrival for setup and its early arrival for hold, and
 it credits an output path with the clock path that this register shares with
 the launching register. The parent counts from the SoC register described
-above. Both sessions report this reference arrival for every port, with the reconvergence credit
-of each output path, and the check takes the difference out of the slack
-difference. The reference difference is bounded on its own, after each side's
-credit is taken out, because the block's credit is nearly the whole
-early-to-late spread of its register where the reference register and the
-launching register hang on one leaf buffer, and the SoC register shares no
-tree with the block. The block's register arrives within the view's insertion
-range, so within half the range of its midpoint. Its early and late arrivals
-spread beyond the 5% derate because the early and late analysis also take
-smaller and larger slews, which is allowed for with up to another 5% of the
-midpoint. The own checks guide (section Parent-level check) gives the
-derivation and the bounds of the release 1.2 views.
-
-.. list-table:: Bound on the reference difference (ps)
-   :header-rows: 1
-
-   * - Clock
-     - SS
-     - TT
-     - FF
-   * - ``core_clk``
-     - 30.0
-     - 23.4
-     - 19.5
-   * - ``ring_clk``
-     - 13.2
-     - 10.0
-     - 8.3
-   * - ``test_clk``
-     - 30.7
-     - 24.0
-     - 19.9
-   * - ``laneK_clk`` (data from the pin)
-     - 0.5
-     - 0.5
-     - 0.5
+above. Both sessions report this reference arrival for every port, with the
+reconvergence credit of each output path, and the check takes the difference
+out of the slack difference. The reference difference is bounded on its own,
+after each side's credit is taken out, by half the range of the view's clock
+tree arcs plus 5% of their midpoint. The own checks guide (section
+Parent-level check) derives the bound and gives it for each block, clock and
+corner.
 
 The second is the boundary model with its driver and load, allowed 5 ps
 (``PARENT_MODEL_TOLERANCE``). In the block the port driver feeds the routed
 port net (6.2 fF of wire on ``sysref`` in the release build, with its
 resistance), and in the parent it feeds the view's lumped pin capacitance.
-That moves the driver's delay and the slew at the first cell by
-up to about 2 ps. The view keeps one arc for each pin and edge, the worst
-over every path from the pin, at slews of 0, 5, 10, 20 and 40 ps, and the
-parent interpolates between these points, which allows another 3 ps.
+That moves the driver's delay and the slew at the first cell by up to about
+2 ps. The view keeps one arc for each pin and edge, the worst over every path
+from the pin, at slews of 0, 5, 10, 20 and 40 ps, and the parent interpolates
+between these points, which allows another 3 ps.
 
 A port passes when its slack difference, with the reference difference taken
 out, lies within 5 ps and the reference difference lies within its bound.
-The slack difference alone can therefore reach 5 ps plus the bound, for
-example 35.0 ps for ``core_clk`` at SS and 5.5 ps for lane data.
-
-Before the six sessions, the check runs five bad inputs and must fail on
-each for the stated reason. A copy of the SS functional view without the
-setup and hold arcs of ``lane1_data[12]`` fails with ``lane1_data[12] has no
-constrained setup path``. A copy of the abstract with ``thru_out[5]`` on the
-west edge fails with ``thru_out[5] on the west edge, not east``. The SS
-session given the TT view fails with 1,432 reference differences. The SS
-session with functional constraints that lack the derate on ``u_duc`` fails
-with model differences on all 710 output checks and on no input, the first
-being ``thru_out[271]`` in setup, 20.2 ps apart beyond the reference. A copy
-of the FF functional view with the ring clock tree 10 ps late fails with 102
-reference differences.
+Before the six sessions the check must fail on seven bad inputs of the
+two-carrier block, among them its views renamed to ``batis_duc`` and the
+one-carrier views given in their place (own checks guide, section
+Parent-level check).
 
 Results
 ~~~~~~~
 
-The figures come from ``make check-parent`` on the views of the release
-build, run by ``make own-checks`` at commit 83761d3. It took 85 s on 8 threads, of which each functional block
-session took 19 to 23 s, each shift block session 6 to 7 s, and the four bad
-inputs and six parent sessions about 4 s together. The check passed before
-on the views of the run record Route with the core sized for 54% when routed
-(Route sized), where a second copy written by ``make views`` into another
-folder was identical to ``build/views`` and passed with the same figures.
+The figures come from ``make check-parent`` on the working tree of release
+1.4 at commit 7b4e447, with the views then in ``build/2c/views`` and those
+of the release 1.3 rebuild. Each block session took 3 to 15 s on 8 threads
+and each parent session about 1 s. Every abstract pin lay on its edge, and every port
+that is constrained in a block was constrained in the parent and the other
+way round. In ``batis_duc`` these are 876 of 908 functional ports and 915 of
+955 in shift, in ``batis_duc_2c`` 908 and 947, because it reads the upper half
+of ``s_carrier_tdata``. Every reference difference stayed at least 4.8 ps
+inside its bound.
 
-.. list-table:: Worst slack of each interface, block against parent, functional mode (ps)
-   :header-rows: 1
+The one-carrier block passes in all six sessions, with every model difference
+within 2.0 ps. The two-carrier block fails in four sessions on one check. The
+setup of ``c2_s_carrier_tlast`` is 8.0 ps (functional) and 8.4 ps (shift)
+better in the parent than in the block at SS, 5.9 and 6.2 ps at TT, and 4.0
+and 4.4 ps at FF, against the 5 ps allowed. Its worst path in the block runs
+through the output-to-output arc of a full adder (``CI`` to ``CON`` to ``SN``),
+and the view holds the adder's direct ``CI`` to ``SN`` path, 7.6 ps shorter at
+SS. Until the views are written again with that path, take the setup of
+``s_carrier_tlast`` on ``batis_duc_2c`` as 8.4 ps worse than its view gives at
+SS. Every other check of the block agrees within 1.2 ps.
 
-   * - Interface
-     - Check
-     - SS block
-     - SS parent
-     - TT block
-     - TT parent
-     - FF block
-     - FF parent
-   * - ``thru_in``
-     - setup
-     - 129.7
-     - 134.0
-     - 235.6
-     - 236.9
-     - 288.3
-     - 290.1
-   * - ``thru_in``
-     - hold
-     - 69.4
-     - 83.0
-     - 39.1
-     - 48.5
-     - 18.4
-     - 26.8
-   * - ``thru_out``
-     - setup
-     - 176.5
-     - 173.8
-     - 262.5
-     - 260.1
-     - 309.2
-     - 308.2
-   * - ``thru_out``
-     - hold
-     - 93.5
-     - 82.3
-     - 62.3
-     - 52.4
-     - 41.8
-     - 34.8
-   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
-     - setup
-     - 128.3
-     - 132.6
-     - 259.8
-     - 261.3
-     - 325.0
-     - 326.9
-   * - ``s_carrier_tdata``, ``tvalid``, ``tlast``
-     - hold
-     - 71.2
-     - 84.2
-     - 40.7
-     - 49.7
-     - 23.4
-     - 31.5
-   * - ``s_carrier_tready``
-     - setup
-     - 189.6
-     - 186.6
-     - 295.8
-     - 284.7
-     - 344.7
-     - 339.8
-   * - ``s_carrier_tready``
-     - hold
-     - 137.0
-     - 125.5
-     - 97.5
-     - 78.9
-     - 62.5
-     - 51.6
-   * - ``m_dac_tdata``, ``tvalid``
-     - setup
-     - 98.0
-     - 95.0
-     - 213.7
-     - 202.6
-     - 268.7
-     - 263.6
-   * - ``m_dac_tdata``, ``tvalid``
-     - hold
-     - 104.9
-     - 93.5
-     - 71.5
-     - 56.6
-     - 46.1
-     - 35.1
-   * - ``m_dac_tready``
-     - setup
-     - 48.1
-     - 52.4
-     - 179.5
-     - 180.9
-     - 246.4
-     - 248.3
-   * - ``m_dac_tready``
-     - hold
-     - 70.3
-     - 83.4
-     - 43.3
-     - 52.3
-     - 26.7
-     - 34.8
-   * - ``sysref``
-     - setup
-     - 264.2
-     - 267.5
-     - 333.6
-     - 333.8
-     - 366.5
-     - 367.3
-   * - ``sysref``
-     - hold
-     - 75.6
-     - 90.7
-     - 42.7
-     - 53.6
-     - 25.1
-     - 34.7
-   * - ``laneK_data``, worst lane
-     - setup
-     - 4,931.8
-     - 4,932.2
-     - 4,985.9
-     - 4,986.1
-     - 5,011.1
-     - 5,011.2
-   * - ``laneK_data``, worst lane
-     - hold
-     - 374.7
-     - 374.9
-     - 370.9
-     - 370.9
-     - 364.5
-     - 364.6
-   * - ``ring_*`` inputs
-     - setup
-     - 3,551.6
-     - 3,557.3
-     - 3,928.0
-     - 3,932.2
-     - 4,134.6
-     - 4,138.0
-   * - ``ring_*`` inputs
-     - hold
-     - 56.0
-     - 60.9
-     - 31.3
-     - 34.4
-     - 18.2
-     - 20.2
-   * - ``ring_out_*``
-     - setup
-     - 4,444.6
-     - 4,434.5
-     - 4,531.9
-     - 4,524.3
-     - 4,582.1
-     - 4,575.8
-   * - ``ring_out_*``
-     - hold
-     - 116.8
-     - 107.8
-     - 74.8
-     - 68.7
-     - 50.9
-     - 46.2
-
-.. list-table:: Worst slack in scan shift, block against parent (ps)
-   :header-rows: 1
-
-   * - Ports
-     - Check
-     - SS block
-     - SS parent
-     - TT block
-     - TT parent
-     - FF block
-     - FF parent
-   * - ``scan_in``
-     - setup
-     - 4,414.3
-     - 4,420.7
-     - 4,510.3
-     - 4,513.1
-     - 4,562.8
-     - 4,565.6
-   * - ``scan_in``
-     - hold
-     - 42.3
-     - 53.6
-     - 25.7
-     - 33.4
-     - 11.9
-     - 18.8
-   * - ``scan_out``
-     - setup
-     - 4,335.4
-     - 4,342.4
-     - 4,456.6
-     - 4,461.2
-     - 4,522.1
-     - 4,526.4
-   * - ``scan_out``
-     - hold
-     - 105.7
-     - 89.7
-     - 68.2
-     - 58.5
-     - 50.7
-     - 40.4
-   * - other inputs
-     - setup
-     - 3,547.1
-     - 3,553.5
-     - 3,924.5
-     - 3,927.3
-     - 4,129.5
-     - 4,132.3
-   * - other inputs
-     - hold
-     - 69.4
-     - 81.3
-     - 39.3
-     - 47.3
-     - 18.8
-     - 25.9
-   * - other outputs
-     - setup
-     - 4,403.6
-     - 4,410.5
-     - 4,503.9
-     - 4,508.4
-     - 4,560.3
-     - 4,564.7
-   * - other outputs
-     - hold
-     - 91.7
-     - 80.6
-     - 63.7
-     - 51.2
-     - 39.8
-     - 33.8
-
-Every abstract pin lay on its edge in all six sessions, and every port that
-is constrained in the block was constrained in the parent and the other way
-round (876 of 908 functional ports and 915 of 955 in shift, the others being
-the unused upper half of ``s_carrier_tdata`` and ports held constant by the
-mode). The reference differences stayed within their bounds, the largest
-being 18.6 ps for ``core_clk`` (at TT), 9.9 ps for ``ring_clk`` and 22.4 ps
-for ``test_clk`` (both at SS). The next table gives what remained of each slack
-difference with the reference taken out.
-
-.. list-table:: Model difference, parent less block, over all ports (ps)
+.. list-table:: Worst parent slack of each interface, setup at SS and hold at FF (ps)
    :header-rows: 1
 
    * - Mode
-     - Corner
-     - Inputs and lane data
-     - Outputs
+     - Interface
+     - ``batis_duc`` setup
+     - ``batis_duc`` hold
+     - ``batis_duc_2c`` setup
+     - ``batis_duc_2c`` hold
    * - func
-     - SS
-     - -0.7 to 2.2
-     - -0.4 to 0.4
+     - ``thru_in``
+     - 205.9
+     - 21.1
+     - 198.4
+     - 18.8
    * - func
-     - TT
-     - -0.9 to 1.9
-     - -0.4 to 0.3
+     - ``thru_out``
+     - 173.1
+     - 34.5
+     - 170.8
+     - 36.5
    * - func
-     - FF
-     - -0.9 to 1.6
-     - -0.3 to 0.3
+     - ``s_carrier_tdata``, ``tvalid``, ``tlast``
+     - 154.2
+     - 13.5
+     - 137.7
+     - 17.1
+   * - func
+     - ``s_carrier_tready``
+     - 180.4
+     - 84.8
+     - 62.4
+     - 60.8
+   * - func
+     - ``m_dac_tdata``, ``tvalid``
+     - 119.8
+     - 32.3
+     - 146.8
+     - 39.3
+   * - func
+     - ``m_dac_tready``
+     - 109.3
+     - 27.7
+     - 89.8
+     - 28.0
+   * - func
+     - ``sysref``
+     - 287.4
+     - 22.2
+     - 288.8
+     - 21.2
+   * - func
+     - ``laneK_data``, worst lane
+     - 4,931.6
+     - 350.0
+     - 4,944.3
+     - 355.1
+   * - func
+     - ``ring_*`` inputs
+     - 3,492.2
+     - 16.0
+     - 3,655.1
+     - 14.7
+   * - func
+     - ``ring_out_*``
+     - 4,455.5
+     - 43.1
+     - 4,466.1
+     - 45.5
    * - shift
-     - SS
-     - -0.5 to 2.2
-     - -0.5 to 0.6
+     - ``scan_in``
+     - 4,454.0
+     - 8.1
+     - 4,427.4
+     - 12.8
    * - shift
-     - TT
-     - -0.8 to 1.9
-     - -0.4 to 0.5
+     - ``scan_out``
+     - 4,390.8
+     - 50.1
+     - 4,387.1
+     - 46.5
    * - shift
-     - FF
-     - -0.7 to 1.6
-     - -0.4 to 0.4
-
-Every port agrees within the 5 ps at every corner of both modes, so
-``make check-parent`` passes. The outputs agree within 0.6 ps because the
-block's own 5% derate on ``u_duc`` scales each clock-to-output arc as the block
-scales its paths. For ``thru_out[167]`` at SS, for example, the setup slack
-lies 0.2 ps from the block's once the reference is taken out. The inputs keep
-their differences of up to 2.2 ps, within what the port driver and the view's
-slew points allow (section Tolerance).
+     - other inputs
+     - 3,485.9
+     - 13.5
+     - 3,652.8
+     - 16.6
+   * - shift
+     - other outputs
+     - 4,395.2
+     - 31.5
+     - 4,397.8
+     - 35.0
 
 The check did not cover the following:
 
-* The parent's wires are ideal. No parent was routed to the abstract, and no
+* The parent's wires are ideal. No parent was routed to the abstracts, and no
   parasitics of a parent were extracted.
+* The blocks have separate clocks and ports in the parent, so no path runs
+  between them. A through bus from one block into the other was not timed.
+* The GDS structure names of the two blocks were not compared, only the
+  names in their abstracts, timing views and netlists.
 * Core reset, lane resets and the scan ports in the functional mode were not
   compared, nor the clock tree arcs' use by a clock tree builder.
 * The SoC register's insertion is the view's midpoint, not the arrival of a
   built SoC tree.
-* Only the block's own derates of 5% were applied to ``u_duc``. The memories'
-  10% was not applied, because no worst output path at SS passes through a
-  memory. Paths at TT and FF were not searched for memories.
-* Only the views of the release build and, earlier, of Route sized were
-  tried.
+* Only the blocks' own derates of 5% were applied to the instances. The
+  memories' 10% was not applied, and the worst output paths were not searched
+  for memories at any corner of the two-carrier block.

@@ -76,6 +76,17 @@ def shift_insertion(text, clock, delay):
     return text[:start] + body + text[end:]
 
 
+def rename(text, name):
+    # Give the master of an abstract or the cell of a timing view another name
+    found = re.search(r"^MACRO (\S+)$", text, re.M) or re.search(r'^\s*cell \("([^"]+)"\)', text, re.M)
+    if not found:
+        sys.exit("break_view: the view names no master")
+    old = found.group(1)
+    text, count = re.subn(r"(?<![\w.])%s(?![\w.])" % re.escape(old), name, text)
+    print(f"break_view: renamed {old} to {name}, {count} time{'s' if count != 1 else ''}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--input", required=True)
@@ -85,6 +96,7 @@ def main():
     parser.add_argument("--edge", choices=["west", "east", "south", "north"])
     parser.add_argument("--shift-insertion", metavar="CLOCK", help="Liberty view: delay the clock's tree paths by --by")
     parser.add_argument("--by", type=float, metavar="PS")
+    parser.add_argument("--rename", metavar="NAME", help="abstract or Liberty view: give the master this name")
     args = parser.parse_args()
 
     text = Path(args.input).read_text()
@@ -94,8 +106,11 @@ def main():
         text = move_pin(text, args.move_pin, args.edge)
     elif args.shift_insertion and args.by is not None:
         text = shift_insertion(text, args.shift_insertion, args.by)
+    elif args.rename:
+        text = rename(text, args.rename)
     else:
-        sys.exit("break_view: give --drop-checks PIN, --move-pin PIN with --edge, or --shift-insertion CLOCK with --by")
+        sys.exit("break_view: give --drop-checks PIN, --move-pin PIN with --edge, --shift-insertion CLOCK with --by, "
+                 "or --rename NAME")
     Path(args.output).parent.mkdir(parents=True, exist_ok=True)
     Path(args.output).write_text(text)
 

@@ -33,6 +33,17 @@ if {![array exists soc_arrival]} {
   array set soc_arrival {}
 }
 
+# Take a block's prefix off a parent name
+proc strip_prefix {name prefix} {
+  if {$prefix == ""} {
+    return $name
+  }
+  if {[string first $prefix $name] != 0} {
+    error "$name does not start with $prefix"
+  }
+  string range $name [string length $prefix] end
+}
+
 # Find the worst path through one port: slack, clock, and the capture clock's
 # arrival with its pessimism credit, in ps
 proc port_path {port direction side} {
@@ -55,19 +66,21 @@ proc port_path {port direction side} {
 # An input's is the launch reference of its clock, which equals the capture
 # reference of that clock's outputs: late for setup, early for hold. An
 # output's reference includes its path's clock reconvergence credit, which is
-# also written on its own at the end of the line.
-proc write_slacks {file mode corner} {
+# also written on its own at the end of the line. In a parent, the prefix
+# selects one block's ports and clocks and is left out of the names written,
+# so that the file reads like the block's own.
+proc write_slacks {file mode corner {prefix ""}} {
   set rows {}
   set references {}
   set count 0
   set constrained 0
   foreach {name direction patterns} $::interfaces($mode) {
-    set ports [get_ports $patterns]
+    set ports [get_ports [lmap pattern $patterns {string cat $prefix $pattern}]]
     if {[llength $ports] == 0} {
-      error "interface $name matches no port"
+      error "interface $name matches no port of prefix '$prefix'"
     }
     foreach port $ports {
-      set row [list $mode $corner $name [get_full_name $port] $direction]
+      set row [list $mode $corner $name [strip_prefix [get_full_name $port] $prefix] $direction]
       set credits {}
       foreach side {max min} {
         set path [port_path $port $direction $side]
@@ -76,8 +89,9 @@ proc write_slacks {file mode corner} {
           lappend credits -
           continue
         }
-        lassign $path slack clock delay crpr
-        set soc [expr {[info exists ::soc_arrival($clock)] ? $::soc_arrival($clock) : {0 0}}]
+        lassign $path slack parent_clock delay crpr
+        set soc [expr {[info exists ::soc_arrival($parent_clock)] ? $::soc_arrival($parent_clock) : {0 0}}]
+        set clock [strip_prefix $parent_clock $prefix]
         if {$direction == "output"} {
           set arrival [expr {$delay + [lindex $soc [expr {$side == "max" ? 0 : 1}]]}]
           set key "$clock [expr {$side == "max" ? "early" : "late"}]"
