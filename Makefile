@@ -671,7 +671,7 @@ lint-bad:
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
-  gray-skew-report latency views check-parent
+  gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad
 
 .PHONY: own-checks
 own-checks:

@@ -492,3 +492,121 @@ their results.
        ``settle_late`` still fails alone on an estimator whose settling ends
        a cycle early.
      - the unit bench runners (testbench guide, section on the unit benches)
+
+Release 1.4
+-----------
+
+Release 1.4 lays the block out anew at two carriers as ``batis_duc_2c``.
+Cases D1 to D5 come from a review of the release 1.4 plan by a reviewer who
+looked for failures in operation at two carriers, at limits and mode changes,
+and against the budgets. The ingress slots, the combiner's saturation, carrier
+1's registers, the loop latency, the cell count, the through-bus traverse and
+the clock tree of a die about 5% larger each way were found sound. F10 to F12
+are findings on release 1.3 read as a hand-off. Rows name runs on the release
+1.4 design, and the run record Release 1.4 gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The derivative kept the module and cell name ``batis_duc``, so an SoC
+       that places one-carrier and two-carrier paths would get two LEF
+       macros, Liberty cells, GDS structures and netlist modules of one name
+       with different outlines, and the parent check, which linked one
+       master, could not see it.
+     - serious
+     - The derivative is ``batis_duc_2c``, a top that holds ``batis_duc`` at
+       two carriers. Every view carries its name, and the bench takes the
+       block's name from a define of its design file. The parent-level check
+       places one block of each kind and checks the names of each block's
+       abstract, Liberty and netlist before it reads them.
+     - ``make check-parent`` (six sessions pass on both blocks; swapped views
+       and a renamed view that collides fail), views named ``batis_duc_2c``
+   * - D2
+     - The drop was judged on the one-carrier feed list, whose points end at
+       x = 210.7 um and y = 124.2 um, so the east straps and top rows of the
+       larger die got no source, and the integration notes gave the SoC
+       0.85% on the basis of the one-carrier block's 2.15%.
+     - serious
+     - The derivative's feed list is written from its own DEF at the 21.6 um
+       pitch (``make feeds-file``), and its configuration holds the drop
+       within 2.15% per rail as a goal, so the SoC's share holds for either
+       block. The integration notes give its figures.
+     - the sign-off command's ir check and goals on ``batis_duc_2c``
+   * - D3
+     - With release 1.3's patches folded into ``rtl/``, its patch step finds
+       every hunk applied and exits 1, so CI and ``make signoff`` stop, and
+       its frozen start would become a layout of the release 1.3 RTL rather
+       than release 1.2's.
+     - serious
+     - Release 1.3 is rebuilt from its commit in a clone of its own with that
+       commit's Makefile, ECO stage and configuration. The current tree's CI
+       and sign-off targets no longer run its patch step.
+     - ``make signoff-1.3`` and ``make release-1.3`` (the DEF equals the
+       released one's digest, SIGNOFF PASS)
+   * - D4
+     - Every run enabled and disabled both carriers together, so at two
+       carriers no run showed a disabled path adding zero while the other
+       transmits, or a disabled carrier neither judged nor stepped and
+       reading 0 in LOOP_STATUS.
+     - moderate
+     - The loop run disables carrier 1 alone after average 14, with its bands
+       set to carrier 0's, so that a controller that judged it would fail it
+       whenever carrier 0 fails. Over four averages, two of which would fail
+       carrier 1 and one of which steps carrier 0, it checks the DAC words
+       against carrier 0 alone, LOOP_STATUS bit 1 clear and FILTER 1 and GAIN
+       1 unchanged, then enables carrier 1 again and requires its own NCO
+       phase and settings.
+     - ``test=loop`` at two carriers; ``make bench-loop-bad`` (a controller
+       that judges carrier 1 sets LOOP_STATUS bit 1, one that steps it
+       changes FILTER 1)
+   * - D5
+     - The 6 by 3 spare grid leaves row points 29.4 to 30.4 um from a group in
+       the planned cores, against the 30 um rule, before groups that fall on
+       memories move.
+     - minor
+     - The grid is 6 by 4 in the derivative's core (pitches 36.5 and
+       33.8 um).
+     - ``make check-layout`` (spare spread: farthest row point 26.7 um from a
+       group)
+   * - F10
+     - The ``reset_core`` run's 24 resets changed ``core_rst_n`` in the same
+       time step as a core clock edge and queued the ring reads at a ring
+       clock edge, so the order of evaluation decided whether the reads left
+       at that edge and whether the reset synchronizer saw the new level. A
+       probe that moved the reset by 1 ps gave three or four normal replies.
+     - minor
+     - The reads are queued and the reset is asserted and released at falling
+       edges. The results are the same 0, 100 and 300 ps after the falling
+       edge, and the check itself is unchanged.
+     - ``test=reset_core``; ``make bench-reset-core-bad`` (a ring node that
+       keeps a waiting request across a core reset fails in the 24 resets)
+   * - F11
+     - ``carrier_chain_tb`` and ``ring_path_tb`` made no checks of their
+       own clock gates, and the FFT and Welch unit benches checked only that
+       a bank holds while its gate is closed.
+     - minor
+     - The FFT bench checks that its seven gated clocks tick exactly on their
+       load edges, which a memory gate held open fails (the kind of surviving
+       mutant 30). The Welch bench still checks only spurious edges and
+       closed banks, and ``carrier_chain_tb`` and ``ring_path_tb`` have no
+       gate checks of their own: the chain's branch gate is the bench's own,
+       and ``regfile_tb`` covers the ring path's gates. The testbench guide
+       lists them.
+     - the FFT unit runner (3 of 3); ``make bench-fft-gate-bad``
+   * - F12
+     - Release 1.3's change recut twelve masks (M2 to M7, V1 to V6), where a
+       metal change is usually confined to the fewest layers.
+     - minor
+     - None in release 1.4, whose layout is new. Two trials of the change on
+       release 1.2 with the touched nets held to M2 to M4 did not confine it:
+       the router reroutes a touched net whole, and ``released`` already
+       spans M2 to M7. The flow guide states it for the next metal-only
+       change.
+     - run record Release 1.4, section Masks of a metal-only change

@@ -1,0 +1,93 @@
+# Testbench runs on faulty copies of the RTL
+
+# Each target copies the sources, makes one fault with sed and runs a bench
+# on the copy, which must fail with the expected text. A build that fails, a
+# run that passes or a run that fails for another reason fails the target.
+# Give BENCH_CHECK_DIR to choose the output folder.
+BENCH_CHECK_DIR ?= $(BUILD_ROOT)/bench
+BENCH_CHECK_TIMEOUT ?= 1800
+BENCH_CHECK_JOBS ?= 4
+BENCH_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+BENCH_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_FILE)"))["bench"].get("defines") or {}; \
+  print(" ".join(f"-D{k}={v}" for k, v in d.items()))')
+
+# Copy the RTL into a fresh folder: folder
+bench_copy = rm -rf $(1) && mkdir -p $(1)/rtl && cp $(BENCH_RTL_FILES) $(1)/rtl/
+
+# Build the testbench on a copy, as the sign-off bench check does: folder
+bench_build = timeout $(BENCH_CHECK_TIMEOUT) verilator --cc --main --exe --timing --timescale 1ns/1ps \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 \
+    --Mdir $(1)/obj --prefix Vbench --top-module batis_duc_tb -o bench $(BENCH_DEFINES) \
+    tb/unit/ring_cell_models.sv $(MACRO_MODELS) $(addprefix $(1)/rtl/,$(notdir $(BENCH_RTL_FILES))) \
+    tb/batis_duc_tb.sv > $(1)/build.out 2>&1 && \
+  timeout $(BENCH_CHECK_TIMEOUT) $(MAKE) -s -C $(1)/obj -f Vbench.mk -j $(BENCH_CHECK_JOBS) \
+    OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(1)/build.out 2>&1 || \
+  { tail -n 20 $(1)/build.out; echo "FAIL: the testbench did not build on $(1)"; exit 1; }
+
+# Run one test on a built copy, which must fail with a text: folder, plusargs, text
+define bench_expect_failure
+	@echo "Check $(notdir $(1)): $(2) must fail on the faulty copy"
+	@timeout $(BENCH_CHECK_TIMEOUT) $(1)/obj/bench +verilator+seed+1 $(2) +period_ns=0.9042 > $(1)/run.out 2>&1 || true
+	@if grep -q "^BENCH PASS" $(1)/run.out; then echo "FAIL: $(2) passed on the faulty copy"; exit 1; fi
+	@grep -m 1 "BENCH FAIL" $(1)/run.out | grep -qF '$(3)' || { \
+	  echo "FAIL: $(2) failed for another reason: $$(grep -m 1 'BENCH FAIL' $(1)/run.out || tail -n 1 $(1)/run.out)"; exit 1; }
+	@echo "Check $(notdir $(1)): the faulty copy gave $$(grep -m 1 'BENCH FAIL' $(1)/run.out)"
+endef
+
+# Loop controller that judges a disabled carrier, and one that steps it
+LOOP_JUDGE_DIR = $(BENCH_CHECK_DIR)/loop_judges_disabled
+LOOP_STEP_DIR = $(BENCH_CHECK_DIR)/loop_steps_disabled
+
+.PHONY: bench-loop-bad bench-loop-bad-judge bench-loop-bad-step
+bench-loop-bad: bench-loop-bad-judge bench-loop-bad-step
+
+bench-loop-bad-judge:
+	@$(call bench_copy,$(LOOP_JUDGE_DIR))
+	sed -i 's/results_q\[carrier_q\] <= carrier_enable\[carrier_q\] && fails;/results_q[carrier_q] <= fails;/' \
+	  $(LOOP_JUDGE_DIR)/rtl/loop_ctrl.sv
+	@! cmp -s rtl/loop_ctrl.sv $(LOOP_JUDGE_DIR)/rtl/loop_ctrl.sv
+	@$(call bench_build,$(LOOP_JUDGE_DIR))
+	$(call bench_expect_failure,$(LOOP_JUDGE_DIR),+test=loop,with carriers 001 enabled)
+
+bench-loop-bad-step:
+	@$(call bench_copy,$(LOOP_STEP_DIR))
+	sed -i -e 's/assign judged_changed = carrier_enable\[carrier_q\] && /assign judged_changed = /' \
+	  -e 's/if (!carrier_enable\[carrier\]) begin/if (1'"'"'b0) begin/' $(LOOP_STEP_DIR)/rtl/loop_ctrl.sv
+	@test $$(diff rtl/loop_ctrl.sv $(LOOP_STEP_DIR)/rtl/loop_ctrl.sv | grep -c '^>') = 2
+	@$(call bench_build,$(LOOP_STEP_DIR))
+	$(call bench_expect_failure,$(LOOP_STEP_DIR),+test=loop,FILTER 1 after average)
+
+# Ring node that does not fail a request still waiting to enter the core at a
+# core reset, where the specification asks for error 2. The request is never
+# answered. Only the 24 core resets of the reset_core run reach a request at
+# that point, and the run stops there with no reply to a read of ID.
+RESET_CORE_DIR = $(BENCH_CHECK_DIR)/node_keeps_waiting
+
+.PHONY: bench-reset-core-bad
+bench-reset-core-bad:
+	@$(call bench_copy,$(RESET_CORE_DIR))
+	sed -i -e 's/^\( *\)entry_state_q\[index\] <= ENTRY_FAILED;/\1if (entry_state_q[index] != ENTRY_WAITING) entry_state_q[index] <= ENTRY_FAILED;/' \
+	  -e "/if (core_down)$$/{n;s/waiting_q <= 3'd0;/waiting_q <= waiting_q;/}" $(RESET_CORE_DIR)/rtl/ring_node.sv
+	@test $$(diff rtl/ring_node.sv $(RESET_CORE_DIR)/rtl/ring_node.sv | grep -c '^>') = 2
+	@$(call bench_build,$(RESET_CORE_DIR))
+	$(call bench_expect_failure,$(RESET_CORE_DIR),+test=reset_core,no reply to ring request 680000000000)
+
+# FFT with the delay 2 macro gate held open, which changes no output and no
+# bank value, so only the unit bench's clock tick check can see it
+FFT_GATE_DIR = $(BENCH_CHECK_DIR)/fft_delay2_gate_open
+
+.PHONY: bench-fft-gate-bad
+bench-fft-gate-bad:
+	@rm -rf $(FFT_GATE_DIR) && mkdir -p $(FFT_GATE_DIR) && cp -r rtl tb model tests $(FFT_GATE_DIR)/
+	sed -i 's/\.enable      (reset || delay2_read || delay2_write),/.enable      (1'"'"'b1),/' $(FFT_GATE_DIR)/rtl/fft512.sv
+	@! cmp -s rtl/fft512.sv $(FFT_GATE_DIR)/rtl/fft512.sv
+	@echo "Check fft_delay2_gate_open: fft512_test.py must fail on the faulty copy"
+	@if timeout $(BENCH_CHECK_TIMEOUT) python3 $(FFT_GATE_DIR)/tb/unit/fft512_test.py --build $(FFT_GATE_DIR)/build \
+	    --jobs $(BENCH_CHECK_JOBS) > $(FFT_GATE_DIR)/run.out 2>&1; then \
+	  echo "FAIL: fft512_test.py passed the faulty copy"; exit 1; fi
+	@grep -q "fft512_test: 0 of 3 runs passed" $(FFT_GATE_DIR)/run.out || { \
+	  echo "FAIL: not every run failed: $$(tail -n 1 $(FFT_GATE_DIR)/run.out)"; exit 1; }
+	@! grep "FAIL [a-z]" $(FFT_GATE_DIR)/run.out | grep -v "FAIL ticks: delay 2 macro clock" | grep . || { \
+	  echo "FAIL: fft512_test.py failed for another reason"; exit 1; }
+	@echo "Check fft_delay2_gate_open: the faulty copy gave $$(grep -m 1 'FAIL ticks' $(FFT_GATE_DIR)/run.out | sed 's/^ *//')"
