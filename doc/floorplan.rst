@@ -24,11 +24,11 @@ Size
      - Carrier count from the first synthesis
    * - Cells synthesized, release RTL
      - 63,132 (release 1.3)
-     - 74,805 (release 1.4)
+     - 75,612 (release 1.4)
      - Release 1.3, Release 1.4
    * - Placed instances, routed (measured)
      - 69,698
-     - 81,542
+     - 81,672
      - Release 1.2, Release 1.4
 
 Placed instances are the standard cells and macros without tap, fill and decap
@@ -40,8 +40,8 @@ difference. The specification, section Size, breaks the cells down by unit.
 Outline
 -------
 
-The die and core were frozen before placement, from the two-carrier netlist
-of the release RTL. The flow settings of the floorplan stage hold them as
+The die and core were frozen before placement, from the first two-carrier
+netlist of release 1.4 (74,805 cells). The flow settings of the floorplan stage hold them as
 figures, so every rebuild keeps this outline.
 
 .. list-table::
@@ -103,11 +103,13 @@ of cells and 96.4 um\ :sup:`2` of taps, a growth of 7.8%.
    * - Utilization, placed (measured)
      - 52.53%
    * - Utilization, routed (measured)
-     - 53.44%
+     - 53.54%
 
 The floorplan stage still derives the 54% outline from the netlist that it
 reads, in the same way, and reports how far that outline lies from the frozen
-die in width, height and area (0.00% on the release netlist). A netlist that
+die in width, height and area: 0.00% on the netlist it was frozen from, and
++0.51% on the release netlist (75,612 cells, 12,367.2 um\ :sup:`2` at scan
+twins' area), whose carrier ingress counts by cases. A netlist that
 grows therefore shows in that report and in the utilization, while the
 outline stays. The stage stops before it places anything when the frozen
 outline can no longer hold the design:
@@ -223,57 +225,60 @@ measured on the register names, since synthesis leaves the logic unnamed.
      - y
    * - carrier path 0
      - 2,326
-     - 25 (6 to 44)
-     - 67 (34 to 97)
+     - 49 (24 to 76)
+     - 102 (75 to 128)
    * - carrier path 1
      - 2,326
-     - 51 (28 to 70)
-     - 101 (65 to 131)
+     - 31 (7 to 66)
+     - 65 (42 to 91)
    * - carrier ingress
      - 137
-     - 13 (3 to 21)
-     - 101 (85 to 116)
+     - 7 (3 to 10)
+     - 96 (83 to 106)
    * - combiner
      - 172
-     - 22 (17 to 25)
-     - 15 (6 to 23)
+     - 35 (26 to 48)
+     - 33 (25 to 39)
    * - lanes and their FIFOs
      - 2,845
-     - 75 (37 to 108)
-     - 26 (7 to 48)
+     - 66 (17 to 105)
+     - 22 (5 to 41)
    * - lane alignment
      - 274
-     - 97 (52 to 110)
-     - 38 (18 to 58)
+     - 94 (36 to 118)
+     - 35 (19 to 61)
    * - estimator
      - 7,613
-     - 163 (121 to 199)
-     - 84 (24 to 128)
+     - 162 (121 to 198)
+     - 85 (29 to 128)
    * - loop controller
      - 369
-     - 99 (83 to 119)
-     - 70 (56 to 89)
+     - 102 (89 to 116)
+     - 69 (50 to 96)
    * - register file
      - 461
-     - 99 (91 to 107)
-     - 74 (61 to 95)
+     - 101 (91 to 110)
+     - 70 (55 to 88)
    * - ring node
      - 334
-     - 82 (70 to 93)
-     - 129 (123 to 135)
+     - 76 (68 to 84)
+     - 126 (117 to 135)
 
-Both carrier paths fill the west half, each beside its slot of the carrier
-stream pins, and the combiner lies at the south-west by the DAC pins. The
-one-carrier pin order puts most of slot 1 (``s_carrier_tdata[58:32]``) north
-of slot 0, so path 1 lies north of path 0 and its top reaches into the
-corridor's west end. The plan asked for path 0 north of path 1 as well as
-each path beside its slot, which this pin order does not allow together. The
-register file sits between the carrier paths, the lanes and the estimator,
-whose settings it holds, rather than in the north-west. Fencing the units
-into the plan's places was tried and dropped: the placer keeps every other
-cell out of a unit's region, so the regions took the units' own logic and the
-spare groups out of them and detailed placement failed on 36 overlapping
-spare cells (run record Release 1.4, section Floorplan).
+Both carrier paths fill the west half, path 0 north of path 1, beside the
+carrier stream pins (y = 89.0 to 109.0 um), and the combiner lies south-west
+of them, above the DAC pins. The top of path 0 reaches into the corridor's
+west end, under the through bus, which crosses on M4 and M6. The register file
+sits between the carrier paths, the lanes and the estimator, whose settings it
+holds, rather than in the north-west. The one-carrier pin order puts most of
+slot 1 (``s_carrier_tdata[58:32]``) north of slot 0, so the two slots' pins
+share the 20 um band and neither path lies beside its own slot alone.
+Placement follows the netlist and is not steered by unit: an earlier netlist
+of the same function placed path 1 north of path 0. Fencing the units into
+the plan's places was tried and dropped, because the placer keeps every
+other cell out of a unit's region, so the regions kept out the units' own
+logic, which synthesis leaves unnamed, and the spare groups, and detailed
+placement failed on 36 overlapping spare cells (run record Release 1.4,
+section Floorplan).
 
 Clocking
 --------

@@ -41,7 +41,7 @@ scan twins' area to its routed cells and taps::
      - 500 x 4,054
    * - Utilization, placed and routed
      - 50.76% routed
-     - 52.53% placed, 53.44% routed
+     - 52.53% placed, 53.54% routed
    * - Spare grid, farthest row point
      - 6 x 3, 29.9 um
      - 6 x 4, 26.7 um
@@ -49,9 +49,11 @@ scan twins' area to its routed cells and taps::
 Cells by unit
 -------------
 
-Synthesis of ``batis_duc_2c`` gives 74,805 cells (13,630.8 um2), against
-81,540 in the first two-carrier synthesis and 63,132 in release 1.3's
-resynthesized RTL. The specification, section Size, gives the cells by unit
+The first synthesis of ``batis_duc_2c`` gave 74,805 cells (13,630.8 um2),
+from which the outline was frozen. The release RTL, whose carrier ingress
+counts by cases (section Views), gives 75,612 cells (13,710.6 um2), against
+81,540 in the first two-carrier synthesis of the project and 63,132 in
+release 1.3's resynthesized RTL. The specification, section Size, gives the cells by unit
 of each. The second carrier path adds 10,160 cells, the estimator grows by
 1,275 (its band integration reads both carriers' bands) and the register
 file, loop controller and ingress by about 1,000 together. The first
@@ -69,14 +71,11 @@ centre +4.608 um) and every pin on its side and in its interface's order. The
 layout check passes 115 of 115 on the placed design, with the clock gate
 checks added in this release.
 
-Placement put carrier path 1 north of path 0, each beside its slot of the
-carrier stream pins, and path 1 partly into the corridor's west end. The plan
-asked for path 0 north of path 1 as well, which the one-carrier pin order
-does not allow together with each path beside its slot, since most of slot 1
-is north of slot 0. A trial held each unit's registers in a region of the
-plan: carrier path 0 in x 2.2 to 81.6 um and y 67.6 to 109.0 um, path 1 below
-it to y 26.2 um, the combiner in the south-west corner and the ring node and
-register file in the corridor's west half::
+On the first two-carrier netlist, placement put carrier path 1 north of path
+0 and partly into the corridor's west end. A trial held each unit's registers
+in a region of the plan: carrier path 0 in x 2.2 to 81.6 um and y 67.6 to
+109.0 um, path 1 below it to y 26.2 um, the combiner in the south-west corner
+and the ring node and register file in the corridor's west half::
 
     Floorplan: 2332 registers of carrier_path0 held in x 2.2 to 81.6 um, y 67.6 to 109.0 um
     Floorplan: 2332 registers of carrier_path1 held in x 2.2 to 81.6 um, y 26.2 to 67.6 um
@@ -87,8 +86,12 @@ The placer keeps every cell that is not a member out of a region, so the
 regions kept out the units' own logic, which synthesis leaves unnamed, and
 the spare groups, whose grid points then fell on other cells. With the
 combiner and control regions alone, before the carrier regions matched, the
-placed slack fell from +45.3 to +33.5 ps. The regions were dropped, and the
-floorplan guide states where each unit lies.
+placed slack fell from +45.3 to +33.5 ps. The regions were dropped. The
+release netlist places path 0 north of path 1 (register means at y = 102 and
+65 um), the combiner south-west of them above the DAC pins, and the register
+file at the middle of the west half, and the floorplan guide gives every
+unit's place. Placed slack at SS is +30.6 ps with 2 congested edges, and
+utilization 52.53% placed and 53.54% routed.
 
 .. image:: ../doc/layout.png
    :width: 480
@@ -108,49 +111,141 @@ section Scan)::
     Scan order: 17728 hops, 1093 across leaves, 7034 before
 
 Hold buffers by class, from ``make closure-report`` at FF on the routed
-designs (release 1.2 from its run record):
+designs: release 1.2 from its run record, the first two-carrier netlist in its
+placed order and by leaf, and the release netlist by leaf, whose routed DEF
+is byte for byte the release build's:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
      - Release 1.2
-     - Release 1.4, placed order
-     - Release 1.4, by leaf
+     - First netlist, placed order
+     - First netlist, by leaf
+     - Release 1.4
    * - scan hop
      - 837
      - 1,152
      - 147
+     - 112
    * - scan port
      - 13
      - 12
      - 6
+     - 12
    * - through bus in
      - 281
      - 309
      - 322
+     - 318
    * - other input ports
      - 512
      - 602
      - 609
+     - 428
    * - memory inputs
      - 586
      - 585
      - 619
+     - 550
    * - register pairs
      - 125
      - 56
      - 62
+     - 78
    * - total
      - 2,354
      - 2,716
      - 1,765
+     - 1,498
+   * - hops across clock leaves
+     - 5,725 of 14,979
+     - 7,034 of 17,728
+     - 1,093 of 17,728
+     - 1,107 of 17,728
 
-Of the 1,078 hops across leaves that remain between registers, 143 carry a
-hold buffer. The order by leaf took 769 cells out of the placed instances
-(82,311 to 81,542). Setup at SS moved from +40.4 to +16.8 ps, both limited by
-logic depth in the FFT's twiddle multipliers, whose placement is the same in
-both runs.
+In the release design 116 of the 1,107 hops across leaves carry a hold buffer
+and no hop within a leaf does. On the first netlist the order by leaf took
+769 cells out of the placed instances (82,311 to 81,542) with the placement
+unchanged, and setup at SS moved from +40.4 to +16.8 ps, both limited by
+logic depth in the FFT's twiddle multipliers.
+
+Timing of the release design
+----------------------------
+
+Worst setup slack by group at SS on extracted wires (``make closure-report``);
+every group is limited by logic depth or by its port budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Slack (ps)
+   * - FFT twiddle multipliers
+     - +22.8
+   * - window multiplier
+     - +27.7
+   * - accumulator read-add-write
+     - +57.9
+   * - carrier filter multiply-accumulate
+     - +59.2
+   * - input ports
+     - +94.8
+   * - output ports
+     - +128.9
+   * - crossings' maximum delay
+     - +680.5
+
+Clock trees, from ``make clock-report`` (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS
+     - Skew SS
+     - Insertion FF
+     - Skew FF
+   * - ``core_clk``
+     - 291.5
+     - 18.0
+     - 178.1
+     - 13.4
+   * - ``test_clk`` (shift)
+     - 307.7
+     - 22.6
+     - 186.8
+     - 18.5
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 151.1 to 175.9
+     - 2.9 to 5.8
+     - 88.8 to 104.0
+     - 2.8 to 3.8
+   * - ``ring_clk``
+     - 150.3
+     - 4.2
+     - 88.8
+     - 3.3
+
+Release 1.3 measured 289.4 ps on ``core_clk`` and 307.4 ps on ``test_clk``:
+the larger trunk of the derivative costs 2.1 ps and 0.3 ps.
+
+Views
+-----
+
+The parent-level check with one block of each kind failed four of its six
+sessions on the first two-carrier views: the setup of ``s_carrier_tlast`` in
+the view was 8.0, 5.9 and 4.0 ps earlier than the block's own timing at SS,
+TT and FF in the functional mode, against a bound of 5 ps. The block's worst
+path from that pin ran through a full adder of the carrier ingress's counter
+from one output to the other (``CI`` to ``CON``, then ``CON`` to ``SN``,
+70.6 ps at SS), and the timing view was written along the adder's direct
+``CI`` to ``SN`` arc (63.0 ps), since the view writer does not follow an arc
+that starts at an output. The counter, which added and subtracted two pulses
+in one sum, now counts by cases, so synthesis maps it to plain gates; its
+function is unchanged. On the release views every session of both blocks
+agrees, the worst model difference of ``batis_duc_2c`` being 1.2 ps, and the
+derate's bad input misses 710 output checks again, as for one carrier.
 
 Masks of a metal-only change
 ----------------------------
