@@ -390,17 +390,21 @@ between two leaves needs a hold buffer in shift mode.
 
    * - Figure
      - Release 1.2
-     - Release 1.4, placed order
+     - First two-carrier netlist, placed order
+     - First two-carrier netlist, by leaf
      - Release 1.4, by leaf
    * - scan hops
      - 14,979
+     - 17,728
      - 17,728
      - 17,728
    * - hops across clock leaves
      - 5,725
      - 7,034
      - 1,093
+     - 1,107
    * - hold buffers on scan hops
      - 837
      - 1,152
      - 147
+     - 112
