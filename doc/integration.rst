@@ -8,7 +8,72 @@ to place it, feed it and time it in the SoC. Figures come from the release
 build (run record Release 1.0): the routed design of commit 83761d3, built
 from a fresh clone, with its ``make views``, ``make clock-report``,
 ``make check-parent`` and whole sign-off run. The sign-off command passes
-whole on that design.
+whole on that design. Transmit paths that carry two carriers place
+``batis_duc_2c`` instead, whose differences the next section gives.
+
+Placing the two-carrier block
+-----------------------------
+
+``batis_duc_2c`` (release 1.4) is the block at two carriers, under a name of
+its own, so an SoC can place both blocks without a collision of LEF macros,
+Liberty cells, GDS structures or netlist modules. Its ports, clocks, modes,
+resets, scan chains, register map and port budgets are those of
+``batis_duc``, and its views are named ``batis_duc_2c``. Everything below
+this section holds for it except what the table states. Its figures come from
+the release 1.4 build (run record Release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``batis_duc`` (release 1.3)
+     - ``batis_duc_2c`` (release 1.4)
+   * - Die, core
+     - 214.002 x 133.920 um, core 209.682 x 129.600 um
+     - 223.236 x 139.320 um, core 218.916 x 135.000 um
+   * - ``thru_in``, ``thru_out`` (y)
+     - 105.87 to 131.92 um
+     - 111.25 to 137.29 um
+   * - ``s_carrier_*`` (y)
+     - 83.63 to 103.60 um, bits 63:32 not read
+     - 89.00 to 108.97 um, every bit read (slot 1 is carrier 1)
+   * - ``thru_out`` edge (x)
+     - 214.00 um
+     - 223.24 um
+   * - ``core_clk``, ``test_clk`` (x)
+     - 107.00 and 108.01 um
+     - 111.61 and 112.62 um
+   * - ``core_rst_n``, ``test_mode``, ``scan_*`` (x)
+     - 87.08 to 126.92 um
+     - 91.69 to 131.53 um
+   * - south and ring pins
+     - as listed below
+     - the same places
+   * - M7 supply straps
+     - 20 VDD and 20 VSS, y = 2.151 to 131.769 um
+     - 21 VDD (x = 4.16 + 10.8 n, n = 0 to 20) and 20 VSS
+       (x = 5.504 + 10.8 n, n = 0 to 19), y = 2.151 to 137.169 um
+   * - Feed points of the SoC's M8 straps
+     - 120 on each net
+     - 147 on VDD (m = 0 to 6) and 120 on VSS (m = 0 to 5)
+   * - Static drop at SS, worst
+     - 1.98% VDD, 2.15% VSS
+     - 1.61% (10.15 mV) on the worst rail, goal 2.15%
+   * - Power at the workload, SS
+     - 47.25 mW
+     - 50.62 mW
+   * - Clock insertion at SS, ``core_clk`` and ``test_clk``
+     - 289.4 and 307.4 ps
+     - 291.5 and 307.7 ps
+
+Every pin keeps its side and its order within its interface. West and east
+pins lie 5.376 um higher than on ``batis_duc``, the pins of the north edge's
+middle 4.608 um further east, and the ring pins and every south pin where they
+are. The feed points follow the same rule as for ``batis_duc``: VDD straps
+crossed at y = 5.4 + 21.6 m um and VSS straps at y = 16.2 + 21.6 m um. The
+block's drop is held within 2.15% on each rail, so the SoC's share of 0.85%
+holds for either block.
+
 
 Outline and pins
 ----------------
