@@ -272,3 +272,101 @@ masks needs a router that adds a branch to a routed net without rerouting it,
 or a change that touches no net above its layers. Release 1.4 is a new layout
 with every mask new, so the finding stays open for the next metal-only
 change, and the flow guide says so.
+
+Sign-off
+--------
+
+The release build is a fresh clone of 49c1fb9 beside the locked limits, with
+``build/`` a link to an empty folder outside the checkout, run with a cleared
+environment on the Makefile's 8 threads. ``make signoff
+SIGNOFF_RECORD=--record`` took 75 minutes from the empty folder: synthesis
+and layout of ``batis_duc_2c`` in about 8, its views in about 8, release
+1.3 rebuilt from its commit in about 10, and the sign-off command in 53
+beside the own checks, whose latency simulation alone took 34. Its routed DEF
+is byte for byte that of the development build of the same sources. The
+development build's first whole sign-off on the first netlist stopped when
+the machine ran out of memory with four other runs beside it, after 20 checks
+had passed.
+
+::
+
+    PASS  slack        42 of 42 items passed, 1103 s
+    PASS  ir           2 of 2 items passed, 2175 s
+            note: static, with ideal supplies: VDD at the 147 points of power.sources; VSS at the 120 points of power.sources
+    PASS  goals        7 of 7 items passed, 0 s
+    FAIL  mutants      1 of 2 items passed, 1801 s
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL batis_duc_2c (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Slack by mode and corner (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - +29.0
+     - +214.9
+     - +273.6
+     - +21.1
+     - +13.1
+     - +5.3
+   * - shift
+     - +3,456.1
+     - +3,865.7
+     - +4,090.0
+     - +19.8
+     - +11.2
+     - +4.9
+
+.. list-table:: Against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - Power at the workload, SS
+     - 47.25 mW
+     - 50.62 mW (memories 22.96 mW, clock 4.79 mW)
+   * - Static drop, worst rail
+     - 2.00%
+     - 1.61% (10.15 mV), on its own 147 and 120 feed points
+   * - Cell area, placed instances
+     - 10,984.4 um2, 69,698
+     - 13,006.9 um2, 81,666
+   * - Wire length
+     - 374,858 um
+     - 426,704 um
+   * - Own checks
+     - 12 of 12
+     - 10 of 10 (the three runs on faulty RTL copies joined later)
+
+The power of the second carrier path and the larger clock tree add 3.4 mW.
+The memories, which carry 2 mW each on top of their typical view, are the
+same six. The drop is lower than the one-carrier block's because the
+derivative's 21 VDD straps and taller die give more feed points, and both
+figures rest on the memories' estimated power.
+
+The mutant check failed. The draw at two carriers differs from the
+one-carrier draw, because the design's top and instance names differ, and it
+caught 24 of 30 over all modules against the bar of 26. The control draw
+passed. A ring case added to ``test=reset_core`` afterwards catches survivor
+11 (the ring node popping a waiting reply when it answers a failed request)
+on a build of the mutant bench with the new testbench, which fails with ``no
+reply to ring request 680000000000``. Three K28.5 in a row while the lanes
+hunt, and the alignment error bits while they hunt on data, did not catch
+survivor 10. The other survivors change a synchronizer's depth, a clock
+gate's enable outside the estimator's own gate, a reset's path in a mode the
+bench does not run, or a handshake whose pointers the bench cannot set apart
+at the ports. The item is listed in ``signoff/pending``, so ``make release``
+refuses it, and release 1.4 is not signed off.
+
+@FINAL@
+
+What failed or went unchecked: the mutant check; nothing checks the
+floorplan's places by unit; DRC ran on 65 of 322 windows; LVS traced metal
+only; 1,228 RTL compare points rest on random cycles.

@@ -22,3 +22,8 @@ hold-trim-no-padding-margin-12,routed,36.9,0.0,7.6,20,0,11589.4
 release-1.2-first,routed,34.5,0.0,5.0,,0,11016.0
 release-1.2,routed,39.3,0.0,2.9,,0,10984.4
 release-1.3,routed,39.3,0.0,2.9,,0,10984.4
+release-1.4-first-route,routed,40.4,0.0,7.0,,0,13081.2
+release-1.4-unit-regions,placement failed,,,,,,
+release-1.4-leaf-order,routed,16.8,0.0,8.9,,0,12975.3
+release-1.4-placed,placement,30.6,0.0,1.0,,,12708.0
+release-1.4,routed,29.0,0.0,4.9,,0,13006.9
