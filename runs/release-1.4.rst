@@ -357,7 +357,8 @@ caught 24 of 30 over all modules against the bar of 26. The control draw
 passed. A ring case added to ``test=reset_core`` afterwards catches survivor
 11 (the ring node popping a waiting reply when it answers a failed request)
 on a build of the mutant bench with the new testbench, which fails with ``no
-reply to ring request 680000000000``. Three K28.5 in a row while the lanes
+reply to ring request 680000000000``, and CI's mutant check at 1f90516
+counts 25 of 30, one short of the bar. Three K28.5 in a row while the lanes
 hunt, and the alignment error bits while they hunt on data, did not catch
 survivor 10. The other survivors change a synchronizer's depth, a clock
 gate's enable outside the estimator's own gate, a reset's path in a mode the
@@ -365,7 +366,14 @@ bench does not run, or a handshake whose pointers the bench cannot set apart
 at the ports. The item is listed in ``signoff/pending``, so ``make release``
 refuses it, and release 1.4 is not signed off.
 
-@FINAL@
+A second whole run of ``batis_duc_2c`` at f962135, with the new ring case,
+ran in the same clone beside release 1.3's release run. After 20 minutes the
+machine ran out of memory, with twelve timing sessions of the two runs and
+both sign-off processes at about 8 GB each, and both sign-off processes were
+killed. Release 1.3's release run was started again alone, and the
+testbench changes after 49c1fb9 rest on CI's bench, coverage and mutant
+checks at the final commit. The layout, constraints and flow did not change
+after 49c1fb9, so the layout figures above stand for the final commit.
 
 What failed or went unchecked: the mutant check; nothing checks the
 floorplan's places by unit; DRC ran on 65 of 322 windows; LVS traced metal
