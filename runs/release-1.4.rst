@@ -370,7 +370,9 @@ A second whole run of ``batis_duc_2c`` at f962135, with the new ring case,
 ran in the same clone beside release 1.3's release run. After 20 minutes the
 machine ran out of memory, with twelve timing sessions of the two runs and
 both sign-off processes at about 8 GB each, and both sign-off processes were
-killed. Release 1.3's release run was started again alone, and the
+killed. Release 1.3's release run was started again alone and gave SIGNOFF PASS
+under the release bars (29 checks, record 20 of 20, own checks 12 of 12, 44
+minutes), its DEF equal to the released one's digest. The
 testbench changes after 49c1fb9 rest on CI's bench, coverage and mutant
 checks at the final commit. The layout, constraints and flow did not change
 after 49c1fb9, so the layout figures above stand for the final commit.
