@@ -671,7 +671,8 @@ lint-bad:
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
-  gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad
+  gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad \
+  bench-welch-gate-bad
 
 .PHONY: own-checks
 own-checks:

@@ -91,3 +91,31 @@ bench-fft-gate-bad:
 	@! grep "FAIL [a-z]" $(FFT_GATE_DIR)/run.out | grep -v "FAIL ticks: delay 2 macro clock" | grep . || { \
 	  echo "FAIL: fft512_test.py failed for another reason"; exit 1; }
 	@echo "Check fft_delay2_gate_open: the faulty copy gave $$(grep -m 1 'FAIL ticks' $(FFT_GATE_DIR)/run.out | sed 's/^ *//')"
+
+# Estimator whose accumulator low word gate leaves out the estimator's
+# enable. On the stopped estimator the gate then reloads an unchanged word,
+# so only the unit bench's clock tick check can see it. The overrun run stops
+# at its assertion before any average is formed, so it is left out.
+WELCH_GATE_DIR = $(BENCH_CHECK_DIR)/welch_low_gate_ignores_enable
+WELCH_GATE_RUNS = basic hold saturation settle settle_edge settle_late break disable disable_live
+
+.PHONY: bench-welch-gate-bad
+bench-welch-gate-bad:
+	@rm -rf $(WELCH_GATE_DIR) && mkdir -p $(WELCH_GATE_DIR) && cp -r rtl tb model tests $(WELCH_GATE_DIR)/
+	sed -i 's/(reset || (clock_enable && power_valid_q && !power_index_q\[0\]))/(reset || (power_valid_q \&\& !power_index_q[0]))/' \
+	  $(WELCH_GATE_DIR)/rtl/power_accumulator.sv
+	@test $$(diff rtl/power_accumulator.sv $(WELCH_GATE_DIR)/rtl/power_accumulator.sv | grep -c '^>') = 1
+	@grep -qF '.enable      (reset || (power_valid_q && !power_index_q[0])),' $(WELCH_GATE_DIR)/rtl/power_accumulator.sv
+	@echo "Check welch_low_gate_ignores_enable: welch_test.py must fail on the faulty copy"
+	@if timeout $(BENCH_CHECK_TIMEOUT) python3 $(WELCH_GATE_DIR)/tb/unit/welch_test.py --build $(WELCH_GATE_DIR)/build \
+	    --jobs $(BENCH_CHECK_JOBS) $(WELCH_GATE_RUNS) > $(WELCH_GATE_DIR)/run.out 2>&1; then \
+	  echo "FAIL: welch_test.py passed the faulty copy"; exit 1; fi
+	@grep -q "welch_test: 0 of $(words $(WELCH_GATE_RUNS)) runs passed" $(WELCH_GATE_DIR)/run.out || { \
+	  echo "FAIL: not every run failed: $$(tail -n 1 $(WELCH_GATE_DIR)/run.out)"; exit 1; }
+	@awk '/^welch_test: run /{ runs++ } /FAIL ticks: accumulator low word clock ticked/{ seen[runs] = 1 } \
+	  END { for (run in seen) caught++; exit !(runs == $(words $(WELCH_GATE_RUNS)) && caught == runs) }' \
+	  $(WELCH_GATE_DIR)/run.out || { echo "FAIL: a run failed without the low word tick error"; exit 1; }
+	@! grep FAIL $(WELCH_GATE_DIR)/run.out | grep -v -e '^  FAIL$$' -e '^  BENCH FAIL$$' \
+	  -e 'FAIL ticks: accumulator low word clock ticked' | grep . || { \
+	  echo "FAIL: welch_test.py failed for another reason"; exit 1; }
+	@echo "Check welch_low_gate_ignores_enable: the faulty copy gave $$(grep -m 1 'FAIL ticks' $(WELCH_GATE_DIR)/run.out | sed 's/^ *//')"
