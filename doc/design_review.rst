@@ -594,12 +594,15 @@ are findings on release 1.3 read as a hand-off. Rows name runs on the release
      - minor
      - The FFT bench checks that its seven gated clocks tick exactly on their
        load edges, which a memory gate held open fails (the kind of surviving
-       mutant 30). The Welch bench still checks only spurious edges and
-       closed banks, and ``carrier_chain_tb`` and ``ring_path_tb`` have no
-       gate checks of their own: the chain's branch gate is the bench's own,
-       and ``regfile_tb`` covers the ring path's gates. The testbench guide
-       lists them.
-     - the FFT unit runner (3 of 3); ``make bench-fft-gate-bad``
+       mutant 30). The Welch bench checks twelve gated clocks the same way
+       and the overlap and window macro clocks at every access, which a low
+       word gate without the estimator enable fails (the kind of surviving
+       mutant 20 at two carriers). ``carrier_chain_tb`` and ``ring_path_tb``
+       have no gate checks of their own: the chain's branch gate is the
+       bench's own, and ``regfile_tb`` covers the ring path's gates. The
+       testbench guide lists them.
+     - the FFT unit runner (3 of 3), the Welch unit runner (10 of 10);
+       ``make bench-fft-gate-bad``, ``make bench-welch-gate-bad``
    * - F12
      - Release 1.3's change recut twelve masks (M2 to M7, V1 to V6), where a
        metal change is usually confined to the fewest layers.

@@ -276,7 +276,7 @@ change, and the flow guide says so.
 Sign-off
 --------
 
-The release build is a fresh clone of 49c1fb9 beside the locked limits, with
+The first release build is a fresh clone of 49c1fb9 beside the locked limits, with
 ``build/`` a link to an empty folder outside the checkout, run with a cleared
 environment on the Makefile's 8 threads. ``make signoff
 SIGNOFF_RECORD=--record`` took 75 minutes from the empty folder: synthesis
@@ -343,7 +343,8 @@ had passed.
      - 426,704 um
    * - Own checks
      - 12 of 12
-     - 10 of 10 (the three runs on faulty RTL copies joined later)
+     - 14 of 14 at 87b0cef (10 of 10 at 49c1fb9, before the four runs on
+       faulty copies joined)
 
 The power of the second carrier path and the larger clock tree add 3.4 mW.
 The memories, which carry 2 mW each on top of their typical view, are the
@@ -355,28 +356,111 @@ The mutant check failed. The draw at two carriers differs from the
 one-carrier draw, because the design's top and instance names differ, and it
 caught 24 of 30 over all modules against the bar of 26. The control draw
 passed. A ring case added to ``test=reset_core`` afterwards catches survivor
-11 (the ring node popping a waiting reply when it answers a failed request)
-on a build of the mutant bench with the new testbench, which fails with ``no
-reply to ring request 680000000000``, and CI's mutant check at 1f90516
-counts 25 of 30, one short of the bar. Three K28.5 in a row while the lanes
-hunt, and the alignment error bits while they hunt on data, did not catch
-survivor 10. The other survivors change a synchronizer's depth, a clock
-gate's enable outside the estimator's own gate, a reset's path in a mode the
-bench does not run, or a handshake whose pointers the bench cannot set apart
-at the ports. The item is listed in ``signoff/pending``, so ``make release``
-refuses it, and release 1.4 is not signed off.
+11 (the ring node popping a waiting reply when it answers a failed request),
+and CI's mutant check at 1f90516 counted 25 of 30, one short of the bar.
 
 A second whole run of ``batis_duc_2c`` at f962135, with the new ring case,
 ran in the same clone beside release 1.3's release run. After 20 minutes the
 machine ran out of memory, with twelve timing sessions of the two runs and
 both sign-off processes at about 8 GB each, and both sign-off processes were
-killed. Release 1.3's release run was started again alone and gave SIGNOFF PASS
-under the release bars (29 checks, record 20 of 20, own checks 12 of 12, 44
-minutes), its DEF equal to the released one's digest. The
-testbench changes after 49c1fb9 rest on CI's bench, coverage and mutant
-checks at the final commit. The layout, constraints and flow did not change
-after 49c1fb9, so the layout figures above stand for the final commit.
+killed. Release 1.3's release run was started again alone and gave SIGNOFF
+PASS under the release bars (29 checks, record 20 of 20, own checks 12 of 12,
+44 minutes), its DEF equal to the released one's digest.
 
-What failed or went unchecked: the mutant check; nothing checks the
-floorplan's places by unit; DRC ran on 65 of 322 windows; LVS traced metal
+Mutant check closed
+~~~~~~~~~~~~~~~~~~~
+
+Each of the five survivors of 1f90516 was run on the sign-off command's
+mutated netlist of that CI build, in all twelve runs. Two gave a case from
+the specification that the bench did not drive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Cause of the survival
+     - Case added
+   * - 10
+     - lane 3's K28.5 count at the second symbol of a word neither steps nor
+       clears while the lane hunts
+     - the three K28.5 case started on symbol 0, so no data symbol fell on
+       symbol 1 inside a run of K28.5
+     - ``lane_errors``: three K28.5, and three K28.5, a data symbol and one
+       K28.5, each started on all four symbols of a word
+   * - 17
+     - lane 2's reset bypass select inverted, so no reset reaches lane 2 in
+       test mode
+     - no run reset a lane in test mode
+     - ``test_mode``: the lanes reach data state on ``test_clk``, and each
+       lane reset alone must take its lane out of data state
+
+The faults then show at the ports::
+
+    lane_errors: three K28.5, a data symbol and one K28.5 from symbol 2 on every hunting lane
+    BENCH FAIL lane_errors: three K28.5, a data symbol and one K28.5 while hunting, no alignment error: register 004 reads 000f8f08, expected 000f0f08 (mask 00ffff08)
+    BENCH FAIL test_mode: lanes in data while lane2_rst_n is low in test mode: register 003 reads 00000018, expected 00000010 (mask 0000001f)
+
+Survivors 20, 22 and 28 still pass all twelve runs. Mutant 20 takes the
+estimator enable out of the accumulator's low word gate, which then reloads
+an unchanged word while the estimator is stopped. The Welch unit bench now
+checks the ticks of that gate and eleven others, and ``make
+bench-welch-gate-bad`` shows it fail on this fault (testbench guide, section
+Unit bench gate checks). Mutant 22 raises the request FIFO's read flag at
+once on a second core reset during the wait, and mutant 28 takes lane 0's
+write pointer synchronizer from three stages to two. Neither changes a port
+under the bench's inputs. CI at 6e9630a counted 27 of 30, and the pending
+list was removed.
+
+.. list-table:: Mutant check at two carriers
+   :header-rows: 1
+
+   * - Run
+     - Caught (bar 26)
+     - Control (bar 14 of 20)
+   * - release build, 49c1fb9
+     - 24 of 30
+     - 14 of 20
+   * - CI, 1f90516 (ring case)
+     - 25 of 30
+     - 14 of 20
+   * - CI, 6e9630a (lane cases)
+     - 27 of 30
+     - 14 of 20
+   * - release build, 87b0cef
+     - 27 of 30
+     - 14 of 20
+
+Release build at 87b0cef
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of 87b0cef beside the locked limits, with ``build/`` a link to
+an empty folder, a cleared environment and 8 threads, ran ``make signoff
+SIGNOFF_RECORD=--record`` in 83 minutes. Its routed DEF is byte for byte that
+of 49c1fb9's build, the record file came out unchanged, and every figure
+above stands::
+
+    PASS  mutants      2 of 2 items passed, 996 s
+    PASS  gatesim      24 of 24 items passed, 1388 s
+    PASS  ir           2 of 2 items passed, 1896 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS batis_duc_2c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    own-checks: 14 passed, 0 failed
+
+Then ``make release`` in the same clone, on the built design, ran the
+sign-off command under the release bars beside the own checks in 64
+minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1281 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc_2c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own-checks: 14 passed, 0 failed
+
+Release 1.4 is signed off at commit 87b0cef. The clone also rebuilt release
+1.3's GDS from its commit for the parent-level check.
+
+What failed or went unchecked: three mutants survive above the bar; nothing
+checks the floorplan's places by unit; DRC ran on 65 of 322 windows; LVS traced metal
 only; 1,228 RTL compare points rest on random cycles.

@@ -27,3 +27,5 @@ release-1.4-unit-regions,placement failed,,,,,,
 release-1.4-leaf-order,routed,16.8,0.0,8.9,,0,12975.3
 release-1.4-placed,placement,30.6,0.0,1.0,,,12708.0
 release-1.4,routed,29.0,0.0,4.9,,0,13006.9
+release-1.4-record,routed,29.0,0.0,4.9,,0,13006.9
+release-1.4-release,routed,29.0,0.0,4.9,,0,13006.9
