@@ -458,8 +458,16 @@ minutes::
     SIGNOFF PASS batis_duc_2c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     own-checks: 14 passed, 0 failed
 
-Release 1.4 is signed off at commit 87b0cef. The clone also rebuilt release
-1.3's GDS from its commit for the parent-level check.
+Release 1.4 is signed off at commit 87b0cef. In the same clone, ``make
+release-1.3`` rebuilt release 1.3 from its commit and gave SIGNOFF PASS
+under the release bars in 40 minutes::
+
+    Release 1.3: the rebuilt DEF equals the released one (sha256 f05660293bfa547010e646b8b655dd6c649bb9985082a59823fed31028bfbc1c)
+    SIGNOFF PASS batis_duc-1.3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    own-checks: 12 passed, 0 failed
+
+CI (``.ci/run``) at ecf3787 in a clean clone with an empty ``HOME`` passed
+in 15 minutes, with the mutant check at 27 of 30.
 
 What failed or went unchecked: three mutants survive above the bar; nothing
 checks the floorplan's places by unit; DRC ran on 65 of 322 windows; LVS traced metal
