@@ -5,6 +5,7 @@ module async_fifo #(
   parameter int DEPTH_LOG2 = 4
 ) (
   input  logic                  write_clk,
+  input  logic                  scan_en,
   input  logic                  write_reset,
   input  logic                  write_enable,
   input  logic [WIDTH-1:0]      write_data,
@@ -137,9 +138,21 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_accept) begin
-      storage_q[write_binary_q[DEPTH_LOG2-1:0]] <= write_data;
+  // Write each word on its own gated clock
+  // A word gate takes no reset term: storage has no reset, and a gate opened
+  // by reset would load every word while the other side may still read.
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_word_clock_gate (
+      .clk         (write_clk),
+      .enable      (write_accept && write_binary_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word)),
+      .test_enable (scan_en),
+      .clk_gated   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage_q[word] <= write_data;
     end
   end
 

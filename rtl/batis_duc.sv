@@ -272,6 +272,7 @@ module batis_duc #(
 
     async_fifo #(.WIDTH(34), .DEPTH_LOG2(4)) u_lane_fifo (
       .write_clk       (lane_clk),
+      .scan_en         (scan_en),
       .write_reset     (lane_reset),
       .write_enable    (fifo_write_enable),
       .write_data      (fifo_write_data),
@@ -501,6 +502,7 @@ module batis_duc #(
 
   async_fifo #(.WIDTH(48), .DEPTH_LOG2(2)) u_request_fifo (
     .write_clk       (ring_clk_muxed),
+    .scan_en         (scan_en),
     .write_reset     (ring_reset),
     .write_enable    (request_write_enable),
     .write_data      (request_write_data),
@@ -519,6 +521,7 @@ module batis_duc #(
 
   async_fifo #(.WIDTH(48), .DEPTH_LOG2(2)) u_reply_fifo (
     .write_clk       (core_clk_muxed),
+    .scan_en         (scan_en),
     .write_reset     (core_reset),
     .write_enable    (reply_write_enable),
     .write_data      (reply_write_data),

@@ -9,7 +9,7 @@ rtl=${RTL_DIR:-rtl}
 mkdir -p "$build"
 cd "$root"
 
-sources=(tb/unit/handshake_tb.sv "$rtl/async_fifo.sv" "$rtl/fifo_handshake.sv" "$rtl/sync_2ff.sv"
+sources=(tb/unit/handshake_tb.sv "$rtl/async_fifo.sv" "$rtl/clock_gate.sv" "$rtl/fifo_handshake.sv" "$rtl/sync_2ff.sv"
          "$rtl/reset_sync.sv" tb/unit/ring_cell_models.sv)
 failed=0
 passed=0

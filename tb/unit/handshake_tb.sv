@@ -32,6 +32,7 @@ module handshake_tb;
   logic [4:0]       read_level;
   logic             read_ready;
   logic             read_peer_reset;
+  logic             scan_en = 1'b0;
 
   reset_sync u_write_reset_sync (
     .clk (write_clk), .rst_n_async (write_rst_n), .test_mode (1'b0), .reset (write_reset)
