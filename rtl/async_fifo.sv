@@ -25,7 +25,7 @@ module async_fifo #(
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
 
-  logic [WIDTH-1:0]      storage_q [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage_q;
 
   logic [DEPTH_LOG2:0]   write_binary_q;
   logic [DEPTH_LOG2:0]   write_gray_q;
