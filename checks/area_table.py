@@ -25,7 +25,7 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # Names that the flow gives to the buffers it inserts
 REPAIR_BUFFERS = [
     ("port buffers", re.compile(r"input\d+|output\d+|\w+_port_buffer\d*")),
-    ("setup rebuffering", re.compile(r"rebuffer\d+|split\d+|clone\d+")),
+    ("setup rebuffering", re.compile(r"rebuffer\d+|split\d+|clone\d+|remap\d+")),
     ("slew, capacitance and fanout", re.compile(r"load_slew\d+|wire\d+|max_cap\d+|max_length\d+|fanout\d+")),
 ]
 
@@ -785,7 +785,7 @@ def main():
         "worst hold path through each cell instead, so a hold cell behind logic that an input port feeds is a "
         "register pair here and an input port there.",
         "Repair buffers are found by the names that the flow gives them: port buffers (``inputN``, "
-        "``outputN``, ``*_port_buffer``), setup rebuffering (``rebufferN``, ``splitN``, ``cloneN``) and slew, "
+        "``outputN``, ``*_port_buffer``), setup rebuffering and remapping (``rebufferN``, ``splitN``, ``cloneN``, ``remapN``) and slew, "
         "capacitance and fanout (``load_slewN``, ``wireN``, ``max_capN``, ``max_lengthN``, ``fanoutN``). "
         "Clock tree cells are the tree builder's (``clkbuf_*``, ``clkload*``, ``macro_clock_buffer_*``) and "
         "every other buffer or inverter that drives a clock net.",

@@ -119,3 +119,107 @@ bench-welch-gate-bad:
 	  -e 'FAIL ticks: accumulator low word clock ticked' | grep . || { \
 	  echo "FAIL: welch_test.py failed for another reason"; exit 1; }
 	@echo "Check welch_low_gate_ignores_enable: the faulty copy gave $$(grep -m 1 'FAIL ticks' $(WELCH_GATE_DIR)/run.out | sed 's/^ *//')"
+
+# Crossing FIFO whose word gates take the write side's reset, and one whose
+# gates leave out the word select. A storage word gate takes no reset term
+# (design review A1). The runner also runs the decoder and lane benches on the
+# copy, and only its FIFO runs are judged. Each must fail first at the copy's
+# own word clock check. Later lines may only be read data errors, which is
+# where the faulty storage shows at the read side.
+FIFO_RESET_DIR = $(BENCH_CHECK_DIR)/fifo_word_gate_takes_reset
+FIFO_SELECT_DIR = $(BENCH_CHECK_DIR)/fifo_word_gate_without_select
+FIFO_READ_ERRORS = ^FIFO FAIL|^FAIL readback: word |Assertion failed in fifo_tb: word [0-9]+ (follows|read after) |Verilog \$$stop$$
+
+# Run the FIFO unit bench on a copy, where every run must fail first with a text: folder, text
+define fifo_expect_failure
+	@echo "Check $(notdir $(1)): every FIFO run of lane_run_tests.sh must fail on the faulty copy"
+	@BUILD_DIR=$(1)/build JOBS=$(BENCH_CHECK_JOBS) timeout $(BENCH_CHECK_TIMEOUT) \
+	  bash $(1)/tb/unit/lane_run_tests.sh > $(1)/run.out 2>&1 || true
+	@runs=$$(grep -c '^unit: running fifo' $(1)/run.out); \
+	  failed=$$(grep -c '^unit: fifo .* FAILED, see' $(1)/run.out); \
+	  test "$$runs" -gt 0 && test "$$failed" = "$$runs" || { \
+	  echo "FAIL: $$failed of $$runs FIFO runs failed on the faulty copy"; exit 1; }
+	@for log in $(1)/build/fifo/run*.log; do \
+	  grep -m 1 -E 'FAIL|Error' $$log | grep -qF '$(2)' || { \
+	    echo "FAIL: $$(basename $$log) failed first for another reason: $$(grep -m 1 -E 'FAIL|Error' $$log)"; exit 1; }; \
+	  ! grep -E 'FAIL|Error' $$log | grep -vF '$(2)' | grep -vE '$(FIFO_READ_ERRORS)' | grep . || { \
+	    echo "FAIL: $$(basename $$log) also failed for another reason"; exit 1; }; \
+	done
+	@echo "Check $(notdir $(1)): $$(grep -c '^unit: running fifo' $(1)/run.out) FIFO runs failed first at the word" \
+	  "clock check, such as $$(grep -m 1 -hF '$(2)' $(1)/build/fifo/run*.log | head -n 1)"
+	@echo "Check $(notdir $(1)): $$(grep -l '^FAIL readback: word' $(1)/build/fifo/run*.log | wc -l) of them also" \
+	  "failed a readback, such as $$(grep -m 1 -h '^FAIL readback: word' $(1)/build/fifo/run*.log | head -n 1)"
+endef
+
+.PHONY: bench-fifo-gate-bad bench-fifo-gate-bad-reset bench-fifo-gate-bad-select
+bench-fifo-gate-bad: bench-fifo-gate-bad-reset bench-fifo-gate-bad-select
+
+bench-fifo-gate-bad-reset:
+	@rm -rf $(FIFO_RESET_DIR) && mkdir -p $(FIFO_RESET_DIR) && cp -r rtl tb model tests $(FIFO_RESET_DIR)/
+	sed -i 's/^\( *\.enable *(\)write_accept \&\& /\1write_reset || write_accept \&\& /' $(FIFO_RESET_DIR)/rtl/async_fifo.sv
+	@test $$(diff rtl/async_fifo.sv $(FIFO_RESET_DIR)/rtl/async_fifo.sv | grep -c '^>') = 1
+	@grep -qF ".enable      (write_reset || write_accept && write_binary_q[DEPTH_LOG2-1:0] == DEPTH_LOG2'(word))," \
+	  $(FIFO_RESET_DIR)/rtl/async_fifo.sv
+	$(call fifo_expect_failure,$(FIFO_RESET_DIR),FAIL reset: word)
+
+bench-fifo-gate-bad-select:
+	@rm -rf $(FIFO_SELECT_DIR) && mkdir -p $(FIFO_SELECT_DIR) && cp -r rtl tb model tests $(FIFO_SELECT_DIR)/
+	sed -i "s/^\( *\.enable *(\)write_accept && write_binary_q\[DEPTH_LOG2-1:0\] == DEPTH_LOG2'(word)),/\1write_accept),/" \
+	  $(FIFO_SELECT_DIR)/rtl/async_fifo.sv
+	@test $$(diff rtl/async_fifo.sv $(FIFO_SELECT_DIR)/rtl/async_fifo.sv | grep -c '^>') = 1
+	@grep -qF ".enable      (write_accept)," $(FIFO_SELECT_DIR)/rtl/async_fifo.sv
+	$(call fifo_expect_failure,$(FIFO_SELECT_DIR),FAIL ticks: word)
+
+# Carrier path whose last phase gate leaves out the path's open term. While
+# the path is closed the gate then reloads an unchanged gain, so no output
+# changes and only the chain bench's clock tick check can see it.
+CARRIER_GATE_DIR = $(abspath $(BENCH_CHECK_DIR)/carrier_last_phase_gate_ignores_path)
+
+.PHONY: bench-carrier-gate-bad
+bench-carrier-gate-bad:
+	@rm -rf $(CARRIER_GATE_DIR) && mkdir -p $(CARRIER_GATE_DIR) && cp -r rtl $(CARRIER_GATE_DIR)/
+	sed -i 's/\.enable     (reset || (path_open \&\& last_phase_q)),/.enable     (reset || last_phase_q),/' \
+	  $(CARRIER_GATE_DIR)/rtl/carrier_path.sv
+	@test $$(diff rtl/carrier_path.sv $(CARRIER_GATE_DIR)/rtl/carrier_path.sv | grep -c '^>') = 1
+	@grep -qF '.enable     (reset || last_phase_q),' $(CARRIER_GATE_DIR)/rtl/carrier_path.sv
+	@echo "Check carrier_last_phase_gate_ignores_path: the chain test must fail on the faulty copy"
+	@if RTL_DIR=$(CARRIER_GATE_DIR)/rtl ONLY=chain BUILD_DIR=$(CARRIER_GATE_DIR)/build JOBS=$(BENCH_CHECK_JOBS) \
+	    timeout $(BENCH_CHECK_TIMEOUT) bash tb/unit/carrier_run_tests.sh > $(CARRIER_GATE_DIR)/run.out 2>&1; then \
+	  echo "FAIL: the chain test passed the faulty copy"; exit 1; fi
+	@grep -q "tick errors$$" $(CARRIER_GATE_DIR)/build/chain/run.log || { \
+	  echo "FAIL: the chain test did not run to its end: $$(tail -n 1 $(CARRIER_GATE_DIR)/run.out)"; exit 1; }
+	@awk '/FAIL ticks: path [0-9] last phase clock ticked 1 times where its load was 0 /{ next } \
+	  /gates checked at every edge/{ ticks = $$(NF - 2) } /FAIL with [0-9]+ errors$$/{ total = $$(NF - 1); next } \
+	  /FAIL/{ other++ } END { exit !(ticks > 0 && total == ticks && other == 0) }' \
+	  $(CARRIER_GATE_DIR)/build/chain/run.log || { \
+	  echo "FAIL: the chain test failed for another reason: $$(grep -m 1 FAIL $(CARRIER_GATE_DIR)/build/chain/run.log)"; \
+	  exit 1; }
+	@echo "Check carrier_last_phase_gate_ignores_path: the faulty copy gave" \
+	  "$$(grep -m 1 'FAIL ticks' $(CARRIER_GATE_DIR)/build/chain/run.log | sed 's/^carrier_chain_tb: //')"
+
+# Register file whose reply gate is held open. The reply register then
+# reloads between replies, but every reply leaves from a value loaded at its
+# own edge, so no output changes and only the ring path bench's clock tick
+# check can see it.
+RING_GATE_DIR = $(abspath $(BENCH_CHECK_DIR)/ring_reply_gate_open)
+
+.PHONY: bench-ring-gate-bad
+bench-ring-gate-bad:
+	@rm -rf $(RING_GATE_DIR) && mkdir -p $(RING_GATE_DIR) && cp -r rtl tb $(RING_GATE_DIR)/
+	sed -i 's/\.enable     (reset || reply_load),/.enable     (1'"'"'b1),/' $(RING_GATE_DIR)/rtl/regfile.sv
+	@test $$(diff rtl/regfile.sv $(RING_GATE_DIR)/rtl/regfile.sv | grep -c '^>') = 1
+	@grep -qF ".enable     (1'b1)," $(RING_GATE_DIR)/rtl/regfile.sv
+	@echo "Check ring_reply_gate_open: the ring path test must fail on the faulty copy"
+	@if ONLY=ring_path BUILD_DIR=$(RING_GATE_DIR)/build JOBS=$(BENCH_CHECK_JOBS) \
+	    timeout $(BENCH_CHECK_TIMEOUT) bash $(RING_GATE_DIR)/tb/unit/ring_run_tests.sh > $(RING_GATE_DIR)/run.out 2>&1; then \
+	  echo "FAIL: the ring path test passed the faulty copy"; exit 1; fi
+	@grep -q "tick errors$$" $(RING_GATE_DIR)/build/ring_path/run.log || { \
+	  echo "FAIL: the ring path test did not run to its end: $$(tail -n 1 $(RING_GATE_DIR)/run.out)"; exit 1; }
+	@awk '/^FAIL ticks: reply register clock ticked 1 times where its load was 0 /{ next } \
+	  /gates checked at every edge/{ ticks = $$(NF - 2) } /^BENCH FAIL: [0-9]+ errors$$/{ total = $$3; next } \
+	  /FAIL/{ other++ } END { exit !(ticks > 0 && total == ticks && other == 0) }' \
+	  $(RING_GATE_DIR)/build/ring_path/run.log || { \
+	  echo "FAIL: the ring path test failed for another reason: $$(grep -m 1 FAIL $(RING_GATE_DIR)/build/ring_path/run.log)"; \
+	  exit 1; }
+	@echo "Check ring_reply_gate_open: the faulty copy gave" \
+	  "$$(grep -m 1 'FAIL ticks' $(RING_GATE_DIR)/build/ring_path/run.log)"
