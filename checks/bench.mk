@@ -120,6 +120,36 @@ bench-welch-gate-bad:
 	  echo "FAIL: welch_test.py failed for another reason"; exit 1; }
 	@echo "Check welch_low_gate_ignores_enable: the faulty copy gave $$(grep -m 1 'FAIL ticks' $(WELCH_GATE_DIR)/run.out | sed 's/^ *//')"
 
+# Estimator whose bank 1 macro gate has its test enable tied high, so the
+# macro is clocked on every edge in functional mode. It changes no output,
+# since the macro does nothing on an edge without an access, so only the unit
+# bench's macro clock check can see it. The overrun run is left out, because
+# its assertion alone decides it.
+WELCH_BANK_GATE_DIR = $(BENCH_CHECK_DIR)/welch_bank1_gate_test_enable_high
+WELCH_BANK_GATE_RUNS = $(WELCH_GATE_RUNS)
+WELCH_BANK_GATE_FAIL = FAIL ticks: bank 1 macro clock ticked 1 times where its access was 0
+
+.PHONY: bench-welch-bank-gate-bad
+bench-welch-bank-gate-bad:
+	@rm -rf $(WELCH_BANK_GATE_DIR) && mkdir -p $(WELCH_BANK_GATE_DIR) && cp -r rtl tb model tests $(WELCH_BANK_GATE_DIR)/
+	sed -i '/clock_gate u_bank1_clock_gate (/,/\.clk_gated/s/\.test_enable (scan_en),/.test_enable (1'"'"'b1),/' \
+	  $(WELCH_BANK_GATE_DIR)/rtl/welch.sv
+	@test $$(diff rtl/welch.sv $(WELCH_BANK_GATE_DIR)/rtl/welch.sv | grep -c '^>') = 1
+	@grep -A 3 'clock_gate u_bank1_clock_gate (' $(WELCH_BANK_GATE_DIR)/rtl/welch.sv | grep -qF ".test_enable (1'b1),"
+	@echo "Check welch_bank1_gate_test_enable_high: welch_test.py must fail on the faulty copy"
+	@if timeout $(BENCH_CHECK_TIMEOUT) python3 $(WELCH_BANK_GATE_DIR)/tb/unit/welch_test.py --build $(WELCH_BANK_GATE_DIR)/build \
+	    --jobs $(BENCH_CHECK_JOBS) $(WELCH_BANK_GATE_RUNS) > $(WELCH_BANK_GATE_DIR)/run.out 2>&1; then \
+	  echo "FAIL: welch_test.py passed the faulty copy"; exit 1; fi
+	@grep -q "welch_test: 0 of $(words $(WELCH_BANK_GATE_RUNS)) runs passed" $(WELCH_BANK_GATE_DIR)/run.out || { \
+	  echo "FAIL: not every run failed: $$(tail -n 1 $(WELCH_BANK_GATE_DIR)/run.out)"; exit 1; }
+	@awk '/^welch_test: run /{ runs++ } index($$0, "$(WELCH_BANK_GATE_FAIL) "){ seen[runs] = 1 } \
+	  END { for (run in seen) caught++; exit !(runs == $(words $(WELCH_BANK_GATE_RUNS)) && caught == runs) }' \
+	  $(WELCH_BANK_GATE_DIR)/run.out || { echo "FAIL: a run failed without the bank 1 macro tick error"; exit 1; }
+	@! grep FAIL $(WELCH_BANK_GATE_DIR)/run.out | grep -v -e '^  FAIL$$' -e '^  BENCH FAIL$$' \
+	  -e '$(WELCH_BANK_GATE_FAIL) ' | grep . || { \
+	  echo "FAIL: welch_test.py failed for another reason"; exit 1; }
+	@echo "Check welch_bank1_gate_test_enable_high: the faulty copy gave $$(grep -m 1 'FAIL ticks' $(WELCH_BANK_GATE_DIR)/run.out | sed 's/^ *//')"
+
 # Crossing FIFO whose word gates take the write side's reset, and one whose
 # gates leave out the word select. A storage word gate takes no reset term
 # (design review A1). The runner also runs the decoder and lane benches on the
