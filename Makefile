@@ -39,16 +39,16 @@ export MIN_ROUTING_LAYER := M2
 export MAX_ROUTING_LAYER := M7
 
 # Layout settings: floorplan
-# The die and core were frozen with the RTL at the outline that these
+# The die and core were frozen before placement at the outline that these
 # utilization, ratio and growth figures give. The floorplan stage still
 # derives that outline from the netlist and reports how far it lies from the
 # frozen one.
-export DIE_AREA := 0 0 223.236 139.320
-export CORE_AREA := 2.16 2.16 221.076 137.160
+export DIE_AREA := 0 0 219.240 136.890
+export CORE_AREA := 2.16 2.16 217.080 134.730
 export CORE_UTILIZATION := 54
 export DIE_ASPECT_RATIO := 0.625
 export CORE_MARGIN := 2.16
-export PLACE_GROWTH := 7.8
+export PLACE_GROWTH := 6.0
 export MACRO_CHANNEL := 20
 export MACRO_HALO := 2.16
 export MACRO_STACK_GAP := 2
@@ -58,15 +58,22 @@ export LANE_PIN_WIDTH := 11.5
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export THRU_STAGE_REACH := 15
+export CORRIDOR_UNITS := u_ring_node u_regfile u_loop_ctrl
 # Pins keep the sides and order of the one-carrier block, whose list make
-# pins-file moves to this outline
+# pins-file moves to this outline, except the carrier stream, which it lays
+# out by slot beside the two carrier paths
 export FROZEN_PINS := flow/pins_2c.txt
+CARRIER_SLOT_CENTRES := 88 48
 
 # Layout settings: placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
 export PLACE_DENSITY := 0.65
+export PLACE_KEEP_RESIZE := 0
 export CELL_PAD_IN_SITES := 1
 export SETUP_MARGIN := 0
+# Setup repair changes only the cells of failing paths, since the full repair
+# also sizes paths that meet timing and adds area
+export SETUP_REPAIR_ARGS := -few_cells
 export REPAIR_LAST_CELLS := *_ASAP7_75t_SL
 export ROUTING_LAYER_ADJUSTMENT := 0.25
 
@@ -88,6 +95,7 @@ export CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW := 60
 export CTS_MAX_SLEW := 40
+export WORD_GATE_DIRECT := (u_lane_fifo|u_request_fifo)\.g_word
 export HOLD_SLACK_MARGIN := 10
 export HOLD_DELAY_CELLS := $(foreach vt,R L,$(foreach size,1 2 3 4,HB$(size)xp67_ASAP7_75t_$(vt)))
 
@@ -116,27 +124,29 @@ floorplan_INPUTS := flow/platform.tcl $(PNR_NETLIST) $(PNR_SDC) $(FROZEN_PINS)
 floorplan_SETTINGS := DESIGN_NAME LIB_FILES SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   DIE_AREA CORE_AREA CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH MACRO_CHANNEL MACRO_HALO \
   MACRO_STACK_GAP PIN_CORNER_SPACE LANE_PIN_START LANE_PIN_WIDTH \
-  TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH FROZEN_PINS
+  TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH CORRIDOR_UNITS FROZEN_PINS
 
 pdn_SETTINGS := MACRO_HALO
-global_place_SETTINGS := PORT_BUFFER_CELL PLACE_DENSITY CELL_PAD_IN_SITES MIN_ROUTING_LAYER \
+global_place_SETTINGS := PORT_BUFFER_CELL PLACE_DENSITY PLACE_KEEP_RESIZE CELL_PAD_IN_SITES MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER REPAIR_LAST_CELLS
 global_place_INPUTS := $(PNR_SDC)
 scan_stitch_SETTINGS := SCAN_CHAINS SCAN_STRIP PORT_BUFFER_CELL CELL_PAD_IN_SITES SPARE_PREFIX SPARE_CELLS SPARE_TIE_CELLS SPARE_GRID
 scan_stitch_INPUTS := $(PNR_SDC) flow/scan_trace.tcl flow/spare_cells.tcl
-detail_place_SETTINGS := CELL_PAD_IN_SITES SETUP_MARGIN REPAIR_LAST_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-detail_place_INPUTS := $(PNR_SDC)
+detail_place_SETTINGS := CELL_PAD_IN_SITES SETUP_MARGIN SETUP_REPAIR_ARGS REPAIR_LAST_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+detail_place_INPUTS := $(PNR_SDC) flow/repair_record.tcl
 timing_SETTINGS := SLOW_LIB_FILES FAST_LIB_FILES DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-timing_INPUTS := flow/scenes.tcl $(PNR_SDC) $(SHIFT_SDC)
+timing_INPUTS := flow/scenes.tcl flow/repair_record.tcl $(PNR_SDC) $(SHIFT_SDC)
 clock_tree_SETTINGS := $(timing_SETTINGS) TEST_CLOCK_PORT CTS_WIRE_LAYER CTS_BUFFERS CTS_ROOT_BUFFER \
-  CTS_ARGS CELL_PAD_IN_SITES MACRO_HALO SCAN_CHAINS SCAN_CHAIN_FILE
+  CTS_ARGS CELL_PAD_IN_SITES MACRO_HALO SCAN_CHAINS SCAN_CHAIN_FILE WORD_GATE_DIRECT
 clock_tree_INPUTS := $(timing_INPUTS) flow/scan_order.tcl
-clock_repair_SETTINGS := $(timing_SETTINGS) CTS_WIRE_LAYER CELL_PAD_IN_SITES SETUP_MARGIN \
+clock_repair_SETTINGS := $(timing_SETTINGS) CTS_WIRE_LAYER CELL_PAD_IN_SITES SETUP_MARGIN SETUP_REPAIR_ARGS \
   HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_LAST_CELLS
 clock_repair_INPUTS := $(timing_INPUTS)
-global_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT \
+global_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT SETUP_REPAIR_ARGS \
   CELL_PAD_IN_SITES SETUP_MARGIN HOLD_SLACK_MARGIN HOLD_DELAY_CELLS REPAIR_LAST_CELLS GLOBAL_ROUTE_HOLD_TCL
 global_route_INPUTS := $(timing_INPUTS) $(GLOBAL_ROUTE_HOLD_TCL)
+size_back_SETTINGS := $(global_route_SETTINGS)
+size_back_INPUTS := $(global_route_INPUTS)
 detail_route_SETTINGS := $(timing_SETTINGS) MIN_CLOCK_ROUTING_LAYER RCX_RULES
 detail_route_INPUTS := $(timing_INPUTS) flow/summary.tcl
 finish_SETTINGS := FILL_CELLS TAP_CELL_NAME RCX_RULES
@@ -160,7 +170,8 @@ $(eval $(call stage,detail_place,6,scan_stitch))
 $(eval $(call stage,clock_tree,7,detail_place))
 $(eval $(call stage,clock_repair,8,clock_tree))
 $(eval $(call stage,global_route,9,clock_repair))
-$(eval $(call stage,detail_route,10,global_route))
+$(eval $(call stage,size_back,9_1,global_route))
+$(eval $(call stage,detail_route,10,size_back))
 $(eval $(call stage,finish,11,detail_route))
 
 # Final views: the finish stage writes them, and a later ECO writes them again
@@ -338,6 +349,8 @@ signoff-1.3: release-1.3-def
 release-1.3: release-1.3-def
 	$(call release_13,release)
 
+include releases.mk
+
 # Move the one-carrier block's pin list, which release 1.1 placed, to this
 # outline, so that each pin keeps its side and its order within its interface
 ONE_CARRIER_PINS := flow/pins.txt
@@ -346,7 +359,8 @@ ONE_CARRIER_DIE := 214.002 133.920
 .PHONY: pins-file
 pins-file:
 	python3 flow/pin_move.py --pins $(ONE_CARRIER_PINS) --from-die $(ONE_CARRIER_DIE) \
-	  --to-die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --corner-space $(PIN_CORNER_SPACE) --output $(FROZEN_PINS)
+	  --to-die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --corner-space $(PIN_CORNER_SPACE) \
+	  --slot-centres $(CARRIER_SLOT_CENTRES) --output $(FROZEN_PINS)
 
 # Write the supply feed points of this outline, where the parent's M8 straps
 # at the SoC's 21.6 um pitch cross the block's M7 supply pins
@@ -388,6 +402,7 @@ place: $(PNR_DIR)/$(TOP).placed.def
 clock-tree: $(clock_tree_DB)
 clock-repair: $(clock_repair_DB)
 global-route: $(global_route_DB)
+size-back: $(size_back_DB)
 detail-route: $(detail_route_DB)
 route: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
 gds: $(FINAL_GDS)
@@ -672,7 +687,7 @@ lint-bad:
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
   gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad \
-  bench-welch-gate-bad
+  bench-welch-gate-bad bench-welch-bank-gate-bad bench-fifo-gate-bad bench-carrier-gate-bad bench-ring-gate-bad
 
 .PHONY: own-checks
 own-checks:

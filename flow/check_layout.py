@@ -133,6 +133,14 @@ def check_macros(check, facts):
         check.expect("corridor", top < floor,
                      f"macros end at y {top:.2f}, through bus from y {floor:.2f} to the north edge")
 
+        # No carrier path register in the corridor, which starts 2 um below the bus
+        paths = facts.get("carrier_registers", [])
+        check.expect("carrier paths found", len(paths) > 0 and all(p["registers"] > 0 for p in paths),
+                     f"{len(paths)} carrier paths with registers")
+        for path in paths:
+            check.expect(f"carrier path {path['path']} below corridor", path["top"] <= floor - 2.0,
+                         f"{path['registers']} registers up to y {path['top']:.2f}, corridor from y {floor - 2.0:.2f}")
+
 
 def pin_groups(facts):
     groups = {}
@@ -175,6 +183,21 @@ def check_pins(check, facts):
         check.expect("carrier below thru", max(p["y"] for p in carrier) < min(p["y"] for p in thru_in),
                      f"carrier pins up to y {max(p['y'] for p in carrier):.2f}, "
                      f"thru_in from y {min(p['y'] for p in thru_in):.2f}")
+    # Carrier stream by slot: slot 0 north of slot 1, each in bit order from
+    # the north, the handshake pins between them
+    data = {int(p["name"].split("[")[1].rstrip("]")): p["y"] for p in carrier if p["name"].startswith("s_carrier_tdata[")}
+    control = [p["y"] for p in carrier if not p["name"].startswith("s_carrier_tdata")]
+    if len(data) == 64 and len(control) == 3:
+        slot0 = [data[bit] for bit in range(32)]
+        slot1 = [data[bit] for bit in range(32, 64)]
+        ordered = all(a > b for a, b in zip(slot0, slot0[1:])) and all(a > b for a, b in zip(slot1, slot1[1:]))
+        check.expect("carrier slots in bit order", ordered, "each slot's bits descend from the north in bit order"
+                     if ordered else "a slot's bits are out of order")
+        check.expect("carrier slot 1 south of slot 0", max(slot1) < min(control) and max(control) < min(slot0),
+                     f"slot 0 y {min(slot0):.2f} to {max(slot0):.2f}, handshake {min(control):.2f} to "
+                     f"{max(control):.2f}, slot 1 {min(slot1):.2f} to {max(slot1):.2f}")
+    else:
+        check.expect("carrier stream pins", False, f"{len(data)} data and {len(control)} handshake pins found")
     if dac:
         check.expect("dac west end", max(p["x"] for p in dac) < die[0] + width / 4,
                      f"DAC pins up to x {max(p['x'] for p in dac):.2f}")

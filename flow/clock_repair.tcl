@@ -1,6 +1,7 @@
 # Timing repair on the clock trees
 
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] repair_record.tcl]
 read_db $::env(INPUT_DB)
 
 # Read the constraints again
@@ -19,7 +20,10 @@ report_scenes "Clock repair: before"
 repair_design
 
 # Repair setup
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+start_setup_record clock_repair
+set before [instance_masters]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+record_setup_repair clock_repair $before
 
 # Repair hold at both corners in both modes, without SLVT
 set_dont_use $::env(REPAIR_LAST_CELLS)

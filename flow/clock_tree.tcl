@@ -110,6 +110,103 @@ foreach item $macro_pins {
   incr count
 }
 
+# Clock the gated macros ahead of their registers
+# Each macro gate is a sink at leaf level, so its macro sees the clock after
+# the gate and the tree buffer behind it, later than the registers that drive
+# the macro's inputs, and the macro's 50 ps hold arc then needs hold cells on
+# most inputs. Each gate moves one level up the tree, keeping the buffer that
+# drives the macro's pin. The paths into the macros have over 200 ps of setup
+# slack at SS, which the earlier clock spends.
+set early_gates 0
+set moved [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin == "" || ![get_property $pin is_clock] || [$iterm getNet] == "NULL"} {
+      continue
+    }
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+      set driver [[[[$driver getFirstInput] getNet] getFirstOutput] getInst]
+    }
+    if {![regexp {^ICG} [[$driver getMaster] getName]] || [dict exists $moved [$driver getName]]} {
+      continue
+    }
+    dict set moved [$driver getName] 1
+    set clock_pin [$driver findITerm CLK]
+    set leaf [[$clock_pin getNet] getFirstOutput]
+    if {$leaf == "NULL" || ![regexp {^BUF} [[[$leaf getInst] getMaster] getName]]} {
+      continue
+    }
+    set upper [[[$leaf getInst] getFirstInput] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper
+    puts "Clock tree: [$driver getName] for [$inst getName] moved from [[$leaf getInst] getName] to [$upper getName]"
+    incr early_gates
+  }
+}
+puts "Clock tree: $early_gates macro gates moved up the tree"
+
+# Drive the storage words of the slow crossings straight from their gates
+# The tree builder gives each word gate a subtree of its own, three to nine
+# large buffers for 33 or 44 flops, which on the lane and ring clocks buys
+# nothing: those clocks have eight and more nanoseconds to spare, and the
+# skew budget holds the earlier storage clock. The core's reply words keep
+# their subtrees.
+set flat_gates 0
+set flat_buffers 0
+set word_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp $::env(WORD_GATE_DIRECT) [$inst getName]] && [regexp {^ICG} [[$inst getMaster] getName]]} {
+    lappend word_gates $inst
+  }
+}
+foreach inst $word_gates {
+  set gate_net [[$inst findITerm GCLK] getNet]
+  set nets [list $gate_net]
+  set buffers {}
+  set sinks {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV)} [[$load getMaster] getName]] && [regexp {^clk} [$load getName]]} {
+        lappend buffers $load
+        lappend nets [[$load findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach buffer $buffers {
+    if {[regexp {^INV} [[$buffer getMaster] getName]]} {
+      error "Clock tree: [$inst getName] drives an inverter in its subtree"
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  foreach buffer [lreverse $buffers] {
+    set out_net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+  }
+  incr flat_gates
+  incr flat_buffers [llength $buffers]
+}
+puts "Clock tree: $flat_buffers buffers under $flat_gates storage word gates removed"
+
 # Order the scan chains by clock leaf
 source [file join [file dirname [info script]] scan_order.tcl]
 

@@ -1,6 +1,7 @@
 # Detailed placement and repair
 
 source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] repair_record.tcl]
 read_db $::env(INPUT_DB)
 read_sdc $::env(PNR_SDC)
 source $::env(SET_RC_TCL)
@@ -14,8 +15,11 @@ repair_design
 detailed_placement
 
 # Repair setup in RVT and LVT
+start_setup_record detail_place
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set before [instance_masters]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+record_setup_repair detail_place_rvt_lvt $before
 detailed_placement
 
 # Repair what is left with SLVT as well
@@ -23,7 +27,9 @@ detailed_placement
 unset_dont_use $::env(REPAIR_LAST_CELLS)
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+set before [instance_masters]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+record_setup_repair detail_place_slvt $before
 detailed_placement
 optimize_mirroring
 check_placement -verbose

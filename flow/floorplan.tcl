@@ -360,6 +360,32 @@ foreach {side x0 x1 direction} [list \
   puts [format "Floorplan: %d through-bus registers held in the %s region" $count $side]
 }
 
+# Fence the corridor's west part for the ring-side units
+# The placer keeps every cell that is not a member out of a region, so the
+# carrier paths, which would otherwise spill north into the corridor, stay
+# below it. The members are the registers of the units that serve the ring
+# pins on the north edge.
+set corridor_x0 [expr {$core_x0 + $reach}]
+set corridor_x1 [expr {[lindex $column_x 0 0] - $::env(MACRO_CHANNEL)}]
+set region [odb::dbRegion_create $block corridor_west]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($corridor_x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
+  [expr {round($corridor_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set count 0
+foreach inst [$block getInsts] {
+  foreach unit $::env(CORRIDOR_UNITS) {
+    if {[string match "u_duc.${unit}.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $region addInst $inst
+      incr count
+    }
+  }
+}
+if {$count == 0} {
+  error "Floorplan: no register of $::env(CORRIDOR_UNITS) found"
+}
+puts [format "Floorplan: %d registers of %s held in the corridor, x %.2f to %.2f um, y %.2f to %.2f um" \
+  $count $::env(CORRIDOR_UNITS) $corridor_x0 $corridor_x1 $corridor_y0 $core_y1]
+
 # Insert taps
 # The row halo around each memory is also its placement keep-out.
 tapcell -distance $::env(TAP_DISTANCE) \

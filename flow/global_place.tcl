@@ -34,6 +34,7 @@ foreach bterm [$block getBTerms] {
 # Place, keeping SLVT for the last setup repair
 set_dont_use $::env(REPAIR_LAST_CELLS)
 global_placement -timing_driven -density $::env(PLACE_DENSITY) \
+  -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE) \
   -pad_left $::env(CELL_PAD_IN_SITES) -pad_right $::env(CELL_PAD_IN_SITES)
 
 estimate_parasitics -placement

@@ -1,6 +1,7 @@
 # Global route and repair
 
 source [file join [file dirname [info script]] scenes.tcl]
+source [file join [file dirname [info script]] repair_record.tcl]
 
 # Find the hold repair hook
 # GLOBAL_ROUTE_HOLD_TCL may name a script that gives the hold repair the layout
@@ -35,7 +36,10 @@ report_scenes "Global route: before"
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+start_setup_record global_route
+set before [instance_masters]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
+record_setup_repair global_route $before
 set_dont_use $::env(REPAIR_LAST_CELLS)
 
 # Free the hold delay cells for this repair only

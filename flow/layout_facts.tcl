@@ -369,6 +369,26 @@ foreach inst [$block getInsts] {
   lappend clock_gates [object_of name [text [$inst getName]] source_gate [text $source]]
 }
 
+# Record where each carrier path's registers reach
+set carrier_paths {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_duc\.g_carrier\\?\[([0-9]+)\\?\]\.} [$inst getName] -> path]
+      && [[$inst getMaster] isSequential]} {
+    set box [$inst getBBox]
+    set top [expr {double([$box yMax]) / $dbu}]
+    if {![dict exists $carrier_paths $path]} {
+      dict set carrier_paths $path [list 0 $top]
+    }
+    lassign [dict get $carrier_paths $path] count highest
+    dict set carrier_paths $path [list [incr count] [expr {max($highest, $top)}]]
+  }
+}
+set carrier_registers {}
+dict for {path values} $carrier_paths {
+  lassign $values count highest
+  lappend carrier_registers [object_of path $path registers $count top [format %.3f $highest]]
+}
+
 # Write the facts
 set utilization [expr {$::utilization}]
 set facts [object_of \
@@ -384,6 +404,7 @@ set facts [object_of \
   rows [array_of $rows] \
   spares $spares \
   clock_gates [array_of $clock_gates] \
+  carrier_registers [array_of $carrier_registers] \
   signal_wire_layers [array_of [lmap layer [dict keys $wire_layers] {text $layer}]]]
 set file [open $::env(FACTS_FILE) w]
 puts $file $facts

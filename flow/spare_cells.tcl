@@ -43,7 +43,8 @@ foreach master $group_masters {
 
 # Collect the fixed cells and region boxes that a group must not overlap
 # The spares may not sit in the through-bus stage regions, which hold only
-# their own registers.
+# their own registers. The corridor's fence for the ring-side registers takes
+# them, so that the rows under the through bus keep a group within reach.
 set blocked {}
 foreach inst [$spare_block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
@@ -53,6 +54,9 @@ foreach inst [$spare_block getInsts] {
 }
 set region_boxes {}
 foreach region [$spare_block getRegions] {
+  if {![string match thru_stage_* [$region getName]]} {
+    continue
+  }
   foreach box [$region getBoundaries] {
     lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }

@@ -84,7 +84,7 @@ reason = "each domain's reset port is asserted asynchronously and released throu
 figure = "ir_drop_pct"
 max = 2.15
 
-# The outline frozen before placement
+# The outline frozen before placement, 219.240 x 136.890 um
 [[goal]]
 figure = "die_area_um2"
-max = 31102
+max = 30012
