@@ -5,8 +5,10 @@ Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, built with 1, section
 Size) into one composite I/Q stream for the DAC link layer, and measures the
 adjacent-channel leakage of the transmitted signal through an observation
 receiver. A loop controller steps each carrier's channel filter and gain once
-per averaged spectrum. The block is one flat ASAP7 level, ``batis_duc``,
-clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
+per averaged spectrum. Two flat ASAP7 blocks are built from the same RTL:
+``batis_duc`` with one carrier (release 1.3) and ``batis_duc_2c`` with two
+(releases 1.4 and 1.5), which holds ``batis_duc`` as ``u_duc`` and passes every
+port through. Both are clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
 in the interface guide. This document gives the function, the numbers and the
 behaviour that a testbench needs.
 
@@ -532,6 +534,15 @@ with the core's synchronized reset, so gated logic sees clock edges during
 reset, and its test enable is ``scan_en``, so the chains shift through every
 gate while ``test_mode`` alone opens none.
 
+The crossing FIFOs' storage words are the one exception to the reset rule.
+Each word has a gate of its own on its write clock (the lane clock for a lane
+FIFO, the ring clock for the request FIFO, the core clock for the reply FIFO),
+opened only by a write accepted into that word. The gate takes no reset term,
+because storage has no reset and the other side may still read a word for two
+of its own edges before the reset handshake stops it. A word is written on the
+edge at which its Gray write pointer moves, as with the hold multiplexers of
+release 1.4.
+
 .. list-table::
    :header-rows: 1
 
@@ -561,6 +572,9 @@ gate while ``test_mode`` alone opens none.
    * - combiner
      - DAC queue and composite word
      - a composite sample is formed or leaves
+   * - crossing FIFOs (six)
+     - each storage word, 72 words in all
+     - a write is accepted into that word, never by reset
 
 Gating changes no output of the block in any cycle. A bank that is not
 clocked keeps its value exactly as the hold multiplexer of release 1.1 kept
@@ -569,7 +583,7 @@ it. The gates add 64 clock gates to the two branch gates of release 1.1.
 Size
 ----
 
-The block is built with one carrier. The statement of work estimates the block
+``batis_duc`` is built with one carrier and ``batis_duc_2c`` with two. The statement of work estimates the block
 at about 50,000 placed instances. The measured size below replaces that
 estimate as the planned size of the block. The placed count is that of the
 release build, whose hold repair uses delay cells. The run record Route with
@@ -605,8 +619,10 @@ which synthesizes to about 34,700 cells at two carriers against an estimate
 of 17,000. Most of the difference is the FFT's delay lines of stages 3 to 9
 (4,064 bits) and its three general twiddle multipliers. The delay lines are
 flip-flops, and each of them needs a hold multiplexer because the pipeline
-advances only on valid samples. The lane FIFOs had no estimate of their own. Each holds 16 words of 34 bits in flip-flops read
-through a multiplexer, about 2,200 cells a lane.
+advances only on valid samples. The lane FIFOs had no estimate of their own.
+Each holds 16 words of 34 bits in flip-flops read through a multiplexer, about
+2,200 cells a lane up to release 1.4. From release 1.5 each word is written
+on a gated clock of its own, so the storage needs no hold multiplexer.
 
 The table gives the synthesized cells by unit. The one-carrier column comes
 from the run record First full synthesis (RTL commit 03ab481), from a build
