@@ -71,9 +71,6 @@ export PLACE_DENSITY := 0.65
 export PLACE_KEEP_RESIZE := 0
 export CELL_PAD_IN_SITES := 1
 export SETUP_MARGIN := 0
-# Setup repair changes only the cells of failing paths, since the full repair
-# also sizes paths that meet timing and adds area
-export SETUP_REPAIR_ARGS := -few_cells
 export REPAIR_LAST_CELLS := *_ASAP7_75t_SL
 export ROUTING_LAYER_ADJUSTMENT := 0.25
 
