@@ -5,8 +5,8 @@ This guide gives the physical plan of ``batis_duc_2c``, Batis-DUC at two
 carriers, which this tree lays out, and derives its main sizes. The
 one-carrier block ``batis_duc`` (release 1.3) follows the same plan in its own
 outline, and its figures stand beside the derivative's where they differ.
-Figures marked as measured come from the routed design of the release 1.4
-build (run record Release 1.4).
+Figures marked as measured come from the routed design of release 1.5 (run
+record Release 1.5), with release 1.4's beside them where they changed.
 
 Size
 ----
@@ -40,8 +40,9 @@ difference. The specification, section Size, breaks the cells down by unit.
 Outline
 -------
 
-The die and core were frozen before placement, from the first two-carrier
-netlist of release 1.4 (74,805 cells). The flow settings of the floorplan stage hold them as
+The die and core of release 1.5 were frozen before placement, from the
+release 1.5 netlist (71,133 cells), whose crossing FIFOs write their storage
+on word clock gates. The flow settings of the floorplan stage hold them as
 figures, so every rebuild keeps this outline.
 
 .. list-table::
@@ -51,11 +52,11 @@ figures, so every rebuild keeps this outline.
      - Value
      - Meaning
    * - ``DIE_AREA``
-     - 0 0 223.236 139.320
-     - die, 223.236 x 139.320 um
+     - 0 0 219.240 136.890
+     - die, 219.240 x 136.890 um
    * - ``CORE_AREA``
-     - 2.16 2.16 221.076 137.160
-     - core, 218.916 x 135.000 um, 500 rows of 4,054 sites
+     - 2.16 2.16 217.080 134.730
+     - core, 214.920 x 132.570 um, 491 rows of 3,980 sites
    * - ``CORE_UTILIZATION``
      - 54
      - utilization from which the outline is derived (%)
@@ -66,51 +67,58 @@ figures, so every rebuild keeps this outline.
      - 2.16
      - margin from die to core (um)
    * - ``PLACE_GROWTH``
-     - 7.8
+     - 6.0
      - growth from the synthesized cells to the routed design (%)
 
-The die is 31,101.2 um\ :sup:`2` with a ratio of 1.602 and the long side
+The die is 30,011.8 um\ :sup:`2` with a ratio of 1.602 and the long side
 east to west. The sign-off configuration holds it as a goal
-(``die_area_um2`` at most 31,102). The one-carrier block's die is
-214.002 x 133.920 um.
+(``die_area_um2`` at most 30,012), below the locked goal of release 1.4's
+outline (31,102). Release 1.4's die was 223.236 x 139.320 um and the
+one-carrier block's is 214.002 x 133.920 um.
 
 The core is sized so that standard cells, taps and macros fill 54% of it once
 the design is routed, with its clock trees and hold buffers. The synthesized
 cells are measured at the area of their scan twins, the growth measured from
-synthesis to the routed design of release 1.2 is added, then the
+synthesis to the routed design of release 1.4 is added, then the
 2,712 um\ :sup:`2` of the six macros, and the sum is divided by 0.54. The die
 is the core with a 2.16 um margin, in the ratio 1.6 to 1 with the long side
-east to west, rounded to whole rows and sites. Release 1.2 synthesized to
-10,278.8 um\ :sup:`2` at scan twins' area and routed to 10,984.4 um\ :sup:`2`
-of cells and 96.4 um\ :sup:`2` of taps, a growth of 7.8%.
+east to west, rounded to whole rows and sites. Release 1.4 synthesized to
+12,367.2 um\ :sup:`2` at scan twins' area and routed to 13,006.9 um\ :sup:`2`
+of cells and 104.8 um\ :sup:`2` of taps, a growth of 6.0% (``make
+area-table`` on its release build). Release 1.2's 7.8% is no longer used.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 1.4
+     - Release 1.5
    * - Synthesized cells at their scan twins' area
      - 12,287.4 um\ :sup:`2`
-   * - Growth, release 1.2 synthesized to routed
-     - 7.8%
+     - 11,957.8 um\ :sup:`2`
+   * - Growth
+     - 7.8% (release 1.2)
+     - 6.0% (release 1.4)
    * - Macro area
      - 2,712 um\ :sup:`2`
+     - 2,712 um\ :sup:`2`
    * - Core for 54%
-     - 29,551.5 um\ :sup:`2`, rounded to 218.916 x 135.000 um
-       (29,553.7 um\ :sup:`2`)
+     - 218.916 x 135.000 um
+     - 214.920 x 132.570 um
    * - Die
-     - 223.236 x 139.320 um (ratio 1.602)
+     - 223.236 x 139.320 um (31,101.2 um\ :sup:`2`)
+     - 219.240 x 136.890 um (30,011.8 um\ :sup:`2`)
    * - Utilization, placed (measured)
      - 52.53%
+     - 52.70%
    * - Utilization, routed (measured)
      - 53.54%
+     - 53.97%
 
 The floorplan stage still derives the 54% outline from the netlist that it
 reads, in the same way, and reports how far that outline lies from the frozen
-die in width, height and area: 0.00% on the netlist it was frozen from, and
-+0.51% on the release netlist (75,612 cells, 12,367.2 um\ :sup:`2` at scan
-twins' area), whose carrier ingress counts by cases. A netlist that
-grows therefore shows in that report and in the utilization, while the
+die in width, height and area (0.00% on the release 1.5 netlist). A netlist
+that grows therefore shows in that report and in the utilization, while the
 outline stays. The stage stops before it places anything when the frozen
 outline can no longer hold the design:
 
@@ -142,18 +150,18 @@ west to east.
    * - 1
      - ``u_overlap_ram`` (fakeram7_128x64)
      - ``u_window_ram`` (fakeram7_256x32)
-     - x = 130.90 um
+     - x = 126.90 um
    * - 2
      - ``u_fft_delay1_ram`` (fakeram7_128x64)
      - ``u_fft_delay2_ram`` (fakeregfile_64x64)
-     - x = 167.62 um
+     - x = 163.62 um
    * - 3
      - ``u_acc_bank0`` (fakeram_256x64)
      - ``u_acc_bank1`` (fakeram_256x64)
-     - x = 204.36 um
+     - x = 200.36 um
 
 The tallest column (two 42 um banks and a 2 um gap) ends at y = 89.52 um,
-which leaves a corridor of 47.6 um along the north edge with no macro in it.
+which leaves a corridor of 45.2 um along the north edge with no macro in it.
 Each channel in front of a pin edge is 20 um wide, above the 18 um that keeps
 its rows long enough for taps (rows under 14 um get none), and holds the logic
 that drives that column. Macro stacks keep a 2 um gap on a 2.16 um step, so
@@ -176,7 +184,11 @@ Pins and regions
      - the same heights as ``thru_in``
    * - ``s_carrier_*``
      - west
-     - below the through bus
+     - below the through bus, by slot: slot 0 (bits 31:0) centred at
+       y = 88 um beside path 0, ``tvalid``, ``tready`` and ``tlast`` at
+       y = 67.6 to 68.4 um, slot 1 (bits 63:32) centred at y = 48 um beside
+       path 1, each slot in bit order from the north on every fourth M4
+       track
    * - ``m_dac_*``
      - south
      - west end, x = 4 to 30 um
@@ -200,20 +212,37 @@ The through bus has exactly two register stages. The first is kept within
 15 um of the west pins and the second within 15 um of the east pins, so the
 traverse of about 210 um is one full cycle on M4 and M6 in the corridor.
 
-Every pin keeps its side and its order within its interface from the
-one-carrier block's list, which release 1.1 placed. ``make pins-file`` moves
-that list to this outline (``flow/pin_move.py``): west and east pins move up
-with the through-bus pins by 5.376 um, 28 pairs of M4 and M6 tracks, the
-clock, reset and test pins of the north centre move with the middle by
-4.608 um, and the ring pins in the north-west and every south pin stay where
-they were. The floorplan stage places the 962 pins as the moved list gives
-them.
+Every pin except the carrier stream keeps its side and its order within its
+interface from the one-carrier block's list, which release 1.1 placed.
+``make pins-file`` moves that list to this outline (``flow/pin_move.py``):
+west and east pins move up with the through-bus pins by 2.880 um, 15 pairs of
+M4 and M6 tracks, the clock, reset and test pins of the north centre move
+with the middle by 2.640 um, and the ring pins in the north-west and every
+south pin stay where they were. Against release 1.4 the through bus lies
+2.496 um lower and the north centre 1.968 um further west. The same step
+lays the carrier stream out by slot (``CARRIER_SLOT_CENTRES``), each slot's
+32 bits 0.384 um apart on M4, so that each carrier path takes its inputs from
+the pins beside it. The floorplan stage places the 962 pins as the list gives
+them, and the layout check requires each slot in bit order, slot 1 south of
+slot 0 and the handshake pins between them.
+
+The corridor under the through bus (from 2 um below its lowest pin to the
+north edge) holds no carrier path register. Without a fence, placement put
+830 of path 0's 2,326 registers there, since the two paths and the lanes fill
+the west half below it. A region over the corridor's west part, from the end
+of the west through-bus stage region to the first memory channel
+(x = 17.16 to 106.90 um), holds the registers of the ring node, the register
+file and the loop controller, which serve the ring pins on the north edge.
+The placer keeps every other cell out of a region, so the carrier paths stay
+below it. The logic of the three units, which synthesis leaves unnamed, sits
+just below the region, and the spare groups may stand in it. The layout
+check measures the highest carrier path register against the corridor.
 
 Placement by unit
 -----------------
 
 Placement follows the data flow from the pins. The table gives where each
-unit's registers lie in the placed design (mean and the middle 80%, um),
+unit's registers lie in the routed design (mean and the middle 80%, um),
 measured on the register names, since synthesis leaves the logic unnamed.
 
 .. list-table::
@@ -224,61 +253,60 @@ measured on the register names, since synthesis leaves the logic unnamed.
      - x
      - y
    * - carrier path 0
-     - 2,326
-     - 49 (24 to 76)
-     - 102 (75 to 128)
+     - 2,315
+     - 38 (8 to 83)
+     - 79 (62 to 98)
    * - carrier path 1
-     - 2,326
-     - 31 (7 to 66)
-     - 65 (42 to 91)
+     - 2,315
+     - 33 (7 to 68)
+     - 36 (8 to 59)
    * - carrier ingress
      - 137
-     - 7 (3 to 10)
-     - 96 (83 to 106)
+     - 5 (2 to 6)
+     - 64 (37 to 90)
    * - combiner
-     - 172
-     - 35 (26 to 48)
-     - 33 (25 to 39)
+     - 170
+     - 38 (30 to 52)
+     - 27 (20 to 33)
    * - lanes and their FIFOs
-     - 2,845
-     - 66 (17 to 105)
-     - 22 (5 to 41)
+     - 2,828
+     - 88 (63 to 107)
+     - 34 (10 to 62)
    * - lane alignment
-     - 274
-     - 94 (36 to 118)
-     - 35 (19 to 61)
+     - 271
+     - 98 (91 to 108)
+     - 53 (21 to 92)
    * - estimator
-     - 7,613
-     - 162 (121 to 198)
-     - 85 (29 to 128)
+     - 7,578
+     - 161 (118 to 193)
+     - 72 (17 to 122)
    * - loop controller
-     - 369
-     - 102 (89 to 116)
-     - 69 (50 to 96)
+     - 362
+     - 82 (36 to 105)
+     - 115 (107 to 128)
    * - register file
-     - 461
-     - 101 (91 to 110)
-     - 70 (55 to 88)
+     - 442
+     - 91 (77 to 103)
+     - 113 (107 to 118)
    * - ring node
      - 334
-     - 76 (68 to 84)
-     - 126 (117 to 135)
+     - 61 (47 to 74)
+     - 110 (107 to 113)
+   * - request and reply FIFOs
+     - 460
+     - 66 (53 to 78)
+     - 94 (88 to 99)
 
-Both carrier paths fill the west half, path 0 north of path 1, beside the
-carrier stream pins (y = 89.0 to 109.0 um), and the combiner lies south-west
-of them, above the DAC pins. The top of path 0 reaches into the corridor's
-west end, under the through bus, which crosses on M4 and M6. The register file
-sits between the carrier paths, the lanes and the estimator, whose settings it
-holds, rather than in the north-west. The one-carrier pin order puts most of
-slot 1 (``s_carrier_tdata[58:32]``) north of slot 0, so the two slots' pins
-share the 20 um band and neither path lies beside its own slot alone.
-Placement follows the netlist and is not steered by unit: an earlier netlist
-of the same function placed path 1 north of path 0. Fencing the units into
-the plan's places was tried and dropped, because the placer keeps every
-other cell out of a unit's region, so the regions kept out the units' own
-logic, which synthesis leaves unnamed, and the spare groups, and detailed
-placement failed on 36 overlapping spare cells (run record Release 1.4,
-section Floorplan).
+Both carrier paths fill the west half below the corridor, path 0 beside
+slot 0 and path 1 beside slot 1 to the south, and the combiner lies
+south-west of them, above the DAC pins. The highest register of path 0 ends
+at y = 105.8 um, below the corridor's floor at 106.75 um. The ring node,
+register file and loop controller hold the corridor's west part, beside the
+ring pins, with the ring FIFOs below them. The lanes and their FIFOs moved
+east of release 1.4's place (mean x = 88 against 66 um), since the two
+carrier paths now reach down to the south edge west of them. Release 1.4's
+table (run record Release 1.4) placed path 0 north of path 1 with its top in
+the corridor and the register file in the middle of the west half.
 
 Clocking
 --------
@@ -297,6 +325,26 @@ register bank that loads on a minority of cycles has a gate of its own
 gate at the branch gate's level, enabled by the branch enable and its own load
 together, so every register and macro of the core sees exactly one gate
 between the root and its clock pin.
+
+Each word of the six crossing FIFOs has a gate of its own on its write clock,
+72 in all, with no reset term (specification, section Clock gating). The tree
+builder gives every word gate a subtree, three to nine large buffers for 33
+or 44 flops, 271 buffers in all. On the lane and ring clocks, whose periods
+leave nanoseconds to spare, the clock tree stage removes those buffers and
+drives each word's flops straight from its gate (259 buffers under 57 gates),
+which the repair then sizes for the load. The reply FIFO's four words on the
+core clock keep their subtrees.
+
+Each macro gate is a sink at leaf level, so the macro saw the clock after the
+gate and its buffer, about 20 ps after the registers that drive its inputs,
+and its 50 ps hold arc then needed hold cells on nearly every input of the
+FFT delay and overlap memories. The clock tree stage moves each macro gate
+one level up the tree, keeping the buffer that drives the macro's pin. The
+paths into the macros keep over 200 ps of setup slack at SS. Hold cells on
+memory inputs fell from 471 to 318 (550 in release 1.4). A first try that
+also removed the buffer behind the gate gained nothing, because the gate then
+drove the macro's pin over the wire from its own place (48.8 ps against
+12.1 ps for the gate alone).
 
 The insertion budget is set per domain before synthesis, at SS, from each
 clock pin. Every core path is budgeted with the gate's share, since the tree
