@@ -613,3 +613,125 @@ are findings on release 1.3 read as a hand-off. Rows name runs on the release
        spans M2 to M7. The flow guide states it for the next metal-only
        change.
      - run record Release 1.4, section Masks of a metal-only change
+
+Release 1.5
+-----------
+
+Release 1.5 takes area out of ``batis_duc_2c`` at its causes and lays release
+1.4's function out again in a smaller outline. Cases A1 to A3 come from a
+review of the release 1.5 plan. F13 to F15 are findings on release 1.4 read
+as a hand-off, and F16 to F19 came up while the change was made. Rows name
+runs on the release 1.5 design, and the run record Release 1.5 gives their
+results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - A1
+     - Word gates built by the existing rule (enable ORed with the domain's
+       synchronized reset) open on a core reset and load every reply word
+       with the current reply while the ring side, which learns of the reset
+       two ring edges later, can still pop one; a ring or lane reset likewise
+       fills the request or lane FIFO with copies of one word.
+     - serious
+     - Each storage word's gate is enabled by a write accepted into that
+       word, takes ``scan_en`` on its test enable and has no reset term. The
+       lane FIFOs' gates are on the lane clocks, the request FIFO's on the
+       ring clock and the reply FIFO's on the core clock.
+     - FIFO unit bench (word clocks tick exactly on their writes and never
+       in the write side's reset, words read back across each side's reset);
+       ``make bench-fifo-gate-bad`` (copies with the reset term and without
+       the word select fail all six runs); top bench ``reset_core`` and
+       ``reset_lanes`` on the RTL and both netlists
+   * - A2
+     - A take-back chosen by setup slack alone finds the ``scan_en`` and
+       reset trees, the slew and fanout buffers and every hold cell, and
+       removing them fails the electrical checks and hold at FF.
+     - moderate
+     - Only cells that setup repair resized or inserted, from the record
+       that each repair writes, are candidates; hold cells, port buffers,
+       clock cells and electrical buffers never are. A resized cell goes back
+       to its master only while every path through it keeps 10% of its
+       capture clock's period at SS in both modes, and a removed buffer goes
+       back in when its driver loses that margin. Electrical and hold repair
+       then run again in both modes at both corners, and the cells they put
+       back are counted.
+     - sizing stage report; sign-off slack and electrical checks
+   * - A3
+     - The control draw passes at its bar, so a mutant in the changed FIFO
+       text that only the handshake window shows would leave it below the
+       bar with the top bench locked.
+     - moderate
+     - The mutant check ran on the FIFO change before any layout work. Its
+       first run fell to 12 of 20: mutants 94 and 100, proved equivalent in
+       release 1.4, went unproved (F16). With the storage as one packed
+       register per word the draw is 14 of 20 again, all 26 of 30.
+     - CI mutant check at two carriers
+   * - F13
+     - In release 1.4's pin list most of slot 1's bits lay north of slot 0
+       and slot 0's bits in no order, while path 1 was placed south of path 0,
+       so most of path 1's inputs crossed path 0.
+     - minor
+     - The derivative's own pin list lays each slot out in bit order beside
+       its path, slot 1 south of slot 0 with the handshake pins between.
+       The corridor's west part is fenced for the ring-side registers, so no
+       carrier path register lies under the through bus.
+     - ``make check-layout`` (slots in bit order, slot 1 south of slot 0,
+       both paths below the corridor)
+   * - F14
+     - The crossing FIFOs wrote 2,560 storage bits through hold multiplexers
+       (2,468 flops after synthesis, 2,468 multiplexers and 322 inverters,
+       322 um\ :sup:`2`).
+     - minor
+     - Case A1's word gates. The routed storage has no multiplexer.
+     - ``make area-table``
+   * - F15
+     - The flow grew release 1.4 by 6.0% from synthesis: timing-driven
+       placement kept 2,743 buffers of its own repair passes
+       (235.5 um\ :sup:`2`), setup repair sized paths that met timing, and
+       550 hold cells sat on memory inputs.
+     - minor
+     - Placement keeps no buffer of its passes, setup repair changes only
+       failing paths' cells, the sizing stage takes back what setup repair
+       spent with margin to spare, and the macro gates sit one tree level
+       higher. Growth is 5.9% and the routed cells 12,567.4
+       um\ :sup:`2`.
+     - ``make area-table``; sizing stage report
+   * - F16
+     - Written per word on sixteen gated clocks, the storage array became a
+       memory with several write clocks, which the sign-off's prover cannot
+       model, so survivors went unproved and the control draw fell to 12 of
+       20.
+     - moderate
+     - The storage is one packed register per word. No function changed.
+     - mutant check at two carriers (control 14 of 20)
+   * - F17
+     - The tree builder gave each storage word gate a subtree of three to
+       nine large buffers, 271 in all (about 88 um\ :sup:`2` over release
+       1.4's tree).
+     - minor
+     - On the lane and ring clocks the clock tree stage drives each word's
+       flops from its gate. The reply FIFO keeps its subtrees.
+     - sign-off clocks (skew and insertion in every domain)
+   * - F18
+     - Removing inserted buffers in one batch took a path from +17 to
+       -106 ps at SS.
+     - minor
+     - The sizing stage removes buffers one at a time and puts one back when
+       its driver loses the margin.
+     - sizing stage report
+   * - F19
+     - The specification said a macro gate opens when the macro is read or
+       written in that cycle. The overlap and window gates also open on their
+       early enables, a few idle cycles per access.
+     - minor
+     - Not changed: gating changes no output, and the Welch unit bench bounds
+       those idle ticks by the early enables. The specification's wording
+       stands as a listed difference.
+     - Welch unit bench (six macro clocks checked)
