@@ -731,7 +731,8 @@ results.
        written in that cycle. The overlap and window gates also open on their
        early enables, a few idle cycles per access.
      - minor
-     - Not changed: gating changes no output, and the Welch unit bench bounds
-       those idle ticks by the early enables. The specification's wording
-       stands as a listed difference.
+     - The specification now states the early enables. Gating changes no
+       output, and the Welch unit bench bounds those idle ticks by the early
+       enables, so a fault that opens either gate more often than they allow
+       fails it, while one inside the early terms is not seen.
      - Welch unit bench (six macro clocks checked)

@@ -559,7 +559,9 @@ release 1.4.
      - the bank loads, with the estimator enabled
    * - estimator macros (six)
      - overlap buffer, window, both FFT delays, both accumulator banks
-     - the macro is read or written in that cycle, ring accesses included
+     - the macro is read or written in that cycle, ring accesses included;
+       the overlap and window gates also open on the cycles in which an
+       access may start (their early enables)
    * - register file
      - request, reply and setting registers
      - a request is taken, a reply written or a setting changed
