@@ -110,6 +110,33 @@ foreach item $macro_pins {
   incr count
 }
 
+# Feed the core mux's test input from the test clock's root buffer
+# The tree builder hangs the core mux two buffers below the test clock pin,
+# which puts the latest core register 353 ps from test_clk at SS, over the
+# 350 ps insertion limit, while core_clk reaches the same mux through one.
+set core_mux [$block findInst u_duc.u_core_clock_mux.u_mux]
+set bypassed {}
+foreach iterm [$core_mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net == "NULL" || [$net getFirstOutput] == "NULL"} {
+    continue
+  }
+  set buffer [[$net getFirstOutput] getInst]
+  if {![regexp {^clkbuf_.*test_clk} [$buffer getName]] || [llength [$net getITerms]] != 2} {
+    continue
+  }
+  set upper [[$buffer getFirstInput] getNet]
+  if {[$upper getFirstOutput] == "NULL" || ![regexp {^BUF} [[[[$upper getFirstOutput] getInst] getMaster] getName]]} {
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $upper
+  lappend bypassed [$buffer getName]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+puts "Clock tree: [llength $bypassed] test clock buffers before the core mux removed ([join $bypassed ", "])"
+
 # Clock the gated macros ahead of their registers
 # Each macro gate is a sink at leaf level, so its macro sees the clock after
 # the gate and the tree buffer behind it, later than the registers that drive
