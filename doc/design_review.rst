@@ -700,8 +700,9 @@ results.
      - Placement keeps no buffer of its passes, setup repair changes only
        failing paths' cells, the sizing stage takes back what setup repair
        spent with margin to spare, and the macro gates sit one tree level
-       higher. Growth is 5.9% and the routed cells 12,567.4
-       um\ :sup:`2`.
+       higher. Growth stays at 6.0%, since the placement stage's own slew
+       and fanout buffers and the sized word gates take part of the room,
+       but the routed cells are 12,578.0 um\ :sup:`2` against 13,006.9.
      - ``make area-table``; sizing stage report
    * - F16
      - Written per word on sixteen gated clocks, the storage array became a

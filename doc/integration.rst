@@ -75,6 +75,63 @@ block's drop is held within 2.15% on each rail, so the SoC's share of 0.85%
 holds for either block.
 
 
+Changes in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 of ``batis_duc_2c`` keeps release 1.4's function, ports, modes,
+register map and port budgets, and is laid out again in a smaller outline.
+A parent that placed release 1.4 sees the changes in the table. Every pin
+keeps its side. Every pin of an interface moves by the same amount, except
+the carrier stream, which is now laid out by slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Die, core
+     - 223.236 x 139.320 um, core 218.916 x 135.000 um
+     - 219.240 x 136.890 um, core 214.920 x 132.570 um
+   * - ``thru_in``, ``thru_out`` (y)
+     - 111.25 to 137.29 um
+     - 108.75 to 134.80 um (2.496 um lower)
+   * - ``thru_out`` edge (x)
+     - 223.24 um
+     - 219.24 um
+   * - ``s_carrier_tdata[31:0]`` (y)
+     - among 89.00 to 108.97 um, in no order, on M4 and M6
+     - 94.00 (bit 0) down to 82.10 um (bit 31), 0.384 um apart, M4
+   * - ``s_carrier_tvalid``, ``tready``, ``tlast`` (y)
+     - 89.49, 89.29 and 89.39 um
+     - 68.36, 67.98 and 67.60 um, M4
+   * - ``s_carrier_tdata[63:32]`` (y)
+     - 107.63 to 108.97 um and among slot 0's pins
+     - 53.96 (bit 32) down to 42.06 um (bit 63), 0.384 um apart, M4
+   * - north edge pins (y)
+     - 139.28 um
+     - 136.85 um
+   * - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_mode``,
+       ``scan_*`` (x)
+     - as listed for release 1.4
+     - 1.968 um further west (``core_clk`` at 109.64 um)
+   * - ``ring_*`` (x), every south pin
+     - as listed
+     - the same x
+   * - M7 supply straps
+     - 21 VDD and 20 VSS, y = 2.151 to 137.169 um
+     - 20 VDD and 20 VSS at the same x, y = 2.151 to 134.739 um
+   * - Feed points of the SoC's M8 straps
+     - 147 on VDD (m = 0 to 6), 120 on VSS
+     - 120 on VDD (m = 0 to 5), 120 on VSS
+   * - Cell area, routed
+     - 13,006.9 um\ :sup:`2`
+     - 12,578.0 um\ :sup:`2`
+
+Static drop, power and clock insertion of release 1.5 are in the run record
+Release 1.5, section Sign-off, and in the table of results at the end of this
+guide.
+
 Outline and pins
 ----------------
 

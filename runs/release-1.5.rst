@@ -1,0 +1,317 @@
+Release 1.5
+===========
+
+Cause
+-----
+
+``batis_duc_2c`` is the block that the SoC places most often, so its area
+counts several times over. Read as a hand-off, release 1.4 (31,101 um\ :sup:`2`
+of die, 13,006.9 um\ :sup:`2` of cells) spent area that it did not need: the
+six crossing FIFOs wrote 2,560 storage bits through hold multiplexers, the
+flow grew the synthesized cells by 6.0%, with 2,743 buffers that placement
+kept from its own repair passes and 550 hold cells on memory inputs, and the
+one-carrier pin order made most of carrier path 1's inputs cross path 0.
+Release 1.5 takes that area out at its causes, keeps release 1.4's function
+exactly, and lays the block out again in an outline derived at 54% from the
+smaller netlist. The locked top-level testbench is release 1.4's.
+
+Area table
+----------
+
+``make area-table`` (``checks/area_table.py``) gives the routed cells by kind
+and by unit and reconciles them with the sign-off's cell area. Release 1.4
+comes from its release build at 87b0cef, release 1.5 from the development
+build of 1e7a354, whose routed DEF is byte for byte the release build's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Release 1.4 cells
+     - um\ :sup:`2`
+     - Release 1.5 cells
+     - um\ :sup:`2`
+   * - storage flops of the crossing FIFOs
+     - 2,468
+     - 899.6
+     - 2,468
+     - 899.6
+   * - their hold multiplexers and inverters
+     - 2,790
+     - 321.8
+     - 0
+     - 0.0
+   * - storage word clock gates
+     - 0
+     - 0.0
+     - 72
+     - 50.4
+   * - other registers
+     - 15,292
+     - 5,589.2
+     - 15,292
+     - 5,576.3
+   * - logic
+     - 54,622
+     - 5,523.7
+     - 53,178
+     - 5,431.0
+   * - clock tree buffers and muxes
+     - 785
+     - 161.8
+     - 901
+     - 186.6
+   * - other clock gates
+     - 83
+     - 48.0
+     - 83
+     - 50.8
+   * - hold cells
+     - 1,498
+     - 112.8
+     - 1,605
+     - 119.8
+   * - port buffers
+     - 955
+     - 69.6
+     - 955
+     - 69.6
+   * - buffers of placement's and setup repair
+     - 2,743
+     - 235.5
+     - 0
+     - 0.0
+   * - slew, capacitance and fanout buffers
+     - 43
+     - 4.1
+     - 1,556
+     - 153.1
+   * - spares and ties
+     - 387
+     - 40.7
+     - 388
+     - 40.8
+   * - routed standard cells
+     - 81,666
+     - 13,006.9
+     - 76,498
+     - 12,578.1
+
+The growth from the synthesized netlist at scan twins' area to routed cells
+and taps was 6.02% in release 1.4 (12,367.2 to 13,111.7 um\ :sup:`2`) and is
+6.01% in release 1.5 (11,957.8 to 12,676.5 um\ :sup:`2`). The growth did not
+fall, because the 2,743 buffers of release 1.4's placement gave way to 1,556
+slew and fanout buffers of the placement stage's own repair and the storage
+word gates need 72 gates sized for their loads, but the synthesized netlist
+is 409.4 um\ :sup:`2` smaller.
+
+Crossing FIFO storage
+---------------------
+
+Each storage word now has a clock gate of its own, enabled by a write
+accepted into that word, with ``scan_en`` on its test enable and no reset
+term (review case A1). The hold multiplexers and the inverters that served
+only them, 321.8 um\ :sup:`2`, are gone. The 72 gates take 50.4 um\ :sup:`2`,
+since the repair sizes each for its 33 or 44 flops. Synthesis gives 71,133
+cells and 13,301.2 um\ :sup:`2` with the macros, against 75,606 and
+13,710.6 um\ :sup:`2` for release 1.4.
+
+The mutant check at two carriers ran on this change before any layout work
+(case A3)::
+
+    FAIL  mutants      1 of 2 items passed, 233 s
+            fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+            note: survivors were not tried for equivalence: the design has a loop or a cell that the prover cannot model
+            note: survivors were not tried for differences that no output uses: the design has a cell that cannot be modelled, $mem_v2
+
+The draw was release 1.4's. Mutants 94 and 100, which the prover had found
+equivalent in release 1.4, went unproved: written word by word on sixteen
+gated clocks, the storage array became a memory with several write clocks,
+which the prover cannot model. Written as one packed register per word, with
+no change of function, the check passes::
+
+    PASS  mutants      2 of 2 items passed, 516 s
+
+Control is 14 of 20 again and all 26 of 30 (bar 26). Against release 1.4's
+27 of 30 the draw lost one: mutant 9 holds the test enable of the accumulator
+bank 1 gate at 1, which changes no port under the locked bench. The Welch
+unit bench now checks all six macro clocks for exact ticks, and
+``make bench-welch-bank-gate-bad`` fails all nine of its runs on that fault.
+The FIFO unit bench checks every word clock and fails on copies with the reset
+term and without the word select (``make bench-fifo-gate-bad``).
+
+Outline
+-------
+
+The outline was derived from the release 1.5 netlist and frozen before
+placement, with the growth measured on release 1.4::
+
+    release 1.4 routed: cells 13006.9 um2, taps 104.8 um2 over 12367.2 um2 at scan twins' area -> growth 6.0%
+    Floorplan: cells 11957.8 um2, macros 2712.0 um2, 54% outline 491 rows of 3980 sites
+    Floorplan: derived die 219.240 x 136.890 um (30011.8 um2), frozen die 219.240 x 136.890 um (30011.8 um2)
+
+The die is 30,011.8 um\ :sup:`2` (release 1.4: 31,101.2), held as a goal at
+most 30,012 beside the locked 31,102. Routed utilization is 54.01%.
+
+Floorplan
+---------
+
+The carrier stream is laid out by slot beside the two paths (slot 0 centred
+at y = 88 um, slot 1 at 48 um, the handshake pins between). With no fence,
+placement put 830 of path 0's registers into the corridor under the through
+bus, since the west half below it is full. A region over the corridor's west
+part holds the ring node's, register file's and loop controller's registers,
+and the placer keeps every other cell out of it. The first try with that
+region left the top rows 33.5 um from a spare group, because the spare groups
+kept out of every region. They now keep out of the through-bus stage regions
+only, and the farthest row point is 26.7 um from a group. The layout check
+passes 120 of 120::
+
+    PASS carrier path 0 below corridor: 2326 registers up to y 105.84, corridor from y 106.75
+    PASS carrier slots in bit order: each slot's bits descend from the north in bit order
+    PASS carrier slot 1 south of slot 0: slot 0 y 82.09 to 94.00, handshake 67.60 to 68.36, slot 1 42.06 to 53.96
+
+The floorplan guide gives each unit's place (section Placement by unit).
+
+.. image:: ../doc/layout.png
+   :width: 480
+
+Cells added by the flow
+-----------------------
+
+Three causes were found and taken out, each in a run of its own to the
+routed design:
+
+* Timing-driven placement kept the buffers of its own repair passes (2,743
+  cells, 235.5 um\ :sup:`2` in release 1.4). With
+  ``-keep_resize_below_overflow 0`` it leaves the netlist alone, and the
+  placement stage's own repair inserts 1,474 slew and fanout buffers where
+  the final places need them.
+* The tree builder gave each storage word gate a subtree (271 buffers). On
+  the lane and ring clocks the clock tree stage drives each word from its
+  gate, which removes 259 buffers under 57 gates.
+* Setup repair without ``-few_cells`` sizes every path, meeting or not. After
+  the tree it resized 19,691 cells, inserted 1,106 buffers and rebuilt 1,606
+  cells of logic, and the clock repair stage ended at +26.1 ps at SS. With
+  ``-few_cells`` it changed 40 cells and ended at +26.6 ps.
+
+The sizing stage (``flow/size_back.tcl``, case A2) reads the record that each
+setup repair writes (``reports/setup_repair_*.txt``). A cell that setup repair
+upsized or swapped to a lower Vt goes back to its master while every path
+through it keeps 10% of its capture clock's period at SS in both modes, and a
+buffer that it inserted is removed one at a time and put back if its driver
+loses that margin. Hold cells, port buffers, clock cells and the electrical
+buffers are never candidates. Slew, load and hold are then repaired again in
+both modes at both corners. In the run with ``-few_cells`` after the tree
+only, the stage took back 2,109 upsized cells (63.6 um\ :sup:`2`) and 5,302
+Vt swaps, kept 2,381, and the repairs put back 47 resized cells and added 56.
+A first version removed 518 buffers in one batch and took setup at SS from
++17.0 to -106.1 ps, so removal is now one buffer at a time (finding F18). In
+the release design setup repair changes only 59 cells, so the stage takes
+back one and the repairs put back 7 and add 8::
+
+    Size back: 59 cells resized and 54 buffers inserted by setup repair
+    Size back: 1 cells sized down and 0 swapped back to their threshold voltage, 50 kept
+    Size back: repair put back 7 resized cells and added 8 cells
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change against the run above
+     - Cells (um\ :sup:`2`)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - first route
+     - new outline, pins, corridor fence; placement keeps no buffers;
+       sizing stage
+     - 12,649.4
+     - +23.3
+     - +7.2
+   * - word gates
+     - lane and ring words straight from their gates; macro gates one
+       level up, buffer behind them removed
+     - 12,606.3
+     - +21.6
+     - +6.6
+   * - macro buffers kept
+     - the buffer behind each macro gate kept
+     - 12,558.4
+     - +25.6
+     - +7.2
+   * - spares in the fence
+     - spare groups allowed in the corridor region; 518 buffers removed at
+       once
+     - 12,629.9
+     - -76.4
+     - not read
+   * - one buffer at a time
+     - removal with undo
+     - 12,630.5
+     - +19.3
+     - +7.3
+   * - few cells after the tree
+     - ``-few_cells`` in the clock repair and global route stages
+     - 12,606.4
+     - +35.0
+     - +7.7
+   * - few cells everywhere
+     - ``-few_cells`` in the placement stage as well
+     - 12,567.4
+     - +13.4
+     - +8.3
+   * - test clock branch (release)
+     - the core mux's test input fed from the test clock's root buffer
+     - 12,578.0
+     - +22.2
+     - +8.4
+
+Figures are the detailed route stage's own report. The release design is the
+last row. It meets the cell area goal of 12,600 um\ :sup:`2`, and pays for it
+with setup margin that the full repair bought with area and low-Vt cells. The
+row before it met every figure here but one: ``make clock-report`` found the
+latest core register 353.2 ps from ``test_clk`` at SS, over the 350 ps
+insertion limit, since the tree builder hung the core mux two buffers below
+the test clock pin. The clock tree stage now feeds that mux input from the
+root buffer (333.3 ps), which also put 138 more hold cells on input ports.
+
+Hold cells by class
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.4
+     - Release 1.5
+   * - scan hop
+     - 112
+     - 157
+   * - scan port
+     - 12
+     - 13
+   * - through bus in
+     - 318
+     - 305
+   * - other input ports
+     - 399
+     - 571
+   * - memory inputs
+     - 550
+     - 314
+   * - register pairs
+     - 107
+     - 245
+   * - total
+     - 1,498
+     - 1,605
+
+The classes come from ``make area-table``, which counts cells behind logic
+fed by an input port as register pairs, so its split of release 1.4 differs
+by 29 cells from the closure report's in the run record Release 1.4. Memory
+inputs fell with the macro gates one tree level up: each macro's clock came
+about 20 ps after the registers that drive it, against a 50 ps hold arc. The
+register pairs rose from 107 to 245 and the scan hops from 112 to 157, and
+the input ports from 399 to 571, of which 138 came with the test clock branch
+above. The causes of the other rises were not traced in this release, so the
+hold cells as a whole did not fall.
