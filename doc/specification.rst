@@ -609,6 +609,15 @@ the core sized for 54% when routed gives 74,966 before that change.
    * - Placed instances, one carrier, routed
      - 73,275
      - Release 1.0
+   * - Cells synthesized, two carriers, release 1.5 (``batis_duc_2c``)
+     - 71,133
+     - Release 1.5
+   * - Placed instances, two carriers, release 1.5, routed
+     - 76,504
+     - Release 1.5
+   * - Cell area, two carriers, release 1.5, routed
+     - 12,578.0 um\ :sup:`2` in a 219.240 x 136.890 um die
+     - Release 1.5
 
 Placed instances are the standard cells and macros of the routed design
 without tap, fill and decap cells. One carrier is the accepted count nearest
@@ -745,6 +754,11 @@ hold multiplexers out of the FFT's delay lines, so the estimator is about
    * - top-level glue
      - 177
      - 170
+
+Release 1.5 of ``batis_duc_2c`` synthesizes to 71,133 cells, 4,473 fewer
+than release 1.4, because the crossing FIFOs' storage needs no hold
+multiplexers. Its routed cells by unit and by kind are in the run record
+Release 1.5, section Area table.
 
 Placement adds port buffers, clock trees and hold buffers to the synthesized
 cells. The floorplan guide derives the outline from these sizes.
