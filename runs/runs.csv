@@ -29,3 +29,11 @@ release-1.4-placed,placement,30.6,0.0,1.0,,,12708.0
 release-1.4,routed,29.0,0.0,4.9,,0,13006.9
 release-1.4-record,routed,29.0,0.0,4.9,,0,13006.9
 release-1.4-release,routed,29.0,0.0,4.9,,0,13006.9
+release-1.5-first-route,routed,23.3,0.0,7.2,,0,12649.4
+release-1.5-word-gates,routed,21.6,0.0,6.6,,0,12606.3
+release-1.5-macro-buffers-kept,routed,25.6,0.0,7.2,,0,12558.4
+release-1.5-spares-in-fence,routed,-76.4,,,,0,12629.9
+release-1.5-one-buffer-at-a-time,routed,19.3,0.0,7.3,,0,12630.5
+release-1.5-few-cells-after-tree,routed,35.0,0.0,7.7,,0,12606.4
+release-1.5-few-cells,routed,13.4,0.0,8.3,,0,12567.4
+release-1.5-test-clock-branch,routed,22.2,0.0,8.4,,0,12578.0
