@@ -80,10 +80,12 @@ PARENT_EDGE_MISS := u_c2/thru_out[5] on the west edge, not east
 PARENT_CORNER_MISS := reference differences 1496 (first: c2_thru_in
 # All 710 output checks of the two-carrier block miss, and no input.
 PARENT_DERATE_MISS := model differences 710 (first: c2_thru_out
-# The early side of the SoC ring register moves 9.5 ps, past the FF bound, so
-# the hold of each of the 53 ring inputs and the setup of each of the 49 ring
-# outputs miss.
-PARENT_INSERTION_DELAY := 10
+# The ring clock's tree is delayed 14 ps, which moves the early side of the
+# SoC ring register past the FF bound, so the hold of each of the 53 ring
+# inputs and the setup of each of the 49 ring outputs miss. Release 1.4's
+# 10 ps stays inside the bound on release 1.5's views, where the parent
+# passed it.
+PARENT_INSERTION_DELAY := 14
 PARENT_INSERTION_MISS := func ff, reference differences 102 (first: c2_ring_
 PARENT_SWAP_MISS := wrong views 2 (first: u_c2 is a batis_duc_2c, but its abstract batis_duc.lef defines batis_duc)
 PARENT_COLLISION_MISS := name collisions 2 (first: batis_duc is defined by more than one abstract
