@@ -58,16 +58,16 @@ batis_duc_2c,bench_dac_cycles_per_beat,6
 batis_duc_2c,bench_loop_latency_cycles,647
 batis_duc_2c,bench_obs_cycles_per_sample,2.25
 batis_duc_2c,bench_obs_latency_spread_cycles,0
-batis_duc_2c,cell_area_um2,13006.9
-batis_duc_2c,core_area_um2,29553.7
-batis_duc_2c,die_area_um2,31101.2
+batis_duc_2c,cell_area_um2,12578
+batis_duc_2c,core_area_um2,28491.9
+batis_duc_2c,die_area_um2,30011.8
 batis_duc_2c,excepted_endpoints,730
 batis_duc_2c,exceptions,51
-batis_duc_2c,hold_slack_ns,0.004933
+batis_duc_2c,hold_slack_ns,0.007779
 batis_duc_2c,max_delays_ns,0.9
 batis_duc_2c,period_ns,0.9042
-batis_duc_2c,power_mw,50.6244
-batis_duc_2c,setup_slack_ns,0.029046
-batis_duc_2c,synth_cells,75606
-batis_duc_2c,timed_endpoints,72697
-batis_duc_2c,wire_length_um,426704
+batis_duc_2c,power_mw,50.4514
+batis_duc_2c,setup_slack_ns,0.027911
+batis_duc_2c,synth_cells,71127
+batis_duc_2c,timed_endpoints,72841
+batis_duc_2c,wire_length_um,450201
