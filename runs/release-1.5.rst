@@ -315,3 +315,137 @@ register pairs rose from 107 to 245 and the scan hops from 112 to 157, and
 the input ports from 399 to 571, of which 138 came with the test clock branch
 above. The causes of the other rises were not traced in this release, so the
 hold cells as a whole did not fall.
+
+Timing and clocks
+-----------------
+
+Sign-off slack of the routed design, from the whole sign-off with
+``--record`` at 1e7a354 (ps, worst of each report):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+   * - func, SS
+     - +27.9
+     - +29.5
+   * - func, TT
+     - +192.0
+     - +15.8
+   * - func, FF
+     - +254.9
+     - +7.8
+   * - shift, SS
+     - +3,573.7
+     - +29.5
+   * - shift, TT
+     - +3,957.8
+     - +18.1
+   * - shift, FF
+     - +4,164.2
+     - +7.9
+
+Setup at SS is 1.1 ps below release 1.4's +29.0 ps, because setup repair now
+changes only failing paths' cells, and hold at FF is 2.9 ps above its
++4.9 ps. ``make clock-report`` on the development build of the same DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain (SS)
+     - Sinks
+     - Insertion, latest
+     - Skew
+     - Release 1.4 insertion, skew
+   * - ``core_clk``
+     - 14,558
+     - 309.5 ps
+     - 43.3 ps
+     - 291.5 ps, 18.0 ps
+   * - ``laneK_clk``, worst lane
+     - 661
+     - 218.7 ps (lane 0)
+     - 38.0 ps
+     - 
+   * - ``ring_clk``
+     - 564
+     - 169.1 ps
+     - 20.5 ps
+     - 
+   * - ``test_clk``
+     - 17,766
+     - 333.3 ps
+     - 48.2 ps
+     - 307.7 ps, 22.6 ps
+
+The core skew rose from 18.0 to 43.3 ps with the macro gates one tree level
+up, which clock the six macros ahead of their registers on purpose, within
+the 80 ps limit. The Gray pointer buses spread at most 35.3 ps with a
+datapath of 198.6 ps at SS (``make gray-skew-report``; 200 and 900 ps).
+
+Drop and power
+--------------
+
+The feed points were written from the release 1.5 DEF (``make feeds-file``):
+120 on each net, since the shorter die ends the VDD straps below the seventh
+row of the SoC's M8 straps. The worst static drop is 8.77 mV (1.39%) against
+release 1.4's 10.15 mV (1.61%), within the 2.15% goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power at the workload, SS (mW)
+     - Release 1.4
+     - Release 1.5
+   * - clock network
+     - 4.79
+     - 5.06
+   * - sequential
+     - 13.49
+     - 12.90
+   * - combinational
+     - 9.39
+     - 9.53
+   * - macros
+     - 22.96
+     - 22.96
+   * - leakage (in the rows above)
+     - 1.08
+     - 1.13
+   * - total
+     - 50.62
+     - 50.45
+
+The storage words' gates cut the sequential power by 0.58 mW, and the clock
+network rose by 0.27 mW with 72 more gates and the word gates sized for their
+loads. Wire length rose from 426,704 to 450,201 um, with the two carrier
+paths now reaching to the south edge. Power stays under its goal of
+50.62 mW.
+
+Sign-off
+--------
+
+The release build is a fresh clone beside the locked limits, with
+``build/`` a link to an empty folder outside the checkout, run with a cleared
+environment (``PATH``, an empty ``HOME`` and ``TERM``) on the Makefile's 8
+threads. Its first ``make signoff SIGNOFF_RECORD=--record`` at efbe0bb built
+synthesis, layout, views and release 1.3's rebuild from the empty folder in
+about 32 minutes, and was stopped there when ``make clock-report`` on the
+development build of the same DEF found the test clock's insertion at
+353.2 ps. After the clock tree fix (1e7a354) the same clone rebuilt the
+stages from the clock tree on, with a DEF byte for byte that of the
+development build, and the sign-off command passed in 51 minutes::
+
+    PASS  slack        42 of 42 items passed, 960 s
+    PASS  ir           2 of 2 items passed, 2117 s
+    PASS  mutants      2 of 2 items passed, 1825 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS batis_duc_2c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed nine of ten before the run was stopped to start the
+release run: ``check-parent`` failed because its bad FF view, with the ring
+clock's tree delayed 10 ps, passed the parent on release 1.5's views. The
+bad view now delays it 14 ps and fails for its own reason (01f29c4). The
+record file was committed from that run (2a2e380).
