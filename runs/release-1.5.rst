@@ -431,9 +431,9 @@ The release build is a fresh clone beside the locked limits, with
 ``build/`` a link to an empty folder outside the checkout, run with a cleared
 environment (``PATH``, an empty ``HOME`` and ``TERM``) on the Makefile's 8
 threads. Its first ``make signoff SIGNOFF_RECORD=--record`` at efbe0bb built
-synthesis, layout, views and release 1.3's rebuild from the empty folder in
-about 32 minutes, and was stopped there when ``make clock-report`` on the
-development build of the same DEF found the test clock's insertion at
+synthesis, layout and views from the empty folder and was rebuilding release
+1.3 after 32 minutes, when it was stopped because ``make clock-report`` on the
+development build of the same DEF had found the test clock's insertion at
 353.2 ps. After the clock tree fix (1e7a354) the same clone rebuilt the
 stages from the clock tree on, with a DEF byte for byte that of the
 development build, and the sign-off command passed in 51 minutes::
