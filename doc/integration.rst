@@ -127,10 +127,27 @@ the carrier stream, which is now laid out by slot.
    * - Cell area, routed
      - 13,006.9 um\ :sup:`2`
      - 12,578.0 um\ :sup:`2`
+   * - Static drop at SS, worst rail
+     - 1.61% (10.15 mV)
+     - 1.39% (8.77 mV), goal 2.15%
+   * - Power at the workload, SS
+     - 50.62 mW
+     - 50.45 mW
+   * - Clock insertion at SS, ``core_clk`` and ``test_clk``
+     - 291.5 and 307.7 ps
+     - 309.5 and 333.3 ps
+   * - Skew at SS, ``core_clk`` and ``test_clk``
+     - 18.0 and 22.6 ps
+     - 43.3 and 48.2 ps
 
-Static drop, power and clock insertion of release 1.5 are in the run record
-Release 1.5, section Sign-off, and in the table of results at the end of this
-guide.
+The larger insertion and skew come from the macro gates, which now clock the
+six memories ahead of their registers, and from the test clock's branch into
+the core mux. A parent balanced to release 1.4's insertion must take release
+1.5's from its Liberty views, which carry the new tree. The figures come from
+the release 1.5 sign-off and ``make clock-report`` (run record Release 1.5).
+The parent-level results below are release 1.4's. The parent-level check of
+release 1.5, with release 1.3's ``batis_duc`` beside it, runs among the own
+checks of its release build.
 
 Outline and pins
 ----------------
