@@ -24,12 +24,12 @@ Size
      - Carrier count from the first synthesis
    * - Cells synthesized, release RTL
      - 63,132 (release 1.3)
-     - 75,612 (release 1.4)
-     - Release 1.3, Release 1.4
+     - 75,612 (release 1.4), 71,133 (release 1.5)
+     - Release 1.3, Release 1.4, Release 1.5
    * - Placed instances, routed (measured)
      - 69,698
-     - 81,672
-     - Release 1.2, Release 1.4
+     - 81,672 (release 1.4), 76,504 (release 1.5)
+     - Release 1.2, Release 1.4, Release 1.5
 
 Placed instances are the standard cells and macros without tap, fill and decap
 cells. Placement adds port buffers, the clock trees and hold buffers to the

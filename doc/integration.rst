@@ -14,13 +14,14 @@ whole on that design. Transmit paths that carry two carriers place
 Placing the two-carrier block
 -----------------------------
 
-``batis_duc_2c`` (release 1.4) is the block at two carriers, under a name of
-its own, so an SoC can place both blocks without a collision of LEF macros,
+``batis_duc_2c`` (releases 1.4 and 1.5) is the block at two carriers, under
+a name of its own, so an SoC can place both blocks without a collision of LEF macros,
 Liberty cells, GDS structures or netlist modules. Its ports, clocks, modes,
 resets, scan chains, register map and port budgets are those of
 ``batis_duc``, and its views are named ``batis_duc_2c``. Everything below
-this section holds for it except what the table states. Its figures come from
-the release 1.4 build (run record Release 1.4).
+this section holds for it except what the table states. The table's figures
+come from the release 1.4 build (run record Release 1.4), and the next section
+gives what changed in release 1.5.
 
 .. list-table::
    :header-rows: 1
