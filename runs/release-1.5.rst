@@ -449,3 +449,23 @@ release run: ``check-parent`` failed because its bad FF view, with the ring
 clock's tree delayed 10 ps, passed the parent on release 1.5's views. The
 bad view now delays it 14 ps and fails for its own reason (01f29c4). The
 record file was committed from that run (2a2e380).
+
+What failed or went unchecked
+-----------------------------
+
+* Hold cells did not fall as a whole (1,605 against 1,498). Memory inputs fell
+  from 550 to 314, but register pairs, scan hops and input ports rose, and
+  only the 138 input port cells of the test clock branch were traced.
+* The growth from synthesis stays at 6.0%. The sizing stage has little to
+  take back once setup repair changes only failing paths' cells (one cell in
+  the release design).
+* Four mutants of the two-carrier draw survive (9, 21, 23 and 28), one more
+  than in release 1.4, none changing a port under the locked bench. The
+  Welch unit bench catches the classes of 9 and 21.
+* At one carrier the locked bench's twelve runs passed on the RTL (CI). No
+  one-carrier netlist of this RTL was built, since ``batis_duc`` stays at
+  release 1.3.
+* A fault inside the overlap and window gates' early enables is not seen by
+  the Welch unit bench (finding F19).
+* The memory-input hold cells were read on the pre-repair database for their
+  cause at FF in the functional mode only.
