@@ -161,9 +161,10 @@ FIFO_SELECT_DIR = $(BENCH_CHECK_DIR)/fifo_word_gate_without_select
 FIFO_READ_ERRORS = ^FIFO FAIL|^FAIL readback: word |Assertion failed in fifo_tb: word [0-9]+ (follows|read after) |Verilog \$$stop$$
 
 # Run the FIFO unit bench on a copy, where every run must fail first with a text: folder, text
+# The runner works from the copy's root, so its build folder is given whole.
 define fifo_expect_failure
 	@echo "Check $(notdir $(1)): every FIFO run of lane_run_tests.sh must fail on the faulty copy"
-	@BUILD_DIR=$(1)/build JOBS=$(BENCH_CHECK_JOBS) timeout $(BENCH_CHECK_TIMEOUT) \
+	@BUILD_DIR=$(abspath $(1))/build JOBS=$(BENCH_CHECK_JOBS) timeout $(BENCH_CHECK_TIMEOUT) \
 	  bash $(1)/tb/unit/lane_run_tests.sh > $(1)/run.out 2>&1 || true
 	@runs=$$(grep -c '^unit: running fifo' $(1)/run.out); \
 	  failed=$$(grep -c '^unit: fifo .* FAILED, see' $(1)/run.out); \
