@@ -469,3 +469,37 @@ What failed or went unchecked
   the Welch unit bench (finding F19).
 * The memory-input hold cells were read on the pre-repair database for their
   cause at FF in the functional mode only.
+
+``make release`` in the same clone at 2a2e380 gave SIGNOFF PASS under the
+release bars in 76 minutes, with the stages and views up to date::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  slack        42 of 42 items passed, 961 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc_2c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks passed 17 of 18. The latency simulation took 47 minutes,
+slower than release 1.4's 34 beside the release 1.4 rebuild's builds. The
+check that failed, ``bench-fifo-gate-bad``, gave::
+
+    grep: build/bench/fifo_word_gate_takes_reset/build/fifo/run*.log: No such file or directory
+    FAIL: run*.log failed first for another reason:
+
+Its FIFO runner works from the copy's root, so the relative build folder of
+the release build (``build/bench``) put the run logs one level deeper than
+the check read them. All six FIFO runs of both copies had failed at the word
+clock check, as the copy's ``run.out`` shows. With the folder given as an
+absolute path (23ebd3b) the check, run again alone in the same clone with the
+same cleared environment, passes::
+
+    Check fifo_word_gate_takes_reset: 6 FIFO runs failed first at the word clock check, such as FAIL reset: word 0 clock ticked 1 times while the write side was held in reset at 11082 ps
+    Check fifo_word_gate_without_select: 6 FIFO runs failed first at the word clock check, such as FAIL ticks: word 1 clock ticked 1 times where the bench wrote it 0 times at 171082 ps
+
+Release 1.4 was rebuilt in the same clone from its commit by ``make
+release-1.4-def`` in 8.5 minutes beside the first sign-off, with the
+released DEF's digest::
+
+    Release 1.4: the rebuilt DEF equals the released one (sha256 58c51580062dc350017f3a5617f803d2ae0b5e8ff871e997d159d02276c0d213)
+
+R14RUN
