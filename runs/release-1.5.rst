@@ -502,4 +502,17 @@ released DEF's digest::
 
     Release 1.4: the rebuilt DEF equals the released one (sha256 58c51580062dc350017f3a5617f803d2ae0b5e8ff871e997d159d02276c0d213)
 
-R14RUN
+Then ``make release-1.4`` ran that commit's own ``make release`` in its clone,
+which rebuilt release 1.3 inside it for its parent-level check. It gave
+SIGNOFF PASS under the release bars in 54 minutes, with its own checks 14 of
+14::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc_2c: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own-checks: 14 passed, 0 failed
+
+The lock reads not applicable there, since its clone lies outside the locked
+limits' folder. The whole build of release 1.5 from the empty folder took
+about 32 minutes to the GDS, views and release 1.3's rebuild, 51 minutes of
+the sign-off command beside the own checks, and 76 minutes for the release
+run.
