@@ -190,10 +190,11 @@ routed design:
 * The tree builder gave each storage word gate a subtree (271 buffers). On
   the lane and ring clocks the clock tree stage drives each word from its
   gate, which removes 259 buffers under 57 gates.
-* Setup repair without ``-few_cells`` sizes every path, meeting or not. After
-  the tree it resized 19,691 cells, inserted 1,106 buffers and rebuilt 1,606
-  cells of logic, and the clock repair stage ended at +26.1 ps at SS. With
-  ``-few_cells`` it changed 40 cells and ended at +26.6 ps.
+* Setup repair in its full form sizes every path, meeting or not. After the
+  tree it resized 19,691 cells, inserted 1,106 buffers and rebuilt 1,606
+  cells of logic, and the clock repair stage ended at +26.1 ps at SS. Limited
+  to failing paths' cells (``SETUP_REPAIR_ARGS``, tools guide) it changed 40
+  cells and ended at +26.6 ps.
 
 The sizing stage (``flow/size_back.tcl``, case A2) reads the record that each
 setup repair writes (``reports/setup_repair_*.txt``). A cell that setup repair
@@ -202,8 +203,8 @@ through it keeps 10% of its capture clock's period at SS in both modes, and a
 buffer that it inserted is removed one at a time and put back if its driver
 loses that margin. Hold cells, port buffers, clock cells and the electrical
 buffers are never candidates. Slew, load and hold are then repaired again in
-both modes at both corners. In the run with ``-few_cells`` after the tree
-only, the stage took back 2,109 upsized cells (63.6 um\ :sup:`2`) and 5,302
+both modes at both corners. In the run with setup repair limited to failing
+paths after the tree only, the stage took back 2,109 upsized cells (63.6 um\ :sup:`2`) and 5,302
 Vt swaps, kept 2,381, and the repairs put back 47 resized cells and added 56.
 A first version removed 518 buffers in one batch and took setup at SS from
 +17.0 to -106.1 ps, so removal is now one buffer at a time (finding F18). In
@@ -251,12 +252,13 @@ back one and the repairs put back 7 and add 8::
      - +19.3
      - +7.3
    * - few cells after the tree
-     - ``-few_cells`` in the clock repair and global route stages
+     - setup repair limited to failing paths in the clock repair and global
+       route stages
      - 12,606.4
      - +35.0
      - +7.7
    * - few cells everywhere
-     - ``-few_cells`` in the placement stage as well
+     - the same in the placement stage
      - 12,567.4
      - +13.4
      - +8.3
