@@ -204,7 +204,7 @@ estimate_parasitics -global_routing
 set worst [expr {min([sta::worst_slack -max -scene func_ss], [sta::worst_slack -max -scene shift_ss])}]
 puts [format "Size back: worst setup slack at SS after the take-back %.1f ps" $worst]
 if {$worst < 0} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -few_cells
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::env(SETUP_REPAIR_ARGS)
 }
 
 # Count what the repairs put back
