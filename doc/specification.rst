@@ -75,6 +75,15 @@ complete instant is held, each path takes a zero sample and the sticky
 expected, or without it where it is, sets ``carrier_framing`` and the ingress
 drops the partial instant and starts again with the next beat as beat 0.
 
+At three carriers beat 0 holds carriers 0 and 1, and beat 1 holds carrier 2 in
+bits 31:0, with bits 63:32 ignored and ``tlast`` asserted. A core reset can
+fall between the two beats while the source holds beat 1 valid, because
+``s_carrier_tready`` is low during the reset. After the reset that beat
+arrives with ``tlast`` where beat 0 is expected. Until the first complete
+instant after a core reset, such a beat is accepted and dropped without
+setting ``carrier_framing``. At one and two carriers every beat carries
+``tlast``, so this rule changes nothing there.
+
 Carrier path
 ------------
 

@@ -24,6 +24,7 @@ module carrier_ingress #(
   logic                          read_slot_q;
   logic [1:0]                    count_q;
   logic                          beat;
+  logic                          aligning;
   logic                          accept;
   logic                          last_beat;
   logic                          complete;
@@ -49,7 +50,7 @@ module carrier_ingress #(
   assign accept = s_carrier_tvalid && s_carrier_tready;
   assign last_beat = (32'(beat) == BEATS - 1);
   assign complete = accept && s_carrier_tlast && last_beat;
-  assign framing_pulse = accept && (s_carrier_tlast != last_beat);
+  assign framing_pulse = accept && (s_carrier_tlast != last_beat) && !(aligning && s_carrier_tlast);
   assign pop = instant && (count_q != 2'd0);
   assign underrun_pulse = !reset && instant && (count_q == 2'd0);
 
@@ -67,6 +68,25 @@ module carrier_ingress #(
     assign beat = beat_q;
   end else begin : g_single_beat
     assign beat = 1'b0;
+  end
+
+  // Drop a held last beat after a core reset
+  // A reset between the beats of an instant leaves the source holding its
+  // last beat, which then arrives where beat 0 is expected. Until the first
+  // complete instant such a beat is taken and dropped without a framing flag.
+  if (BEATS > 1) begin : g_align
+    logic aligning_q;
+
+    always_ff @(posedge clk) begin
+      if (reset)
+        aligning_q <= 1'b1;
+      else if (complete)
+        aligning_q <= 1'b0;
+    end
+
+    assign aligning = aligning_q;
+  end else begin : g_single_align
+    assign aligning = 1'b0;
   end
 
   // Store the slots of each beat

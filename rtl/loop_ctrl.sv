@@ -30,6 +30,7 @@ module loop_ctrl #(
 
   localparam int INDEX_BITS = NUM_CARRIERS > 1 ? $clog2(NUM_CARRIERS) : 1;
   localparam logic [INDEX_BITS-1:0] LAST_CARRIER = INDEX_BITS'(NUM_CARRIERS - 1);
+  localparam int ENTRIES = 2 ** INDEX_BITS;
 
   // An average completes at least one FFT length after its last sample, and the last
   // samples of two averages are at least one hop (576 cycles) apart.
@@ -77,11 +78,40 @@ module loop_ctrl #(
   logic [15:0]             previous_stamp_q;
   logic [15:0]             base_stamp_q;
 
+  // Pad the carrier inputs to a power of two
+  // The carrier index never passes the last carrier, but at three carriers
+  // its two bits can name a fourth entry. The padded entries read zero, so
+  // that no read of the index lies outside its array.
+  logic [ENTRIES-1:0]       enable_entry;
+  logic [ENTRIES-1:0][40:0] chan_entry;
+  logic [ENTRIES-1:0][40:0] lower_entry;
+  logic [ENTRIES-1:0][40:0] upper_entry;
+  logic [ENTRIES-1:0][1:0]  filter_entry;
+  logic [ENTRIES-1:0][15:0] gain_entry;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    if (entry < NUM_CARRIERS) begin : g_carrier
+      assign enable_entry[entry] = carrier_enable[entry];
+      assign chan_entry[entry]   = chan_sum[entry];
+      assign lower_entry[entry]  = lower_sum[entry];
+      assign upper_entry[entry]  = upper_sum[entry];
+      assign filter_entry[entry] = filter[entry];
+      assign gain_entry[entry]   = gain[entry];
+    end else begin : g_unused
+      assign enable_entry[entry] = 1'b0;
+      assign chan_entry[entry]   = '0;
+      assign lower_entry[entry]  = '0;
+      assign upper_entry[entry]  = '0;
+      assign filter_entry[entry] = '0;
+      assign gain_entry[entry]   = '0;
+    end
+  end
+
   // Load a carrier's channel sum and its triple
   assign load = (state_q == STATE_IDLE && avg_done && loop_enable)
              || (state_q == STATE_JUDGE && carrier_q != LAST_CARRIER);
   assign load_carrier  = state_q == STATE_IDLE ? '0 : carrier_q + 1'b1;
-  assign chan_selected = int'(load_carrier) < NUM_CARRIERS ? chan_sum[load_carrier] : 41'd0;
+  assign chan_selected = chan_entry[load_carrier];
 
   // Multiply by ACLR_LIMIT two bits a step, least significant first. Bits shifted out
   // below the kept 41 never carry into the bits that are compared, so they are dropped.
@@ -140,10 +170,10 @@ module loop_ctrl #(
   );
 
   always_ff @(posedge prepare_clk) begin
-    selected_filter_q <= filter[carrier_q];
-    selected_gain_q   <= gain[carrier_q];
-    lowered_q <= {1'b0, gain[carrier_q]} - {1'b0, gain_step};
-    raised_q  <= {1'b0, gain[carrier_q]} + {1'b0, gain_step};
+    selected_filter_q <= filter_entry[carrier_q];
+    selected_gain_q   <= gain_entry[carrier_q];
+    lowered_q <= {1'b0, gain_entry[carrier_q]} - {1'b0, gain_step};
+    raised_q  <= {1'b0, gain_entry[carrier_q]} + {1'b0, gain_step};
   end
 
   always_ff @(posedge prepare_clk) begin
@@ -170,8 +200,8 @@ module loop_ctrl #(
 
   // Judge the carrier against the product
   assign threshold = high_q[40:8];
-  assign fails = lower_sum[carrier_q] > {8'd0, threshold} || upper_sum[carrier_q] > {8'd0, threshold};
-  assign judged_changed = carrier_enable[carrier_q] && (fails ? down_changed : up_changed);
+  assign fails = lower_entry[carrier_q] > {8'd0, threshold} || upper_entry[carrier_q] > {8'd0, threshold};
+  assign judged_changed = enable_entry[carrier_q] && (fails ? down_changed : up_changed);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -196,7 +226,7 @@ module loop_ctrl #(
             state_q <= STATE_JUDGE;
         end
         default: begin
-          results_q[carrier_q] <= carrier_enable[carrier_q] && fails;
+          results_q[carrier_q] <= enable_entry[carrier_q] && fails;
           any_changed_q <= any_changed_q || judged_changed;
           if (carrier_q == LAST_CARRIER) begin
             state_q        <= STATE_IDLE;
