@@ -254,3 +254,42 @@ bench-ring-gate-bad:
 	  exit 1; }
 	@echo "Check ring_reply_gate_open: the faulty copy gave" \
 	  "$$(grep -m 1 'FAIL ticks' $(RING_GATE_DIR)/build/ring_path/run.log)"
+
+# Ingress that never drops a last beat held across a core reset, and one that
+# keeps dropping after the first complete instant (design review T1). Only
+# the three-carrier ingress test is run on each copy, since the rule changes
+# nothing at one and two carriers. Each must fail first at its directed case,
+# and every later line must be a framing error of the same kind.
+INGRESS_NO_DROP_DIR = $(abspath $(BENCH_CHECK_DIR)/ingress_never_drops_held_beat)
+INGRESS_KEEPS_DIR = $(abspath $(BENCH_CHECK_DIR)/ingress_keeps_dropping)
+
+# Run the three-carrier ingress test on a copy: folder, first failure, pattern of the other failures
+define ingress_expect_failure
+	@echo "Check $(notdir $(1)): the three-carrier ingress test must fail on the faulty copy"
+	@if RTL_DIR=$(1)/rtl ONLY='^ingress_3$$' BUILD_DIR=$(1)/build JOBS=$(BENCH_CHECK_JOBS) \
+	    timeout $(BENCH_CHECK_TIMEOUT) bash tb/unit/carrier_run_tests.sh > $(1)/run.out 2>&1; then \
+	  echo "FAIL: the ingress test passed the faulty copy"; exit 1; fi
+	@grep -q "last beats dropped after a reset$$" $(1)/build/ingress_3/run.log || { \
+	  echo "FAIL: the ingress test did not run to its end: $$(tail -n 1 $(1)/run.out)"; exit 1; }
+	@grep -m 1 "FAIL" $(1)/build/ingress_3/run.log | grep -qF '$(2)' || { \
+	  echo "FAIL: the ingress test failed first for another reason: $$(grep -m 1 FAIL $(1)/build/ingress_3/run.log)"; \
+	  exit 1; }
+	@! grep "FAIL" $(1)/build/ingress_3/run.log | grep -v -E 'FAIL with [0-9]+ errors$$' \
+	  | grep -v -E '$(3)' | grep . || { echo "FAIL: the ingress test also failed for another reason"; exit 1; }
+	@echo "Check $(notdir $(1)): the faulty copy gave $$(grep -m 1 FAIL $(1)/build/ingress_3/run.log | sed 's/^carrier_ingress_tb: //')"
+endef
+
+.PHONY: bench-ingress-align-bad bench-ingress-align-bad-drop bench-ingress-align-bad-keep
+bench-ingress-align-bad: bench-ingress-align-bad-drop bench-ingress-align-bad-keep
+
+bench-ingress-align-bad-drop:
+	@rm -rf $(INGRESS_NO_DROP_DIR) && mkdir -p $(INGRESS_NO_DROP_DIR) && cp -r rtl $(INGRESS_NO_DROP_DIR)/
+	sed -i 's/assign aligning = aligning_q;/assign aligning = 1'"'"'b0;/' $(INGRESS_NO_DROP_DIR)/rtl/carrier_ingress.sv
+	@test $$(diff rtl/carrier_ingress.sv $(INGRESS_NO_DROP_DIR)/rtl/carrier_ingress.sv | grep -c '^>') = 1
+	$(call ingress_expect_failure,$(INGRESS_NO_DROP_DIR),FAIL framing pulse 1 on the held last beat taken after the reset,framing pulse (1 on the .*expected 0|on a last beat dropped after reset))
+
+bench-ingress-align-bad-keep:
+	@rm -rf $(INGRESS_KEEPS_DIR) && mkdir -p $(INGRESS_KEEPS_DIR) && cp -r rtl $(INGRESS_KEEPS_DIR)/
+	sed -i 's/aligning_q <= 1'"'"'b0;/aligning_q <= 1'"'"'b1;/' $(INGRESS_KEEPS_DIR)/rtl/carrier_ingress.sv
+	@test $$(diff rtl/carrier_ingress.sv $(INGRESS_KEEPS_DIR)/rtl/carrier_ingress.sv | grep -c '^>') = 1
+	$(call ingress_expect_failure,$(INGRESS_KEEPS_DIR),FAIL framing pulse 0 on the last beat in place of beat 0 after a complete instant,(framing pulse 0 on the .*expected 1|missing framing pulse))
