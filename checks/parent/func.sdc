@@ -6,11 +6,11 @@
 # cell. The figures are the blocks' own, which derate cell and net delays on
 # clock and data paths alike, and every arc of a view holds both. A cell delay
 # derate leaves the view's setup and hold checks as they are.
-set_timing_derate -early -cell_delay 0.95 [get_cells {u_c1 u_c2}]
-set_timing_derate -late -cell_delay 1.05 [get_cells {u_c1 u_c2}]
+set_timing_derate -early -cell_delay 0.95 [get_cells {u_c1 u_c2 u_c3}]
+set_timing_derate -late -cell_delay 1.05 [get_cells {u_c1 u_c2 u_c3}]
 
 # Each block has its own ports and clocks, named with its prefix.
-foreach {prefix instance} {c1_ u_c1 c2_ u_c2} {
+foreach {prefix instance} {c1_ u_c1 c2_ u_c2 c3_ u_c3} {
 
     # Clocks
     create_clock -name ${prefix}core_clk -period 904.2 [get_ports ${prefix}core_clk]

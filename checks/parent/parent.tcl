@@ -24,6 +24,7 @@ proc finish {} {
 set blocks {
   c1 u_c1 batis_duc
   c2 u_c2 batis_duc_2c
+  c3 u_c3 batis_duc_3c
 }
 set prefixes {}
 foreach {prefix instance master} $blocks {
@@ -40,8 +41,8 @@ proc block_file {prefix kind} {
 # Check the names that each block's files define before any is read
 # The router reads a second master of one name with no more than a warning: it
 # keeps the first abstract, and takes the pins of the first timing view with
-# the delays of the last. The parent would then time one block from the
-# other's view, so both cases are failed here by name.
+# the delays of the last. The parent would then time one block from
+# another block's view, so both cases are failed here by name.
 set name_patterns {
   abstract LEF {^MACRO\s+(\S+)}
   "timing view" LIB {^\s*cell\s*\(\s*"?([^")[:space:]]+)"?\s*\)}
