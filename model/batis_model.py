@@ -200,6 +200,90 @@ def unpack_iq(words):
     return np.stack([i, q], axis=-1)
 
 
+# Carrier ingress
+
+def beats_per_instant(num_carriers=NUM_CARRIERS):
+    return (num_carriers + 1) // 2
+
+
+def carrier_beats(instant, num_carriers=NUM_CARRIERS, unused=0):
+    """Beats of one sample instant as (tdata, tlast), tlast on the last beat.
+
+    instant holds num_carriers (I, Q) pairs. Beat b carries carrier 2b in bits
+    31:0 and carrier 2b+1 in bits 63:32. unused fills a slot that no carrier
+    has (bits 63:32 of the last beat at an odd count), which the ingress ignores.
+    """
+    words = [int(w) for w in pack_iq(np.asarray(instant, dtype=np.int64).reshape(num_carriers, 2))]
+    beats = []
+    count = beats_per_instant(num_carriers)
+    for beat in range(count):
+        low = words[2 * beat]
+        high = words[2 * beat + 1] if 2 * beat + 1 < num_carriers else int(unused) & 0xFFFFFFFF
+        beats.append((low | (high << 32), beat == count - 1))
+    return beats
+
+
+class CarrierIngress:
+    """Framing of the carrier stream, beat by beat, with the core reset.
+
+    The ingress's store, its s_carrier_tready and the sample instants are not
+    modelled: beat() takes each accepted beat and returns the instant that it
+    completes, or None, and whether it sets carrier_framing.
+    """
+
+    def __init__(self, num_carriers=NUM_CARRIERS):
+        self.num_carriers = num_carriers
+        self.beats = beats_per_instant(num_carriers)
+        self.reset()
+
+    def reset(self):
+        """Core reset: the next beat is beat 0, and no instant has completed."""
+        self.beat_index = 0
+        self.partial = []
+        self.aligning = True
+
+    def beat(self, tdata, tlast):
+        last = self.beat_index == self.beats - 1
+        if bool(tlast) != last:
+            # A last beat where beat 0 is expected, before the first complete
+            # instant after a reset, is the tail of an instant that the reset cut
+            framing = not (self.aligning and tlast and self.beat_index == 0)
+            self.beat_index = 0
+            self.partial = []
+            return None, framing
+        self.partial.append(int(tdata))
+        if not last:
+            self.beat_index += 1
+            return None, False
+        slots = []
+        for carrier in range(self.num_carriers):
+            word = self.partial[carrier // 2] >> (32 * (carrier % 2))
+            slots.append(word & 0xFFFFFFFF)
+        self.beat_index = 0
+        self.partial = []
+        self.aligning = False
+        return unpack_iq(slots), False
+
+
+def ingress_run(events, num_carriers=NUM_CARRIERS):
+    """Instants and framing events of a run of accepted beats and core resets.
+
+    events: ('beat', tdata, tlast) or ('reset',). Returns (instants, framing),
+    the complete instants in order and the count of framing events.
+    """
+    ingress = CarrierIngress(num_carriers)
+    instants, framing = [], 0
+    for event in events:
+        if event[0] == "reset":
+            ingress.reset()
+            continue
+        instant, flagged = ingress.beat(event[1], event[2])
+        framing += flagged
+        if instant is not None:
+            instants.append(instant)
+    return instants, framing
+
+
 def dac_stream(carrier_inputs, settings, num_carriers=NUM_CARRIERS):
     """Composite samples for T sample instants after a core reset.
 
@@ -607,6 +691,11 @@ def band_sums(bank, bands):
     return sums
 
 
+def carrier_band_sums(bank, carriers_bands):
+    """(chan, lower, upper) of each carrier, 3 * N sums in register order."""
+    return [tuple(band_sums(bank, bands)) for bands in carriers_bands]
+
+
 # Loop controller
 
 def aclr_fails(chan, lower, upper, limit):
@@ -629,6 +718,15 @@ def loop_step(filter, gain, fails, gain_step, gain_min, gain_max):
     else:
         new_filter, new_gain = filter, min(gain + gain_step, max(gain, gain_max))
     return new_filter, new_gain, (new_filter, new_gain) != (filter, gain)
+
+
+def judge(sums, enables, limit):
+    """LOOP_STATUS result bits: bit c is 1 when enabled carrier c fails."""
+    result = 0
+    for carrier, ((chan, lower, upper), enabled) in enumerate(zip(sums, enables)):
+        if enabled and aclr_fails(chan, lower, upper, limit):
+            result |= 1 << carrier
+    return result
 
 
 def loop_run(samples, window, avg_segments, carriers, limit, gain_step, gain_min, gain_max,
@@ -818,6 +916,49 @@ def check_flag_rules(dropped=None, update=None):
     return not wrong, f"{len(drop_cases) + len(update_cases)} cases, wrong: {wrong}"
 
 
+def check_ingress_rules(ingress=None):
+    """Framing at one to three carriers, a core reset between the beats included.
+
+    ingress, if given, replaces CarrierIngress (a class taking num_carriers).
+    """
+    ingress = ingress or CarrierIngress
+    a, b, c = [[100, -100], [200, -200], [300, -300]], [[1, 2], [3, 4], [5, 6]], [[-7, 8], [9, -10], [11, 12]]
+
+    def beats(instant, count):
+        return [("beat", data, last) for data, last in carrier_beats(instant[:count], count, unused=0xDEADBEEF)]
+
+    def run(events, count):
+        model = ingress(count)
+        instants, framing = [], 0
+        for event in events:
+            if event[0] == "reset":
+                model.reset()
+                continue
+            instant, flagged = model.beat(event[1], event[2])
+            framing += flagged
+            if instant is not None:
+                instants.append(np.asarray(instant).tolist())
+        return instants, framing
+
+    held = beats(a, 3)
+    cases = [
+        ("three carriers, two instants", beats(a, 3) + beats(b, 3), 3, [a, b], 0),
+        ("beat 1 held across a reset", held[:1] + [("reset",)] + held[1:] + beats(b, 3), 3, [b], 0),
+        ("last beat as beat 0 after a complete instant", beats(a, 3) + held[1:] + beats(b, 3), 3, [a, b], 1),
+        ("beat 1 without tlast", beats(a, 3) + [("beat", 0, False)] * 2 + beats(c, 3), 3, [a, c], 1),
+        ("two held last beats after a reset", [("reset",)] + held[1:] * 2 + beats(c, 3), 3, [c], 0),
+        ("two carriers, a beat without tlast", beats(a, 2) + [("beat", 0, False)] + beats(b, 2), 2, [a[:2], b[:2]], 1),
+        ("two carriers, a held beat is an instant", beats(a, 2) + [("reset",)] + beats(b, 2), 2, [a[:2], b[:2]], 0),
+        ("one carrier", beats(a, 1) + beats(c, 1), 1, [a[:1], c[:1]], 0),
+    ]
+    wrong = []
+    for name, events, count, instants, framing in cases:
+        result = run(events, count)
+        if result != (instants, framing):
+            wrong.append(name)
+    return not wrong, f"{len(cases)} cases, wrong: {wrong}"
+
+
 def check_lanes(samples):
     """Send samples through the lane transmitter and decode them back."""
     samples = np.asarray(samples, dtype=np.int64).reshape(-1, 2)
@@ -852,6 +993,7 @@ def selftest():
         ("loop step saturation", check_loop_saturation()),
         ("lane round trip", check_lanes(rng.integers(-32768, 32768, (512, 2)))),
         ("lane word drops, the release gate and FLAGS clear", check_flag_rules()),
+        ("carrier framing at one to three carriers", check_ingress_rules()),
     ]
     failed = 0
     for name, (passed, detail) in checks:

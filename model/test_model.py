@@ -224,6 +224,122 @@ class CarrierPath(unittest.TestCase):
         say("combiner saturates and packs Q in 31:16, I in 15:0")
 
 
+class ThreeCarriers(unittest.TestCase):
+    settings = [{"freq": 0x1B6AAAAB, "gain": 50000, "filter": 1},
+                {"freq": 0xE9EAAAAA, "gain": 40000, "filter": 2},
+                {"freq": 0x552AAAAB, "gain": 45000, "filter": 3}]
+
+    def test_stream_adds_three_paths(self):
+        rng = np.random.default_rng(21)
+        x = rng.integers(-32768, 32768, (50, 3, 2))
+        out = model.dac_stream([row for row in x], self.settings, num_carriers=3)
+        paths = [model.carrier_path(x[:, c], self.settings[c]) for c in range(3)]
+        self.assertTrue(np.array_equal(out, model.combine(paths)))
+        self.assertTrue(np.any(np.abs(sum(paths)) > 32767), "no sample of the three paths saturates")
+        say("three carriers: composite sample m is the saturated sum of output m of each path")
+
+    def test_combiner_saturates_the_three_path_sum(self):
+        a = np.array([[15000, -15000], [-32768, 32767]])
+        self.assertEqual(model.combine([a, a]).tolist(), [[30000, -30000], [-32768, 32767]])
+        self.assertEqual(model.combine([a, a, a]).tolist(), [[32767, -32768], [-32768, 32767]])
+        self.assertEqual(model.combine([a, a, -a]).tolist(), [[15000, -15000], [-32768, 32767]])
+        say("a sum of two in range and of three out of range saturates, -98304 and 98301 included")
+
+    def test_carrier_two_disabled_alone(self):
+        rng = np.random.default_rng(22)
+        x = rng.integers(-9000, 9000, (45, 3, 2))
+        enable = np.array([1] * 10 + [0] * 13 + [1] * 22)
+        settings = [dict(s) for s in self.settings]
+        settings[2]["enable"] = enable
+        out = model.dac_stream([row for row in x], settings, num_carriers=3)
+        first_two = [model.carrier_path(x[:, c], self.settings[c]) for c in range(2)]
+        third = model.carrier_path(x[enable == 1, 2], self.settings[2])
+        span = np.repeat(enable == 0, 3)
+        self.assertTrue(np.array_equal(out[span], model.combine([p[span] for p in first_two])))
+        self.assertTrue(np.array_equal(out[~span], model.combine([p[~span] for p in first_two] + [third])))
+        say("three carriers: carrier 2 disabled adds zero, carriers 0 and 1 run on, carrier 2 resumes from its state")
+
+    def test_beat_layout(self):
+        instant = [[1, -1], [2, -2], [3, -3]]
+        one = model.carrier_beats(instant[:1], 1, unused=0x1234)
+        two = model.carrier_beats(instant[:2], 2)
+        three = model.carrier_beats(instant, 3, unused=0xCAFEF00D)
+        self.assertEqual(one, [(0x1234_FFFF_0001, True)])
+        self.assertEqual(two, [(0xFFFE_0002_FFFF_0001, True)])
+        self.assertEqual(three, [(0xFFFE_0002_FFFF_0001, False), (0xCAFE_F00D_FFFD_0003, True)])
+        say("beat 0 holds carriers 0 and 1, beat 1 carrier 2 in bits 31:0 with tlast")
+
+    def test_unused_half_is_ignored(self):
+        rng = np.random.default_rng(23)
+        instants = rng.integers(-32768, 32768, (6, 3, 2))
+        results = []
+        for unused in (0, 0xFFFFFFFF, 0x5A5AA5A5):
+            events = [("beat", d, l) for row in instants for d, l in model.carrier_beats(row, 3, unused)]
+            results.append(model.ingress_run(events, 3))
+        for taken, framing in results:
+            self.assertEqual(framing, 0)
+            self.assertEqual(np.asarray(taken).tolist(), instants.tolist())
+        say("bits 63:32 of beat 1 change no instant")
+
+    def test_ingress_rules(self):
+        passed, detail = model.check_ingress_rules()
+        say(f"carrier framing: {detail}")
+        self.assertTrue(passed, detail)
+
+    def test_ingress_check_rejects_a_flagged_held_beat(self):
+        class FlagsHeldBeat(model.CarrierIngress):
+            def reset(self):
+                super().reset()
+                self.aligning = False
+        passed, detail = model.check_ingress_rules(FlagsHeldBeat)
+        say(f"ingress that flags the beat held across a core reset: {detail}")
+        self.assertFalse(passed, "the ingress check passed a held last beat that sets carrier_framing")
+
+    def test_ingress_check_rejects_a_beat_taken_as_an_instant(self):
+        class TakesHeldBeat(model.CarrierIngress):
+            def beat(self, tdata, tlast):
+                if self.aligning and tlast and self.beat_index == 0 and self.beats == 2:
+                    self.aligning = False
+                    return model.unpack_iq([0, 0, int(tdata) & 0xFFFFFFFF]), False
+                return super().beat(tdata, tlast)
+        passed, detail = model.check_ingress_rules(TakesHeldBeat)
+        say(f"ingress that completes an instant with the held beat: {detail}")
+        self.assertFalse(passed, "the ingress check passed a held last beat taken as an instant")
+
+    def test_nine_band_sums_and_results(self):
+        bank = np.zeros(512, dtype=np.int64)
+        bank[96:161] = 1000
+        bank[200] = 100
+        bank[300:353] = 5000
+        bank[460] = model.ACC_MAX
+        bank[500] = 2**20
+        bands = [((96, 160), (32, 95), (161, 224)), ((288, 352), (224, 287), (353, 416)),
+                 ((448, 479), (417, 447), (480, 511))]
+        sums = model.carrier_band_sums(bank, bands)
+        self.assertEqual(sums, [(65000, 0, 100), (265000, 0, 0), (model.ACC_MAX, 0, 2**20)])
+        self.assertEqual(model.judge(sums, [1, 1, 1], 530), 0b101)
+        self.assertEqual(model.judge(sums, [1, 1, 0], 530), 0b001)
+        say("nine band sums, results 101 with every carrier enabled and 001 with carrier 2 disabled")
+
+    def test_loop_run_with_carrier_two_disabled(self):
+        rng = np.random.default_rng(24)
+        samples = rng.integers(-2000, 2000, (256 * 20, 2))
+        bands = [(0, 100), (101, 200), (201, 300)]
+        carriers = [{"filter": 0, "gain": 20000, "bands": bands},
+                    {"filter": 2, "gain": 30000, "bands": [(101, 200), (0, 100), (301, 400)]},
+                    {"filter": 1, "gain": 25000, "bands": bands, "enable": False}]
+        records = model.loop_run(samples, model.hann_window(), 2, carriers, 530, 1024, 8192, 32768,
+                                 settle_cycles=1024, latency=665)
+        self.assertGreater(len(records), 2)
+        for record in records:
+            self.assertFalse(record["fails"][2])
+            self.assertEqual(record["settings"][2], (1, 25000))
+            self.assertEqual(record["sums"][2], record["sums"][0])
+        self.assertTrue(records[0]["fails"][0])
+        self.assertNotEqual(records[0]["settings"][0], (0, 20000))
+        say(f"{len(records)} averages: carrier 2 disabled is never judged nor stepped, its sums still formed")
+
+
 class Fft(unittest.TestCase):
     def test_fft_matches_float_fft(self):
         rng = np.random.default_rng(5)
