@@ -31,8 +31,9 @@ module carrier_path (
   logic        sine_negative;
   logic [14:0] cosine_magnitude;
   logic        cosine_negative;
+  logic [4:0]  phase_q;
 
-  assign output_slot = (sample_phase == 5'd5) || (sample_phase == 5'd11) || (sample_phase == 5'd17);
+  assign output_slot = (phase_q == 5'd5) || (phase_q == 5'd11) || (phase_q == 5'd17);
 
   // Follow each taken instant through the pipeline
   // Only a taken instant changes the history, the NCO phase or the output, so
@@ -44,7 +45,7 @@ module carrier_path (
       output_take_q <= 1'b0;
       output_live_q <= 1'b0;
     end else begin
-      if (sample_phase == 5'd0) begin
+      if (phase_q == 5'd0) begin
         take_q <= enable;
         take_delay_q <= take_q;
         output_take_q <= take_delay_q;
@@ -84,6 +85,13 @@ module carrier_path (
     slot4_q       <= next_phase == 5'd0 || next_phase == 5'd6 || next_phase == 5'd12;
     slot5_q       <= next_phase == 5'd1 || next_phase == 5'd7 || next_phase == 5'd13;
   end
+
+  // Copy the sample phase beside the path
+  // The ingress counter lies far from the three paths' filters at three
+  // carriers, so each path loads its own copy with the phase of the coming
+  // cycle. The copy equals sample_phase in every cycle after a reset.
+  always_ff @(posedge core_clk)
+    phase_q <= next_phase;
 
   // Gate each bank beside the path gate
   // A bank opens only while the path gate is open (enable or active), so no
@@ -178,7 +186,7 @@ module carrier_path (
     .history_clk   (filter_history_clk),
     .instant_clk   (instant_clk),
     .reset         (reset),
-    .sample_phase  (sample_phase),
+    .sample_phase  (phase_q),
     .sample_i      (sample_i),
     .sample_q      (sample_q),
     .filter_select (filter_select),
@@ -191,7 +199,7 @@ module carrier_path (
     .history_clk  (interp_history_clk),
     .result_clk   (slot5_clk),
     .reset        (reset),
-    .sample_phase (sample_phase),
+    .sample_phase (phase_q),
     .filter_i     (filter_i),
     .filter_q     (filter_q),
     .interp_i     (interp_i),
@@ -204,7 +212,7 @@ module carrier_path (
     .sine_clk         (slot3_clk),
     .cosine_clk       (slot4_clk),
     .reset            (reset),
-    .sample_phase     (sample_phase),
+    .sample_phase     (phase_q),
     .frequency        (frequency),
     .sine_magnitude   (sine_magnitude),
     .sine_negative    (sine_negative),
@@ -221,7 +229,7 @@ module carrier_path (
     .slot3_clk        (slot3_clk),
     .slot5_clk        (slot5_clk),
     .reset            (reset),
-    .sample_phase     (sample_phase),
+    .sample_phase     (phase_q),
     .take             (output_take_q),
     .interp_i         (interp_i),
     .interp_q         (interp_q),
@@ -235,6 +243,6 @@ module carrier_path (
   );
 
   // Output sample 3n + p of instant n is valid 45 + 6p cycles after the instant.
-  assign out_valid = (sample_phase == 5'd3) || (sample_phase == 5'd9) || (sample_phase == 5'd15);
+  assign out_valid = (phase_q == 5'd3) || (phase_q == 5'd9) || (phase_q == 5'd15);
 
 endmodule
