@@ -44,7 +44,7 @@ bench-loop-bad: bench-loop-bad-judge bench-loop-bad-step
 
 bench-loop-bad-judge:
 	@$(call bench_copy,$(LOOP_JUDGE_DIR))
-	sed -i 's/results_q\[carrier_q\] <= carrier_enable\[carrier_q\] && fails;/results_q[carrier_q] <= fails;/' \
+	sed -i 's/results_q\[carrier_q\] <= enable_entry\[carrier_q\] && fails;/results_q[carrier_q] <= fails;/' \
 	  $(LOOP_JUDGE_DIR)/rtl/loop_ctrl.sv
 	@! cmp -s rtl/loop_ctrl.sv $(LOOP_JUDGE_DIR)/rtl/loop_ctrl.sv
 	@$(call bench_build,$(LOOP_JUDGE_DIR))
@@ -52,7 +52,7 @@ bench-loop-bad-judge:
 
 bench-loop-bad-step:
 	@$(call bench_copy,$(LOOP_STEP_DIR))
-	sed -i -e 's/assign judged_changed = carrier_enable\[carrier_q\] && /assign judged_changed = /' \
+	sed -i -e 's/assign judged_changed = enable_entry\[carrier_q\] && /assign judged_changed = /' \
 	  -e 's/if (!carrier_enable\[carrier\]) begin/if (1'"'"'b0) begin/' $(LOOP_STEP_DIR)/rtl/loop_ctrl.sv
 	@test $$(diff rtl/loop_ctrl.sv $(LOOP_STEP_DIR)/rtl/loop_ctrl.sv | grep -c '^>') = 2
 	@$(call bench_build,$(LOOP_STEP_DIR))
