@@ -8,13 +8,13 @@ SHELL := /bin/bash
 # Release builds run at 8 threads, the count of the recorded runs
 THREADS := 8
 
-# The block that this tree lays out: Batis-DUC at two carriers, whose top fixes
-# the carrier count inside, in a build folder of its own
-TOP := batis_duc_2c
+# The block that this tree lays out: Batis-DUC at three carriers, whose top
+# fixes the carrier count inside, in a build folder of its own
+TOP := batis_duc_3c
 NUM_CARRIERS :=
-DESIGN_FILE := design_2c.json
+DESIGN_FILE := design_3c.json
 BUILD_ROOT := build
-BUILD_DIR := $(BUILD_ROOT)/2c
+BUILD_DIR := $(BUILD_ROOT)/3c
 PNR_DIR ?= $(BUILD_DIR)/pnr
 STAGE_TIMEOUT ?= 3600
 
@@ -43,8 +43,8 @@ export MAX_ROUTING_LAYER := M7
 # utilization, ratio and growth figures give. The floorplan stage still
 # derives that outline from the netlist and reports how far it lies from the
 # frozen one.
-export DIE_AREA := 0 0 219.240 136.890
-export CORE_AREA := 2.16 2.16 217.080 134.730
+export DIE_AREA := 0 0 234.252 146.610
+export CORE_AREA := 2.16 2.16 232.092 144.450
 export CORE_UTILIZATION := 54
 export DIE_ASPECT_RATIO := 0.625
 export CORE_MARGIN := 2.16
@@ -53,17 +53,22 @@ export MACRO_CHANNEL := 20
 export MACRO_HALO := 2.16
 export MACRO_STACK_GAP := 2
 export PIN_CORNER_SPACE := 2
-export LANE_PIN_START := 45
+export LANE_PIN_START := 69
 export LANE_PIN_WIDTH := 11.5
 export TAP_CELL_NAME := TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE := 25
 export THRU_STAGE_REACH := 15
-export CORRIDOR_UNITS := u_ring_node u_regfile u_loop_ctrl
+export CORRIDOR_UNITS := u_ring_node u_regfile u_loop_ctrl u_request_fifo u_reply_fifo
+# Carrier path guides below the corridor: path and box (x0,y0,x1,y1 um)
+export CARRIER_PATH_REGIONS := 0 8,86,112,113 2 8,60,112,86 1 8,12,65,60
+export CARRIER_INGRESS_REGION := 2.16,28,8,96
+export COMBINER_REGION := 8,2.16,40,12
 # Pins keep the sides and order of the one-carrier block, whose list make
 # pins-file moves to this outline, except the carrier stream, which it lays
 # out by slot beside the two carrier paths
-export FROZEN_PINS := flow/pins_2c.txt
-CARRIER_SLOT_CENTRES := 88 48
+export FROZEN_PINS := flow/pins_3c.txt
+CARRIER_SLOT_CENTRES := 88 36
+LANE_PIN_SHIFT := 24
 
 # Layout settings: placement
 export PORT_BUFFER_CELL := BUFx2_ASAP7_75t_R
@@ -121,7 +126,7 @@ floorplan_INPUTS := flow/platform.tcl $(PNR_NETLIST) $(PNR_SDC) $(FROZEN_PINS)
 floorplan_SETTINGS := DESIGN_NAME LIB_FILES SC_LEF ADDITIONAL_LEFS DONT_USE_CELLS \
   DIE_AREA CORE_AREA CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN PLACE_GROWTH MACRO_CHANNEL MACRO_HALO \
   MACRO_STACK_GAP PIN_CORNER_SPACE LANE_PIN_START LANE_PIN_WIDTH \
-  TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH CORRIDOR_UNITS FROZEN_PINS
+  TAP_CELL_NAME TAP_DISTANCE THRU_STAGE_REACH CORRIDOR_UNITS CARRIER_PATH_REGIONS CARRIER_INGRESS_REGION COMBINER_REGION FROZEN_PINS
 
 pdn_SETTINGS := MACRO_HALO
 global_place_SETTINGS := PORT_BUFFER_CELL PLACE_DENSITY PLACE_KEEP_RESIZE CELL_PAD_IN_SITES MIN_ROUTING_LAYER \
@@ -269,11 +274,12 @@ floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
 	@test ! -e $(PNR_DIR)/floorplan_bad.odb
 	@grep -h "FAIL frozen outline" $(PNR_DIR)/floorplan_bad_square.log $(PNR_DIR)/floorplan_bad_low.log
 
-# Continuous integration: the function checks of both blocks, the flow of
-# the two-carrier block through global placement and its checks, equivalence
-# of its netlist and the early sign-off on its DEF
+# Continuous integration: the function checks at one, two and three
+# carriers, the flow of the three-carrier block through global placement and
+# its checks, equivalence of its netlist and the early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ONE_CARRIER_CONFIG := signoff/batis_duc.toml
+TWO_CARRIER_CONFIG := signoff/batis_duc_2c.toml
 
 .PHONY: flow-ci ci ci-function ci-layout signoff
 flow-ci: check-layout-global floorplan-bad
@@ -286,8 +292,10 @@ ci:
 ci-function:
 	python3 -m unittest model.test_model
 	$(MAKE) --no-print-directory lint LINT_TOP=batis_duc LINT_DESIGN=design.json
+	$(MAKE) --no-print-directory lint LINT_TOP=batis_duc_2c LINT_DESIGN=design_2c.json
 	$(MAKE) --no-print-directory lint
 	signoff run $(ONE_CARRIER_CONFIG) -j 4 --only lock,design,bench --out $(BUILD_ROOT)/signoff/ci-function-1c
+	signoff run $(TWO_CARRIER_CONFIG) -j 4 --only design,bench --out $(BUILD_ROOT)/signoff/ci-function-2c
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function
 
 ci-layout:
@@ -324,7 +332,7 @@ $(R13_SOURCE)/Makefile: $(R13_DIR)/commit.txt
 
 # Run targets of release 1.3's Makefile in its copy: targets, arguments
 # Its make starts from a cleared environment, since this Makefile exports
-# settings of the two-carrier block that its own defaults would take up.
+# settings of the three-carrier block that its own defaults would take up.
 release_13 = env -i PATH="$$PATH" HOME="$$HOME" TERM="$${TERM:-dumb}" $(MAKE) -C $(R13_SOURCE) --no-print-directory \
   $(1) THREADS=$(R13_THREADS) PYTHON_EXE=$(PYTHON_EXE) $(2)
 
@@ -357,11 +365,11 @@ ONE_CARRIER_DIE := 214.002 133.920
 pins-file:
 	python3 flow/pin_move.py --pins $(ONE_CARRIER_PINS) --from-die $(ONE_CARRIER_DIE) \
 	  --to-die $(word 3,$(DIE_AREA)) $(word 4,$(DIE_AREA)) --corner-space $(PIN_CORNER_SPACE) \
-	  --slot-centres $(CARRIER_SLOT_CENTRES) --output $(FROZEN_PINS)
+	  --slot-centres $(CARRIER_SLOT_CENTRES) --south-shift 40 $(LANE_PIN_SHIFT) --output $(FROZEN_PINS)
 
 # Write the supply feed points of this outline, where the parent's M8 straps
 # at the SoC's 21.6 um pitch cross the block's M7 supply pins
-POWER_FEEDS := signoff/power_feeds_2c.toml
+POWER_FEEDS := signoff/power_feeds_3c.toml
 
 .PHONY: feeds-file
 feeds-file: $(FINAL_DEF)
@@ -375,14 +383,14 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff-run release
-signoff: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds
+signoff: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds release-1.5-gds
 	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds
+release: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds release-1.5-gds
 	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \
@@ -654,7 +662,7 @@ check-size-bad:
 # Every instance pin of the RTL connected, with a copy that must fail
 # A pin left open reads 0 in the two-state bench and unknown in four-state
 # runs, so only this check sees it at once. LINT_TOP and LINT_DESIGN choose
-# the block: the two-carrier one by default, or batis_duc with design.json.
+# the block: the three-carrier one by default, or another with its design file.
 LINT_TOP ?= $(TOP)
 LINT_DESIGN ?= $(DESIGN_FILE)
 LINT_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LINT_DESIGN)"))["files"]))')

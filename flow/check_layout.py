@@ -141,6 +141,13 @@ def check_macros(check, facts):
             check.expect(f"carrier path {path['path']} below corridor", path["top"] <= floor - 2.0,
                          f"{path['registers']} registers up to y {path['top']:.2f}, corridor from y {floor - 2.0:.2f}")
 
+    # No carrier path register over a lane's capture registers
+    lanes = facts.get("lane_capture", [])
+    check.expect("lane capture registers found", len(lanes) == 4, f"{len(lanes)} lanes with capture registers")
+    for path in facts.get("carrier_registers", []):
+        check.expect(f"carrier path {path['path']} clear of the lanes", path["over_lane_capture"] == 0,
+                     f"{path['over_lane_capture']} registers over the lanes' capture registers")
+
 
 def pin_groups(facts):
     groups = {}
@@ -196,6 +203,15 @@ def check_pins(check, facts):
         check.expect("carrier slot 1 south of slot 0", max(slot1) < min(control) and max(control) < min(slot0),
                      f"slot 0 y {min(slot0):.2f} to {max(slot0):.2f}, handshake {min(control):.2f} to "
                      f"{max(control):.2f}, slot 1 {min(slot1):.2f} to {max(slot1):.2f}")
+
+        # Each carrier path beside the slot that feeds it: carrier c arrives in
+        # slot c mod 2, so the slot's pins must lie within 5 um of the middle
+        # 80% of the path's register heights
+        for path in facts.get("carrier_registers", []):
+            slot = (slot0, slot1)[int(path["path"]) % 2]
+            near = min(slot) <= path["high"] + 5.0 and max(slot) >= path["low"] - 5.0
+            check.expect(f"carrier path {path['path']} beside slot {int(path['path']) % 2}", near,
+                         f"registers y {path['low']:.2f} to {path['high']:.2f}, slot y {min(slot):.2f} to {max(slot):.2f}")
     else:
         check.expect("carrier stream pins", False, f"{len(data)} data and {len(control)} handshake pins found")
     if dac:

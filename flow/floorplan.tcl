@@ -360,31 +360,146 @@ foreach {side x0 x1 direction} [list \
   puts [format "Floorplan: %d through-bus registers held in the %s region" $count $side]
 }
 
+# Find the cells of each unit
+# Synthesis names the registers and clock gates of a unit but leaves its logic
+# unnamed. A logic cell belongs to a unit when it lies in the fan-in of that
+# unit's cells and of no other group's, traced back to the registers.
+proc unit_groups {groups} {
+  set owner [dict create]
+  set members [dict create]
+  foreach {group patterns} $groups {
+    set queue {}
+    foreach inst [$::block getInsts] {
+      set name [$inst getName]
+      foreach pattern $patterns {
+        if {[regexp $pattern $name]} {
+          lappend queue $inst
+          dict set owner $name $group
+          break
+        }
+      }
+    }
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+      set next {}
+      foreach inst $queue {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set net [$iterm getNet]
+          if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+            continue
+          }
+          foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} {
+              continue
+            }
+            set cell [$driver getInst]
+            set cell_name [$cell getName]
+            if {[dict exists $seen $cell_name] || ![regexp {^_\d+_$} $cell_name]} {
+              continue
+            }
+            set master [$cell getMaster]
+            if {[$master isSequential] || [$master isBlock]} {
+              continue
+            }
+            dict set seen $cell_name $cell
+            lappend next $cell
+          }
+        }
+      }
+      set queue $next
+    }
+    dict for {cell_name cell} $seen {
+      if {[dict exists $owner $cell_name] && [dict get $owner $cell_name] != $group} {
+        dict set owner $cell_name shared
+      } else {
+        dict set owner $cell_name $group
+      }
+    }
+  }
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $owner $name] && [dict get $owner $name] != "shared"} {
+      dict lappend members [dict get $owner $name] $inst
+    }
+  }
+  return $members
+}
+
+# Put a unit's cells in a region: region name, boxes (um), cells
+proc fence {name boxes cells} {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  set area 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+      [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]
+    set area [expr {$area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  set cell_area 0.0
+  foreach inst $cells {
+    $region addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  puts [format "Floorplan: region %s holds %d cells of %.1f um2 in %.1f um2 (%.1f%%)" \
+    $name [llength $cells] $cell_area $area [expr {100.0 * $cell_area / $area}]]
+}
+
+# Group the ring-side units and the carrier paths
+set groups [list corridor [lmap unit $::env(CORRIDOR_UNITS) {format {^u_duc\.%s\.} $unit}]]
+foreach {path box} $::env(CARRIER_PATH_REGIONS) {
+  if {![dict exists $groups carrier_path_$path]} {
+    lappend groups carrier_path_$path [list [format {^u_duc\.g_carrier\\?\[%s\\?\]\.} $path]]
+  }
+}
+lappend groups carrier_ingress [list {^u_duc\.u_carrier_ingress\.}]
+lappend groups combiner [list {^u_duc\.u_combiner\.}]
+set members [unit_groups $groups]
+
 # Fence the corridor's west part for the ring-side units
 # The placer keeps every cell that is not a member out of a region, so the
 # carrier paths, which would otherwise spill north into the corridor, stay
-# below it. The members are the registers of the units that serve the ring
-# pins on the north edge.
+# below it. The members are the cells of the units that serve the ring pins
+# on the north edge, with their logic.
 set corridor_x0 [expr {$core_x0 + $reach}]
 set corridor_x1 [expr {[lindex $column_x 0 0] - $::env(MACRO_CHANNEL)}]
-set region [odb::dbRegion_create $block corridor_west]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($corridor_x0 * $dbu)}] [expr {round($corridor_y0 * $dbu)}] \
-  [expr {round($corridor_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
-set count 0
-foreach inst [$block getInsts] {
-  foreach unit $::env(CORRIDOR_UNITS) {
-    if {[string match "u_duc.${unit}.*" [$inst getName]] && [[$inst getMaster] isSequential]} {
-      $region addInst $inst
-      incr count
+if {![dict exists $members corridor]} {
+  error "Floorplan: no cell of $::env(CORRIDOR_UNITS) found"
+}
+fence corridor_west [list [list $corridor_x0 $corridor_y0 $corridor_x1 $core_y1]] [dict get $members corridor]
+puts [format "Floorplan: %s held in the corridor, x %.2f to %.2f um, y %.2f to %.2f um" \
+  $::env(CORRIDOR_UNITS) $corridor_x0 $corridor_x1 $corridor_y0 $core_y1]
+
+# Guide each carrier path beside its slot
+# Slot 0 feeds paths 0 and 2 and slot 1 feeds path 1, so the three paths lie
+# in bands below the corridor beside their slots. The global placement
+# stage removes these regions once it has placed the paths, because the
+# repairs after it insert buffers outside every region.
+set path_boxes [dict create]
+foreach {path box} $::env(CARRIER_PATH_REGIONS) {
+  dict lappend path_boxes $path [split $box ,]
+}
+dict for {path boxes} $path_boxes {
+  if {![dict exists $members carrier_path_$path]} {
+    error "Floorplan: no cell of carrier path $path found"
+  }
+  foreach box $boxes {
+    if {[lindex $box 3] > $corridor_y0} {
+      error "Floorplan: the region of carrier path $path reaches into the corridor"
     }
   }
+  fence carrier_path_$path $boxes [dict get $members carrier_path_$path]
 }
-if {$count == 0} {
-  error "Floorplan: no register of $::env(CORRIDOR_UNITS) found"
-}
-puts [format "Floorplan: %d registers of %s held in the corridor, x %.2f to %.2f um, y %.2f to %.2f um" \
-  $count $::env(CORRIDOR_UNITS) $corridor_x0 $corridor_x1 $corridor_y0 $core_y1]
+
+# Guide the ingress to the carrier pins and the combiner to the DAC pins
+# The slot registers would otherwise follow the paths that read them, and the
+# combiner would spread towards the three paths away from its output port.
+fence carrier_ingress [list [split $::env(CARRIER_INGRESS_REGION) ,]] [dict get $members carrier_ingress]
+fence combiner [list [split $::env(COMBINER_REGION) ,]] [dict get $members combiner]
 
 # Insert taps
 # The row halo around each memory is also its placement keep-out.

@@ -370,23 +370,60 @@ foreach inst [$block getInsts] {
 }
 
 # Record where each carrier path's registers reach
-set carrier_paths {}
+# Each path gives its count, its highest register, the middle 80% of its
+# heights and how many of its registers lie over the lanes' capture registers.
+set lane_points [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_duc\.g_lane\\?\[([0-9]+)\\?\]\.u_lane_rx\.data_q} [$inst getName] -> lane]} {
+    set box [$inst getBBox]
+    dict lappend lane_points $lane [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Take the middle 80% of each lane's capture registers in each direction
+# A few of them can sit far from their pins, and their box would otherwise
+# cover the paths beside the lanes.
+set lane_boxes [dict create]
+dict for {lane points} $lane_points {
+  set count [llength $points]
+  set low [expr {int(0.1 * ($count - 1))}]
+  set high [expr {int(0.9 * ($count - 1))}]
+  set x0 [lindex [lsort -integer [lmap point $points {lindex $point 0}]] $low]
+  set y0 [lindex [lsort -integer [lmap point $points {lindex $point 1}]] $low]
+  set x1 [lindex [lsort -integer [lmap point $points {lindex $point 2}]] $high]
+  set y1 [lindex [lsort -integer [lmap point $points {lindex $point 3}]] $high]
+  dict set lane_boxes $lane [list $x0 $y0 $x1 $y1]
+}
+set carrier_paths [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^u_duc\.g_carrier\\?\[([0-9]+)\\?\]\.} [$inst getName] -> path]
       && [[$inst getMaster] isSequential]} {
     set box [$inst getBBox]
-    set top [expr {double([$box yMax]) / $dbu}]
-    if {![dict exists $carrier_paths $path]} {
-      dict set carrier_paths $path [list 0 $top]
+    set over 0
+    dict for {lane corners} $lane_boxes {
+      lassign $corners x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        set over 1
+      }
     }
-    lassign [dict get $carrier_paths $path] count highest
-    dict set carrier_paths $path [list [incr count] [expr {max($highest, $top)}]]
+    dict lappend carrier_paths $path [list [expr {double([$box yMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $over]
   }
 }
 set carrier_registers {}
-dict for {path values} $carrier_paths {
-  lassign $values count highest
-  lappend carrier_registers [object_of path $path registers $count top [format %.3f $highest]]
+foreach path [lsort -integer [dict keys $carrier_paths]] {
+  set registers [dict get $carrier_paths $path]
+  set count [llength $registers]
+  set heights [lsort -real [lmap register $registers {lindex $register 1}]]
+  set highest [tcl::mathfunc::max {*}[lmap register $registers {lindex $register 0}]]
+  set over [tcl::mathop::+ {*}[lmap register $registers {lindex $register 2}]]
+  lappend carrier_registers [object_of path $path registers $count top [format %.3f $highest] \
+    low [format %.3f [lindex $heights [expr {int(0.1 * ($count - 1))}]]] \
+    high [format %.3f [lindex $heights [expr {int(0.9 * ($count - 1))}]]] \
+    over_lane_capture $over]
+}
+set lane_capture {}
+dict for {lane corners} $lane_boxes {
+  lappend lane_capture [object_of lane $lane box [array_of [lmap value $corners {format %.3f [expr {double($value) / $dbu}]}]]]
 }
 
 # Write the facts
@@ -405,6 +442,7 @@ set facts [object_of \
   spares $spares \
   clock_gates [array_of $clock_gates] \
   carrier_registers [array_of $carrier_registers] \
+  lane_capture [array_of $lane_capture] \
   signal_wire_layers [array_of [lmap layer [dict keys $wire_layers] {text $layer}]]]
 set file [open $::env(FACTS_FILE) w]
 puts $file $facts
