@@ -83,3 +83,8 @@ reason = "each domain's reset port is asserted asynchronously and released throu
 [[goal]]
 figure = "ir_drop_pct"
 max = 2.15
+
+# The outline frozen before placement, 234.252 x 146.610 um
+[[goal]]
+figure = "die_area_um2"
+max = 34344
