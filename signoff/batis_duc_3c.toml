@@ -1,5 +1,5 @@
 # Batis-DUC at three carriers: sign-off configuration
-include = ["signoff/batis_duc_3c.limits.toml"]
+include = ["signoff/batis_duc_3c.limits.toml", "signoff/power_feeds_3c.toml"]
 name = "batis_duc_3c"
 design = "design_3c.json"
 
