@@ -1,12 +1,13 @@
 Floorplan, clocking and power
 =============================
 
-This guide gives the physical plan of ``batis_duc_2c``, Batis-DUC at two
+This guide gives the physical plan of ``batis_duc_3c``, Batis-DUC at three
 carriers, which this tree lays out, and derives its main sizes. The
-one-carrier block ``batis_duc`` (release 1.3) follows the same plan in its own
-outline, and its figures stand beside the derivative's where they differ.
-Figures marked as measured come from the routed design of release 1.5 (run
-record Release 1.5), with release 1.4's beside them where they changed.
+one-carrier block ``batis_duc`` (release 1.3) and the two-carrier block
+``batis_duc_2c`` (release 1.5) follow the same plan in their own outlines and
+are rebuilt from their release commits. Figures marked as measured come from
+the routed design of the development build at commit d53973e (run record
+Release 1.6), with release 1.5's beside them where they changed.
 
 Size
 ----
@@ -17,33 +18,29 @@ Size
    * - Figure
      - One carrier
      - Two carriers
-     - Run record
-   * - Cells synthesized, first synthesis
-     - 65,582
-     - 81,540
-     - Carrier count from the first synthesis
+     - Three carriers
    * - Cells synthesized, release RTL
      - 63,132 (release 1.3)
-     - 75,612 (release 1.4), 71,133 (release 1.5)
-     - Release 1.3, Release 1.4, Release 1.5
+     - 71,133 (release 1.5)
+     - 82,930
    * - Placed instances, routed (measured)
      - 69,698
-     - 81,672 (release 1.4), 76,504 (release 1.5)
-     - Release 1.2, Release 1.4, Release 1.5
+     - 76,504
+     - 88,389
 
 Placed instances are the standard cells and macros without tap, fill and decap
 cells. Placement adds port buffers, the clock trees and hold buffers to the
-synthesized cells. The second carrier path adds about 10,200 cells, and the
-bank gates of release 1.2 take back most of the rest of the first synthesis's
-difference. The specification, section Size, breaks the cells down by unit.
+synthesized cells. The third carrier path adds about 10,300 cells and its
+share of the ingress, combiner, register file and loop controller about
+1,500. The specification, section Size, breaks the cells down by unit.
 
 Outline
 -------
 
-The die and core of release 1.5 were frozen before placement, from the
-release 1.5 netlist (71,133 cells), whose crossing FIFOs write their storage
-on word clock gates. The flow settings of the floorplan stage hold them as
-figures, so every rebuild keeps this outline.
+The die and core were frozen before placement, derived from the first
+three-carrier netlist (84,150 cells) by the method below. The flow settings
+of the floorplan stage hold them as figures, so every rebuild keeps this
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +49,11 @@ figures, so every rebuild keeps this outline.
      - Value
      - Meaning
    * - ``DIE_AREA``
-     - 0 0 219.240 136.890
-     - die, 219.240 x 136.890 um
+     - 0 0 234.252 146.610
+     - die, 234.252 x 146.610 um
    * - ``CORE_AREA``
-     - 2.16 2.16 217.080 134.730
-     - core, 214.920 x 132.570 um, 491 rows of 3,980 sites
+     - 2.16 2.16 232.092 144.450
+     - core, 229.932 x 142.290 um, 527 rows of 4,258 sites
    * - ``CORE_UTILIZATION``
      - 54
      - utilization from which the outline is derived (%)
@@ -70,57 +67,53 @@ figures, so every rebuild keeps this outline.
      - 6.0
      - growth from the synthesized cells to the routed design (%)
 
-The die is 30,011.8 um\ :sup:`2` with a ratio of 1.602 and the long side
-east to west. The sign-off configuration holds it as a goal
-(``die_area_um2`` at most 30,012), below the locked goal of release 1.4's
-outline (31,102). Release 1.4's die was 223.236 x 139.320 um and the
-one-carrier block's is 214.002 x 133.920 um.
-
 The core is sized so that standard cells, taps and macros fill 54% of it once
 the design is routed, with its clock trees and hold buffers. The synthesized
 cells are measured at the area of their scan twins, the growth measured from
-synthesis to the routed design of release 1.4 is added, then the
-2,712 um\ :sup:`2` of the six macros, and the sum is divided by 0.54. The die
-is the core with a 2.16 um margin, in the ratio 1.6 to 1 with the long side
-east to west, rounded to whole rows and sites. Release 1.4 synthesized to
-12,367.2 um\ :sup:`2` at scan twins' area and routed to 13,006.9 um\ :sup:`2`
-of cells and 104.8 um\ :sup:`2` of taps, a growth of 6.0% (``make
-area-table`` on its release build). Release 1.2's 7.8% is no longer used.
+synthesis to the routed design of release 1.5 (6.0%, run record Release 1.5)
+is added, then the 2,712 um\ :sup:`2` of the six macros, and the sum is
+divided by 0.54. The die is the core with a 2.16 um margin, in the ratio 1.6
+to 1 with the long side east to west, rounded to whole rows and sites::
+
+    Floorplan: cells 14109.6 um2, macros 2712.0 um2, 54% outline 527 rows of 4258 sites
+    Floorplan: derived die 234.252 x 146.610 um (34343.7 um2), frozen die 234.252 x 146.610 um (34343.7 um2)
+
+The die is 34,343.7 um\ :sup:`2` with a ratio of 1.598. The sign-off
+configuration holds it as a goal (``die_area_um2`` at most 34,344). Release
+1.5's die is 219.240 x 136.890 um and the one-carrier block's
+214.002 x 133.920 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.4
      - Release 1.5
+     - Release 1.6
    * - Synthesized cells at their scan twins' area
-     - 12,287.4 um\ :sup:`2`
      - 11,957.8 um\ :sup:`2`
+     - 14,109.6 um\ :sup:`2`
    * - Growth
-     - 7.8% (release 1.2)
      - 6.0% (release 1.4)
+     - 6.0% (release 1.5)
    * - Macro area
      - 2,712 um\ :sup:`2`
      - 2,712 um\ :sup:`2`
    * - Core for 54%
-     - 218.916 x 135.000 um
      - 214.920 x 132.570 um
+     - 229.932 x 142.290 um
    * - Die
-     - 223.236 x 139.320 um (31,101.2 um\ :sup:`2`)
      - 219.240 x 136.890 um (30,011.8 um\ :sup:`2`)
-   * - Utilization, placed (measured)
-     - 52.53%
-     - 52.70%
+     - 234.252 x 146.610 um (34,343.7 um\ :sup:`2`)
    * - Utilization, routed (measured)
-     - 53.54%
      - 53.97%
+     - 53.41%
 
 The floorplan stage still derives the 54% outline from the netlist that it
-reads, in the same way, and reports how far that outline lies from the frozen
-die in width, height and area (0.00% on the release 1.5 netlist). A netlist
-that grows therefore shows in that report and in the utilization, while the
-outline stays. The stage stops before it places anything when the frozen
-outline can no longer hold the design:
+reads and reports how far that outline lies from the frozen die. The release
+RTL synthesizes to 82,930 cells, 1,269 fewer than the first netlist, since
+each carrier path now decodes its own copy of the sample phase, so the
+routed utilization ends below 54%. The stage stops before it places anything
+when the frozen outline can no longer hold the design:
 
 * its ratio lies more than 1% from 1.6 to 1, or its long side runs north to
   south,
@@ -150,25 +143,25 @@ west to east.
    * - 1
      - ``u_overlap_ram`` (fakeram7_128x64)
      - ``u_window_ram`` (fakeram7_256x32)
-     - x = 126.90 um
+     - x = 141.91 um
    * - 2
      - ``u_fft_delay1_ram`` (fakeram7_128x64)
      - ``u_fft_delay2_ram`` (fakeregfile_64x64)
-     - x = 163.62 um
+     - x = 178.63 um
    * - 3
      - ``u_acc_bank0`` (fakeram_256x64)
      - ``u_acc_bank1`` (fakeram_256x64)
-     - x = 200.36 um
+     - x = 215.37 um
 
 The tallest column (two 42 um banks and a 2 um gap) ends at y = 89.52 um,
-which leaves a corridor of 45.2 um along the north edge with no macro in it.
+which leaves a corridor of 54.9 um along the north edge with no macro in it.
 Each channel in front of a pin edge is 20 um wide, above the 18 um that keeps
 its rows long enough for taps (rows under 14 um get none), and holds the logic
 that drives that column. Macro stacks keep a 2 um gap on a 2.16 um step, so
 their M4 pins fall on tracks.
 
-Pins and regions
-----------------
+Pins
+----
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +178,16 @@ Pins and regions
    * - ``s_carrier_*``
      - west
      - below the through bus, by slot: slot 0 (bits 31:0) centred at
-       y = 88 um beside path 0, ``tvalid``, ``tready`` and ``tlast`` at
-       y = 67.6 to 68.4 um, slot 1 (bits 63:32) centred at y = 48 um beside
-       path 1, each slot in bit order from the north on every fourth M4
-       track
+       y = 88 um between paths 0 and 2, ``tvalid``, ``tready`` and ``tlast``
+       at y = 61.6 to 62.4 um, slot 1 (bits 63:32) centred at y = 36 um
+       beside path 1, each slot in bit order from the north on every fourth
+       M4 track
    * - ``m_dac_*``
      - south
      - west end, x = 4 to 30 um
    * - ``laneK_*``
      - south
-     - 11.5 um a lane from x = 45 um, lanes side by side
+     - 11.5 um a lane from x = 69 um, lanes side by side
    * - ``sysref``
      - south
      - east of the lanes
@@ -210,40 +203,93 @@ Pins and regions
 
 The through bus has exactly two register stages. The first is kept within
 15 um of the west pins and the second within 15 um of the east pins, so the
-traverse of about 210 um is one full cycle on M4 and M6 in the corridor.
+traverse of about 225 um is one full cycle on M4 and M6 in the corridor.
 
-Every pin except the carrier stream keeps its side and its order within its
-interface from the one-carrier block's list, which release 1.1 placed.
-``make pins-file`` moves that list to this outline (``flow/pin_move.py``):
-west and east pins move up with the through-bus pins by 2.880 um, 15 pairs of
-M4 and M6 tracks, the clock, reset and test pins of the north centre move
-with the middle by 2.640 um, and the ring pins in the north-west and every
-south pin stay where they were. Against release 1.4 the through bus lies
-2.496 um lower and the north centre 1.968 um further west. The same step
-lays the carrier stream out by slot (``CARRIER_SLOT_CENTRES``), each slot's
-32 bits 0.384 um apart on M4, so that each carrier path takes its inputs from
-the pins beside it. The floorplan stage places the 962 pins as the list gives
-them, and the layout check requires each slot in bit order, slot 1 south of
-slot 0 and the handshake pins between them.
+Every pin keeps its side and its order within its interface from the
+one-carrier block's list, which release 1.1 placed. ``make pins-file`` moves
+that list to this outline (``flow/pin_move.py``): west and east pins move up
+with the through-bus pins, the clock, reset and test pins of the north centre
+move with the middle, the ring pins in the north-west and the DAC pins stay,
+and the lane and SYSREF pins move 24 um east (500 M5 tracks), so that the
+lanes' capture registers sit east of the third path. The same step lays the
+carrier stream out by slot (``CARRIER_SLOT_CENTRES``). Carrier ``c`` arrives
+in slot ``c`` mod 2, so slot 0 feeds paths 0 and 2 and lies between them,
+and slot 1 feeds path 1 to the south. The integration notes list every pin
+that moved against release 1.5. The layout check requires each slot in bit
+order, slot 1 south of slot 0 and the handshake pins between them.
 
-The corridor under the through bus (from 2 um below its lowest pin to the
-north edge) holds no carrier path register. Without a fence, placement put
-830 of path 0's 2,326 registers there, since the two paths and the lanes fill
-the west half below it. A region over the corridor's west part, from the end
-of the west through-bus stage region to the first memory channel
-(x = 17.16 to 106.90 um), holds the registers of the ring node, the register
-file and the loop controller, which serve the ring pins on the north edge.
-The placer keeps every other cell out of a region, so the carrier paths stay
-below it. The logic of the three units, which synthesis leaves unnamed, sits
-just below the region, and the spare groups may stand in it. The layout
-check measures the highest carrier path register against the corridor.
+Region plan
+-----------
+
+Release 1.5 filled the west half below the through-bus corridor with two
+paths, the lanes, the ring FIFOs and the logic of the corridor units, and
+placed 830 of path 0's registers in the corridor until a fence kept them
+out. The three-carrier outline adds about 2,700 um\ :sup:`2` to that half
+against about 3,400 um\ :sup:`2` for a path. Before placement each unit was
+therefore given a region, with its area counted at release 1.5's placed
+density (the unit's synthesized area at scan twins' area with 6.0% growth,
+over 0.55), and units were moved out of the west half until three paths fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Area at 0.55 (um\ :sup:`2`)
+     - Region (x and y, um)
+   * - carrier path 0
+     - 3,410
+     - x 8 to 112, y 86 to 113, beside slot 0
+   * - carrier path 2
+     - 3,410
+     - x 8 to 112, y 60 to 86, beside slot 0
+   * - carrier path 1
+     - 3,410
+     - x 8 to 65, y 12 to 60, beside slot 1
+   * - carrier ingress
+     - 230
+     - x 2.16 to 8, y 28 to 96, at the carrier pins
+   * - combiner
+     - 230
+     - x 8 to 40, y 2.16 to 12, at the DAC pins
+   * - lanes, their FIFOs and the lane alignment
+     - 3,380
+     - x 65 to 122, y 2 to 60, above the lane pins, unfenced
+   * - ring node, register file, loop controller and ring FIFOs
+     - 2,190
+     - corridor x 17.16 to 121.91, y 116.27 to 144.45 (fence)
+   * - through-bus stages
+     - 400
+     - within 15 um of their pins in the corridor (fences)
+   * - estimator
+     - 10,480
+     - east of x = 122, around and above the memory columns, unfenced
+
+Against release 1.5 the ring FIFOs moved from the west half into the
+corridor fence with the ring node, register file and loop controller, and
+the fence now takes their logic too, so that none of it stays below the
+corridor. The lanes moved 24 um east with their pins, and the estimator's
+logic that sat between the lanes and the memories moved into the first
+channel and above the memories. Paths 0 and 2 stop 10 um west of the first
+channel, so that the lane alignment and the estimator's control can run
+north and south between them and the loop controller.
+
+Synthesis names a unit's registers and clock gates but not its logic, so the
+floorplan stage traces each unit's logic back from its registers and puts a
+logic cell in the unit's region when it feeds that unit alone
+(``flow/floorplan.tcl``). The placer keeps every other cell out of a region,
+and the repairs after placement insert their buffers outside every region, so
+the carrier path, ingress and combiner regions guide global placement only
+and are removed once it has placed them. The corridor and through-bus fences
+stay. The layout check measures each path against the corridor, against its
+slot (the middle 80% of its register heights within 5 um of the slot's pins)
+and against the lanes' capture registers (the middle 80% of each lane's
+capture registers in each direction).
 
 Placement by unit
 -----------------
 
-Placement follows the data flow from the pins. The table gives where each
-unit's registers lie in the routed design (mean and the middle 80%, um),
-measured on the register names, since synthesis leaves the logic unnamed.
+The table gives where each unit's registers lie in the routed design (mean
+and the middle 80%, um), measured on the register names.
 
 .. list-table::
    :header-rows: 1
@@ -253,60 +299,60 @@ measured on the register names, since synthesis leaves the logic unnamed.
      - x
      - y
    * - carrier path 0
-     - 2,315
-     - 38 (8 to 83)
-     - 79 (62 to 98)
+     - 2,320
+     - 53 (14 to 98)
+     - 99 (88 to 111)
+   * - carrier path 2
+     - 2,320
+     - 53 (14 to 97)
+     - 73 (62 to 84)
    * - carrier path 1
-     - 2,315
-     - 33 (7 to 68)
-     - 36 (8 to 59)
+     - 2,320
+     - 33 (11 to 58)
+     - 36 (16 to 56)
    * - carrier ingress
-     - 137
-     - 5 (2 to 6)
-     - 64 (37 to 90)
+     - 203
+     - 6 (3 to 7)
+     - 69 (31 to 93)
    * - combiner
      - 170
-     - 38 (30 to 52)
-     - 27 (20 to 33)
+     - 24 (16 to 33)
+     - 7 (3 to 11)
    * - lanes and their FIFOs
      - 2,828
-     - 88 (63 to 107)
-     - 34 (10 to 62)
+     - 91 (68 to 113)
+     - 30 (10 to 53)
    * - lane alignment
      - 271
-     - 98 (91 to 108)
-     - 53 (21 to 92)
+     - 91 (60 to 114)
+     - 58 (20 to 115)
    * - estimator
-     - 7,578
-     - 161 (118 to 193)
-     - 72 (17 to 122)
+     - 7,824
+     - 169 (125 to 206)
+     - 86 (26 to 131)
    * - loop controller
-     - 362
-     - 82 (36 to 105)
-     - 115 (107 to 128)
+     - 382
+     - 95 (78 to 115)
+     - 134 (127 to 140)
    * - register file
-     - 442
-     - 91 (77 to 103)
-     - 113 (107 to 118)
+     - 547
+     - 93 (72 to 110)
+     - 122 (117 to 129)
    * - ring node
      - 334
-     - 61 (47 to 74)
-     - 110 (107 to 113)
+     - 59 (47 to 68)
+     - 136 (130 to 143)
    * - request and reply FIFOs
      - 460
-     - 66 (53 to 78)
-     - 94 (88 to 99)
+     - 59 (44 to 73)
+     - 125 (119 to 134)
 
-Both carrier paths fill the west half below the corridor, path 0 beside
-slot 0 and path 1 beside slot 1 to the south, and the combiner lies
-south-west of them, above the DAC pins. The highest register of path 0 ends
-at y = 105.8 um, below the corridor's floor at 106.75 um. The ring node,
-register file and loop controller hold the corridor's west part, beside the
-ring pins, with the ring FIFOs below them. The lanes and their FIFOs moved
-east of release 1.4's place (mean x = 88 against 66 um), since the two
-carrier paths now reach down to the south edge west of them. Release 1.4's
-table (run record Release 1.4) placed path 0 north of path 1 with its top in
-the corridor and the register file in the middle of the west half.
+The three paths lie in bands beside their slots, path 0 to the north and
+path 2 below it on either side of slot 0, path 1 beside slot 1 to the south.
+The highest register of path 0 ends at y = 113.1 um, below the corridor's
+floor at 116.5 um, and no path register lies over the lanes' capture
+registers. The combiner lies at the DAC pins and the ingress at the carrier
+pins.
 
 Clocking
 --------
@@ -381,9 +427,51 @@ muxes are delayed to match.
      - 315
      - 225
 
-Release 1.1 measured 278.1 ps on ``core_clk`` and 298.7 ps on ``test_clk``,
-whose branches into the lane and ring trees carry the added delay. Clock
-buffers, muxes and gates are LVT. Skew is bounded at 80 ps in every domain.
+Release 1.5 reached 333.3 ps from ``test_clk`` at SS, and the three-carrier
+die is 15.0 um wider and 9.7 um taller, so the tree was planned before it
+was built. The core mux and the root buffers stay at the north centre beside
+the clock pins, since the sinks spread over the whole core (x 2 to 232 um,
+y 2 to 144 um) and their mean lies within 25 um of the centre in x. The
+farthest core sink lies about 255 um from the root along the trunk against
+about 240 um in release 1.5, so with the same five levels (port buffer and
+mux, root, trunk, gate level, leaf) the latest core sink was expected about
+10 ps later than release 1.5's 309.5 ps, and the test clock's core branch,
+fed from the test clock's root buffer since release 1.5, about 10 ps later
+than the core clock. The clock tree stage reports each domain's latest sink
+before routing (``7_clock_tree.log``, core clock 294.9 to 316.8 ps), and the
+clock report on the routed design gives these figures at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Insertion, release 1.5 (ps)
+     - Skew, release 1.5 (ps)
+     - Insertion, release 1.6 (ps)
+     - Skew, release 1.6 (ps)
+   * - ``core_clk``
+     - 309.5
+     - 43.3
+     - 314.5
+     - 47.6
+   * - ``test_clk``
+     - 333.3
+     - 48.2
+     - 323.2
+     - 48.7
+   * - ``lane0_clk`` to ``lane3_clk``
+     - not recorded
+     - not recorded
+     - 186.0 to 203.8
+     - 21.6 to 37.2
+   * - ``ring_clk``
+     - not recorded
+     - not recorded
+     - 219.0
+     - 41.0
+
+Every domain stays within 80 ps of skew and 350 ps of insertion. Clock
+buffers, muxes and gates are LVT.
 
 Spare cells
 -----------
@@ -394,11 +482,10 @@ spare inverter on the select, since the design has no MUX2 cell), one BUFx4
 for a long net and two SDFHx1, the design's flop, with a TIELO that ties every
 input and a TIEHI left free as a spare constant. That is 288 cells, all RVT,
 named ``spare_`` followed by the group and cell. The groups lie on a 6 x 4
-grid over the core (pitches 36.5 and 33.8 um), moved to the nearest row with
+grid over the core (pitches 38.3 and 35.6 um), moved to the nearest row with
 room where a point falls on a memory, a halo or a through-bus stage region,
-so that every row point lies within 30 um of a group. The one-carrier block's
-6 x 3 grid would leave points 29 to 30 um from a group in this core; the
-6 x 4 grid leaves at most 26.7 um (measured). The stitch stage places them
+so that every row point lies within 30 um of a group. In the three-carrier
+core the 6 x 4 grid leaves at most 26.2 um (measured), so it stays. The stitch stage places them
 fixed after the chains, so they join no chain, no clock tree and no repair,
 and the layout check counts them and measures the spread. None is used.
 
@@ -422,7 +509,7 @@ Scan
 Every flip-flop except those of the reset synchronizers is swapped for a scan
 flop after the floorplan. The chains are stitched by location after global
 placement, each within one clock domain: 15 chains on ``core_clk``, one for
-each lane clock and one on ``ring_clk``. The core chains hold 970 flops each,
+each lane clock and one on ``ring_clk``. The core chains hold 1,154 or 1,155 flops each,
 each lane chain 659 and the ring chain 562.
 
 Once the clock trees are built, each chain is ordered again by clock leaf
