@@ -737,3 +737,122 @@ results.
        enables, so a fault that opens either gate more often than they allow
        fails it, while one inside the early terms is not seen.
      - Welch unit bench (six macro clocks checked)
+
+Release 1.6
+-----------
+
+Release 1.6 builds the block at three carriers as ``batis_duc_3c``. Cases T1
+to T3 come from a review of the release 1.6 plan. F20 to F24 are findings on
+release 1.5 read as a hand-off, and F25 to F27 came up while the change was
+made. Rows name runs on the release 1.6 design, and the run record Release
+1.6 gives their results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - T1
+     - A core reset after beat 0 of an instant and before beat 1: the source
+       holds beat 1 (``tlast``) valid across the reset, since
+       ``s_carrier_tready`` is low. After the reset the ingress expects beat
+       0, so the held beat set ``carrier_framing`` although the source framed
+       correctly.
+     - moderate
+     - Until the first complete instant after a core reset, a beat with
+       ``tlast`` where beat 0 is expected is taken and dropped without a
+       flag. Nothing changes at one and two carriers, where every beat
+       carries ``tlast``.
+     - ingress unit bench (held beat dropped, framing after the first
+       complete instant); ``make bench-ingress-align-bad``; top bench
+       ``reset_core`` at three carriers (FLAGS and the first DAC words)
+   * - T2
+     - The bench's carrier cadence figure divided the accept window by
+       accepted beats, so at three carriers it read 9.00, and a source paced
+       at half the required rate would read 18.00 and pass.
+     - moderate
+     - The figure counts complete instants (accepted beats with ``tlast``).
+     - top bench workload at three carriers (``carrier_cycles_per_sample``
+       18.00); the bench's cadence check on a half-rate source
+   * - T3
+     - Path 2 beside slot 0 had no room: release 1.5's west half below the
+       corridor was full at two carriers, and the larger outline adds about
+       half a path there, so path logic would land in the corridor east of
+       the fence or over the lanes' capture registers.
+     - serious
+     - Region plan by unit before placement (floorplan guide, section Region
+       plan): ring FIFOs and the corridor units' logic in the corridor fence,
+       lanes moved 24 um east with their pins, guides for the three paths by
+       slot, the ingress at its pins and the combiner at the DAC pins.
+     - ``make check-layout`` (every path below the corridor, beside its slot
+       and clear of the lanes' capture registers)
+   * - F20
+     - Release 1.5's hold cells rose from 1,498 to 1,605 (register pairs 107
+       to 245, scan hops 112 to 157, input ports 399 to 571), and only 138
+       of the port cells were traced.
+     - minor
+     - Hold cells are given by class against release 1.5 with the cause of
+       every class that rises (run record Release 1.6).
+     - ``make area-table``
+   * - F21
+     - Release 1.5's latest register was 333.3 ps from ``test_clk``, 16.7 ps
+       inside the 350 ps limit, and the three-carrier die is larger.
+     - moderate
+     - The tree was planned before it was built (floorplan guide, section
+       Clocking). The routed design reaches 323.2 ps from ``test_clk`` and
+       314.5 ps from ``core_clk``.
+     - ``make clock-report``; sign-off clocks
+   * - F22
+     - Release 1.5's release run passed 17 of 18 own checks; after the fault
+       of ``bench-fifo-gate-bad`` was fixed, no whole own-checks run
+       followed.
+     - minor
+     - The own checks run whole beside the release run of release 1.6.
+     - ``make own-checks``
+   * - F23
+     - Mutant 23 of the two-carrier draw, the request FIFO's read flag on a
+       second core reset during its wait, survived releases 1.4 and 1.5,
+       since the locked bench had no case for it.
+     - minor
+     - The ``reset_core`` run gains a case for it (testbench guide).
+     - mutant check at three carriers
+   * - F24
+     - ``ring_path_tb`` failed from random initial values before its first
+       ring reset.
+     - minor
+     - The cause was the bench: its reset ports started low, and the cell
+       models take their asynchronous set and reset only on an edge. The
+       ports now start high and fall at 0.1 ns, and answers are checked
+       from the first edge in reset.
+     - ring runner from random initial values, seeds 1 to 4
+   * - F25
+     - At three carriers the loop controller's two-bit carrier index can
+       name a fourth entry, and synthesis warned that reads of the carrier
+       arrays could pass their end (simulation unknown, netlist any value).
+     - minor
+     - The carrier inputs are padded to a power of two with zero entries. The
+       index never passes the last carrier, so no output changes.
+     - loop controller unit bench at one and three carriers; top bench
+       ``loop``
+   * - F26
+     - The ingress's sample phase counter drove the filter taps of all three
+       paths, up to 120 um away through three levels of buffers: placed
+       setup -138.9 ps on the filter operands.
+     - moderate
+     - Each path loads its own copy of the phase one cycle ahead and decodes
+       it locally. The copy equals the phase in every cycle after a reset.
+     - carrier chain unit bench at two and three carriers; top bench;
+       placed setup -44.7 ps on other paths, routed +14.7 ps
+   * - F27
+     - A register of the estimator's settle counter sat in the gap between
+       the path 0 guide and the corridor fence, 75 um from the logic it
+       feeds (placed setup -120.7 ps).
+     - minor
+     - Paths 0 and 2 stop 10 um west of the first channel, which leaves a
+       lane for the units that run north and south between the loop
+       controller and the estimator.
+     - placed and routed timing
