@@ -5,10 +5,11 @@ Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, built with 1, section
 Size) into one composite I/Q stream for the DAC link layer, and measures the
 adjacent-channel leakage of the transmitted signal through an observation
 receiver. A loop controller steps each carrier's channel filter and gain once
-per averaged spectrum. Two flat ASAP7 blocks are built from the same RTL:
-``batis_duc`` with one carrier (release 1.3) and ``batis_duc_2c`` with two
-(releases 1.4 and 1.5), which holds ``batis_duc`` as ``u_duc`` and passes every
-port through. Both are clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
+per averaged spectrum. Three flat ASAP7 blocks are built from the same RTL:
+``batis_duc`` with one carrier (release 1.3), ``batis_duc_2c`` with two
+(releases 1.4 and 1.5) and ``batis_duc_3c`` with three (release 1.6). Each
+derivative holds ``batis_duc`` as ``u_duc`` and passes every port through. All
+are clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
 in the interface guide. This document gives the function, the numbers and the
 behaviour that a testbench needs.
 
@@ -594,7 +595,8 @@ it. The gates add 64 clock gates to the two branch gates of release 1.1.
 Size
 ----
 
-``batis_duc`` is built with one carrier and ``batis_duc_2c`` with two. The statement of work estimates the block
+``batis_duc`` is built with one carrier, ``batis_duc_2c`` with two and
+``batis_duc_3c`` with three. The statement of work estimates the block
 at about 50,000 placed instances. The measured size below replaces that
 estimate as the planned size of the block. The placed count is that of the
 release build, whose hold repair uses delay cells. The run record Route with
@@ -627,11 +629,20 @@ the core sized for 54% when routed gives 74,966 before that change.
    * - Cell area, two carriers, release 1.5, routed
      - 12,578.0 um\ :sup:`2` in a 219.240 x 136.890 um die
      - Release 1.5
+   * - Cells synthesized, three carriers, first synthesis
+     - 84,150
+     - Release 1.6
+   * - Cells synthesized, three carriers, release 1.6 (``batis_duc_3c``)
+     - 82,930
+     - Release 1.6
+   * - Placed instances, three carriers, routed (development build)
+     - 88,389
+     - Release 1.6
 
 Placed instances are the standard cells and macros of the routed design
 without tap, fill and decap cells. One carrier is the accepted count nearest
-the estimate. A carrier path is about 11,300 cells, so three carriers would
-synthesize to about 92,900. No logic was added to reach a size, and no unit was
+the estimate. A third carrier path adds about 10,300 cells and its share of
+the ingress, combiner, register file and loop controller about 1,500. No logic was added to reach a size, and no unit was
 cut down to approach the estimate.
 
 The block is larger than estimated mainly because of the Welch estimator,
@@ -711,10 +722,13 @@ and in RTL, so the smaller units differ between them by up to about 500 cells.
      - 165
      - not given
 
-The next table compares the release RTL at one and at two carriers, from
+The next table compares the release RTL at one, two and three carriers, from
 builds that keep the units' borders (``make synth-by-unit``): release 1.3's
-RTL at one carrier (63,360 cells, 63,132 flat) and ``batis_duc_2c`` of
-release 1.4 (75,312 cells, 74,805 flat). Release 1.2's clock gates took the
+RTL at one carrier (63,360 cells, 63,132 flat), ``batis_duc_2c`` of release
+1.4 (75,312 cells, 74,805 flat) and ``batis_duc_3c`` of release 1.6 (commit
+71de3b1, 84,017 cells, 82,930 flat). From release 1.5 the crossing FIFOs
+write their storage on word clock gates, so their figures fall by about
+1,100 cells against release 1.4. Release 1.2's clock gates took the
 hold multiplexers out of the FFT's delay lines, so the estimator is about
 2,900 cells smaller than in the first synthesis.
 
@@ -724,45 +738,59 @@ hold multiplexers out of the FFT's delay lines, so the estimator is about
    * - Unit
      - Release 1.3, one carrier
      - Release 1.4, two carriers
+     - Release 1.6, three carriers
    * - ``welch`` with ``fft512``
      - 30,618
      - 31,893
+     - 34,028
    * - ``carrier_path``, each
      - 10,536
      - 10,160 and 10,207
+     - 10,342 to 10,394
    * - ``async_fifo`` of a lane, each of four
      - 2,236 to 2,259
      - 2,240 to 2,248
+     - 1,135 to 1,154
    * - ``loop_ctrl``
      - 1,736
      - 1,970
+     - 2,111
    * - ``regfile``
      - 1,318
      - 1,690
+     - 2,158
    * - ``ring_node``
      - 1,398
      - 1,428
+     - 1,388
    * - ``thru_pipe``
+     - 1,088
      - 1,088
      - 1,088
    * - ``lane_rx``, each of four
      - 977 to 1,003
      - 961 to 979
+     - 972 to 1,019
    * - ``lane_align``
      - 961
      - 948
+     - 956
    * - ``async_fifo`` of the ring, each of two
      - 905 and 906
      - 885 and 892
+     - 522 and 532
    * - ``combiner``
      - 484
      - 604
+     - 696
    * - ``carrier_ingress``
      - 282
      - 506
+     - 743
    * - top-level glue
      - 177
      - 170
+     - 173
 
 Release 1.5 of ``batis_duc_2c`` synthesizes to 71,133 cells, 4,473 fewer
 than release 1.4, because the crossing FIFOs' storage needs no hold
