@@ -8,8 +8,9 @@ to place it, feed it and time it in the SoC. Figures come from the release
 build (run record Release 1.0): the routed design of commit 83761d3, built
 from a fresh clone, with its ``make views``, ``make clock-report``,
 ``make check-parent`` and whole sign-off run. The sign-off command passes
-whole on that design. Transmit paths that carry two carriers place
-``batis_duc_2c`` instead, whose differences the next section gives.
+whole on that design. Transmit paths that carry two or three carriers place
+``batis_duc_2c`` or ``batis_duc_3c`` instead, whose differences the next
+sections give.
 
 Placing the two-carrier block
 -----------------------------
@@ -149,6 +150,92 @@ the release 1.5 sign-off and ``make clock-report`` (run record Release 1.5).
 The parent-level results below are release 1.4's. The parent-level check of
 release 1.5, with release 1.3's ``batis_duc`` beside it, runs among the own
 checks of its release build.
+
+Placing the three-carrier block
+-------------------------------
+
+``batis_duc_3c`` (release 1.6) is the block at three carriers, for the SoC's
+transmit paths that carry three. Its ports, clocks, modes, resets, scan
+chains, register map and port budgets are those of ``batis_duc_2c``, with
+carrier 2's registers at 0x030 to 0x03F and PARAMS reading 3, and its views
+are named ``batis_duc_3c``. A sample instant takes two carrier beats: beat 0
+holds carriers 0 and 1, and beat 1 holds carrier 2 in bits 31:0 with
+``tlast`` (specification, section Carrier input). The table gives what
+differs for a parent from release 1.5 of ``batis_duc_2c``. Figures come from
+the development build at commit d53973e, its ``make clock-report`` and its
+first whole sign-off (run record Release 1.6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``batis_duc_2c`` (release 1.5)
+     - ``batis_duc_3c`` (release 1.6)
+   * - Die, core
+     - 219.240 x 136.890 um, core 214.920 x 132.570 um
+     - 234.252 x 146.610 um, core 229.932 x 142.290 um
+   * - ``thru_in``, ``thru_out`` (y)
+     - 108.75 to 134.80 um
+     - 118.53 to 144.61 um (9.792 um higher)
+   * - ``thru_out`` edge (x)
+     - 219.24 um
+     - 234.25 um
+   * - ``s_carrier_tdata[31:0]`` (y)
+     - 94.00 (bit 0) down to 82.10 um (bit 31)
+     - the same places
+   * - ``s_carrier_tvalid``, ``tready``, ``tlast`` (y)
+     - 68.36, 67.98 and 67.60 um
+     - 62.40, 62.02 and 61.63 um (5.952 um lower)
+   * - ``s_carrier_tdata[63:32]`` (y)
+     - 53.96 (bit 32) down to 42.06 um (bit 63)
+     - 41.95 down to 30.05 um (12.0 um lower)
+   * - ``laneK_*``, ``sysref`` (x)
+     - 48.19 to 93.05 um
+     - 72.19 to 117.05 um (24.0 um further east)
+   * - ``m_dac_*`` (x)
+     - 26.78 to 29.95 um
+     - the same places
+   * - north edge pins (y)
+     - 136.85 um
+     - 146.57 um
+   * - ``core_clk``, ``test_clk``, ``core_rst_n``, ``test_mode``,
+       ``scan_*`` (x)
+     - ``core_clk`` at 109.64 um
+     - 7.488 um further east (``core_clk`` at 117.12 um)
+   * - ``ring_*`` (x)
+     - as listed
+     - the same x
+   * - M7 supply straps
+     - 20 VDD and 20 VSS, y = 2.151 to 134.739 um
+     - 22 VDD (x = 4.16 + 10.8 n, n = 0 to 21) and 21 VSS
+       (x = 5.504 + 10.8 n, n = 0 to 20), y = 2.16 to 144.45 um
+   * - Feed points of the SoC's M8 straps
+     - 120 on VDD, 120 on VSS
+     - 154 on VDD (m = 0 to 6), 126 on VSS (m = 0 to 5)
+   * - Cell area, routed
+     - 12,578.0 um\ :sup:`2`
+     - 14,649.6 um\ :sup:`2`
+   * - Static drop at SS, worst rail
+     - 1.39% (8.77 mV)
+     - 1.62% (10.22 mV), goal 2.15%
+   * - Power at the workload, SS
+     - 50.45 mW
+     - 54.19 mW
+   * - Clock insertion at SS, ``core_clk`` and ``test_clk``
+     - 309.5 and 333.3 ps
+     - 314.5 and 323.2 ps
+   * - Skew at SS, ``core_clk`` and ``test_clk``
+     - 43.3 and 48.2 ps
+     - 47.6 and 48.7 ps
+
+Every pin keeps its side and its order within its interface. The feed points
+follow the same rule: VDD straps crossed at y = 5.4 + 21.6 m um and VSS
+straps at y = 16.2 + 21.6 m um. The drop is held within the one-carrier
+block's published share of 2.15%, so the SoC's share of 0.85% holds for every
+block. Power rises by 3.7 mW with the third path at the workload. A parent
+that places one block of each kind runs the parent-level check (section
+Parent-level check), which places release 1.3's ``batis_duc``, release 1.5's
+``batis_duc_2c`` and this block side by side.
 
 Outline and pins
 ----------------
@@ -801,10 +888,13 @@ Parent-level check
 times their ports from the parent's side with the hand-off views, as the SoC
 will, and compares every figure with each block's own timing. The parent
 (``checks/parent/parent.v``) contains ``batis_duc`` of release 1.3 as
-``u_c1`` and ``batis_duc_2c`` as ``u_c2``, side by side. Each block has its own
-parent ports and clocks, named like its pins with the prefix ``c1_`` or
-``c2_`` (``c2_core_clk``, ``c2_thru_in[271:0]``). Each of six sessions reads
-both abstracts and the timing view of both blocks for one mode at one corner,
+``u_c1``, ``batis_duc_2c`` of release 1.5 as ``u_c2`` and ``batis_duc_3c`` of
+this tree as ``u_c3``, side by side. Releases 1.3 and 1.5 come from their
+rebuilds (``make release-1.3-gds``, ``make release-1.5-gds``). Each block has
+its own parent ports and clocks, named like its pins with the prefix ``c1_``,
+``c2_`` or ``c3_`` (``c3_core_clk``, ``c3_thru_in[271:0]``). Each of six
+sessions reads the abstracts and timing views of all three blocks for one
+mode at one corner,
 because with several corners loaded a view can take another corner's delays.
 It floorplans a die with 20 um around each block, places the blocks as macros
 and checks that every pin of each lies on the edge from which the parent
@@ -832,12 +922,13 @@ routes it.
 
 Before it reads any view, the session checks the names that each block's
 abstract, timing view and netlist define. Every file must define exactly the
-master of its instance, and no name may be defined by files of both blocks.
+master of its instance, and no name may be defined by files of two blocks.
 The router's timing engine reads a second master of one name with no more
 than a warning, keeping the first abstract and mixing the pins of the first
 timing view with the delays of the last, so the SoC would time one block
-from the other's view. If you integrate both blocks, make the same check on
-the files that your own flow reads.
+from the other's view. The two derivatives have the same ports, so only
+their names tell them apart. If you integrate several blocks, make the same
+check on the files that your own flow reads.
 
 The session then reads the parent constraints of its mode
 (``checks/parent/func.sdc`` or ``shift.sdc``), which set the same constraints
