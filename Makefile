@@ -692,7 +692,8 @@ lint-bad:
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
   gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad \
-  bench-welch-gate-bad bench-welch-bank-gate-bad bench-fifo-gate-bad bench-carrier-gate-bad bench-ring-gate-bad
+  bench-welch-gate-bad bench-welch-bank-gate-bad bench-fifo-gate-bad bench-carrier-gate-bad bench-ring-gate-bad \
+  bench-ingress-align-bad
 
 .PHONY: own-checks
 own-checks:

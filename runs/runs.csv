@@ -37,3 +37,9 @@ release-1.5-one-buffer-at-a-time,routed,19.3,0.0,7.3,,0,12630.5
 release-1.5-few-cells-after-tree,routed,35.0,0.0,7.7,,0,12606.4
 release-1.5-few-cells,routed,13.4,0.0,8.3,,0,12567.4
 release-1.5-test-clock-branch,routed,22.2,0.0,8.4,,0,12578.0
+release-1.6-placed-phase-fanout,placement,-138.9,-8553.5,-3.3,,,
+release-1.6-placed-phase-copy,placement,-45.7,-824.1,7.3,,,
+release-1.6-placed-path1-above-lanes,placement,-120.7,-3947.6,-3.9,,,
+release-1.6-placed-lane-for-control,placement,-44.7,-1871.0,6.7,,,
+release-1.6-placed-combiner-guide,placement,-57.2,-1624.8,24.7,,,
+release-1.6-first-route,routed,21.5,0.0,6.6,,0,14649.6
