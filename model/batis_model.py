@@ -146,6 +146,8 @@ def carrier_path(samples, settings_per_instant, state=None):
     freqs = _per_sample(settings_per_instant.get("freq", 0), count)
     if state is None:
         state = PathState()
+    if count == 0:
+        return np.zeros((0, 2), dtype=np.int64)
 
     # Filter with the earlier inputs as history
     keep_x = tables.FILTER_TAPS - 1

@@ -259,6 +259,16 @@ class ThreeCarriers(unittest.TestCase):
         self.assertTrue(np.array_equal(out[~span], model.combine([p[~span] for p in first_two] + [third])))
         say("three carriers: carrier 2 disabled adds zero, carriers 0 and 1 run on, carrier 2 resumes from its state")
 
+    def test_carrier_never_enabled_adds_zero(self):
+        rng = np.random.default_rng(25)
+        x = rng.integers(-9000, 9000, (20, 3, 2))
+        settings = [dict(s) for s in self.settings]
+        settings[1]["enable"] = 0
+        out = model.dac_stream([row for row in x], settings, num_carriers=3)
+        paths = [model.carrier_path(x[:, c], self.settings[c]) for c in (0, 2)]
+        self.assertTrue(np.array_equal(out, model.combine(paths)))
+        say("a carrier disabled throughout adds zero to every composite sample")
+
     def test_beat_layout(self):
         instant = [[1, -1], [2, -2], [3, -3]]
         one = model.carrier_beats(instant[:1], 1, unused=0x1234)
