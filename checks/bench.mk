@@ -35,7 +35,12 @@ define bench_expect_failure
 	@echo "Check $(notdir $(1)): the faulty copy gave $$(grep -m 1 'BENCH FAIL' $(1)/run.out)"
 endef
 
-# Loop controller that judges a disabled carrier, and one that steps it
+# Loop controller that judges a disabled carrier, and one that steps it. The
+# loop run disables the last carrier built, so the expected texts follow the
+# design file's block: carrier 1 at two carriers, carrier 2 at three.
+BENCH_CARRIERS = $(shell python3 -c 'import json; print({"batis_duc_2c": 2, "batis_duc_3c": 3}.get(json.load(open("$(DESIGN_FILE)"))["top"], 1))')
+BENCH_ALONE = $(shell echo $$(($(BENCH_CARRIERS) - 1)))
+BENCH_OTHERS = $(shell python3 -c 'print(format((1 << ($(BENCH_CARRIERS) - 1)) - 1, "03b"))')
 LOOP_JUDGE_DIR = $(BENCH_CHECK_DIR)/loop_judges_disabled
 LOOP_STEP_DIR = $(BENCH_CHECK_DIR)/loop_steps_disabled
 
@@ -48,7 +53,7 @@ bench-loop-bad-judge:
 	  $(LOOP_JUDGE_DIR)/rtl/loop_ctrl.sv
 	@! cmp -s rtl/loop_ctrl.sv $(LOOP_JUDGE_DIR)/rtl/loop_ctrl.sv
 	@$(call bench_build,$(LOOP_JUDGE_DIR))
-	$(call bench_expect_failure,$(LOOP_JUDGE_DIR),+test=loop,with carriers 001 enabled)
+	$(call bench_expect_failure,$(LOOP_JUDGE_DIR),+test=loop,with carriers $(BENCH_OTHERS) enabled)
 
 bench-loop-bad-step:
 	@$(call bench_copy,$(LOOP_STEP_DIR))
@@ -56,7 +61,7 @@ bench-loop-bad-step:
 	  -e 's/if (!carrier_enable\[carrier\]) begin/if (1'"'"'b0) begin/' $(LOOP_STEP_DIR)/rtl/loop_ctrl.sv
 	@test $$(diff rtl/loop_ctrl.sv $(LOOP_STEP_DIR)/rtl/loop_ctrl.sv | grep -c '^>') = 2
 	@$(call bench_build,$(LOOP_STEP_DIR))
-	$(call bench_expect_failure,$(LOOP_STEP_DIR),+test=loop,FILTER 1 after average)
+	$(call bench_expect_failure,$(LOOP_STEP_DIR),+test=loop,FILTER $(BENCH_ALONE) after average)
 
 # Ring node that does not fail a request still waiting to enter the core at a
 # core reset, where the specification asks for error 2. The request is never
@@ -293,3 +298,29 @@ bench-ingress-align-bad-keep:
 	sed -i 's/aligning_q <= 1'"'"'b0;/aligning_q <= 1'"'"'b1;/' $(INGRESS_KEEPS_DIR)/rtl/carrier_ingress.sv
 	@test $$(diff rtl/carrier_ingress.sv $(INGRESS_KEEPS_DIR)/rtl/carrier_ingress.sv | grep -c '^>') = 1
 	$(call ingress_expect_failure,$(INGRESS_KEEPS_DIR),FAIL framing pulse 0 on the last beat in place of beat 0 after a complete instant,(framing pulse 0 on the .*expected 1|missing framing pulse))
+
+# Workload run whose carrier source offers an instant every 36 cycles once
+# the throughput window opens (+carrier_half_rate). The RTL is unchanged. The
+# cadence counts complete instants, so the run must stop at the bench's own
+# cadence check before the starved instants reach the DAC stream.
+CADENCE_DIR = $(abspath $(BENCH_CHECK_DIR)/carrier_half_rate)
+
+.PHONY: bench-cadence-bad
+bench-cadence-bad:
+	@$(call bench_copy,$(CADENCE_DIR))
+	@$(call bench_build,$(CADENCE_DIR))
+	$(call bench_expect_failure,$(CADENCE_DIR),+test=workload +carrier_half_rate,carrier input slower than its cadence)
+
+# Carrier ingress that flags a last beat in place of beat 0 before the first
+# complete instant after a core reset, as release 1.5's did. At three
+# carriers the reset_core run holds beat 1 across a core reset, and the
+# ingress must drop it without carrier_framing.
+HELD_BEAT_DIR = $(abspath $(BENCH_CHECK_DIR)/ingress_flags_held_beat)
+
+.PHONY: bench-held-beat-bad
+bench-held-beat-bad:
+	@$(call bench_copy,$(HELD_BEAT_DIR))
+	sed -i 's/ \&\& !(aligning \&\& s_carrier_tlast);/;/' $(HELD_BEAT_DIR)/rtl/carrier_ingress.sv
+	@test $$(diff rtl/carrier_ingress.sv $(HELD_BEAT_DIR)/rtl/carrier_ingress.sv | grep -c '^>') = 1
+	@$(call bench_build,$(HELD_BEAT_DIR))
+	$(call bench_expect_failure,$(HELD_BEAT_DIR),+test=reset_core,carrier flags after the beat held across the reset)
