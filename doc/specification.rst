@@ -431,6 +431,36 @@ lower and upper adjacent channels, each an inclusive range ``lo..hi`` of bin num
 written, every final bin value is added into the 41-bit sums of the bands that
 contain it. The sums of the last average are readable in the registers.
 
+Three-carrier frequency plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload of the testbench sets the bands below at three carriers. Every
+band lies inside the 512 bins, and no band overlaps the channel of another
+carrier. Carriers 0 and 1 keep the bands of the one-carrier and two-carrier
+workload, so carrier 2 takes the bins above carrier 1's upper band, with a
+narrower channel. Adjacent bands of neighbouring carriers may share bins
+(bin 224 here).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Carrier
+     - Channel
+     - Lower adjacent
+     - Upper adjacent
+   * - 0
+     - 96..160
+     - 32..95
+     - 161..224
+   * - 1
+     - 288..352
+     - 224..287
+     - 353..416
+   * - 2
+     - 448..479
+     - 417..447
+     - 480..511
+
 Loop controller
 ---------------
 
