@@ -38,7 +38,8 @@ Outline
 -------
 
 The die and core were frozen before placement, derived from the first
-three-carrier netlist (84,150 cells) by the method below. The flow settings
+three-carrier netlist with the padded loop controller (84,199 cells; the
+first synthesis gave 84,150) by the method below. The flow settings
 of the floorplan stage hold them as figures, so every rebuild keeps this
 outline.
 
@@ -110,7 +111,7 @@ configuration holds it as a goal (``die_area_um2`` at most 34,344). Release
 
 The floorplan stage still derives the 54% outline from the netlist that it
 reads and reports how far that outline lies from the frozen die. The release
-RTL synthesizes to 82,930 cells, 1,269 fewer than the first netlist, since
+RTL synthesizes to 82,930 cells, 1,269 fewer than the netlist that sized the outline, since
 each carrier path now decodes its own copy of the sample phase, so the
 routed utilization ends below 54%. The stage stops before it places anything
 when the frozen outline can no longer hold the design:

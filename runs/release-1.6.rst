@@ -85,8 +85,9 @@ gives:
 Outline
 -------
 
-The outline was derived from the first three-carrier netlist with release
-1.5's growth of 6.0% and frozen before placement::
+The outline was derived from the three-carrier netlist with the padded loop
+controller (84,199 cells) with release 1.5's growth of 6.0% and frozen before
+placement::
 
     Floorplan: cells 14109.6 um2, macros 2712.0 um2, 54% outline 527 rows of 4258 sites
     Floorplan: derived die 234.252 x 146.610 um (34343.7 um2), frozen die 234.252 x 146.610 um (34343.7 um2)
@@ -94,7 +95,8 @@ The outline was derived from the first three-carrier netlist with release
 The die is 34,343.7 um\ :sup:`2` (release 1.5: 30,011.8), inside the plan's
 expected 32,000 to 34,000 um\ :sup:`2` range by its upper end, and held as a
 goal at most 34,344. Routed utilization is 53.41%, since the release RTL is
-1,220 cells smaller than the netlist that sized the outline.
+1,269 cells smaller than the netlist that sized the outline (84,199 cells,
+after the loop controller's padding).
 
 Region plan and floorplan
 -------------------------
