@@ -305,21 +305,62 @@ Release 1.5 rebuilds from its commit with its routed DEF's digest::
 
     Release 1.5: the rebuilt DEF equals the released one (sha256 3140a56b91cedffacf72a1df3a0342f8edd402de6381465d252366a97a2d48e8)
 
+Release build
+-------------
+
+The release build is a fresh clone beside the locked limits, with ``build/``
+a link to an empty folder outside the checkout, run with a cleared
+environment (``PATH``, an empty ``HOME`` and ``TERM``) on the Makefile's 8
+threads. Releases 1.5 and 1.3 were rebuilt there first with their released
+digests::
+
+    Release 1.5: the rebuilt DEF equals the released one (sha256 3140a56b91cedffacf72a1df3a0342f8edd402de6381465d252366a97a2d48e8)
+    Release 1.3: the rebuilt DEF equals the released one (sha256 f05660293bfa547010e646b8b655dd6c649bb9985082a59823fed31028bfbc1c)
+
+At 83a68d8, ``make signoff SIGNOFF_RECORD=--record`` built ``batis_duc_3c``
+from the empty folder, with a routed DEF byte for byte that of the
+development build, and gave SIGNOFF PASS in 32 minutes::
+
+    PASS  bench        21 of 21 items passed, 104 s
+    PASS  gatesim      24 of 24 items passed, 628 s
+    PASS  mutants      2 of 2 items passed, 857 s
+    SIGNOFF PASS batis_duc_3c: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its own checks passed 18 of 19. ``bench-loop-bad`` failed because that
+commit's check still took carrier 1 as the disabled carrier, which ad4a0cb
+fixed. The figures were committed as the record (8ea094c). At 8ea094c,
+``make release`` in the same clone gave SIGNOFF PASS under the release bars
+in 46 minutes, with the stages up to date and the whole own checks in the
+same run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc_3c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own-checks: 21 passed, 0 failed
+
+The mutant check at three carriers catches 26 of 30 (bar 85%) and 14 of 20 in
+the control draw with 2 proved equivalent (bar 70%), both exactly at their
+bars. Ten mutants survive (testbench guide). The ``reset_core`` run catches
+mutant 23 of this draw, the request FIFO's read flag on a second core reset.
+
 Build time
 ----------
 
 On 8 threads from synthesis, the development build took about 20 s of
 synthesis, 4 minutes to the placed design, 1.5 minutes through the clock
 tree and global route and 3 minutes through detailed routing, the GDS and
-the views. The whole sign-off took 26 minutes and the own checks 25.
+the views. In the release clone the whole build from the empty folder with
+the sign-off command and the own checks took 32 minutes, and the release run
+46 minutes, of which the latency simulation took 18.
 
 What failed or went unchecked
 -----------------------------
 
-* The sign-off was not run on the finished three-carrier bench, so bench,
-  coverage, mutants and the gate-level runs are open.
-* No run with ``--record`` and no release run were made.
+* Ten mutants of the three-carrier draw survive with no better test, and
+  both draws sit exactly at their bars.
 * The causes of release 1.5's rises in register pairs, scan hops and input
   ports were not traced.
 * Lane and ring clock insertion of release 1.5 were not recorded, so those
   rows have no figure to compare with.
+* At one and two carriers only the RTL runs of the bench were made.

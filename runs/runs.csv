@@ -43,3 +43,5 @@ release-1.6-placed-path1-above-lanes,placement,-120.7,-3947.6,-3.9,,,
 release-1.6-placed-lane-for-control,placement,-44.7,-1871.0,6.7,,,
 release-1.6-placed-combiner-guide,placement,-57.2,-1624.8,24.7,,,
 release-1.6-first-route,routed,21.5,0.0,6.6,,0,14649.6
+release-1.6-record,routed,21.5,0.0,6.6,,0,14649.6
+release-1.6-release,routed,21.5,0.0,6.6,,0,14649.6
