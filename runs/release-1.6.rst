@@ -339,6 +339,17 @@ same run::
     SIGNOFF PASS batis_duc_3c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     own-checks: 21 passed, 0 failed
 
+Then ``make release-1.5`` ran release 1.5's own ``make release`` in its
+clone, which rebuilt release 1.3 inside it for its parent-level check, and
+gave SIGNOFF PASS under the release bars in 38 minutes::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc_2c: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    own-checks: 18 passed, 0 failed
+
+The lock reads not applicable there, since its clone lies outside the locked
+limits' folder.
+
 The mutant check at three carriers catches 26 of 30 (bar 85%) and 14 of 20 in
 the control draw with 2 proved equivalent (bar 70%), both exactly at their
 bars. Ten mutants survive (testbench guide). The ``reset_core`` run catches
