@@ -209,7 +209,11 @@ Release into the core
 Each lane's elastic buffer is a 16-entry asynchronous FIFO. Before release, the
 core drops words from the head of each buffer until the head is a multiframe
 start, and keeps it there. If a buffer holds 15 words with a start at its head,
-that start is dropped too, so that the head moves to the next multiframe.
+that start is dropped too, so that the head moves to the next multiframe. The
+buffer of a lane that is out of data state (sync lost, lane resync set, an
+alignment error) is emptied, as a lane reset empties it (section Resets), so a
+link that starts again without a reset never releases a word written before it
+went down.
 
 Release starts at the first LMFC count equal to ``release_delay`` (register
 RELEASE_DELAY, 0 to 287) at which every lane's buffer has a multiframe start at
