@@ -221,7 +221,10 @@ clock-report: clock-report-bad
 	$(call clock_report,$(CLOCK_SKEW_LIMIT),$(CLOCK_INSERTION_LIMIT),$(REPORT_DIR)) 2>&1 \
 	  | tee $(PNR_DIR)/clock_report.log
 
-clock-report-bad: $(FINAL_DB) $(FINAL_SPEF)
+# The check reads the routed design as it stands and never rebuilds it, so
+# that the own checks of an ECO judge the changed design.
+clock-report-bad:
+	@for file in $(FINAL_DB) $(FINAL_SPEF); do test -s $$file || { echo "FAIL: $$file is missing"; exit 1; }; done
 	@echo "Check: the clock report must fail with limits of 1 ps skew and 100 ps insertion"
 	@if $(call clock_report,1,100,$(PNR_DIR)/clock_bad) > $(PNR_DIR)/clock_bad.log 2>&1; then \
 	  echo "FAIL: the clock report passed"; exit 1; fi
@@ -691,7 +694,7 @@ lint-bad:
 # Every own check and the layout check, with a table of results
 # The layout check runs on the placed design as it stands, never rebuilt.
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
-  gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad \
+  clock-report gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad \
   bench-welch-gate-bad bench-welch-bank-gate-bad bench-fifo-gate-bad bench-carrier-gate-bad bench-ring-gate-bad \
   bench-ingress-align-bad bench-cadence-bad bench-held-beat-bad
 
@@ -876,6 +879,8 @@ $(ECO_FACTS): $(ECO_FINAL_DB) flow/report.tcl flow/layout_facts.tcl flow/scan_tr
 	  OUTPUT_DEF=$(ECO_PNR_DIR)/$(TOP).final_report.def OUTPUT_NETLIST=$(ECO_PNR_DIR)/$(TOP).final_report.v \
 	  timeout $(STAGE_TIMEOUT) $(PNR) flow/report.tcl 2>&1 | tee $(ECO_PNR_DIR)/report_final.log
 
+# The clock report reads the changed design here, since the checks'
+# BUILD_DIR moves FINAL_DB and FINAL_SPEF to it.
 own-checks-eco: eco-source
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) \
 	  OWN_CHECKS="$(OWN_CHECKS) $(if $(filter spares,$(ECO_STAGE)),check-touched)"
