@@ -194,10 +194,12 @@ has four fields:
      - write data, read data or error code
 
 A slot with ``ring_in_valid`` low is empty. The node passes every other node's
-words on unchanged. When a request addressed to it arrives, the node takes it
-and sends its oldest waiting reply in that slot, or an empty slot. A waiting
-reply also goes into the first empty slot that reaches the node. Replies leave
-in the order in which their requests were taken. A reply carries the request's
+words on unchanged, and every reply (kind 2 or 3) as well, whatever its node
+field, so a reply that carries this node's number and arrives on ``ring_in``
+leaves unchanged in the next slot. When a request addressed to it arrives, the
+node takes it and sends its oldest waiting reply in that slot, or an empty
+slot. A waiting reply also goes into the first empty slot that reaches the
+node. Replies leave in the order in which their requests were taken. A reply carries the request's
 address, and its data is the read data, or for a write the whole data word of
 the request. A request that the node takes while the core is in reset gets its
 error reply in a later empty slot, never in its own.
@@ -218,6 +220,7 @@ Error codes:
      - the node's request list is full
    * - 2
      - the core is in reset, or was reset after the request was taken
+       (sections Where requests meet and Reset of one domain)
    * - 3
      - the address is not mapped, or the register is read-only
    * - 4
@@ -252,7 +255,9 @@ on writes. RW1C bits are cleared by writing 1.
      - RW
      - 0
      - 0 estimator enable, 1 loop enable, 2 hold, 3 lane resync (while set,
-       every lane stays in code-group hunt), 6:4 carrier enable
+       every lane stays in code-group hunt), 6:4 carrier enable (bit 4 + c
+       for carrier c). The bits of carriers at or above NUM_CARRIERS read as
+       0, and a write to them is accepted and changes nothing.
    * - 0x003
      - STATUS
      - RO
@@ -264,8 +269,9 @@ on writes. RW1C bits are cleared by writing 1.
      - 0
      - 0 carrier_underrun, 1 carrier_framing, 2 dac_overflow, 3
        release_break, 4 sysref_phase, 11:8 lane code error, 15:12
-       lane_align_error, 19:16 lane sync lost, 23:20 lane word dropped
-       while released (STATUS bit 0)
+       lane_align_error, 19:16 lane sync lost (only four consecutive code
+       errors after code-group sync set it, not lane resync or an alignment
+       error), 23:20 lane word dropped while released (STATUS bit 0)
    * - 0x005
      - AVG_COUNT
      - RO
@@ -320,8 +326,9 @@ on writes. RW1C bits are cleared by writing 1.
      - RELEASE_TIME
      - RO
      - 0
-     - 31:0 core cycles from the SYSREF pulse that last set the LMFC to the
-       last release start, saturating
+     - 31:0 ``R + 1 + 288m`` for the last release start at LMFC count
+       ``R``, ``m`` multiframes after SYSREF set the LMFC, saturating
+       (specification, section Release into the core)
    * - 0x100
      - RELEASE_SAMPLE
      - RO
@@ -493,6 +500,13 @@ outcomes where a request meets other activity are fixed as follows.
        unless HOLD is set, and AVG_COUNT shows that a swap came between.
    * - a request that finds the node's list full
      - error reply code 1 in its own slot
+   * - RELEASE_DELAY write while a release runs
+     - a new value breaks the release at the first LMFC count equal to it,
+       because no multiframe start is taken there. The core then aligns
+       again, and the release starts at the new count once every lane's
+       multiframe start lies in the release window there (specification,
+       section Release into the core). A write of the current value changes
+       nothing.
    * - SYSREF again at the current LMFC phase
      - no effect
    * - SYSREF at another phase
@@ -506,8 +520,16 @@ outcomes where a request meets other activity are fixed as follows.
        the FFT
      - the average is abandoned. The idle bank is kept.
    * - a core reset with requests taken and not answered
-     - each is answered with error code 2 in order, then new requests get
-       code 2 until the core is out of reset
+     - each that the node has not answered when it sees the reset is
+       answered with error code 2 in order, and so is every new request
+       until the crossings run again (section Reset of one domain). The node
+       sees the reset at the second ring edge after the core's first edge in
+       reset, so a reply that is already in the reply crossing can still leave as a
+       plain reply up to the third ring edge after ``core_rst_n`` falls (the
+       fourth when the first stage of the node's synchronizer resolves
+       late). A request answered with code 2 may have been executed before
+       the reset, if its reply had not left the node. A core reset keeps the
+       window, so write again every WINDOW word whose write got code 2.
    * - RW1C write to FLAGS in the cycle in which a new event of a bit it
        clears arrives
      - the event wins and the bit stays set. The write clears every other
@@ -519,7 +541,31 @@ Reset of one domain
 -------------------
 
 The outcome of each domain's reset is in the specification, section Resets. A
-port never accepts a transfer while the logic behind it is in reset, and an
-access in the first cycle after a reset ends is handled normally: the first
-carrier beat is accepted once ``s_carrier_tready`` rises, and the first ring
-request after ``ring_rst_n`` rises is taken by the node.
+port never accepts a transfer while the logic behind it is in reset. An access
+in the first cycle after a reset ends is handled as follows: the first carrier
+beat is accepted once ``s_carrier_tready`` rises, the first ring request after
+``ring_rst_n`` rises is taken by the node and answered, and a ring request
+just after ``core_rst_n`` rises gets code 2 while the crossings' reset
+handshake runs.
+
+The node answers with code 2 until it sees, through its own synchronizers,
+that the core side of both ring crossings has dropped its reset flag. The core
+side drops it at the third core edge after ``core_rst_n`` rises (the fourth
+when the core's reset synchronizer resolves late), or once it has seen the
+node acknowledge the reset if that comes later. Counting the first ring
+edge after a change of ``core_rst_n`` as edge 1, a request that the node takes
+on ring edge 1 or 2 after the rise always gets code 2, and one taken on edge 3
+gets either reply, depending on the phases of the clocks. After a short reset
+the acknowledge can come after the rise, and code 2 can then go on up to
+ring edge 6 after ``core_rst_n`` fell. Each first stage of the node's
+synchronizers that resolves late adds one edge, so code 2 is possible up to
+edge 4 after the rise or edge 8 after the fall, whichever is later. Every
+request that the node takes after both is handled normally.
+
+These bounds follow from the RTL at commit bb3f8f0. A zero-delay simulation of
+its ring node, both ring crossings, reset synchronizers and register file was
+run outside the testbench at random clock phases, with 12,000 requests after
+core resets of 3.7 to 200 ns and 12,000 WINDOW writes around core resets. It
+gave edges 3 and 6 for code 2 and edge 3 for the last plain reply after the
+fall. With each status synchronizer of the crossings one stage longer, as a
+late resolution makes it, it gave edges 4, 8 and 4.

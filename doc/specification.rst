@@ -89,13 +89,15 @@ Carrier path
 ------------
 
 Each carrier path contains a channel filter, a 3x interpolator, an NCO mixer
-and a gain, in that order. The filter choice, gain and NCO frequency of a path
-are taken into the path at a sample instant, so a change never splits a
-sample. Settings taken at the instant of input ``x[n]`` apply to that sample
-all the way down the pipeline: the filter set forms ``y[n]``, and the gain and
-frequency serve outputs ``3n`` to ``3n+2``. A disabled path holds its delay
-lines and NCO phase, adds zero to the composite samples of that time and
-resumes from its state when enabled again. Its clock is gated while disabled.
+and a gain, in that order. The filter choice, gain and NCO frequency of a path,
+and its enable bit in CONTROL (bits 6:4), are taken into the path at a sample
+instant, so a change never splits a sample. Settings taken at the instant of
+input ``x[n]`` apply to that sample all the way down the pipeline: the enable
+decides whether the path takes ``x[n]`` and adds outputs ``3n`` to ``3n+2`` to
+the composite, the filter set forms ``y[n]``, and the gain and frequency serve
+those outputs. A disabled path holds its delay lines and NCO phase, adds zero
+to the composite samples of that time and resumes from its state when enabled
+again. Its clock is gated while disabled.
 A starved instant gives every enabled path a zero input, and its delay lines
 and NCO advance as usual.
 
@@ -105,19 +107,142 @@ Channel filter
 The filter is a 31-tap symmetric FIR at 61.44 MS/s with one of four fixed
 coefficient sets (0 the widest, 3 the sharpest). Coefficients are 16-bit Q1.15
 with a DC gain of exactly 32768, and only the 16 unique taps ``h[0..15]`` are
-stored (``h[30-k] = h[k]``). The tables are in ``model/tables.py`` and
-``rtl/duc_tables_pkg.sv``. For input ``x[n]`` (zero before the first sample),
+stored (``h[30-k] = h[k]``). For input ``x[n]`` (zero before the first sample),
 each of I and Q is::
 
     y[n] = sat16(round15(sum(h[k] * x[n-k] for k in 0..30)))
+
+The table gives the unique taps of each set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``k``
+     - ``h[k]``, set 0
+     - ``h[k]``, set 1
+     - ``h[k]``, set 2
+     - ``h[k]``, set 3
+   * - 0
+     - 115
+     - -21
+     - -3
+     - 1
+   * - 1
+     - -74
+     - -46
+     - 10
+     - 7
+   * - 2
+     - -268
+     - 18
+     - 45
+     - 2
+   * - 3
+     - -44
+     - 153
+     - 36
+     - -36
+   * - 4
+     - 424
+     - 127
+     - -87
+     - -86
+   * - 5
+     - 340
+     - -201
+     - -230
+     - -49
+   * - 6
+     - -462
+     - -466
+     - -115
+     - 161
+   * - 7
+     - -820
+     - -83
+     - 358
+     - 414
+   * - 8
+     - 212
+     - 783
+     - 723
+     - 321
+   * - 9
+     - 1422
+     - 925
+     - 231
+     - -397
+   * - 10
+     - 562
+     - -500
+     - -1128
+     - -1344
+   * - 11
+     - -2020
+     - -2215
+     - -1953
+     - -1362
+   * - 12
+     - -2417
+     - -1353
+     - -338
+     - 652
+   * - 13
+     - 2462
+     - 3431
+     - 4089
+     - 4536
+   * - 14
+     - 10061
+     - 9605
+     - 9095
+     - 8485
+   * - 15
+     - 13782
+     - 12454
+     - 11302
+     - 10158
 
 Interpolator
 ~~~~~~~~~~~~
 
 The interpolator raises the rate by 3 with an 18-tap polyphase prototype
-``g[0..17]`` (each phase sums to 32768)::
+``g[0..17]``. The prototype is symmetric (``g[17-k] = g[k]``), and each of
+its three phases (the columns below) sums to 32768::
 
     z[3n+p] = sat16(round15(sum(g[3j+p] * y[n-j] for j in 0..5)))   p = 0, 1, 2
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``j``
+     - ``g[3j]``
+     - ``g[3j+1]``
+     - ``g[3j+2]``
+   * - 0
+     - 163
+     - 776
+     - 743
+   * - 1
+     - -1278
+     - -4151
+     - -3295
+   * - 2
+     - 5368
+     - 19759
+     - 31067
+   * - 3
+     - 31067
+     - 19759
+     - 5368
+   * - 4
+     - -3295
+     - -4151
+     - -1278
+   * - 5
+     - 743
+     - 776
+     - 163
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -181,14 +306,18 @@ lane's sticky error flag. The link starts in three steps:
 1. Code-group sync. The lane hunts for K28.5. Four consecutive K28.5 symbols
    give code-group sync. Four consecutive code errors lose it, and the lane
    hunts again. Code errors are counted only while the lane has code-group
-   sync.
+   sync. While the lane hunts, a K28.5 of the wrong running disparity is taken
+   as a K28.5 and counts toward the four, and any other symbol starts the
+   count again.
 2. Initial alignment. After sync, the first symbol that is not K28.5 must be
-   K28.0 at symbol 0 of a word. It starts the first of four alignment
-   multiframes, each of 32 words with K28.0 as its first octet and K28.3 as its
-   last. The lane sets its multiframe word counter (0 to 31) at that K28.0. A
-   K28.0 or K28.3 in another position sets the sticky ``lane_align_error``
-   flag and the lane hunts again. Other octets of the alignment multiframes
-   carry no meaning and are not checked.
+   K28.0 at symbol 0 of a word. Any other symbol there, K28.0 at symbol 1 to 3
+   included, sets the sticky ``lane_align_error`` flag and the lane hunts
+   again. The K28.0 starts the first of four alignment multiframes, each of 32
+   words with K28.0 as its first octet and K28.3 as its last. The lane sets its
+   multiframe word counter (0 to 31) at that K28.0. A K28.0 or K28.3 that is
+   missing from its place, or that stands in another position, sets the sticky
+   ``lane_align_error`` flag and the lane hunts again. Other octets of the
+   alignment multiframes carry no meaning and are not checked.
 3. Data. Words after the fourth alignment multiframe carry samples. The lane
    writes every data word into its elastic buffer with a flag that marks word 0
    of each multiframe (the multiframe start) and a flag for a code error in the
@@ -222,23 +351,69 @@ from that count, and the four samples of a slot (lanes 0 to 3) enter the core
 on four consecutive cycles. Because the release point is fixed to the LMFC and
 the transmitter is aligned to the same SYSREF, the latency from the
 transmitter's send time to the release is identical after every reset, for any
-lane phases and lane skew up to the depth of the buffers. With 16-word buffers
-and the crossing's pointer delay, RELEASE_DELAY must lie 66 to 141 cycles after
-the LMFC count at which the transmitter sends a multiframe start, and the lanes
-then tolerate up to about 11 lane cycles of skew, against the 3 that the
-statement of work asks for.
+lane phases and for lane skew inside the release window below.
+
+The window follows from the delays of the lane and of the buffer. For one
+lane, let ``D`` be the number of core cycles from the start of the LMFC count
+at which the transmitter sends a multiframe start to the start of LMFC count
+``release_delay``, and let the lane clock edge that drives the start onto
+``laneK_data`` come ``f`` cycles after the start of the send count
+(``0 <= f < 9``). The lane writes the start into its buffer three lane cycles
+after that edge, and the core sees it at the buffer head through the
+three-stage pointer synchronizer and its head register, so the start can be
+released at a count with ``D`` of at least ``30 + floor(f)``. The later words
+of the multiframe follow every 9 cycles, so at the count the start lies
+``1 + floor((D - 30 - floor(f)) / 9)`` words deep. The lane side sees the
+takes through its own three-stage synchronizer, three to four lane cycles
+late, so from ``D = 143 + floor(f)`` it finds the buffer full at a write
+during the release and refuses the word. The outcome at the count for each
+lane is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``D`` (core cycles)
+     - Outcome
+   * - below ``30 + floor(f)``
+     - The start has not reached the buffer head, and no release starts at
+       this count.
+   * - ``30 + floor(f)`` to ``142 + floor(f)``
+     - The release starts with the buffer 1 to 13 words deep, and the lane
+       refuses no word.
+   * - ``143 + floor(f)`` to ``155 + floor(f)``
+     - The release starts with the buffer 13 or 14 words deep, and the lane
+       refuses words during it. That sets the lane's bit of FLAGS 23:20 and breaks the
+       release at a later count (section Lane words dropped).
+   * - ``156 + floor(f)`` and more
+     - The buffer has reached 15 words before the count and dropped the
+       start, and no release starts.
+
+For any lane phase, a release therefore starts and runs without loss when
+``release_delay`` lies 38 to 142 cycles after the send count of every lane's
+multiframe start. This window is 104 cycles wide, so the lanes tolerate up to
+11 lane cycles of skew, against the 3 that the statement of work asks for.
+These bounds follow from the RTL at commit bb3f8f0. A zero-delay simulation
+of its lane receivers, lane buffers and lane alignment, run outside the
+testbench for every ``D`` from 20 to 170 at 36 lane phases, and for SYSREF
+re-phases to every ``D`` from 20 to 287 at 9 lane phases, gave the same
+bounds.
 
 After a core reset no release starts before the first SYSREF pulse has set
-the LMFC. To make the latency observable, the core counts cycles from the
-SYSREF pulse that last set the LMFC, and captures that count (RELEASE_TIME)
-and the first released sample of lane 0 (RELEASE_SAMPLE) at every release
-start. A transmitter
-that marks each multiframe in its first sample can then compute the latency of
-every alignment.
+the LMFC. To make the latency observable, the core captures a cycle count
+(RELEASE_TIME) and the first released sample of lane 0 (RELEASE_SAMPLE) at
+every release start. RELEASE_TIME counts core cycles from the cycle in which
+``sysref`` is high, for the pulse that last set or re-phased the LMFC, to the
+cycle of the LMFC count ``release_delay`` at which the release starts. A
+release at LMFC count ``R``, ``m`` multiframes after that pulse set the LMFC,
+therefore reads ``R + 1 + 288m``. A pulse at the current phase does not restart
+the count, and the count saturates at 2**32 - 1. A transmitter that marks each
+multiframe in its first sample can then compute the latency of every
+alignment.
 
 The release stops (a release break) when a lane buffer is empty at a take, when
 the word taken at LMFC count ``release_delay`` is not a multiframe start on
-every lane, when a lane leaves data state, when a lane or the core side of a
+every lane, when that count comes between two takes (after RELEASE_DELAY has
+changed), when a lane leaves data state, when a lane or the core side of a
 buffer is in reset, or when SYSREF re-phases the LMFC. A break sets the sticky
 ``release_break`` flag, clears the released status, and the core aligns again
 as above.
@@ -279,7 +454,9 @@ periods. Words that the core discards from a buffer head while it aligns
    * - Case
      - Bits of FLAGS 23:20 that are set
    * - A lane's buffer is full during a release, for example because the lane
-       runs faster than the takes
+       runs faster than the takes, or because its ``D`` lies
+       ``143 + floor(f)`` to ``155 + floor(f)`` cycles (section Release into
+       the core)
      - That lane's bit. The lost word shifts the lane's later words by one
        place, so the release breaks at the first take at LMFC count
        ``release_delay`` after the lost word's place has reached the buffer
@@ -301,24 +478,31 @@ periods. Words that the core discards from a buffer head while it aligns
      - None. FLAGS are held at 0 through the reset, and ``released`` stays 0
        until the release starts again, so no word refused around the reset
        sets a flag.
-   * - SYSREF re-phase whose new LMFC count ``release_delay`` finds the
-       multiframe starts of the old phase less than 13 words deep, not yet at
-       the buffer heads, or dropped from full buffers
-     - None
-   * - SYSREF re-phase whose new LMFC count ``release_delay`` finds the
-       multiframe starts of the old phase 13 to 15 words deep
-     - The bit of every lane whose buffer is 13 words deep or more, with
+   * - SYSREF re-phase with every lane's ``D`` at the new count
+       ``30 + floor(f)`` to ``142 + floor(f)``
+     - None. The release starts again on the old-phase starts.
+   * - SYSREF re-phase with every lane's ``D`` at the new count
+       ``30 + floor(f)`` to ``155 + floor(f)``, and some lanes'
+       ``143 + floor(f)`` or more
+     - The bit of every lane whose ``D`` is ``143 + floor(f)`` or more, with
        ``sysref_phase``
+   * - SYSREF re-phase with some lane's ``D`` at the new count below
+       ``30 + floor(f)``, or ``156 + floor(f)`` or more
+     - None. No release starts on the old-phase starts.
 
 One case sets the flags of lanes with healthy links. After a SYSREF re-phase
 the transmitter keeps sending its multiframe starts in the old phase until it
-follows the new one. If the first LMFC count ``release_delay`` of the new phase
-finds those starts at the buffer heads 13 to 15 words deep, the release starts
-again on nearly full buffers, and every lane whose buffer is that deep refuses
-words while ``released`` is 1. These words are lost from a running release, so
-their flags are set, and ``sysref_phase`` gives the cause. A release starts
-only while every buffer holds fewer than 15 words, so with lane skew the
-buffers of the lanes that arrive last can stay shallower and lose nothing.
+follows the new one. Each lane's ``D`` and ``f`` are then counted, as in
+section Release into the core, from the LMFC count of the old phase at which
+the transmitter sends a multiframe start to the new LMFC count
+``release_delay``. If every lane's start is at its buffer head at that count
+and some lanes' ``D`` lies ``143 + floor(f)`` to ``155 + floor(f)`` cycles, the
+release starts again on nearly full buffers, and those lanes refuse words
+while ``released`` is 1. These words are lost from a running release, so their
+flags are set, and ``sysref_phase`` gives the cause. For any lane phase, a
+lane whose ``D`` is 151 to 155 cycles at such a restart sets its bit, and one
+whose ``D`` is 38 to 142 cycles never does. With lane skew the lanes whose starts are sent last have the smallest ``D`` and
+can lose nothing.
 
 In release 1.2 every refused word set the flag, also while no release ran, so
 a release break set the flags of the lanes that kept running as well. In
@@ -334,10 +518,11 @@ other count re-phases the LMFC, sets the sticky ``sysref_phase`` flag and, if
 a release is running, causes a release break. Note that after a re-phase the
 release normally starts again only once the transmitter sends its multiframe
 starts in the new phase, so that they reach the buffer heads inside the release
-window. It also starts again on the old-phase starts if the new LMFC count
-``release_delay`` finds them at the buffer heads before the buffers are full,
-and section Lane words dropped gives the outcome when the buffers are nearly
-full. RELEASE_TIME counts from the cycle in which the LMFC is set to 0.
+window. It also starts again on the old-phase starts if every lane's ``D`` at
+the new LMFC count ``release_delay`` lies ``30 + floor(f)`` to
+``155 + floor(f)`` cycles (section Release into the core), and section Lane
+words dropped gives the outcome when the buffers are nearly full. A pulse that sets or re-phases the LMFC restarts the count of
+RELEASE_TIME (section Release into the core).
 
 Welch estimator
 ---------------
@@ -516,9 +701,14 @@ every reset.
    * - ``core_rst_n``
      - Registers, counters and sticky flags of the core return to their reset
        values, and every carrier path and the estimator restart. The ring
-       node answers every request that it took and has not answered, and every
-       new one, with an error reply in order until the core is out of reset.
-       Lane words are dropped until release starts again. The SRAM contents
+       node answers every request that it took and has not answered when it
+       sees the reset, and every new one, with an error reply (code 2) in
+       order until it sees the core side of both ring crossings run again.
+       That is up to the third ring edge after ``core_rst_n`` rises, or the
+       sixth after it fell if that is later, and up to the fourth or the
+       eighth when the node's synchronizers resolve late (interface guide,
+       sections Where requests meet and Reset of one domain). Lane words are
+       dropped until release starts again. The SRAM contents
        (window and banks) are kept.
    * - ``laneK_rst_n``
      - Lane K returns to code-group hunt and its buffer is emptied. Data

@@ -1,5 +1,6 @@
 # Reference model self-checks
 import unittest
+from pathlib import Path
 from unittest import mock
 
 import numpy as np
@@ -8,8 +9,63 @@ from model import batis_model as model
 from model import tables
 
 
+SPECIFICATION = Path(__file__).resolve().parent.parent / "doc" / "specification.rst"
+
+
 def say(text):
     print(f"  {text}", flush=True)
+
+
+def section_tables(text, title):
+    # Rows of each list-table in one section, cells as text
+    lines = text.splitlines()
+
+    def heading(index):
+        underline = lines[index + 1] if index + 1 < len(lines) else ""
+        return bool(lines[index]) and len(underline) >= 3 and len(set(underline)) == 1 and underline[0] in "=-~"
+
+    start = next((index for index in range(len(lines)) if lines[index] == title and heading(index)), None)
+    if start is None:
+        return []
+    found = []
+    inside = False
+    for index in range(start + 2, len(lines)):
+        if heading(index):
+            break
+        line = lines[index]
+        stripped = line.strip()
+        if line.startswith(".. list-table::"):
+            found.append([])
+            inside = True
+        elif inside and stripped.startswith("* - "):
+            found[-1].append([stripped[4:]])
+        elif inside and stripped.startswith("- ") and found[-1]:
+            found[-1][-1].append(stripped[2:])
+        elif inside and stripped and not line.startswith(" "):
+            inside = False
+    return found
+
+
+def coefficient_mismatches(text):
+    # Compare the specification's coefficient tables with the model's
+    problems = []
+    filters = section_tables(text, "Channel filter")
+    rows = filters[0][1:] if filters else []
+    if len(rows) != 16:
+        problems.append(f"channel filter table has {len(rows)} rows, 16 expected")
+    for k, row in enumerate(rows):
+        expected = [tables.CHANNEL_FILTERS[n][k] for n in range(4)]
+        if [int(cell) for cell in row] != [k] + expected:
+            problems.append(f"h[{k}] row {row}, model {expected}")
+    interpolator = section_tables(text, "Interpolator")
+    rows = interpolator[0][1:] if interpolator else []
+    if len(rows) != 6:
+        problems.append(f"interpolator table has {len(rows)} rows, 6 expected")
+    for j, row in enumerate(rows):
+        expected = tables.INTERP_PROTOTYPE[3 * j:3 * j + 3]
+        if [int(cell) for cell in row] != [j] + expected:
+            problems.append(f"g[{3 * j}..{3 * j + 2}] row {row}, model {expected}")
+    return problems
 
 
 def rnd(value):
@@ -117,6 +173,27 @@ class ChannelFilter(unittest.TestCase):
         self.assertEqual(y_mixed[:20].tolist(), y_0[:20].tolist())
         self.assertEqual(y_mixed[20:].tolist(), y_3[20:].tolist())
         say("a filter change at instant 20 applies to output 20 and later, whole history")
+
+
+class CoefficientTables(unittest.TestCase):
+    def test_specification_tables_match_the_model(self):
+        problems = coefficient_mismatches(SPECIFICATION.read_text())
+        say(f"specification, Channel filter and Interpolator: {len(problems)} values differ from model.tables")
+        self.assertEqual(problems, [])
+
+    def test_table_check_rejects_a_wrong_value(self):
+        text = SPECIFICATION.read_text()
+        wrong = text.replace("     - 13782\n", "     - 13783\n", 1)
+        self.assertNotEqual(wrong, text, "h[15] of set 0 not found in the specification")
+        problems = coefficient_mismatches(wrong)
+        say(f"h[15] of set 0 changed in the text: {problems}")
+        self.assertEqual(len(problems), 1)
+
+    def test_prototype_is_symmetric(self):
+        g = tables.INTERP_PROTOTYPE
+        self.assertEqual([g[17 - k] for k in range(18)], g)
+        self.assertEqual([sum(g[p::3]) for p in range(3)], [32768] * 3)
+        say("g[17-k] = g[k], and each phase sums to 32768")
 
 
 class Interpolator(unittest.TestCase):
@@ -547,6 +624,13 @@ class Lanes(unittest.TestCase):
         self.assertEqual((octet, control, error), (0x00, False, True))
         self.assertEqual(model.decode_8b10b(0, -1)[0], None)
         say("a symbol of the other disparity decodes with a code error")
+
+    def test_k28_5_of_the_wrong_disparity_keeps_its_value(self):
+        symbol, _ = model.encode_8b10b(model.K28_5, True, -1)
+        octet, control, disparity, error = model.decode_8b10b(symbol, 1)
+        self.assertEqual((octet, control, error), (model.K28_5, True, True))
+        self.assertEqual(disparity, model.decode_8b10b(symbol, -1)[2])
+        say("K28.5 of the wrong disparity: K28.5 with a code error, disparity from its sub-blocks")
 
     def test_lane_round_trip_and_marker(self):
         rng = np.random.default_rng(11)
