@@ -234,6 +234,9 @@ foreach inst $word_gates {
 }
 puts "Clock tree: $flat_buffers buffers under $flat_gates storage word gates removed"
 
+# Balance the test clock's lane and ring branches
+source [file join [file dirname [info script]] test_clock_balance.tcl]
+
 # Order the scan chains by clock leaf
 source [file join [file dirname [info script]] scan_order.tcl]
 
