@@ -469,14 +469,6 @@ during a release therefore always returns the bit. One that the node takes
 request ahead of it, never does. Between these points either outcome is
 correct.
 
-These counts follow from the RTL of release 1.1. A zero-delay simulation of
-its lane receiver, lane buffer, status synchronizer, register file, ring node
-and ring crossings, run outside the testbench at several lane and ring
-phases, gave the same counts. It has no late synchronizer resolution, so the
-extra cycle is not simulated. Release 1.3 adds only the sampling of
-``released`` at core edge 3. In release 1.2 an event set its bit whether or
-not a release ran, and in release 1.0 a refused word set no flag.
-
 Where requests meet
 -------------------
 
@@ -561,11 +553,3 @@ ring edge 6 after ``core_rst_n`` fell. Each first stage of the node's
 synchronizers that resolves late adds one edge, so code 2 is possible up to
 edge 4 after the rise or edge 8 after the fall, whichever is later. Every
 request that the node takes after both is handled normally.
-
-These bounds follow from the RTL at commit bb3f8f0. A zero-delay simulation of
-its ring node, both ring crossings, reset synchronizers and register file was
-run outside the testbench at random clock phases, with 12,000 requests after
-core resets of 3.7 to 200 ns and 12,000 WINDOW writes around core resets. It
-gave edges 3 and 6 for code 2 and edge 3 for the last plain reply after the
-fall. With each status synchronizer of the crossings one stage longer, as a
-late resolution makes it, it gave edges 4, 8 and 4.

@@ -366,8 +366,19 @@ of the multiframe follow every 9 cycles, so at the count the start lies
 ``1 + floor((D - 30 - floor(f)) / 9)`` words deep. The lane side sees the
 takes through its own three-stage synchronizer, three to four lane cycles
 late, so from ``D = 143 + floor(f)`` it finds the buffer full at a write
-during the release and refuses the word. The outcome at the count for each
-lane is:
+during the release and refuses the word.
+
+Each pointer synchronizer can also resolve late and take the pointer one edge
+of its own clock later. When the core side's write pointer synchronizer
+resolves late, the core sees the start and every later word one core cycle
+later. The lowest ``D`` then becomes ``31 + floor(f)``, and the start is
+dropped from a full buffer only from ``157 + floor(f)``. When the lane side's
+read pointer synchronizer resolves late, the lane sees the takes one lane
+cycle (9 core cycles) later, so it refuses words from ``D = 134 + floor(f)``.
+The other synchronizers of the lane and of its buffer move none of these
+bounds. Because the latency must be identical after every reset, the window
+must hold for either resolution, and the table gives both outcomes where they
+differ. The outcome at the count for each lane is:
 
 .. list-table::
    :header-rows: 1
@@ -377,26 +388,35 @@ lane is:
    * - below ``30 + floor(f)``
      - The start has not reached the buffer head, and no release starts at
        this count.
-   * - ``30 + floor(f)`` to ``142 + floor(f)``
-     - The release starts with the buffer 1 to 13 words deep, and the lane
+   * - ``30 + floor(f)``
+     - Either outcome can occur. The release starts with the buffer 1 word
+       deep and the lane refuses no word, or, when the write pointer
+       synchronizer resolves late, no release starts at this count.
+   * - ``31 + floor(f)`` to ``133 + floor(f)``
+     - The release starts with the buffer 1 to 12 words deep, and the lane
        refuses no word.
+   * - ``134 + floor(f)`` to ``142 + floor(f)``
+     - The release starts with the buffer 12 or 13 words deep. Either outcome
+       can occur. The lane refuses no word, or, when the read pointer
+       synchronizer resolves late, it refuses words as in the next row.
    * - ``143 + floor(f)`` to ``155 + floor(f)``
      - The release starts with the buffer 13 or 14 words deep, and the lane
-       refuses words during it. That sets the lane's bit of FLAGS 23:20 and breaks the
-       release at a later count (section Lane words dropped).
-   * - ``156 + floor(f)`` and more
+       refuses words during it. That sets the lane's bit of FLAGS 23:20 and
+       breaks the release at a later count (section Lane words dropped).
+   * - ``156 + floor(f)``
+     - Either outcome can occur. The buffer has reached 15 words before the
+       count and dropped the start, and no release starts, or, when the
+       write pointer synchronizer resolves late, the release starts and the
+       lane refuses words as in the row above.
+   * - ``157 + floor(f)`` and more
      - The buffer has reached 15 words before the count and dropped the
        start, and no release starts.
 
-For any lane phase, a release therefore starts and runs without loss when
-``release_delay`` lies 38 to 142 cycles after the send count of every lane's
-multiframe start. This window is 104 cycles wide, so the lanes tolerate up to
-11 lane cycles of skew, against the 3 that the statement of work asks for.
-These bounds follow from the RTL at commit bb3f8f0. A zero-delay simulation
-of its lane receivers, lane buffers and lane alignment, run outside the
-testbench for every ``D`` from 20 to 170 at 36 lane phases, and for SYSREF
-re-phases to every ``D`` from 20 to 287 at 9 lane phases, gave the same
-bounds.
+For any lane phase and either resolution, a release therefore starts and
+runs without loss when ``release_delay`` lies 39 to 133 cycles after the send
+count of every lane's multiframe start. This window is 94 cycles wide, so the
+lanes tolerate up to 10 lane cycles of skew, against the 3 that the statement
+of work asks for.
 
 After a core reset no release starts before the first SYSREF pulse has set
 the LMFC. To make the latency observable, the core captures a cycle count
@@ -455,13 +475,14 @@ periods. Words that the core discards from a buffer head while it aligns
      - Bits of FLAGS 23:20 that are set
    * - A lane's buffer is full during a release, for example because the lane
        runs faster than the takes, or because its ``D`` lies
-       ``143 + floor(f)`` to ``155 + floor(f)`` cycles (section Release into
-       the core)
+       ``143 + floor(f)`` to ``155 + floor(f)`` cycles, or ``134 + floor(f)``
+       to ``156 + floor(f)`` when a pointer synchronizer resolves late
+       (section Release into the core)
      - That lane's bit. The lost word shifts the lane's later words by one
        place, so the release breaks at the first take at LMFC count
        ``release_delay`` after the lost word's place has reached the buffer
-       head. That place is 13 to 16 words deep when the word is refused, so
-       the break comes at least 13 takes (117 cycles) after the event, which
+       head. That place is 12 to 16 words deep when the word is refused, so
+       the break comes at least 12 takes (108 cycles) after the event, which
        reaches the register file within 4 cycles. The other lanes' words
        refused during the realignment set no flag.
    * - A buffer is empty at a take (a lane clock stopped or slow)
@@ -479,15 +500,24 @@ periods. Words that the core discards from a buffer head while it aligns
        until the release starts again, so no word refused around the reset
        sets a flag.
    * - SYSREF re-phase with every lane's ``D`` at the new count
-       ``30 + floor(f)`` to ``142 + floor(f)``
+       ``31 + floor(f)`` to ``133 + floor(f)``
      - None. The release starts again on the old-phase starts.
    * - SYSREF re-phase with every lane's ``D`` at the new count
-       ``30 + floor(f)`` to ``155 + floor(f)``, and some lanes'
-       ``143 + floor(f)`` or more
+       ``31 + floor(f)`` to ``155 + floor(f)``, and some lanes'
+       ``134 + floor(f)`` or more
      - The bit of every lane whose ``D`` is ``143 + floor(f)`` or more, with
-       ``sysref_phase``
+       ``sysref_phase``. For a lane whose ``D`` is ``134 + floor(f)`` to
+       ``142 + floor(f)`` either outcome can occur, and its bit is set only
+       when its read pointer synchronizer resolves late.
+   * - SYSREF re-phase with every lane's ``D`` at the new count
+       ``30 + floor(f)`` to ``156 + floor(f)``, and some lane's
+       ``30 + floor(f)`` or ``156 + floor(f)``
+     - Either outcome can occur, depending on how that lane's write pointer
+       synchronizer resolves. No release starts on the old-phase starts and
+       no bit is set, or the release starts again as in the two rows above,
+       and a lane whose ``D`` is ``156 + floor(f)`` sets its bit.
    * - SYSREF re-phase with some lane's ``D`` at the new count below
-       ``30 + floor(f)``, or ``156 + floor(f)`` or more
+       ``30 + floor(f)``, or ``157 + floor(f)`` or more
      - None. No release starts on the old-phase starts.
 
 One case sets the flags of lanes with healthy links. After a SYSREF re-phase
@@ -496,13 +526,15 @@ follows the new one. Each lane's ``D`` and ``f`` are then counted, as in
 section Release into the core, from the LMFC count of the old phase at which
 the transmitter sends a multiframe start to the new LMFC count
 ``release_delay``. If every lane's start is at its buffer head at that count
-and some lanes' ``D`` lies ``143 + floor(f)`` to ``155 + floor(f)`` cycles, the
-release starts again on nearly full buffers, and those lanes refuse words
-while ``released`` is 1. These words are lost from a running release, so their
-flags are set, and ``sysref_phase`` gives the cause. For any lane phase, a
-lane whose ``D`` is 151 to 155 cycles at such a restart sets its bit, and one
-whose ``D`` is 38 to 142 cycles never does. With lane skew the lanes whose starts are sent last have the smallest ``D`` and
-can lose nothing.
+and some lanes' ``D`` lies ``134 + floor(f)`` to ``156 + floor(f)`` cycles, the
+release can start again on nearly full buffers, and those lanes can refuse
+words while ``released`` is 1 (from ``143 + floor(f)`` to ``155 + floor(f)``
+they always do). These words are lost from a running release, so their flags
+are set, and ``sysref_phase`` gives the cause. For any lane phase and either
+resolution, a lane whose ``D`` is 151 to 155 cycles at such a restart sets its
+bit, and one whose ``D`` is 39 to 133 cycles never does. With lane skew the
+lanes whose starts are sent last have the smallest ``D`` and can lose
+nothing.
 
 In release 1.2 every refused word set the flag, also while no release ran, so
 a release break set the flags of the lanes that kept running as well. In
@@ -519,10 +551,13 @@ a release is running, causes a release break. Note that after a re-phase the
 release normally starts again only once the transmitter sends its multiframe
 starts in the new phase, so that they reach the buffer heads inside the release
 window. It also starts again on the old-phase starts if every lane's ``D`` at
-the new LMFC count ``release_delay`` lies ``30 + floor(f)`` to
-``155 + floor(f)`` cycles (section Release into the core), and section Lane
-words dropped gives the outcome when the buffers are nearly full. A pulse that sets or re-phases the LMFC restarts the count of
-RELEASE_TIME (section Release into the core).
+the new LMFC count ``release_delay`` lies ``31 + floor(f)`` to
+``155 + floor(f)`` cycles (section Release into the core). If some lane's
+``D`` is ``30 + floor(f)`` or ``156 + floor(f)`` and the others lie inside
+that band, either outcome can occur, depending on how that lane's write
+pointer synchronizer resolves. Section Lane words dropped gives the outcome
+when the buffers are nearly full. A pulse that sets or re-phases the LMFC
+restarts the count of RELEASE_TIME (section Release into the core).
 
 Welch estimator
 ---------------
