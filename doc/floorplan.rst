@@ -471,8 +471,23 @@ clock report on the routed design gives these figures at SS:
      - 219.0
      - 41.0
 
-Every domain stays within 80 ps of skew and 350 ps of insertion. Clock
-buffers, muxes and gates are LVT.
+The tree builder delays ``test_clk`` into the lane and ring muxes so that
+their short trees end with the core's, but that balance is not stable: in
+release 1.7 a netlist one gate larger than release 1.6's put lane 3 22 ps
+after the latest core register, and shift-mode skew reached 86.0 ps after
+routing. The clock tree stage therefore balances those branches itself once
+the tree is built and edited. It measures, in shift mode at SS with estimated
+wires, the earliest and latest arrival below each mux, and moves the test
+input of each lane and ring mux to the net of the test clock tree above it
+whose arrival brings the middle of that domain's range nearest the middle of
+the core's. Buffers left without loads are removed, and the stage stops if
+the core mux is not driven by the test clock's root buffer. The stage log
+gives the ranges before and after (``Clock balance:`` lines in
+``7_clock_tree.log``).
+
+Every domain stays within 80 ps of skew and 350 ps of insertion, and the
+clock report that checks it is one of the own checks of every sign-off run.
+Clock buffers, muxes and gates are LVT.
 
 Spare cells
 -----------
