@@ -324,3 +324,19 @@ bench-held-beat-bad:
 	@test $$(diff rtl/carrier_ingress.sv $(HELD_BEAT_DIR)/rtl/carrier_ingress.sv | grep -c '^>') = 1
 	@$(call bench_build,$(HELD_BEAT_DIR))
 	$(call bench_expect_failure,$(HELD_BEAT_DIR),+test=reset_core,carrier flags after the beat held across the reset)
+
+# Lane alignment that keeps the buffer of a lane out of data state, as in
+# release 1.6. A link that comes back without a lane reset then finds a
+# multiframe start of the old link at the buffer head, and the lane error
+# run must stop at the first release of its relink case.
+RELINK_DIR = $(abspath $(BENCH_CHECK_DIR)/lane_buffer_kept_out_of_data)
+
+.PHONY: bench-relink-bad
+bench-relink-bad:
+	@$(call bench_copy,$(RELINK_DIR))
+	sed -i 's/&& (!head_start_q\[lane\] || head_full_q\[lane\] || !lane_ok_q\[lane\]);/\&\& (!head_start_q[lane] || head_full_q[lane]);/' \
+	  $(RELINK_DIR)/rtl/lane_align.sv
+	@test $$(diff rtl/lane_align.sv $(RELINK_DIR)/rtl/lane_align.sv | grep -c '^>') = 1
+	@grep -qF '&& (!head_start_q[lane] || head_full_q[lane]);' $(RELINK_DIR)/rtl/lane_align.sv
+	@$(call bench_build,$(RELINK_DIR))
+	$(call bench_expect_failure,$(RELINK_DIR),+test=lane_errors,relink after lane resync: RELEASE_SAMPLE)
