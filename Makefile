@@ -696,7 +696,7 @@ lint-bad:
 OWN_CHECKS := check-scan-shift check-reset-x check-gray-skew check-slvt check-size check-layout \
   clock-report gray-skew-report latency views check-parent bench-loop-bad bench-reset-core-bad bench-fft-gate-bad \
   bench-welch-gate-bad bench-welch-bank-gate-bad bench-fifo-gate-bad bench-carrier-gate-bad bench-ring-gate-bad \
-  bench-ingress-align-bad bench-cadence-bad bench-held-beat-bad
+  bench-ingress-align-bad bench-cadence-bad bench-held-beat-bad bench-relink-bad
 
 .PHONY: own-checks
 own-checks:

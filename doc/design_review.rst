@@ -719,7 +719,8 @@ results.
      - minor
      - On the lane and ring clocks the clock tree stage drives each word's
        flops from its gate. The reply FIFO keeps its subtrees.
-     - sign-off clocks (skew and insertion in every domain)
+     - ``make clock-report`` among the own checks of ``make signoff`` and
+       ``make release``
    * - F18
      - Removing inserted buffers in one batch took a path from +17 to
        -106 ps at SS.
@@ -805,7 +806,9 @@ made. Rows name runs on the release 1.6 design, and the run record Release
      - The tree was planned before it was built (floorplan guide, section
        Clocking). The routed design reaches 323.2 ps from ``test_clk`` and
        314.5 ps from ``core_clk``.
-     - ``make clock-report``; sign-off clocks
+     - ``make clock-report`` among the own checks of ``make signoff`` and
+       ``make release``, which fail above 80 ps of skew or 350 ps of
+       insertion in any domain
    * - F22
      - Release 1.5's release run passed 17 of 18 own checks; after the fault
        of ``bench-fifo-gate-bad`` was fixed, no whole own-checks run
@@ -856,3 +859,39 @@ made. Rows name runs on the release 1.6 design, and the run record Release
        lane for the units that run north and south between the loop
        controller and the estimator.
      - placed and routed timing
+
+Release 1.7
+-----------
+
+Release 1.7 is a new layout of ``batis_duc_3c`` with the two findings below
+mended. Both came up on the release 1.6 design read as a hand-off. The
+one-carrier and two-carrier blocks share the lane alignment RTL, so the
+mend reaches them at their next layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - F28
+     - A lane that left data state (lane resync, or four code errors on one
+       lane) and linked again without a lane reset kept a multiframe start
+       from before the break at its buffer head. The first release after
+       the link came back started on it, and broke one multiframe later.
+     - serious
+     - While no release runs, the core empties the buffer of every lane
+       that is out of data state (specification, Release into the core).
+     - Bench ``lane_errors`` run (relink after lane resync and after sync
+       loss on one lane), ``make bench-relink-bad``
+   * - F29
+     - The clock skew and insertion targets were measured by a separate
+       report outside ``make signoff``, ``make release`` and the ECO's own
+       checks, and the sign-off command bounds neither, so a rebuild over
+       either limit passed every gate.
+     - moderate
+     - The clock report is one of the own checks of every sign-off run.
+     - ``make clock-report``, release run
