@@ -76,16 +76,16 @@ batis_duc_3c,bench_dac_cycles_per_beat,6
 batis_duc_3c,bench_loop_latency_cycles,647
 batis_duc_3c,bench_obs_cycles_per_sample,2.25
 batis_duc_3c,bench_obs_latency_spread_cycles,0
-batis_duc_3c,cell_area_um2,14649.6
+batis_duc_3c,cell_area_um2,14690.5
 batis_duc_3c,core_area_um2,32717
 batis_duc_3c,die_area_um2,34343.7
 batis_duc_3c,excepted_endpoints,730
 batis_duc_3c,exceptions,51
-batis_duc_3c,hold_slack_ns,0.006595
+batis_duc_3c,hold_slack_ns,0.002707
 batis_duc_3c,max_delays_ns,0.9
 batis_duc_3c,period_ns,0.9042
-batis_duc_3c,power_mw,54.202
-batis_duc_3c,setup_slack_ns,0.021515
-batis_duc_3c,synth_cells,82924
+batis_duc_3c,power_mw,54.608
+batis_duc_3c,setup_slack_ns,0.017728
+batis_duc_3c,synth_cells,83168
 batis_duc_3c,timed_endpoints,83923
-batis_duc_3c,wire_length_um,529313
+batis_duc_3c,wire_length_um,523119
