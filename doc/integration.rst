@@ -154,7 +154,7 @@ checks of its release build.
 Placing the three-carrier block
 -------------------------------
 
-``batis_duc_3c`` (release 1.6) is the block at three carriers, for the SoC's
+``batis_duc_3c`` (release 1.7) is the block at three carriers, for the SoC's
 transmit paths that carry three. Its ports, clocks, modes, resets, scan
 chains, register map and port budgets are those of ``batis_duc_2c``, with
 carrier 2's registers at 0x030 to 0x03F and PARAMS reading 3, and its views
@@ -162,15 +162,18 @@ are named ``batis_duc_3c``. A sample instant takes two carrier beats: beat 0
 holds carriers 0 and 1, and beat 1 holds carrier 2 in bits 31:0 with
 ``tlast`` (specification, section Carrier input). The table gives what
 differs for a parent from release 1.5 of ``batis_duc_2c``. Figures come from
-the development build at commit d53973e, its ``make clock-report`` and its
-first whole sign-off (run record Release 1.6).
+the development build at commit 34aae90, its ``make clock-report`` and its
+whole sign-off (run record Release 1.7). Release 1.7 keeps release 1.6's
+outline, pins, straps and feed points. A lane that links again without a
+lane reset now has its buffer emptied, so its first release takes a fresh
+multiframe (specification, section Release into the core).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ``batis_duc_2c`` (release 1.5)
-     - ``batis_duc_3c`` (release 1.6)
+     - ``batis_duc_3c`` (release 1.7)
    * - Die, core
      - 219.240 x 136.890 um, core 214.920 x 132.570 um
      - 234.252 x 146.610 um, core 229.932 x 142.290 um
@@ -214,25 +217,25 @@ first whole sign-off (run record Release 1.6).
      - 154 on VDD (m = 0 to 6), 126 on VSS (m = 0 to 5)
    * - Cell area, routed
      - 12,578.0 um\ :sup:`2`
-     - 14,649.6 um\ :sup:`2`
+     - 14,690.5 um\ :sup:`2`
    * - Static drop at SS, worst rail
      - 1.39% (8.77 mV)
-     - 1.62% (10.22 mV), goal 2.15%
+     - 1.64% (10.33 mV), goal 2.15%
    * - Power at the workload, SS
      - 50.45 mW
-     - 54.19 mW
+     - 54.61 mW
    * - Clock insertion at SS, ``core_clk`` and ``test_clk``
      - 309.5 and 333.3 ps
-     - 314.5 and 323.2 ps
+     - 326.5 and 324.9 ps
    * - Skew at SS, ``core_clk`` and ``test_clk``
      - 43.3 and 48.2 ps
-     - 47.6 and 48.7 ps
+     - 65.1 and 65.1 ps
 
 Every pin keeps its side and its order within its interface. The feed points
 follow the same rule: VDD straps crossed at y = 5.4 + 21.6 m um and VSS
 straps at y = 16.2 + 21.6 m um. The drop is held within the one-carrier
 block's published share of 2.15%, so the SoC's share of 0.85% holds for every
-block. Power rises by 3.7 mW with the third path at the workload. A parent
+block. Power rises by 4.2 mW with the third path at the workload. A parent
 that places one block of each kind runs the parent-level check (section
 Parent-level check), which places release 1.3's ``batis_duc``, release 1.5's
 ``batis_duc_2c`` and this block side by side.

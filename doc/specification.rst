@@ -7,7 +7,7 @@ adjacent-channel leakage of the transmitted signal through an observation
 receiver. A loop controller steps each carrier's channel filter and gain once
 per averaged spectrum. Three flat ASAP7 blocks are built from the same RTL:
 ``batis_duc`` with one carrier (release 1.3), ``batis_duc_2c`` with two
-(releases 1.4 and 1.5) and ``batis_duc_3c`` with three (release 1.6). Each
+(releases 1.4 and 1.5) and ``batis_duc_3c`` with three (release 1.7). Each
 derivative holds ``batis_duc`` as ``u_duc`` and passes every port through. All
 are clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
 in the interface guide. This document gives the function, the numbers and the
@@ -897,6 +897,12 @@ the core sized for 54% when routed gives 74,966 before that change.
    * - Placed instances, three carriers, routed (development build)
      - 88,389
      - Release 1.6
+   * - Cells synthesized, three carriers, release 1.7 (``batis_duc_3c``)
+     - 83,168
+     - Release 1.7
+   * - Placed instances, three carriers, release 1.7, routed
+     - 88,668
+     - Release 1.7
 
 Placed instances are the standard cells and macros of the routed design
 without tap, fill and decap cells. One carrier is the accepted count nearest

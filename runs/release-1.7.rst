@@ -216,7 +216,7 @@ and its smallest hold figure for the three-carrier block at FF in shift is
 Sign-off
 --------
 
-The whole sign-off with ``--record`` on the development build took
+The whole sign-off with ``--record`` on the development build passed
 in 32 minutes, beside the own checks::
 
     PASS  bench        21 of 21 items passed
