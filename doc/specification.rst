@@ -536,10 +536,6 @@ bit, and one whose ``D`` is 39 to 133 cycles never does. With lane skew the
 lanes whose starts are sent last have the smallest ``D`` and can lose
 nothing.
 
-In release 1.2 every refused word set the flag, also while no release ran, so
-a release break set the flags of the lanes that kept running as well. In
-release 1.0 a word refused by a full buffer was lost without a flag.
-
 SYSREF
 ~~~~~~
 
@@ -809,8 +805,7 @@ FIFO, the ring clock for the request FIFO, the core clock for the reply FIFO),
 opened only by a write accepted into that word. The gate takes no reset term,
 because storage has no reset and the other side may still read a word for two
 of its own edges before the reset handshake stops it. A word is written on the
-edge at which its Gray write pointer moves, as with the hold multiplexers of
-release 1.4.
+edge at which its Gray write pointer moves.
 
 .. list-table::
    :header-rows: 1
@@ -848,8 +843,7 @@ release 1.4.
      - a write is accepted into that word, never by reset
 
 Gating changes no output of the block in any cycle. A bank that is not
-clocked keeps its value exactly as the hold multiplexer of release 1.1 kept
-it. The gates add 64 clock gates to the two branch gates of release 1.1.
+clocked keeps its value, as a register with a hold multiplexer would.
 
 Size
 ----
