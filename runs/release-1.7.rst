@@ -232,6 +232,28 @@ survivors are 9, 10, 21 and 29 of the all draw and 90, 100, 105, 107 and 108
 of the control draw, the same faults as release 1.6's survivors under the
 draw's new numbers (testbench guide).
 
+Release build
+-------------
+
+The release build is a fresh clone at 6e52aa2 beside the locked limits, with
+``build/`` a link to an empty folder outside the checkout, a cleared
+environment (only ``PATH``, an empty ``HOME`` and ``TERM``) and the
+Makefile's 8 threads. ``make release`` built the design from the empty
+folder, with a routed DEF byte for byte that of the development build
+(sha256 b758eb4b...5ce791), rebuilt releases 1.3 and 1.5 from their commits
+with their released DEF digests, and ran the sign-off command under the
+release bars beside the own checks, in 86 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  clocks       25 of 25 items passed, 2101 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS batis_duc_3c: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    own-checks: 23 passed, 0 failed
+
+``.ci/run`` in a clean clone at 6e91212 with an empty ``HOME`` passed in
+9 minutes 6 seconds.
+
 What failed or went unchecked
 -----------------------------
 

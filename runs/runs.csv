@@ -47,3 +47,4 @@ release-1.6-record,routed,21.5,0.0,6.6,,0,14649.6
 release-1.6-release,routed,21.5,0.0,6.6,,0,14649.6
 release-1.7-first-route,routed,9.7,0.0,8.5,,0,14689.8
 release-1.7-record,routed,17.7,0.0,2.7,,0,14690.5
+release-1.7-release,routed,17.7,0.0,2.7,,0,14690.5
