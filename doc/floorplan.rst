@@ -446,34 +446,34 @@ clock report on the routed design gives these figures at SS:
    :header-rows: 1
 
    * - Domain
-     - Insertion, release 1.5 (ps)
-     - Skew, release 1.5 (ps)
      - Insertion, release 1.6 (ps)
      - Skew, release 1.6 (ps)
+     - Insertion, release 1.7 (ps)
+     - Skew, release 1.7 (ps)
    * - ``core_clk``
-     - 309.5
-     - 43.3
      - 314.5
      - 47.6
+     - 326.5
+     - 65.1
    * - ``test_clk``
-     - 333.3
-     - 48.2
      - 323.2
      - 48.7
+     - 324.9
+     - 65.1
    * - ``lane0_clk`` to ``lane3_clk``
-     - not recorded
-     - not recorded
      - 186.0 to 203.8
      - 21.6 to 37.2
+     - 188.7 to 209.2
+     - 20.9 to 35.9
    * - ``ring_clk``
-     - not recorded
-     - not recorded
      - 219.0
      - 41.0
+     - 223.6
+     - 39.8
 
 The tree builder delays ``test_clk`` into the lane and ring muxes so that
 their short trees end with the core's, but that balance is not stable: in
-release 1.7 a netlist one gate larger than release 1.6's put lane 3 22 ps
+release 1.7 a netlist 244 cells larger than release 1.6's put lane 3 22 ps
 after the latest core register, and shift-mode skew reached 86.0 ps after
 routing. The clock tree stage therefore balances those branches itself once
 the tree is built and edited. It measures, in shift mode at SS with estimated
