@@ -386,14 +386,14 @@ SIGNOFF_ARGS ?=
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff-run release
-signoff: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds release-1.5-gds
+signoff: gds views $(PNR_DIR)/$(TOP).placed.def release-1.8-gds
 	$(MAKE) -j2 signoff-run own-checks
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$(SIGNOFF_OUT)
 
 # Release: the same with the release bars, under which nothing may be open
-release: gds views $(PNR_DIR)/$(TOP).placed.def release-1.3-gds release-1.5-gds
+release: gds views $(PNR_DIR)/$(TOP).placed.def release-1.8-gds
 	$(MAKE) -j2 signoff-run own-checks SIGNOFF_OUT=release SIGNOFF_ARGS=--release
 
 .PHONY: all floorplan pdn scan global-place stitch place clock-tree clock-repair global-route \

@@ -1,16 +1,16 @@
 # Parent-level check of the hand-off views
 
-# The parent holds one block of each kind: the one-carrier block of release
-# 1.3 as u_c1, the two-carrier block of release 1.5 as u_c2 and this tree's
-# three-carrier block as u_c3, each with its own parent ports, prefixed c1_,
+# The parent holds one block of each kind: the one-carrier and two-carrier
+# blocks of release 1.8 as u_c1 and u_c2 and this tree's three-carrier block
+# as u_c3, each with its own parent ports, prefixed c1_,
 # c2_ and c3_. The views are read as they stand and never rebuilt, so no view
 # file is a prerequisite here: make views would otherwise copy the routed
 # design again.
 PARENT_VIEWS ?= $(VIEWS_DIR)
-PARENT_ONE_CARRIER_VIEWS ?= $(R13_VIEWS)
-PARENT_ONE_CARRIER_CONSTRAINTS ?= $(R13_SOURCE)/constraints
-PARENT_TWO_CARRIER_VIEWS ?= $(R15_VIEWS)
-PARENT_TWO_CARRIER_CONSTRAINTS ?= $(R15_SOURCE)/constraints
+PARENT_ONE_CARRIER_VIEWS ?= $(call r18_views,1c)
+PARENT_ONE_CARRIER_CONSTRAINTS ?= $(call r18_source,1c)/constraints
+PARENT_TWO_CARRIER_VIEWS ?= $(call r18_views,2c)
+PARENT_TWO_CARRIER_CONSTRAINTS ?= $(call r18_source,2c)/constraints
 PARENT_DIR ?= $(BUILD_DIR)/parent
 PARENT_MODES := func shift
 PARENT_CORNERS := ss tt ff
