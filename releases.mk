@@ -135,9 +135,10 @@ $(foreach block,$(R18_BLOCKS),$(eval $(call r18_block,$(block))))
 .PHONY: release-1.8-source release-1.8-gds
 release-1.8-source: $(foreach block,$(R18_BLOCKS),$(call r18_source,$(block))/Makefile $(R18_DIR)/$(block)/design.json)
 
-# Lay out both blocks, one after the other at the release thread count
+# Lay out both blocks, one after the other at the release thread count, with
+# the views and the placement report that their own checks read
 release-1.8-gds: release-1.8-source
-	$(foreach block,$(R18_BLOCKS),$(call release_18,$(block),gds views) && ) true
+	$(foreach block,$(R18_BLOCKS),$(call release_18,$(block),gds views place) && ) true
 
 # Sign-off of one block of release 1.8: block
 R18_SIGNOFF_OUT ?= full
