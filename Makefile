@@ -278,8 +278,9 @@ floorplan-bad: $(PNR_NETLIST) | $(PNR_DIR)
 	@grep -h "FAIL frozen outline" $(PNR_DIR)/floorplan_bad_square.log $(PNR_DIR)/floorplan_bad_low.log
 
 # Continuous integration: the function checks at one, two and three
-# carriers, the flow of the three-carrier block through global placement and
-# its checks, equivalence of its netlist and the early sign-off on its DEF
+# carriers, the patched sources of release 1.8 and its configurations, the
+# flow of the three-carrier block through global placement and its checks,
+# equivalence of its netlist and the early sign-off on its DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 ONE_CARRIER_CONFIG := signoff/batis_duc.toml
 TWO_CARRIER_CONFIG := signoff/batis_duc_2c.toml
@@ -297,6 +298,9 @@ ci-function:
 	$(MAKE) --no-print-directory lint LINT_TOP=batis_duc LINT_DESIGN=design.json
 	$(MAKE) --no-print-directory lint LINT_TOP=batis_duc_2c LINT_DESIGN=design_2c.json
 	$(MAKE) --no-print-directory lint
+	$(MAKE) --no-print-directory release-1.8-source
+	signoff validate $(r18_config_1c)
+	signoff validate $(r18_config_2c)
 	signoff run $(ONE_CARRIER_CONFIG) -j 4 --only lock,design,bench --out $(BUILD_ROOT)/signoff/ci-function-1c
 	signoff run $(TWO_CARRIER_CONFIG) -j 4 --only design,bench --out $(BUILD_ROOT)/signoff/ci-function-2c
 	signoff run $(SIGNOFF_CONFIG) -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-function

@@ -2,10 +2,9 @@
 
 # The parent holds one block of each kind: the one-carrier and two-carrier
 # blocks of release 1.8 as u_c1 and u_c2 and this tree's three-carrier block
-# as u_c3, each with its own parent ports, prefixed c1_,
-# c2_ and c3_. The views are read as they stand and never rebuilt, so no view
-# file is a prerequisite here: make views would otherwise copy the routed
-# design again.
+# as u_c3, each with its own parent ports, prefixed c1_, c2_ and c3_. The
+# views are read as they stand and never rebuilt, so no view file is a
+# prerequisite here: make views would otherwise copy the routed design again.
 PARENT_VIEWS ?= $(VIEWS_DIR)
 PARENT_ONE_CARRIER_VIEWS ?= $(call r18_views,1c)
 PARENT_ONE_CARRIER_CONSTRAINTS ?= $(call r18_source,1c)/constraints
@@ -81,8 +80,8 @@ check-parent: check-parent-bad
 # session with the TT view, the block without its derate, the ring clock's
 # tree delayed in the FF view, the one-carrier views given for the
 # two-carrier block, and the two-carrier views renamed to the one-carrier
-# block's name. They use release 1.5's views, which are frozen, so that their
-# counts hold while the three-carrier block is laid out again.
+# block's name. They use release 1.8's two-carrier views, which are frozen, so
+# that their counts hold while the three-carrier block is laid out again.
 PARENT_BAD_DIR = $(PARENT_DIR)/bad
 PARENT_EDGE_MISS := u_c2/thru_out[5] on the west edge, not east
 # Every check of the two-carrier block that counts from an SoC register
@@ -92,16 +91,15 @@ PARENT_CORNER_MISS := reference differences 1496 (first: c2_thru_in
 PARENT_DERATE_MISS := model differences 710 (first: c2_thru_out
 # The ring clock's tree is delayed 14 ps, which moves the early side of the
 # SoC ring register past the FF bound, so the hold of each of the 53 ring
-# inputs and the setup of each of the 49 ring outputs miss. Release 1.4's
-# 10 ps stays inside the bound on release 1.5's views, where the parent
-# passed it.
+# inputs and the setup of each of the 49 ring outputs miss. A delay of 10 ps
+# stays inside the bound.
 PARENT_INSERTION_DELAY := 14
 PARENT_INSERTION_MISS := func ff, reference differences 102 (first: c2_ring_
 PARENT_SWAP_MISS := wrong views 2 (first: u_c2 is a batis_duc_2c, but its abstract batis_duc.lef defines batis_duc)
 PARENT_COLLISION_MISS := name collisions 2 (first: batis_duc is defined by more than one abstract
 
 # Bad inputs that only a third block brings: the two derivatives have the same
-# ports, so only their names tell a swap of their views apart. Release 1.5's
+# ports, so only their names tell a swap of their views apart. The two-carrier
 # views are given for the three-carrier block, the three-carrier views are
 # renamed to the two-carrier block's name, and the parent constraints leave
 # the three-carrier block out, which must leave each of its 1,816 checks
