@@ -53,6 +53,24 @@ batis_duc-1.3,setup_slack_ns,0.046745
 batis_duc-1.3,synth_cells,63132
 batis_duc-1.3,timed_endpoints,61687
 batis_duc-1.3,wire_length_um,374858
+batis_duc-1.8,bench_carrier_cycles_per_sample,18
+batis_duc-1.8,bench_dac_cycles_per_beat,6
+batis_duc-1.8,bench_loop_latency_cycles,629
+batis_duc-1.8,bench_obs_cycles_per_sample,2.25
+batis_duc-1.8,bench_obs_latency_spread_cycles,0
+batis_duc-1.8,cell_area_um2,10891.3
+batis_duc-1.8,core_area_um2,27174.8
+batis_duc-1.8,die_area_um2,28659.1
+batis_duc-1.8,excepted_endpoints,730
+batis_duc-1.8,exceptions,51
+batis_duc-1.8,hold_slack_ns,0.006267
+batis_duc-1.8,max_delays_ns,0.9
+batis_duc-1.8,period_ns,0.9042
+batis_duc-1.8,power_mw,46.9484
+batis_duc-1.8,setup_slack_ns,0.031773
+batis_duc-1.8,synth_cells,62631
+batis_duc-1.8,timed_endpoints,61687
+batis_duc-1.8,wire_length_um,368924
 batis_duc_2c,bench_carrier_cycles_per_sample,18
 batis_duc_2c,bench_dac_cycles_per_beat,6
 batis_duc_2c,bench_loop_latency_cycles,647
@@ -71,6 +89,24 @@ batis_duc_2c,setup_slack_ns,0.027911
 batis_duc_2c,synth_cells,71127
 batis_duc_2c,timed_endpoints,72841
 batis_duc_2c,wire_length_um,450201
+batis_duc_2c-1.8,bench_carrier_cycles_per_sample,18
+batis_duc_2c-1.8,bench_dac_cycles_per_beat,6
+batis_duc_2c-1.8,bench_loop_latency_cycles,647
+batis_duc_2c-1.8,bench_obs_cycles_per_sample,2.25
+batis_duc_2c-1.8,bench_obs_latency_spread_cycles,0
+batis_duc_2c-1.8,cell_area_um2,12588.1
+batis_duc_2c-1.8,core_area_um2,28491.9
+batis_duc_2c-1.8,die_area_um2,30011.8
+batis_duc_2c-1.8,excepted_endpoints,730
+batis_duc_2c-1.8,exceptions,51
+batis_duc_2c-1.8,hold_slack_ns,0.007792
+batis_duc_2c-1.8,max_delays_ns,0.9
+batis_duc_2c-1.8,period_ns,0.9042
+batis_duc_2c-1.8,power_mw,50.9257
+batis_duc_2c-1.8,setup_slack_ns,0.034643
+batis_duc_2c-1.8,synth_cells,71099
+batis_duc_2c-1.8,timed_endpoints,72841
+batis_duc_2c-1.8,wire_length_um,453676
 batis_duc_3c,bench_carrier_cycles_per_sample,18
 batis_duc_3c,bench_dac_cycles_per_beat,6
 batis_duc_3c,bench_loop_latency_cycles,647
