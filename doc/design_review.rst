@@ -865,8 +865,8 @@ Release 1.7
 
 Release 1.7 is a new layout of ``batis_duc_3c`` with the two findings below
 mended. Both came up on the release 1.6 design read as a hand-off. The
-one-carrier and two-carrier blocks share the lane alignment RTL, so the
-mend reaches them at their next layout.
+one-carrier and two-carrier blocks share the lane alignment RTL, and release
+1.8 lays them out with the mend.
 
 .. list-table::
    :header-rows: 1
@@ -886,7 +886,8 @@ mend reaches them at their next layout.
      - While no release runs, the core empties the buffer of every lane
        that is out of data state (specification, Release into the core).
      - Bench ``lane_errors`` run (relink after lane resync and after sync
-       loss on one lane), ``make bench-relink-bad``
+       loss on one lane), ``make bench-relink-bad``; on the netlists of
+       releases 1.3, 1.5 and 1.8, ``make release-1.8-relink-netlists``
    * - F29
      - The clock skew and insertion targets were measured by a separate
        report outside ``make signoff``, ``make release`` and the ECO's own
@@ -895,3 +896,39 @@ mend reaches them at their next layout.
      - moderate
      - The clock report is one of the own checks of every sign-off run.
      - ``make clock-report``, release run
+
+Release 1.8
+-----------
+
+Release 1.8 lays out ``batis_duc`` and ``batis_duc_2c`` again from the RTL
+of releases 1.3 and 1.5 with the F28 mend, in copies of their commits with
+their own flows. The two-carrier layout showed two more faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Resolution
+     - Cover
+   * - F30
+     - Release 1.5's flow on the mended two-carrier netlist put the test
+       clock's lane and ring branches late and read ``test_clk`` insertion
+       of 360.7 ps at SS. The branch balance of release 1.7, which centres
+       each domain on the core, left lane 2 12 ps late between two tree
+       nets (352.3 ps).
+     - moderate
+     - The two-carrier copy's clock tree stage moves each lane and ring mux
+       to the latest tree net that ends its domain no later than the core's
+       latest register (335.7 ps, skew 61.6 ps).
+     - ``make release-1.8-clock-report-2c``, release run
+   * - F31
+     - In the same layout, a lane FIFO word gate that placement had sized at
+       x4 drive in RVT drove its word's flops without a subtree, at a clock
+       slew of 65.8 ps at TT against the sign-off's 60 ps.
+     - minor
+     - The two-carrier copy's clock tree stage sizes every storage word gate
+       to the x8 gate of its threshold voltage.
+     - sign-off ``clocks``, release run

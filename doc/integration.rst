@@ -237,8 +237,65 @@ straps at y = 16.2 + 21.6 m um. The drop is held within the one-carrier
 block's published share of 2.15%, so the SoC's share of 0.85% holds for every
 block. Power rises by 4.2 mW with the third path at the workload. A parent
 that places one block of each kind runs the parent-level check (section
-Parent-level check), which places release 1.3's ``batis_duc``, release 1.5's
+Parent-level check), which places release 1.8's ``batis_duc`` and
 ``batis_duc_2c`` and this block side by side.
+
+Release 1.8 of the one- and two-carrier blocks
+----------------------------------------------
+
+Release 1.8 lays out ``batis_duc`` and ``batis_duc_2c`` again with the lane
+alignment mend of release 1.7: a lane that links again without a lane reset
+has its buffer emptied, so its first release takes a fresh multiframe
+(specification, section Release into the core). Function, ports, modes,
+register map, port budgets, outline, pins, straps and feed points stay those
+of releases 1.3 and 1.5, and the sign-off holds ports, pins, pin order and
+outline to the released layouts. A parent takes the new abstracts and timing
+views, whose figures change as the table gives. The figures come from the
+development run of release 1.8 (run record Release 1.8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``batis_duc`` 1.3
+     - ``batis_duc`` 1.8
+     - ``batis_duc_2c`` 1.5
+     - ``batis_duc_2c`` 1.8
+   * - Setup at SS, hold at FF
+     - +46.7 and +5.9 ps
+     - +31.8 and +6.3 ps
+     - +27.9 and +7.8 ps
+     - +34.6 and +7.8 ps
+   * - Clock insertion at SS, ``core_clk`` and ``test_clk``
+     - 289.4 and 307.4 ps
+     - 301.0 and 330.8 ps
+     - 309.5 and 333.3 ps
+     - 310.7 and 335.7 ps
+   * - Skew at SS, ``core_clk`` and ``test_clk``
+     - 20.1 and 20.0 ps
+     - 21.3 and 24.9 ps
+     - 43.3 and 48.2 ps
+     - 29.8 and 61.6 ps
+   * - Cell area, routed
+     - 10,984.4 um\ :sup:`2`
+     - 10,891.3 um\ :sup:`2`
+     - 12,578.0 um\ :sup:`2`
+     - 12,588.1 um\ :sup:`2`
+   * - Static drop at SS, worst rail
+     - 2.00%
+     - 1.65% (10.39 mV)
+     - 1.39% (8.77 mV)
+     - 1.39% (8.76 mV)
+   * - Power at the workload, SS
+     - 47.25 mW
+     - 46.95 mW
+     - 50.45 mW
+     - 50.93 mW
+
+A parent balanced to the insertion of releases 1.3 and 1.5 must take release
+1.8's from its Liberty views. The parent-level check (section Parent-level
+check) places both blocks of release 1.8 beside ``batis_duc_3c`` and passes
+in all six sessions.
 
 Outline and pins
 ----------------
@@ -890,10 +947,10 @@ Parent-level check
 ``make check-parent`` places one block of each kind in a small parent level,
 times their ports from the parent's side with the hand-off views, as the SoC
 will, and compares every figure with each block's own timing. The parent
-(``checks/parent/parent.v``) contains ``batis_duc`` of release 1.3 as
-``u_c1``, ``batis_duc_2c`` of release 1.5 as ``u_c2`` and ``batis_duc_3c`` of
-this tree as ``u_c3``, side by side. Releases 1.3 and 1.5 come from their
-rebuilds (``make release-1.3-gds``, ``make release-1.5-gds``). Each block has
+(``checks/parent/parent.v``) contains ``batis_duc`` of release 1.8 as
+``u_c1``, ``batis_duc_2c`` of release 1.8 as ``u_c2`` and ``batis_duc_3c`` of
+this tree as ``u_c3``, side by side. Release 1.8 comes from ``make
+release-1.8-gds``. Each block has
 its own parent ports and clocks, named like its pins with the prefix ``c1_``,
 ``c2_`` or ``c3_`` (``c3_core_clk``, ``c3_thru_in[271:0]``). Each of six
 sessions reads the abstracts and timing views of all three blocks for one
@@ -959,7 +1016,8 @@ checks guide, section Parent-level check).
 Each block's figures come from its own timing of the same ports at the same
 corner. A session for each block, mode and corner reads the netlist and
 parasitics of that block's views folder with the mode's constraints of its
-own release (``constraints/`` of the release 1.3 copy for ``batis_duc``).
+own release (``constraints/`` of the release 1.8 copies for ``batis_duc``
+and ``batis_duc_2c``).
 
 Tolerance
 ~~~~~~~~~
@@ -997,6 +1055,14 @@ Parent-level check).
 
 Results
 ~~~~~~~
+
+In the development run of release 1.8 the check passed in all six sessions
+with the two blocks of release 1.8 and release 1.7's ``batis_duc_3c``, with
+every model difference within 3.0 ps (own checks guide, section Parent-level
+check). The worst parent setup at SS was 82.5 ps (``batis_duc_3c``,
+``m_dac_tready``) and the worst parent hold at FF 7.4 ps
+(``batis_duc_3c``, ring inputs). The rest of this section gives the earlier,
+fuller run of release 1.4 with two blocks.
 
 The figures come from ``make check-parent`` on the working tree of release
 1.4 at commit 7b4e447, with the views then in ``build/2c/views`` and those

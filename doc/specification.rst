@@ -5,10 +5,10 @@ Batis-DUC up-converts ``NUM_CARRIERS`` carriers (1 to 3, built with 1, section
 Size) into one composite I/Q stream for the DAC link layer, and measures the
 adjacent-channel leakage of the transmitted signal through an observation
 receiver. A loop controller steps each carrier's channel filter and gain once
-per averaged spectrum. Three flat ASAP7 blocks are built from the same RTL:
-``batis_duc`` with one carrier (release 1.3), ``batis_duc_2c`` with two
-(releases 1.4 and 1.5) and ``batis_duc_3c`` with three (release 1.7). Each
-derivative holds ``batis_duc`` as ``u_duc`` and passes every port through. All
+per averaged spectrum. Three flat ASAP7 blocks carry this function:
+``batis_duc`` with one carrier and ``batis_duc_2c`` with two (release 1.8),
+and ``batis_duc_3c`` with three (release 1.7). Each derivative holds
+``batis_duc`` as ``u_duc`` and passes every port through. All
 are clocked at 1105.92 MHz (904.2 ps). Ports, registers and the ring protocol are
 in the interface guide. This document gives the function, the numbers and the
 behaviour that a testbench needs.
@@ -897,6 +897,18 @@ the core sized for 54% when routed gives 74,966 before that change.
    * - Placed instances, three carriers, release 1.7, routed
      - 88,668
      - Release 1.7
+   * - Cells synthesized, one carrier, release 1.8 (``batis_duc``)
+     - 62,631
+     - Release 1.8
+   * - Placed instances, one carrier, release 1.8, routed
+     - 68,919
+     - Release 1.8
+   * - Cells synthesized, two carriers, release 1.8 (``batis_duc_2c``)
+     - 71,099
+     - Release 1.8
+   * - Placed instances, two carriers, release 1.8, routed
+     - 76,167
+     - Release 1.8
 
 Placed instances are the standard cells and macros of the routed design
 without tap, fill and decap cells. One carrier is the accepted count nearest

@@ -48,3 +48,8 @@ release-1.6-release,routed,21.5,0.0,6.6,,0,14649.6
 release-1.7-first-route,routed,9.7,0.0,8.5,,0,14689.8
 release-1.7-record,routed,17.7,0.0,2.7,,0,14690.5
 release-1.7-release,routed,17.7,0.0,2.7,,0,14690.5
+release-1.8-2c-first-route,routed,15.5,0.0,6.3,,0,12559.3
+release-1.8-2c-balance-centred,routed,20.6,0.0,-0.1,,0,12534.8
+release-1.8-2c-balance-latest,routed,22.3,0.0,6.8,,0,12545.7
+release-1.8-2c-record,routed,34.6,0.0,7.8,,0,12588.1
+release-1.8-1c-record,routed,31.8,0.0,6.3,,0,10891.3
