@@ -53,3 +53,5 @@ release-1.8-2c-balance-centred,routed,20.6,0.0,-0.1,,0,12534.8
 release-1.8-2c-balance-latest,routed,22.3,0.0,6.8,,0,12545.7
 release-1.8-2c-record,routed,34.6,0.0,7.8,,0,12588.1
 release-1.8-1c-record,routed,31.8,0.0,6.3,,0,10891.3
+release-1.8-1c-release,routed,31.8,0.0,6.3,,0,10891.3
+release-1.8-2c-release,routed,34.6,0.0,7.8,,0,12588.1
